@@ -1,0 +1,20 @@
+# every result is rebuilt from committed files; build/ may be a link to a cache folder
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help ci check-design signoff-ci
+
+help:
+	@echo "make ci         the landing test: sign-off function checks, flow to global placement, early sign-off"
+	@echo "make sim        every bench run on the RTL"
+	@echo "make model      the Murphi models (outside CI)"
+	@echo "make place      synthesis, floorplan and global placement"
+	@echo "make signoff    the whole flow and the full sign-off run (hours)"
+
+signoff-ci:
+	signoff run signoff/barnacle_qm.toml --only lock,design,bench,mutants
+
+ci: signoff-ci model-test place early check-floorplan
