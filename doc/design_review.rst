@@ -1,0 +1,255 @@
+Design review
+=============
+
+Before design work the plan was reviewed by engineers who had no part in it and had only the requirements and the
+plan. They worked concrete cases through it and recomputed its budgets, and reported only faults that they could
+show with a failing case. The plan was corrected for every finding. A second review of the plan later gave five
+more cases, listed after the first review's 23.
+
+The covering runs are the testbench runs, named by their plusargs (``+test=workload``, ``overload``,
+``delineation``, ``frames``, ``exhaust``, ``mgmt``, ``xoff``, ``resets``, ``rxclk``, ``bist``, ``jtag``), the
+Murphi models of ``make model``, the model's hash placement test, and the flow and sign-off runs. The status column
+says whether the covering run has passed on the design as it stands; "planned" means that it has not yet been run.
+
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 20 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - A cell on an idle circuit was enqueued when its header hit, before payload words 4 and 5 arrived, so a
+       dequeue in the next round read stale banks, and an end-of-frame splice needed its trailer 55 cycles early.
+     - serious
+     - The receive FIFO publishes a cell only when it is complete. The core writes all six words into the banks
+       before the cell is enqueued.
+     - workload (every byte of every cell compared), frames (a frame whose last cell is the only cell in flight)
+     - planned
+   * - 2
+     - One 1,100-cell frame, or six interleaved 192-cell frames, took every buffer. The end-of-frame cell then found
+       no buffer, nothing was ever freed and the chip stopped, and the free list's tail pointed at a cell in use.
+     - serious
+     - The free list is a stack. Unfinished frames are capped, two cells are kept for replies, a capped or unbuffered
+       frame is freed at once and its circuit discards to the end of the frame, and close-circuit and an idle-frame
+       timeout free partial frames.
+     - exhaust (long frames over the cap and the buffer, then a cell-mode circuit and a management read served,
+       counters read back); list model, ownership with an empty free list
+     - list model passed (4,759,650 states); exhaust planned
+   * - 3
+     - With frames of circuits 5 and 9 on the frame queue, no memory indexed by cell held the circuit, so the
+       frame streamer could not send the frame's label.
+     - serious
+     - The end-of-frame enqueue writes the outgoing label into the last cell's stored trailer in place of the
+       checked CRC. The streamer reads that slice anyway for the length, and each frame ends with its label.
+     - frames (two circuits' frames back to back with a reply between them, labels checked per frame)
+     - planned
+   * - 4
+     - (a) With only frame {A, B} queued, the look-ahead read link[B] before the next splice wrote it, so the
+       streamer followed an old pointer and freed a cell twice. (b) A one-cell queue enqueued and dequeued in one
+       round lost the new cell when the dequeue read the link first.
+     - serious
+     - The streamer never follows the look-ahead copy of the frame queue's tail and takes the next head from the
+       register that the splice sets. The enqueue's link write precedes the dequeue's link read in the round.
+     - pipeline model with those slots; frames and workload (both sequences)
+     - pipeline model passed (19,435,910 states); bench planned
+   * - 5
+     - The buses take one full cell per 25.2 cycles together (53 and 48 cycles per cell), so a backlog of full cells
+       measured the buses and the dequeue figure could not reach 24.
+     - serious
+     - The drain runs the frame bus on one-cell frames of at most 20 bytes, and the bus-limited rates are printed as
+       separate figures.
+     - workload, ``FIGURE dequeue_cycles`` at most 24
+     - planned
+   * - 6
+     - With one 9-bit index for all four ways, 1,024 random labels spilled 38 entries on average, 17 to 61 over
+       2,000 label sets, into a CAM of at most 32.
+     - serious
+     - Each way has its own hash, so that the same label sets spill 2 entries on average and at most 9.
+     - hash placement test of the model (1,024 circuits from several seeds, four ways and 16 CAM entries); mgmt (a
+       circuit that needs the CAM)
+     - model test passed with per-way steps of 1, 3, 5 and 7 (mean 2.45, at most 6 over 20 seeds); it failed with
+       one step for all ways (26 to 48); lookup RTL on the new columns and mgmt planned
+   * - 7
+     - At power-up the link memory was random, so the free list could hand out cell 0 twice. After BIST every word
+       was 0 while the list registers pointed into old lists, and BIST entered during traffic could touch a macro
+       in the idle cycle around ``A_BIST_EN``.
+     - serious
+     - An initialization sweep of 1,024 cycles runs after ``rst_n`` and after BIST, with cells dropped and counted
+       meanwhile. MBIST_RUN stops traffic and keeps the macros idle around ``A_BIST_EN``. BIST destroys the
+       configuration.
+     - gate-level runs from random starts with memories filled at random (sign-off); bist (BIST during traffic,
+       traffic after it)
+     - planned
+   * - 8
+     - Each cell held its seven words in the 16-word receive FIFO until its enqueue slot, so only two cells fitted
+       and the overload run capped enqueues at about 28.8 cycles.
+     - serious
+     - The words are drained into the banks at once at a prefetched pointer, and the cell waits in a
+       pending-enqueue register.
+     - overload, ``FIGURE enqueue_cycles`` at most 24
+     - planned
+   * - 9
+     - At 10 pF the bus pads' delays (fast 1.81 ns rise, slow 4.24 ns) with 5% OCV left data 0.02 ns (fast) and
+       0.52 ns (slow) after the forwarded clock edge, against the 1.05 ns of hold needed.
+     - serious
+     - A fixed delay after each bus output register, about 1.1 to 1.5 ns at the fast corner, keeps the lag within
+       1.05 to 5.2 ns at both corners. The pad type is chosen from its Liberty, and the pads' output pins are listed
+       as macro pins.
+     - output setup and hold of ``fb_*`` and ``cb_*`` at slow and fast in the placed-design timing and in every
+       sign-off run
+     - planned
+   * - 10
+     - A macro clock 0.7 ns early missed the SRAM data and mask hold (1.06 ns slow, 0.41 ns fast, against a register
+       clock-to-output of 0.33 and 0.15 ns) by about 0.1 ns, and repair would touch 3,480 inputs, 4 to 8% of the
+       cell area.
+     - serious
+     - The macro clock is about 1.0 ns early at slow (0.45 ns at fast), with a slew of at most 0.2 ns.
+     - hold at the macro pins after clock tree synthesis at both corners; the hold-buffer area script (under 10%)
+     - planned
+   * - 11
+     - The south row fixes a 4.00 mm die and a 3.28 mm core, so four macros in a row leave 142 um, and the three
+       planned 70 um channels became 47 um each for about 430 crossing nets.
+     - serious
+     - The die is derived from the row, 4.006 mm with the supply pads' filler gaps. Rows B and C are two pairs flush
+       with the core edges around one central channel of about 140 um, and wide buses stay out of the crossing.
+     - the floorplan script's count of crossing nets against channel tracks; zero global-route overflow at the first
+       placement
+     - planned
+   * - 12
+     - The frame streamer's look-ahead had no slot in the round.
+     - minor
+     - One link read and one bank 5 read in every round.
+     - pipeline model; frames
+     - pipeline model passed; frames planned
+   * - 13
+     - In the overload run, replies could wait for ever behind received cells.
+     - minor
+     - Replies take the enqueue slot ahead of received cells.
+     - overload with management cells; mgmt
+     - planned
+   * - 14
+     - A partial frame on a circuit that went quiet held its cells for ever.
+     - minor
+     - An idle-frame timeout sweep frees it.
+     - frames (timeout)
+     - planned
+   * - 15
+     - A stopped rx_clk froze ``lcd_alarm`` low.
+     - minor
+     - A core-clock monitor raises ``lcd_alarm`` and restarts the hunt when the clock returns.
+     - rxclk (rx_clk stopped in SYNC)
+     - planned
+   * - 16
+     - A synchronized ``trst_n`` did nothing while tck was stopped.
+     - minor
+     - ``trst_n`` resets the TAP asynchronously.
+     - jtag (``trst_n`` pulse with tck stopped)
+     - planned
+   * - 17
+     - ``rst_n`` in the middle of a cell could move bus outputs outside their timing window.
+     - minor
+     - Output registers change only on clock edges, and the specification describes the cut cell.
+     - resets
+     - planned
+   * - 18
+     - A full-word descriptor write-back could undo a management write.
+     - minor
+     - Fields are written under their own bit masks and forwarded per field.
+     - mgmt (label write to a circuit in mid-traffic); pipeline model
+     - pipeline model passed; mgmt planned
+   * - 19
+     - The rx inputs need about 0.2 to 0.3 ns of hold delay if the rx_clk tree reaches 1 ns.
+     - minor
+     - The rx_clk domain is kept compact over its pads.
+     - rx input hold at the fast corner in sign-off timing; the insertion delay script
+     - planned
+   * - 20
+     - With the 512-word macros idle for half of every March element, the BIST window drew about 11% less than all
+       macros at once.
+     - minor
+     - The 512-word macros run the test twice in the same time, so the 1.6% drop limit on the BIST window stands.
+     - workload BIST window, static IR drop in sign-off
+     - planned
+   * - 21
+     - The cell estimate was 3,000 to 4,000 low (backlog bitmap about 5,400, receive FIFO about 3,400).
+     - minor
+     - The size table totals about 34,000 after scan and repair, and the first synthesis sets the number of CAM
+       entries.
+     - cell count of the first synthesis
+     - planned
+   * - 22
+     - A rotated link macro did not fit a 320 um channel Q and turned its supply pins parallel to the Metal5 straps.
+     - minor
+     - Channel Q is about 420 um and the link macro is unrotated.
+     - floorplan check script (macro orientation); power grid connection in sign-off
+     - planned
+   * - 23
+     - The overload run drives rx_clk 3.2 times faster than its constraint.
+     - minor
+     - None needed: it is a zero-delay simulation only, and rx_clk is timed at 12.86 ns.
+     - overload on RTL and zero-delay netlists
+     - planned
+
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 20 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 24
+     - Circuit 5 has three cells queued under ``cb_xoff`` when BIST runs. The sweep erases the lists, but the
+       backlog bitmap, frame queue registers and prefetched pointer keep their values, so after xoff falls a count
+       of 0 wraps to 2,047, a BIST pattern is sent and cell 0 is freed twice.
+     - serious
+     - After BIST the queue reset clears ingress, lookup pipeline, queue manager, scheduler, reassembly and
+       management command state as ``rst_n`` does, before the sweep. BIST empties both serializers before it.
+     - bist (BIST with a backlog, then traffic)
+     - planned
+   * - 25
+     - An F5 OAM cell (PTI 101) on a frame-mode circuit in the middle of a three-cell frame entered the CRC and cell
+       count, so a good frame was freed as bad.
+     - serious
+     - On a frame-mode circuit only PTI 0xx is AAL5 data. PTI 1xx cells are dropped and counted before they change
+       the frame.
+     - frames (OAM cell in mid-frame)
+     - planned
+   * - 26
+     - A cell-mode circuit with 100 cells queued under ``cb_xoff`` is closed and reused with a new label. Close freed
+       only a partial frame, so the old cells left under the new label.
+     - serious
+     - Close-circuit frees a cell-mode circuit's whole queue and clears its backlog bit before the reply.
+     - mgmt (close with a backlog, immediate reuse)
+     - planned
+   * - 27
+     - The plan did not say where xoff stops a bus. Pausing within a byte or two, at the end of the cell or at the
+       end of the frame (over 800 bytes) are all readings of it, and the reused board's receiver overflows on the
+       wrong one. If xoff held a frame, BIST would never start.
+     - serious
+     - Each bus stops at the next byte, at most 2 bytes after the xoff edge (3 when the edge falls in the
+       synchronizer's setup window), and resumes with the next byte. BIST aborts a transfer that xoff holds.
+     - xoff (mid-cell and mid-frame); bist (BIST under xoff)
+     - planned
+   * - 28
+     - With a synchronized ``trst_n`` release the TAP stays in reset for two tck edges after ``trst_n`` rises, so a
+       tester sending 0, 1, 0, 0 on ``tms`` ends in Run-Test/Idle and cannot read IDCODE.
+     - serious
+     - ``trst_n`` resets the TAP asynchronously and its release is not synchronized. ``tms`` must be high while
+       ``trst_n`` rises.
+     - jtag (IDCODE read from the first tck edge after release)
+     - planned

@@ -1,0 +1,775 @@
+barnacle-qm interface
+=====================
+
+barnacle-qm has three byte buses on its south edge: the line receive bus from the framer, and the frame bus and
+the cell bus towards the host and the switch. It is configured in-band by command cells on a reserved label and
+answers with reply frames. JTAG gives access to the boundary register and to memory BIST. This document gives
+everything that can be seen at the ports and registers, and the outcome wherever two requests meet on one address
+or resource. The chip's organization is given in :doc:`specification`.
+
+Bytes are numbered from 0 in the order in which they cross the pins, and bit 7 of a byte is its most significant
+bit. Within a cell, bytes 0 to 3 are the header, byte 4 is the HEC and bytes 5 to 52 are payload bytes 0 to 47.
+
+
+Ports
+-----
+
+Timing budgets are given at the pins. An input budget is the time after the clock edge at which the input settles
+(maximum) and the time to which it holds (minimum). An output budget is the window after the forwarded clock's rising
+edge in which the output may change. Every output drives a board load of 10 pF. Reset values apply while ``rst_n``
+is low, and for the JTAG pads while ``trst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 10 32 12 26
+
+   * - port
+     - dir
+     - clock
+     - timing budget
+     - reset value
+     - pad cell
+   * - ``clk``
+     - in
+     -
+     - 10 ns, 300 ps setup and 50 ps hold uncertainty
+     -
+     - sg13g2_IOPadIn
+   * - ``rst_n``
+     - in
+     - async
+     - asserted asynchronously, released through a synchronizer, low for at least 40 ns
+     -
+     - sg13g2_IOPadIn
+   * - ``rx_clk``
+     - in
+     -
+     - 12.86 ns (77.76 MHz), asynchronous to clk
+     -
+     - sg13g2_IOPadIn
+   * - ``rx_data[7:0]``
+     - in
+     - rx_clk
+     - settles 5.5 ns after the rising edge at most, holds 1.0 ns after it at least
+     -
+     - sg13g2_IOPadIn
+   * - ``rx_valid``
+     - in
+     - rx_clk
+     - as ``rx_data``
+     -
+     - sg13g2_IOPadIn
+   * - ``rx_parity``
+     - in
+     - rx_clk
+     - as ``rx_data``
+     -
+     - sg13g2_IOPadIn
+   * - ``fb_data[7:0]``
+     - out
+     - fb_clk
+     - changes between 1.0 and 5.5 ns after the rising edge of ``fb_clk`` (4.5 ns setup, 1.0 ns hold)
+     - 0
+     - sg13g2_IOPadOut16mA
+   * - ``fb_sop``, ``fb_eop``, ``fb_err``, ``fb_valid``
+     - out
+     - fb_clk
+     - as ``fb_data``
+     - 0
+     - sg13g2_IOPadOut16mA
+   * - ``fb_clk``
+     - out
+     -
+     - clk forwarded from the root of its tree
+     - running
+     - sg13g2_IOPadOut16mA
+   * - ``fb_xoff``
+     - in
+     - async
+     - synchronized by two flops on clk
+     -
+     - sg13g2_IOPadIn
+   * - ``cb_data[7:0]``
+     - out
+     - cb_clk
+     - changes between 1.0 and 5.5 ns after the rising edge of ``cb_clk`` (4.5 ns setup, 1.0 ns hold)
+     - 0
+     - sg13g2_IOPadOut16mA
+   * - ``cb_soc``, ``cb_valid``
+     - out
+     - cb_clk
+     - as ``cb_data``
+     - 0
+     - sg13g2_IOPadOut16mA
+   * - ``cb_parity``
+     - out
+     - cb_clk
+     - as ``cb_data``
+     - 1
+     - sg13g2_IOPadOut16mA
+   * - ``cb_clk``
+     - out
+     -
+     - clk forwarded from the root of its tree
+     - running
+     - sg13g2_IOPadOut16mA
+   * - ``cb_xoff``
+     - in
+     - async
+     - synchronized by two flops on clk
+     -
+     - sg13g2_IOPadIn
+   * - ``test_mode``
+     - in
+     - static
+     - 0 in functional use, 1 for scan
+     -
+     - sg13g2_IOPadIn
+   * - ``scan_en``
+     - in
+     - clk
+     - 0 in functional use, and in scan an input delay of up to 16 ns against clk and rx_clk at 40 ns
+     -
+     - sg13g2_IOPadIn
+   * - ``tck``
+     - in
+     -
+     - 100 ns, asynchronous
+     -
+     - sg13g2_IOPadIn
+   * - ``tms``, ``tdi``
+     - in
+     - tck
+     - input delay up to 40 ns after the rising edge of ``tck``, sampled on the next rising edge
+     -
+     - sg13g2_IOPadIn
+   * - ``trst_n``
+     - in
+     - async
+     - asserted and released asynchronously, low for at least 50 ns, with ``tms`` high while it rises
+     -
+     - sg13g2_IOPadIn
+   * - ``tdo``
+     - out
+     - tck
+     - launched on the falling edge, output delay 40 ns: valid 40 ns before the next rising edge
+     - high impedance
+     - sg13g2_IOPadTriOut16mA
+   * - ``lcd_alarm``
+     - out
+     - clk
+     - status level, valid 40 ns (4 clk cycles) after it changes
+     - 1
+     - sg13g2_IOPadOut4mA
+
+In test mode ``rx_data[k]`` is the scan-in and ``cb_data[k]`` the scan-out of chain k. In shift and capture, with
+clk and rx_clk at 40 ns, the scan inputs have an input delay of up to 16 ns and the bus outputs an output delay of
+16 ns, both against clk. Under EXTEST the boundary register drives every output pad except ``tdo``.
+
+
+Line receive
+------------
+
+The framer delivers the SONET payload as a byte stream on ``rx_data``, sampled on the rising edge of ``rx_clk``.
+Only bytes with ``rx_valid`` high are used, and a byte with ``rx_valid`` low is ignored entirely. Cells may start at
+any byte, and the chip finds the cell boundaries itself.
+
+``rx_parity`` makes the nine bits of ``rx_data`` and ``rx_parity`` odd. A byte with bad parity is counted
+(``rx_parity_errors``) and used as received.
+
+Cell delineation follows ITU-T I.432 in byte mode. The HEC is the CRC-8 of header bytes 0 to 3 with generator
+x^8 + x^2 + x + 1, exclusive-ored with 0x55.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - state
+     - checks
+     - leaves
+   * - HUNT
+     - the HEC at every byte position
+     - to PRESYNC at the first correct HEC
+   * - PRESYNC
+     - the HEC at each following cell boundary
+     - to SYNC after 6 consecutive correct HECs (DELTA), to HUNT at one incorrect HEC
+   * - SYNC
+     - the HEC of every cell, with correction
+     - to HUNT after 7 consecutive incorrect HECs (ALPHA), counted in ``delineation_losses``
+
+Cells are passed on only in SYNC, and the cell whose header completes PRESYNC is not passed on, so the first cell
+passed on is the eighth counted from the first correct HEC. No header is corrected in HUNT or PRESYNC. In SYNC the
+receiver starts in correction mode, in which a header with a single-bit error is corrected and passed on
+(``hec_corrected``) and a header with more errors is discarded. After any errored header it is in detection mode, in
+which every errored cell is discarded. An error-free header returns it to correction mode. Every errored header
+counts towards ALPHA, a corrected one included. Discarded cells count ``hec_discards``, including the seventh
+errored cell that ends SYNC.
+
+The payload is descrambled by the self-synchronizing x^43 + 1 descrambler: each payload bit is exclusive-ored with
+the received bit 43 positions earlier, bits taken most significant first. Only the 48 payload bytes of each cell pass
+through it, and header bytes do not advance it. It runs in PRESYNC and SYNC, so it is settled when SYNC is reached.
+
+A cell with VPI 0 and VCI 0, whatever its PTI and CLP, is an idle or unassigned cell. It is discarded and counted
+(``idle_cells``).
+
+The header has the NNI format:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - byte
+     - content
+   * - 0
+     - VPI 11:4
+   * - 1
+     - VPI 3:0 in bits 7:4, VCI 15:12 in bits 3:0
+   * - 2
+     - VCI 11:4
+   * - 3
+     - VCI 3:0 in bits 7:4, PTI in bits 3:1, CLP in bit 0
+   * - 4
+     - HEC
+
+``lcd_alarm`` is 1 while line receive is not in SYNC or rx_clk is lost, and 0 otherwise. It is registered on clk
+and follows the line state after a synchronizer of two clk cycles. A line clock that shows no edge for 64 clk cycles
+(640 ns) is lost. ``lcd_alarm`` then rises within about 0.7 us of the last edge, the cell being assembled is
+discarded, and when the clock returns the delineation starts again in HUNT. Cells already in the receive FIFO are
+delivered.
+
+A cell that finds fewer than seven free words in the receive FIFO at its header is dropped whole (``fifo_drops``).
+This happens only when the core is held off, for instance during BIST or when rx_clk runs faster than specified.
+
+
+Cell bus
+--------
+
+Every cell of a cell-mode circuit leaves on the cell bus as 53 bytes, one per rising edge of ``cb_clk`` while
+``cb_valid`` is high. ``cb_soc`` is high with byte 0 only. ``cb_parity`` makes ``cb_data`` and ``cb_parity`` odd in
+every cycle, whether ``cb_valid`` is high or not. Cells may follow each other without a gap, and ``cb_valid`` may be
+low between the bytes of a cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - byte
+     - content
+   * - 0
+     - outgoing VPI 11:4 (``cb_soc`` high)
+   * - 1
+     - outgoing VPI 3:0, outgoing VCI 15:12
+   * - 2
+     - outgoing VCI 11:4
+   * - 3
+     - outgoing VCI 3:0, PTI and CLP as received
+   * - 4
+     - HEC over bytes 0 to 3, CRC-8 exclusive-ored with 0x55
+   * - 5 to 52
+     - payload bytes 0 to 47, descrambled, as received
+
+The outgoing VPI and VCI are read from the circuit's configuration when the cell is dequeued. PTI and CLP are those
+of the received cell, after header correction. Cells of one circuit leave in the order in which they were received.
+Circuits with queued cells are served in round robin, one cell each.
+
+
+Frame bus
+---------
+
+Every good AAL5 frame and every management reply leaves on the frame bus as its user data followed by its 4-byte
+outgoing label, one byte per rising edge of ``fb_clk`` while ``fb_valid`` is high. Pad and trailer are not sent.
+``fb_sop`` is high with the first byte and ``fb_eop`` with the last label byte. ``fb_valid`` may be low between the
+bytes of a frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - byte
+     - content
+     - control
+   * - 0
+     - user data byte 0
+     - ``fb_sop``
+   * - 1 to L-1
+     - user data bytes 1 to L-1, L from the trailer's length field
+     -
+   * - L
+     - outgoing VPI 11:4
+     -
+   * - L+1
+     - outgoing VPI 3:0, outgoing VCI 15:12
+     -
+   * - L+2
+     - outgoing VCI 11:4
+     -
+   * - L+3
+     - outgoing VCI 3:0, then 0000 (PTI 0, CLP 0)
+     - ``fb_eop``
+
+The label bytes are the circuit's outgoing label in header bytes 0 to 3, with PTI and CLP zero. The label is the one
+configured when the frame's last cell was enqueued. Frames leave in the order in which their last cells were
+enqueued, replies included.
+
+A frame-mode circuit accepts cells with PTI 0xx as AAL5 data, and the frame ends at a cell with PTI bit 0 set. A
+cell with PTI 1xx (OAM or resource management) on a frame-mode circuit is dropped before it changes the frame
+(``oam_drops``). At the end of the frame the CRC-32 over the whole frame, trailer included, must leave the residue
+0xC704DD7B, and the frame must have the smallest number of cells that holds its L user bytes and the 8-byte
+trailer, with L from 1 to 65,535.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - CRC and length good
+     - sent, ``frames_good``, then ``frames_sent`` when its last byte leaves
+   * - CRC wrong
+     - freed, ``frame_crc_errors``
+   * - length 0 or cell count wrong
+     - freed, ``frame_length_errors``
+   * - a cell finds the cells of unfinished frames at the frame cap
+     - the partial frame is freed, ``frame_cap_drops``, and the circuit discards its cells up to and including the
+       next end-of-frame cell
+   * - a cell finds no free buffer
+     - the partial frame is freed, ``buffer_drops``, and the circuit discards up to and including its end-of-frame
+       cell
+   * - a partial frame idle longer than the frame timeout
+     - freed by the timeout sweep, ``frame_timeouts``
+
+``fb_err`` is 1 only with ``fb_eop``, and only on an aborted frame, which the receiver must discard. A frame is
+aborted when memory BIST starts while it is on the bus: the bytes of the cell that the serializer holds are sent if
+``fb_xoff`` is low, and the frame then ends with one byte of data 0 with ``fb_valid``, ``fb_eop`` and ``fb_err``
+high. If ``fb_xoff`` is high when BIST starts, the transfer is cut where it stopped, and the aborting byte is sent
+once ``fb_xoff`` is low again, before any later frame. A frame cut by ``rst_n`` is not completed and gets no
+aborting byte, so the receiver must also discard a frame that is followed by ``fb_sop`` before its ``fb_eop``.
+
+
+Flow control
+------------
+
+``fb_xoff`` stops the frame bus and ``cb_xoff`` stops the cell bus. Each is asynchronous and passes a two-flop
+synchronizer on clk. The bus stops at the next byte boundary, wherever it is in a cell or frame:
+
+- ``*_valid`` is low from the third rising edge of clk after the first edge that samples xoff high. So at most 2
+  bytes follow the rising edge of xoff at the pin when it is set up to a clk edge, and at most 3 when the edge falls
+  inside the first flop's setup and hold window.
+- While stopped, ``*_valid`` is low and the other outputs keep their values.
+- After xoff falls, with the same latency, the bus resumes with the byte after the last one sent. No byte is lost
+  or repeated.
+- An xoff pulse shorter than one clk period may be missed.
+
+xoff is ignored while ``rst_n`` is low. A transfer stopped by xoff when BIST starts is aborted, as above for the
+frame bus. On the cell bus the cut cell is not completed, and the next cell starts with ``cb_soc``, so the receiver
+must discard a cell of fewer than 53 bytes.
+
+The host must size its receive space for 3 bytes after it raises xoff. When a bus is held off long enough, the
+buffer fills and received cells are dropped (``buffer_drops``).
+
+
+Reset at the ports
+------------------
+
+While ``rst_n`` is low, and until the clk domain's synchronizer releases it, every bus output is at its reset value:
+``*_valid``, ``*_sop``, ``*_eop``, ``fb_err``, ``cb_soc`` and the data are 0, and ``cb_parity`` is 1. The forwarded
+clocks run. ``lcd_alarm`` is 1. Bus outputs change only on clock edges, so a cell or frame in progress is cut at a
+byte boundary, and it is not completed after release.
+
+Line receive ignores ``rx_data`` until its own synchronizer releases, two rx_clk edges after ``rst_n`` rises. The
+core accepts no cell until the initialization sweep has ended, at most 1,030 clk cycles after ``rst_n`` rises, and
+cells that reach it earlier are counted in ``sweep_drops``. Both buses stay idle until then.
+
+``trst_n`` resets only the TAP. ``rst_n`` does not reset the TAP, and ``trst_n`` does not reset the core or stop
+BIST. After BIST the queue logic is reset internally and the initialization sweep runs again. The ports behave as
+after ``rst_n``, except that the counters, the frame cap, the frame timeout and the BIST status are kept.
+
+
+Management
+----------
+
+The host sends command cells on the management label, VPI 0 and VCI 31, which is fixed. A management cell is
+recognized before the lookup, so a table entry for that label has no effect. PTI and CLP of a management cell are
+ignored. A management cell is executed completely before the next received cell is taken from the receive FIFO,
+and after every earlier cell has been enqueued or dropped, so its commands act in line order with the cells around
+it.
+
+A command cell carries up to five 8-byte command words in payload bytes 0 to 39, each sent most significant byte
+first. Bytes 40 to 47 are ignored. The commands run in order, and the list ends at the first word with opcode 0 or
+after five words. An error does not stop the list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - bits
+     - field
+     - content
+   * - 63:60
+     - opcode
+     - 0 end of list, 1 write, 2 read, 3 close circuit, other values are an error
+   * - 59:44
+     - address
+     - register or table address
+   * - 43:0
+     - data
+     - write data, least significant bits used, ignored by read and close
+
+The reply is a one-cell AAL5 frame on the frame bus with 40 bytes of user data and the label VPI 0, VCI 31. It holds
+the five command words as executed, in the same positions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - content
+   * - 63
+     - 1 if the command failed
+   * - 62:60
+     - opcode bits 2:0 as sent
+   * - 59:44
+     - address as sent
+   * - 43:0
+     - the data read, zero-extended, after a successful read, and otherwise the data as sent
+
+Words after the end of the list are all zero in the reply. Every management cell gets exactly one reply, an empty
+list included. Its 44 bytes on the frame bus are the five reply words (bytes 0 to 39) and the label bytes 0x00,
+0x00, 0x01 and 0xF0. A command fails, and changes nothing, for an unknown opcode, an unknown address, a write to a
+read-only register, a CAM address at or beyond the number of CAM entries, a close outside the circuit range, and a
+circuit write that changes the mode of a circuit whose queue or partial frame is not empty.
+
+A reply needs one buffer cell. Received cells can only take a buffer while more than two cells are free, so two cells
+are always left for replies. If no cell at all is free, the management cell is dropped without being executed
+(``mgmt_drops``). Otherwise it is counted in ``mgmt_cells`` before its commands run, so a read of that counter
+includes the cell itself.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 58
+
+   * - address
+     - access
+     - reset
+     - content
+   * - 0x0000 to 0x07FF
+     - read, write
+     - valid 0
+     - lookup way entries: way = address bits 10:9, index = address bits 8:0
+   * - 0x0800 to 0x081F
+     - read, write
+     - valid 0
+     - CAM entries 0 to 31, where entries at or beyond the number of CAM entries fail
+   * - 0x1000 to 0x13FF
+     - read, write, close
+     - closed, zero
+     - circuit configuration of circuit 0 to 1,023
+   * - 0x2000
+     - read
+     - 0x0B0C01nn
+     - ID: part 0x0B0C in bits 31:16, version 1 in bits 15:8, number of CAM entries nn in bits 7:0
+   * - 0x2001
+     - read, write
+     - 512
+     - frame cap, bits 10:0
+   * - 0x2002
+     - read, write
+     - 0 (off)
+     - frame timeout, bits 7:0, in sweep periods of 24,576 clk cycles
+   * - 0x2003
+     - read
+     -
+     - free cells, bits 10:0
+   * - 0x2004
+     - read
+     - 0
+     - cells held by unfinished frames, bits 10:0
+   * - 0x2005
+     - read
+     -
+     - status: bits 1:0 delineation state (0 HUNT, 1 PRESYNC, 2 SYNC), bit 2 clock lost, bit 3 initialization
+       running
+   * - 0x2100 to 0x2113
+     - read
+     - 0
+     - counters 0 to 19, bits 31:0
+
+Every other address fails. Data bits above a register's width are ignored on a write and read as 0.
+
+Lookup entries
+~~~~~~~~~~~~~~
+
+A way entry and a CAM entry have the same format. The host places each circuit's label either in one of the four
+ways, at the index given by that way's hash of the label, or in a CAM entry. The hashes are given in
+:doc:`units/lookup_hash`. An entry written at another index never matches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - 38
+     - valid
+   * - 37:26
+     - VPI
+   * - 25:10
+     - VCI
+   * - 9:0
+     - circuit
+   * - 43:39
+     - ignored on write, 0 on read
+
+A received cell's label is looked up in ways 0 to 3 and then in CAM entries 0 upward, and the first valid entry
+with the same VPI and VCI gives the circuit. A cell with no matching entry is dropped (``lookup_misses``). The way
+and CAM entries are cleared by the initialization sweep after ``rst_n`` and after BIST.
+
+Circuit configuration
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - content
+   * - 40:30
+     - count
+     - read only: cells queued on a cell-mode circuit, or cells of the partial frame of a frame-mode circuit
+   * - 29:28
+     - mode
+     - 0 closed, 1 cell, 2 frame (AAL5), 3 reserved and treated as closed
+   * - 27:16
+     - VPI
+     - outgoing VPI
+   * - 15:0
+     - VCI
+     - outgoing VCI
+
+Cells on a closed circuit are dropped (``closed_drops``). A write that keeps the mode changes the label at once,
+and the new label applies to every cell dequeued after it, including cells already queued. A write that changes the
+mode fails unless the circuit's queue and partial frame are empty. An accepted mode change clears the circuit's
+reassembly state. Close keeps the outgoing label.
+
+Close circuit (opcode 3 at 0x1000 + circuit) frees the circuit's queued cells (cell mode) or its partial frame
+(frame mode), clears its discard state and sets its mode to closed, all before the reply is sent. To reuse a circuit
+for another connection, the host removes the lookup entry, closes the circuit and then writes the new
+configuration.
+
+Registers
+~~~~~~~~~
+
+The frame cap limits the cells held by all unfinished frames together. A frame-mode cell that is not the last of its
+frame and finds that many cells held frees its circuit's partial frame. The frame timeout, when not 0, frees a
+partial frame that has received no cell for that many sweep periods. The timeout sweep visits one circuit per round,
+so a sweep period is 1,024 rounds of 24 cycles, and a partial frame is freed more than T and less than T+2 periods
+after its last cell. The circuit does not then discard, so later cells of the freed frame start a new partial frame,
+which fails its check at its end-of-frame cell. Free cells counts the cells that are free when the command runs, not
+counting the cell that holds the reply, so it reads 1,023 on an idle chip. Cells held by unfinished frames counts
+the cells in partial frames.
+
+Counters
+~~~~~~~~
+
+Every counter has 32 bits, wraps, is read only and is cleared by ``rst_n`` alone. Counters 0 to 5 count in the
+rx_clk domain and are read through a snapshot taken after the management cell has arrived, so a cell that arrives
+before the snapshot may already be counted. A read of counters 0 to 5 fails while the line clock is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - number
+     - name
+     - counts
+   * - 0
+     - ``rx_parity_errors``
+     - bytes with ``rx_valid`` high and even parity
+   * - 1
+     - ``hec_corrected``
+     - cells in SYNC whose header was corrected
+   * - 2
+     - ``hec_discards``
+     - cells in SYNC discarded for a header error
+   * - 3
+     - ``delineation_losses``
+     - changes from SYNC to HUNT
+   * - 4
+     - ``idle_cells``
+     - cells with VPI 0 and VCI 0 discarded in SYNC
+   * - 5
+     - ``fifo_drops``
+     - cells dropped because the receive FIFO was full
+   * - 6
+     - ``lookup_misses``
+     - cells with no matching lookup entry
+   * - 7
+     - ``closed_drops``
+     - cells on a closed or reserved circuit
+   * - 8
+     - ``buffer_drops``
+     - cells that found two or fewer free cells
+   * - 9
+     - ``oam_drops``
+     - cells with PTI 1xx on a frame-mode circuit
+   * - 10
+     - ``frames_good``
+     - frames that passed their CRC and length checks
+   * - 11
+     - ``frame_crc_errors``
+     - frames freed for a wrong CRC
+   * - 12
+     - ``frame_length_errors``
+     - frames freed for a wrong length or cell count
+   * - 13
+     - ``frame_cap_drops``
+     - partial frames freed at the frame cap
+   * - 14
+     - ``frame_timeouts``
+     - partial frames freed by the timeout
+   * - 15
+     - ``cells_sent``
+     - cells completed on the cell bus
+   * - 16
+     - ``frames_sent``
+     - frames completed on the frame bus, replies included
+   * - 17
+     - ``mgmt_cells``
+     - management cells executed
+   * - 18
+     - ``mgmt_drops``
+     - management cells dropped for want of a buffer
+   * - 19
+     - ``sweep_drops``
+     - cells dropped during the initialization sweep
+
+The cells that a frame-mode circuit discards after a frame cap or buffer drop, up to its end-of-frame cell, are not
+counted.
+
+
+JTAG
+----
+
+The TAP follows IEEE 1149.1. ``tdo`` changes on the falling edge of ``tck`` and is driven only in Shift-IR and
+Shift-DR. The instruction register has 4 bits and captures 0001.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 20 48
+
+   * - instruction
+     - code
+     - data register
+     - action
+   * - EXTEST
+     - 0000
+     - boundary, 43 bits
+     - the boundary register drives the output pads and captures the input pads
+   * - IDCODE
+     - 0001
+     - IDCODE, 32 bits
+     - selected after ``trst_n`` and in Test-Logic-Reset
+   * - SAMPLE/PRELOAD
+     - 0010
+     - boundary, 43 bits
+     - captures the pads without disturbing them, loads the update stage
+   * - MBIST_RUN
+     - 1000
+     - bypass, 1 bit
+     - starts memory BIST at Update-IR
+   * - MBIST_STATUS
+     - 1001
+     - status, 14 bits
+     - captures the BIST status at Capture-DR
+   * - BYPASS
+     - 1111 and every other code
+     - bypass, 1 bit
+     -
+
+The IDCODE is 0x10B0C001: version 1 in bits 31:28, part number 0x0B0C in bits 27:12, manufacturer 0 in bits 11:1
+and bit 0 set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - MBIST_STATUS bit
+     - content
+   * - 13
+     - done: 1 when the last run and the initialization sweep after it have ended
+   * - 0 to 5
+     - fail of payload banks 0 to 5
+   * - 6
+     - fail of the descriptor memory
+   * - 7
+     - fail of the reassembly memory
+   * - 8
+     - fail of the link memory
+   * - 9 to 12
+     - fail of lookup ways 0 to 3
+
+Bit 0 is shifted out first. A fail bit is 1 when a read of that macro differed from the expected value, and the fail
+bits are valid while done is 1 and read 0 while done is 0. Done is 0 from the start of a run until it ends, and
+after ``rst_n`` until the first run. An MBIST_RUN during a run is ignored. The BIST procedure is given in
+:doc:`specification`.
+
+The boundary register has one cell on every signal pad except the five JTAG pads, 43 in all. An input cell captures
+its pad. An output cell captures the core's value and, under EXTEST, drives its pad from the update stage. The cell
+order, from ``tdi`` to ``tdo``, is given in the BSDL file ``views/barnacle_qm.bsd``.
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - requests
+     - outcome
+   * - management write to a lookup entry against the lookup of a received cell
+     - line order: cells before the management cell are looked up with the old entry, cells after it with the new
+       one, because the management cell completes before the next cell is taken from the FIFO
+   * - enqueue against dequeue of one circuit
+     - the descriptor is forwarded between the two, and the dequeue sees the enqueued cell if the cell is in the
+       queue at
+       the dequeue's descriptor read, otherwise the cell leaves at the circuit's next turn
+   * - splice of a good frame against the frame streamer at the frame queue's tail
+     - the streamer takes the next head from the head register, so the new frame is sent right after the one in
+       progress, and no frame is lost or sent twice
+   * - management reply against received cell
+     - the reply takes the enqueue slot first, and the received cell waits in its pending-enqueue register
+   * - management circuit write against queue operations on that circuit
+     - both take effect: queue operations change only head, tail and count, the write changes only label and mode
+   * - mode change against a non-empty queue or partial frame
+     - refused: the command fails and nothing changes
+   * - label change against queued cells of a cell-mode circuit
+     - the queued cells leave with the new label
+   * - close-circuit against cells in flight
+     - Queued cells and the partial frame are freed before the reply. A cell already in a serializer is completed.
+       Cells of the circuit enqueued after the close are dropped as closed. Frames already spliced onto the frame
+       queue are sent with the label that they were spliced with.
+   * - timeout sweep against a new cell of the same partial frame
+     - A cell enqueued in the round of the sweep step renews the frame's age first, so the frame is not freed. A
+       cell arriving after the frame was freed starts a new partial frame, which fails its check.
+   * - management read against a dequeue of the same circuit
+     - the read returns the count after the dequeue of the same round
+   * - frame cap reached by two circuits at once
+     - each cell is judged in its own enqueue slot, in line order
+   * - counter read against the event it counts
+     - the order is free: the read returns the value before or after the event
+   * - two commands of one cell on one address
+     - in command order
+   * - xoff against the start of a cell or frame
+     - as for any other byte: the first byte is sent or held according to the latency above
+   * - BIST start against traffic
+     - Receive stops and cells are dropped at the receive FIFO (``fifo_drops``). The current round ends, transfers
+       end or are aborted as above, and all queues and configuration are lost.
+   * - MBIST_RUN against a running BIST
+     - ignored
+   * - ``trst_n`` against a running BIST
+     - BIST runs on, and only the TAP is reset

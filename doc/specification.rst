@@ -1,0 +1,777 @@
+barnacle-qm specification
+=========================
+
+barnacle-qm receives an OC-12 ATM cell stream from a SONET framer, finds the circuit of each cell, stores the cell
+in a shared buffer of 1,024 cells and sends it out again. A cell-mode circuit sends each cell with a translated
+header on the cell bus. An AAL5 circuit collects its cells into a frame, checks the frame and sends it whole on the
+frame bus. The host configures the chip with cells on a reserved management label and reads the replies as frames.
+
+The chip is built in IHP SG13G2 as one flat level, ``barnacle_qm``, with 68 pads, 13 SRAM macros and about 32,000
+standard cells. The top module of the same name holds the pad ring, the TAP with its boundary register, the scan
+multiplexers and the core ``u_core`` (module ``qm_core``). Everything seen at the ports is specified in
+:doc:`interface`. The units are described in their own documents, listed in :doc:`index`.
+
+The design is flat because the 13 macros and 32,000 cells fit one placement and routing run, and because the pad
+ring, the boundary register and the bus timing are paths from pad to register that a partition would only split.
+Flat timing across levels is therefore the level's own timing.
+
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - unit
+     - clock
+     - function
+   * - line receive
+     - rx_clk
+     - parity check, HEC delineation (hunt, presync, sync), single-bit header correction, x^43+1 payload
+       descrambling, idle-cell discard, packing of each cell into one header word and six 64-bit payload words
+   * - receive FIFO
+     - rx_clk to clk
+     - 16 words of 64 bits with Gray pointers. A cell is written only if all seven words fit, and the write pointer
+       is published once per complete cell
+   * - ingress
+     - clk
+     - reads a whole cell from the FIFO, sends the header to the lookup, writes the six payload words into their
+       banks at a prefetched buffer pointer, computes the per-cell CRC-32 and holds up to two cells for their
+       enqueue slot
+   * - lookup
+     - clk
+     - four 512-entry ways, each with its own hash of VPI/VCI and read in parallel, and an overflow CAM of 16
+       entries. Hit or miss comes exactly 6 cycles after the request, within the 7 allowed.
+   * - queue manager
+     - clk
+     - per-circuit linked lists, free-list stack, frame queue, descriptor read-modify-write with forwarding,
+       backlog bitmap, the 24-cycle round, initialization and timeout sweeps
+   * - reassembly
+     - clk
+     - running CRC-32 per circuit by a 384-bit advance matrix, cell count against the trailer length, splice of a
+       good frame onto the frame queue, free of a bad one
+   * - egress scheduler
+     - clk
+     - round robin over the backlogged cell-mode circuits (two levels, 32 groups of 32)
+   * - cell egress
+     - clk
+     - header translation, HEC generation, 53 bytes per cell on the cell bus with odd parity
+   * - frame streamer
+     - clk
+     - walks the frame queue one link entry ahead, strips pad and trailer, ends each frame with its 4-byte
+       outgoing label
+   * - management
+     - clk
+     - command cells on the management label, table and register access, close-circuit, one-cell reply frames,
+       event counters
+   * - memory BIST
+     - clk
+     - one March C- sequencer driving a collar at each of the 13 macros, all at once
+   * - TAP and boundary register
+     - tck
+     - IEEE 1149.1 TAP, boundary register on every signal pad except the JTAG pads
+
+A cell travels as follows. Line receive finds the cell boundaries in the byte stream, corrects or discards
+errored headers, descrambles the payload and writes the cell into the receive FIFO as seven 64-bit words. The core
+takes a cell from the FIFO only when all seven words are present, so it never sees part of a cell. Ingress sends the
+header to the lookup and writes the payload straight into the six payload banks at a buffer pointer taken from the
+free list in advance, computing the cell's CRC-32 as the words pass. The cell then waits in one of two
+pending-enqueue registers until its enqueue slot, where the queue manager reads the circuit's descriptor and links
+the cell onto the circuit's queue. A missed or dropped cell is never enqueued, and its pointer is used for the next
+cell.
+
+A cell-mode circuit sets its bit in the backlog bitmap, and the egress scheduler picks backlogged circuits in
+round robin. The cell egress takes the outgoing label from the descriptor and PTI and CLP from the link entry,
+generates the HEC and sends 53 bytes. For an AAL5 circuit the reassembly combines each cell's CRC with the circuit's
+running CRC. The end-of-frame cell checks CRC and length, then splices the whole frame onto the frame queue if it is
+good, or pushes it onto the free list if it is bad. The frame streamer sends the frame's user data, strips pad and
+trailer, and ends the frame with its outgoing label, which the splice wrote into the last cell's stored trailer.
+
+A management cell is executed by the management unit between two received cells, so its table writes take effect
+in line order. Its reply is a one-cell AAL5 frame that takes the next enqueue slot ahead of received cells and goes
+out on the frame bus.
+
+
+Throughput
+----------
+
+The line carries an STS-12c payload of 599.04 Mb/s, one 53-byte cell per 707.8 ns, which is 70.8 core cycles. The
+framer forwards bytes at 77.76 MHz and marks payload bytes with ``rx_valid``. Even with ``rx_valid`` high in every
+cycle a cell takes 53 x 12.86 ns = 681.6 ns, or 68.2 core cycles.
+
+The queue manager accepts one enqueue and one dequeue every 24 cycles, 2.95 times the line's cell rate, so the
+buffer fills only when the buses are held off or unfinished frames hold it. The buses move one byte per cycle. A
+full cell takes 53 cycles on the cell bus and at most 48 on the frame bus (pad, trailer and label change this
+slightly), so the two buses together take one full cell per 1 / (1/53 + 1/48) = 25.2 cycles. The dequeue capacity
+therefore shows only when the frame bus carries short frames. With one-cell frames of at most 20 user bytes, a frame
+takes at most 24 bus cycles including its label, and the buses together could take one cell per 16.5 cycles, faster
+than the queue manager.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - rate
+     - core cycles per cell
+     - ratio to the round
+   * - line, STS-12c payload
+     - 70.8
+     - 2.95 x
+   * - line, ``rx_valid`` always high
+     - 68.2
+     - 2.84 x
+   * - overload run, rx_clk at 4 ns
+     - 21.2
+     - 0.88 x
+   * - cell bus, full cells
+     - 53
+     - 2.21 x
+   * - frame bus, full cells
+     - 48
+     - 2.00 x
+   * - both buses, full cells
+     - 25.2
+     - 1.05 x
+   * - both buses, frames of 20 bytes
+     - 16.5
+     - 0.69 x
+
+The overload run of the testbench drives rx_clk at 4 ns, faster than the enqueue slot, so that the enqueue rate
+is measured (``FIGURE enqueue_cycles``). The workload run drains a backlog over both buses with one-cell frames of
+at most 20 bytes and measures the dequeue rate (``FIGURE dequeue_cycles``). Both figures must be at most 24.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 18 22
+
+   * - clock
+     - source
+     - period
+     - uncertainty setup / hold
+     - domain
+   * - clk
+     - pad ``clk``
+     - 10 ns
+     - 300 / 50 ps
+     - core
+   * - rx_clk
+     - pad ``rx_clk``, from the framer, asynchronous to clk
+     - 12.86 ns (77.76 MHz)
+     - 350 / 50 ps
+     - line receive, FIFO write side
+   * - tck
+     - pad ``tck``, asynchronous
+     - 100 ns
+     - 300 / 50 ps
+     - TAP and boundary register
+   * - fb_clk, cb_clk
+     - clk forwarded through an output pad
+     - 10 ns
+     - 300 / 50 ps
+     - frame and cell bus outputs
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - mode
+     - clocks
+     - settings
+   * - func
+     - clk 10 ns, rx_clk 12.86 ns, tck 100 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST idle
+   * - shift
+     - clk and rx_clk at 40 ns, in phase
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - capture
+     - clk and rx_clk at 40 ns, in phase
+     - ``test_mode`` 1, ``scan_en`` 0
+   * - bist
+     - clk 10 ns, rx_clk 12.86 ns, tck 100 ns
+     - ``test_mode`` 0, BIST running (macro BIST ports selected)
+   * - jtag
+     - as func
+     - EXTEST, the boundary register drives the output pads
+
+There is no clock multiplexer. In test mode the tester drives ``clk`` and ``rx_clk`` in phase, and the scan chains
+pass between the two trees through lockup latches. The TCK domain is not scanned and is tested by its own JTAG test.
+Each mode has its own constraint file.
+
+The macros' clock pins are taken from the clk tree about 1.0 ns ahead of the register leaves at the slow corner
+(about 0.45 ns at the fast corner), with a macro clock slew of at most 0.2 ns. The macros' data and mask inputs need
+up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast corner, against a register clock-to-output of
+0.33 ns and 0.15 ns. The early clock meets that hold on about 3,500 macro inputs without delay cells, with about
+0.1 ns to spare at each corner after OCV, and gives the read path, whose slow-corner access time is 7.35 ns, the
+same time back. An offset of 0.7 ns would miss by about 0.1 ns and cost 4 to 8% of the cell area in hold buffers.
+
+
+Pads
+----
+
+The south row is fixed by the previous part, whose board is reused, and it sets the die width. From west to east,
+with bit 0 westmost in each bus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - slots
+     - group
+     - pads, west to east
+     - pad cell
+   * - 1 to 11
+     - line receive
+     - ``rx_data[0]`` to ``rx_data[7]``, ``rx_valid``, ``rx_parity``, ``rx_clk``
+     - sg13g2_IOPadIn
+   * - 12, 13
+     - IO supply
+     - IOVDD, IOVSS
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+   * - 14 to 27
+     - frame bus
+     - ``fb_data[0]`` to ``fb_data[7]``, ``fb_sop``, ``fb_eop``, ``fb_err``, ``fb_valid``, ``fb_clk``, ``fb_xoff``
+     - sg13g2_IOPadOut16mA, ``fb_xoff`` sg13g2_IOPadIn
+   * - 28, 29
+     - IO supply
+     - IOVDD, IOVSS
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+   * - 30 to 42
+     - cell bus
+     - ``cb_data[0]`` to ``cb_data[7]``, ``cb_soc``, ``cb_valid``, ``cb_parity``, ``cb_clk``, ``cb_xoff``
+     - sg13g2_IOPadOut16mA, ``cb_xoff`` sg13g2_IOPadIn
+
+The other 26 pads lie on the west, east and north edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - edge
+     - pads, from the south end (north edge from the west)
+     - purpose
+   * - west
+     - IOVDD, IOVSS, ``rst_n``, ``test_mode``, ``scan_en``, VDD, VSS, ``clk``, IOVDD, IOVSS
+     - reset and test control beside the south strip, core clock beside channel Q, one core supply pair
+   * - east
+     - IOVDD, IOVSS, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, VDD, VSS, ``lcd_alarm``, IOVDD, IOVSS
+     - JTAG beside the south strip, delineation alarm beside channel Q, one core supply pair
+   * - north
+     - VDD, VSS over payload bank 1, VDD, VSS over payload bank 3
+     - two core supply pairs over the payload banks
+
+Inputs use sg13g2_IOPadIn, ``tdo`` uses sg13g2_IOPadTriOut16mA and ``lcd_alarm`` uses sg13g2_IOPadOut4mA. The
+core is fed by 4 VDD and 4 VSS pads, and the pad ring by six IOVDD and IOVSS pairs, two on the south row and one at
+each end of the west and east edges. The IO pairs at the south end of the west and east edges lie next to the bus
+groups. Control pads face the south strip or channel Q, never a macro row, so that their nets enter the core where
+their logic is. Every pad with its position is listed in :doc:`pinout`, which is generated from the pad placement
+script.
+
+Bus outputs are timed against their forwarded clocks at the pins, with 4.5 ns setup and 1.0 ns hold at 10 pF, so
+data must reach the pin between 1.0 and 5.5 ns after the forwarded clock edge at every corner, less uncertainty.
+The 16 mA pad rises in 1.8 ns at the fast corner and 4.2 ns at the slow corner at 10 pF, and with 5% OCV on both
+pads the data edge could arrive up to 0.5 ns before the clock edge. The forwarded clock is therefore taken from the
+root of the clk tree through the same pad type as the data, and each bus output passes a fixed delay after its
+output register, about 1.1 to 1.5 ns at the fast corner. This keeps the lag between 1.05 ns at the fast corner and
+5.2 ns at the slow corner. The pads' output pins are listed as macro pins in the sign-off configuration, because
+their Liberty capacitance limits lie below the board load.
+
+
+Die size and floorplan
+----------------------
+
+The south row holds 42 pads of 80 um, 3,360 um. The kit's supply pads break its layout rules where they abut
+another pad, so each of the four supply pads in the row has a 1 um filler gap on both sides, six gaps in all, and
+the row is 3,366 um long. Two corner cells of 180 um and two bond pad and seal ring margins of 140 um make the die
+3,366 + 2 x 180 + 2 x 140 = 4,006 um wide. The pad ring is 180 um deep and the core ring with its gap takes 40 um
+on each side, so the core is 4,006 - 2 x (140 + 180 + 40) = 3,286 um wide.
+
+The core height follows from the 53% utilization. The 13 macros cover 2.792 mm2 and the standard cells about
+0.66 mm2 after scan replacement (an estimate), which needs 3.45 / 0.53 = 6.51 mm2 of core, or 1.98 mm at 3.286 mm
+wide, 524 cell rows of 3.78 um. The die is then 1.98 + 2 x 0.36 = 2.70 mm high, 4.006 x 2.700 mm in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 18 20 20
+
+   * - macro
+     - count
+     - size, um
+     - area each, mm2
+     - area, mm2
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 8
+     - 784.48 x 336.46
+     - 0.2639
+     - 2.112
+   * - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - 1
+     - 236.80 x 336.46
+     - 0.0797
+     - 0.080
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - 784.48 x 191.34
+     - 0.1501
+     - 0.600
+   * - total
+     - 13
+     -
+     -
+     - 2.792
+
+Four 784 um macros side by side take 3,138 um and leave about 148 um of a row, of which the gaps inside the two
+pairs take about 4 um. The macros are placed in three rows with their pin edges facing the logic that uses them, and
+vertical routing on Metal2 and Metal4 cannot cross them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - region, north to south
+     - height, um
+     - contents
+   * - row A
+     - 336
+     - payload banks 0 to 3, flush with the north core edge, pins facing south
+   * - channel Q
+     - 420
+     - queue manager, reassembly datapath, payload write and read registers, bus serializers, management, the
+       collars of rows A and B. The link macro stands at its east end, unrotated, pins facing the queue manager.
+   * - row B
+     - 336
+     - payload banks 4 and 5, descriptor, reassembly, mirrored so that their pins face north into channel Q
+   * - gap
+     - 60
+     - routing between rows B and C
+   * - row C
+     - 191
+     - lookup ways 0 to 3, pins facing south
+   * - south strip
+     - 633
+     - line receive and receive FIFO over the rx pads, lookup pipeline and CAM below row C, bus output registers
+       over their pads, BIST sequencer in the centre, TAP and boundary register along the pad ring
+
+Rows B and C are each placed as two pairs flush with the east and west core edges, so that one aligned central
+channel of 143.4 um carries every net that crosses them. At the 0.48 um track pitch of Metal2 and Metal4 the
+channel holds 298 vertical tracks per layer, 596 in all, and 588 beside the supply vias, for about 430 crossing
+nets: one 64-bit receive word bus, lookup requests
+and results, byte streams from the serializers to the bus output registers, the management port to the lookup
+tables, BIST, scan, resets and the clock trunks. The floorplan script counts these nets. Placement blockages keep
+cells out of the channel except for its repeaters. The placement of macros, pads and pins is described in
+:doc:`units/floorplan`.
+
+
+Memory map
+----------
+
+Every macro stands behind its wrapper (``sram_1024x64``, ``sram_1024x16`` or ``sram_512x64``), which registers the
+request and write data at the macro pins and registers the read data there too. A request in cycle t reaches the
+macro at the end of cycle t+1, and its read data is valid in cycle t+3. A write in cycle t is seen by a read
+requested in cycle t+1 or later. ``A_DLY`` is tied to 1. Functional and BIST ports are separate macro pins, selected
+by ``A_BIST_EN``, which changes only with one idle cycle before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 10 48
+
+   * - memory
+     - instance in u_core
+     - words
+     - word
+   * - payload
+     - ``u_mem_pay0`` to ``u_mem_pay5``
+     - 1024 x 64
+     - bank k holds payload bytes 8k to 8k+7 of the cell at that address, the first byte in bits 63:56
+   * - descriptor
+     - ``u_mem_desc``
+     - 1024 x 64
+     - one word per circuit: head 9:0, tail 19:10, count 30:20, discard 31, outgoing VCI 47:32, outgoing VPI
+       59:48, mode 61:60
+   * - reassembly
+     - ``u_mem_reas``
+     - 1024 x 64
+     - one word per circuit: running CRC 31:0 of the partial frame, sweep stamp 40:32
+   * - link
+     - ``u_mem_link``
+     - 1024 x 16
+     - one word per cell: next pointer 9:0, PTI 12:10, CLP 13. The next field can be written alone under its
+       bit mask
+   * - lookup
+     - ``u_mem_look0`` to ``u_mem_look3``
+     - 512 x 64
+     - one way each: valid 38, VPI 37:26, VCI 25:10, circuit 9:0
+
+Unlisted bits are zero. The descriptor's count is also the cell count of a partial frame, so the reassembly word
+needs no count, and a partial frame exists while the count is not zero. The use of each field is described in
+:doc:`units/qm`.
+
+Each payload address is one cell buffer, so a cell's 48 bytes lie at the same address in all six banks. In the
+last cell of an AAL5 frame bank 5 holds the trailer: byte 40 UU, byte 41 CPI, bytes 42 and 43 the length and bytes
+44 to 47 the CRC. The end-of-frame enqueue rewrites bytes 44 to 47 with the circuit's outgoing label (header bytes 1
+to 4 with PTI 0 and CLP 0), so the frame streamer finds the label in the slice that it reads anyway for the length.
+
+The free list and the frame queue thread through the link memory. The free list is a stack: a freed cell or a
+freed frame is pushed at its head, so it needs no tail pointer. The frame queue has head and tail registers, and a
+good frame is spliced onto its tail with one masked link write.
+
+The four lookup ways give 2,048 slots for 1,024 circuits. Each way has its own hash of the 28-bit label into a 9-bit
+index, defined in :doc:`units/lookup_hash`, and the host places each entry in a way at its hashed index, or in the
+overflow CAM. With one index shared by the four ways, 1,024 random labels leave 38 entries on average for the CAM,
+more than it can hold, so each way has a hash of its own. Way w takes its columns from the LFSR with a step of
+1, 3, 5 or 7, so the four hashes together have rank 28 and no two labels share their index in all four ways. The hash
+placement test of the model places 1,024 random labels for each of 20 seeds with 2.45 CAM entries on average and at
+most 6, and four runs of 1,024 consecutive VCIs with none.
+
+
+Queue manager round
+-------------------
+
+The descriptor, link and reassembly memories are single-port, so the queue manager runs a fixed round of 24 cycles
+in which every access has its own slot. Each round holds:
+
+- one enqueue, of a received cell or a management reply, the reply first
+- one dequeue, for the cell egress or the frame streamer, alternating when both are ready
+- the free of the cell dequeued in the previous round
+- one link read and one bank 5 read for the frame streamer's look-ahead
+- one management access to the descriptor memory
+- one step of the reassembly timeout sweep
+
+The slot table, with the cycle of every memory access and its forwarding, is given in the Round and slot table
+section of :doc:`units/qm`. Cycle 23 of each round accepts the enqueue and chooses the dequeue, the enqueue is
+modified in cycle 3 and written back in cycle 4, the dequeue reads its cell in cycle 5, and the management access
+is accepted in cycle 10 and written in cycle 15. Its ordering rules are these:
+
+- The enqueue's link write comes before the dequeue's link read of the same round, so a one-cell queue that is
+  enqueued and dequeued in one round does not lose the new cell.
+- Enqueue and dequeue of one circuit meet in one round, and the dequeue's descriptor read of cycle 1 comes before
+  the enqueue's write-back of cycle 4. The dequeue's modify stage in cycle 4 forwards the descriptor write issued in
+  that same cycle, field by field, when the circuit numbers match. The 10-bit compare is registered in the cycle
+  before, so the modify cycle holds only the select and the 11-bit count increment or decrement, registered on both
+  sides. No other bypass exists.
+- Queue operations write only the head, tail and count fields, and management writes only the label and mode
+  fields, each under its own bit masks. Forwarding works per field, so neither undoes the other.
+- The frame streamer never follows the look-ahead copy of the frame queue's tail cell. At that cell it takes the
+  next frame's head from the frame queue's head register, which the splice sets.
+- A cell goes back to the free list only after its last slice has been read.
+
+The payload banks are accessed per bank. Reads for the cell egress and the frame streamer have fixed slots, and each
+receive word is written to its bank in the next free cycle of that bank.
+
+
+Accesses that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - accesses
+     - outcome
+   * - enqueue and dequeue of one circuit, descriptor
+     - the dequeue sees the enqueued cell if the cell is in the queue at the dequeue's descriptor read, and forwarding
+       gives the read the last written fields
+   * - enqueue link write and dequeue link read of one cell
+     - the write comes first in the round
+   * - splice and frame streamer at the frame queue's tail
+     - the streamer takes the next head from the head register, so the new frame follows the old one with no stale
+       link read
+   * - management write and queue write-back, one descriptor
+     - both take effect, each on its own fields
+   * - management table write and lookup of a later cell
+     - line order: the management cell completes before the next cell is taken from the FIFO
+   * - management reply and received cell, enqueue slot
+     - the reply takes the slot, the received cell waits in its pending-enqueue register
+   * - mode change and a non-empty queue or partial frame
+     - the write is refused with the error bit and nothing changes
+   * - close-circuit and cells in flight
+     - queued cells and the partial frame are freed before the reply, and later cells of the circuit are dropped
+       as closed
+   * - freed cell and buffer prefetch
+     - the free list is a stack, so a push and a pop are in separate slots and both hold
+   * - cell dequeue and free of its buffer
+     - the free comes in the round after the last slice has been read
+   * - enqueue and timeout sweep, one circuit
+     - the enqueue of cycle 4 comes first, so the sweep of cycle 10 sees the new cell and its stamp
+   * - dequeue and management read, one circuit
+     - the management read of cycle 11 sees the dequeue's count and head
+   * - close and a circuit chosen for the next dequeue
+     - the close clears the backlog bit before the search, and a dequeue of an emptied circuit does nothing
+   * - ingress payload write and a fixed bank read slot
+     - the fixed slot wins, and the write waits for the next free cycle of that bank
+
+Their outcomes at the ports are given in the section on requests that meet in :doc:`interface`. Two Murphi models
+check these rules, one of the list operations as messages at two circuits and five cells (three for received cells
+and the two-cell reserve), and one of the descriptor and link pipeline cycle by cycle with its slots at two circuits
+and three cells. Both check ownership, order, frame boundaries and deadlock and passed. The Models section of
+:doc:`units/qm` gives their sizes and what they leave out.
+
+
+Resets
+------
+
+The chip has one reset pin for its functional logic, ``rst_n``, and one for the TAP, ``trst_n``. Inside, the
+reset of each domain is released by its own synchronizer, and two further resets act on part of the chip: the queue
+reset after BIST and the restart of line receive by the rx_clk monitor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 26 40
+
+   * - reset
+     - minimum length
+     - clears
+     - time to ready after release
+   * - ``rst_n``, clk domain
+     - 40 ns
+     - every clk register, BIST status, counters, management registers, the CAM
+     - 2 clk cycles of synchronizer, then the 1,024-cycle initialization sweep: cells are accepted no later than
+       clk cycle 1,030 after the rising edge of ``rst_n``
+   * - ``rst_n``, rx_clk domain
+     - 40 ns
+     - line receive (to HUNT), both FIFO pointers, rx-domain counters
+     - 2 rx_clk cycles of synchronizer, then delineation: the first cell passed on is the eighth counted from the
+       first correct HEC (about 5.6 us at line rate)
+   * - queue reset after BIST
+     - 1 clk cycle, internal
+     - ingress (not the FIFO read pointer), lookup pipeline, queue manager, scheduler, reassembly, management
+       command state
+     - the 1,024-cycle initialization sweep
+   * - rx_clk monitor
+     - 64 clk cycles without an rx_clk edge
+     - delineation and packing in line receive (not the FIFO write pointer)
+     - 2 rx_clk cycles after rx_clk returns, then delineation as after ``rst_n``
+   * - ``trst_n``
+     - 50 ns
+     - TAP state machine and instruction register (to IDCODE)
+     - the first rising edge of tck after release, with ``tms`` high while ``trst_n`` rises
+
+rst_n
+~~~~~
+
+``rst_n`` is asserted asynchronously in every flop of the clk and rx_clk domains and released through a two-flop
+reset synchronizer in each domain (``rst_clk_n`` and ``rst_rx_n``). Because assertion is asynchronous, the minimum
+length only has to cover the pad, the reset tree and the recovery of every flop. It is set at 40 ns, three rx_clk
+periods and four clk periods, so that a pulse of that length is seen in both domains at any phase of either clock.
+In test mode the raw ``rst_n`` drives the flops' resets, bypassing the synchronizers.
+
+In the clk domain the release of ``rst_clk_n`` and of the queue reset ``rst_queue_n`` starts the initialization
+sweep. The sweep takes 1,024 cycles, during which ingress drops every cell that it takes from the FIFO (counted as
+``sweep_drops``) and both buses stay idle. With the two synchronizer cycles and the three cycles in which ingress
+reads a header, the core accepts cells, including management cells, no later than clk cycle 1,030 after the rising
+edge of ``rst_n``.
+
+In the rx_clk domain line receive starts in HUNT, so ``lcd_alarm`` is 1 until SYNC is reached. SYNC follows the
+first correct HEC in HUNT and 6 more in PRESYNC, and the cells whose headers were checked before SYNC are not passed
+on, so the first cell passed on is the eighth counted from the first correct HEC, about 5.6 us at line rate. The
+first cells passed on after SYNC reach the core while the sweep is still running and are dropped. At line rate
+about 15 cells are lost in all after a reset.
+
+The two domains release independently. If rx_clk is stopped during reset, the rx_clk domain stays in reset until
+two rx_clk edges arrive, while the clk domain runs on and sees an empty FIFO. A reset that falls in the middle of a
+FIFO transfer clears both pointers at once, so no partial cell is seen after release. Bus outputs change only on
+clock edges, so a reset in the middle of a cell or frame cuts it at a clock boundary, and the cut cell or frame is
+not completed after release.
+
+Queue reset after BIST
+~~~~~~~~~~~~~~~~~~~~~~
+
+BIST overwrites every macro, so the lists, descriptors and tables are lost. At the end of BIST the BIST control
+clears ``rst_queue_n`` for one cycle. It resets ingress (but not the FIFO read pointer), the lookup pipeline, the
+queue manager with its frame queue and prefetched pointers, the scheduler with its backlog bitmap, the reassembly
+and the management command state exactly as ``rst_n`` does. The management registers, the counters and the BIST
+status are kept. The two bus serializers are not on the queue reset. The BIST control empties them before it clears
+the queue reset, and the frame serializer keeps the aborting byte that a frame cut under ``fb_xoff`` still owes, so
+that the byte is sent when ``fb_xoff`` falls, even after BIST. The initialization sweep then runs again, and the
+host must reload the lookup tables and the circuit configuration.
+
+rx_clk monitor
+~~~~~~~~~~~~~~
+
+A toggle flop on rx_clk is watched from the clk domain through a synchronizer. When it shows no edge for 64 clk
+cycles (640 ns), the clock is taken as lost: ``lcd_alarm`` is set within about 0.7 us of the last edge, and the
+delineation and packing logic of line receive is held in reset. The reset is asserted asynchronously and released
+through a synchronizer on rx_clk, so it ends two rx_clk edges after the clock returns. The cell that was being
+packed has not been published and is discarded, and the hunt starts again. The FIFO write pointer is not reset, so
+the cells already published are delivered. ``lcd_alarm`` stays set until SYNC is reached again.
+
+trst_n
+~~~~~~
+
+``trst_n`` resets the TAP state machine and its instruction register asynchronously, with IDCODE selected. Its
+release is not synchronized to tck, so the TAP follows ``tms`` from the first rising edge of tck after release, as
+IEEE 1149.1 requires. ``tms`` must be high while ``trst_n`` rises, so that the TAP stays in Test-Logic-Reset at
+that first edge whatever its timing. The minimum low time is 50 ns, half a TCK period. ``trst_n`` works with tck
+stopped. It does not affect BIST, which runs in the clk domain, and ``rst_n`` does not reset the TAP.
+
+
+Initialization sweep
+--------------------
+
+The sweep runs after every release of ``rst_queue_n``, that is after ``rst_n`` and after BIST. In each of its 1,024
+cycles it writes one address of each of the queue manager's memories:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - memory
+     - written
+   * - link
+     - the next pointer of every cell, threading all 1,024 cells onto the free list
+   * - descriptor
+     - every circuit cleared: empty queue, mode closed, label zero
+   * - reassembly
+     - every circuit cleared: no partial frame
+   * - lookup ways
+     - the valid bit of all 4 x 512 entries cleared
+
+The valid bits of the CAM entries, which are flops, are cleared when the sweep starts. At its end the free list
+holds 1,024 cells, the frame queue is empty, every circuit is closed and no lookup entry is valid. While the sweep
+runs, ``init_busy`` is high and is shown in the status register, ingress drops cells (``sweep_drops``), the buses
+stay idle and management cells are dropped like any other cell.
+
+
+Memory BIST
+-----------
+
+BIST runs March C- on all 13 macros at once through their BIST ports:
+
+    w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); r0
+
+with solid backgrounds. That is 10 operations per word, 10,240 cycles for the 1,024-word macros. The 512-word
+macros run the test twice in the same time, so every macro is accessed in every cycle and the BIST phase draws the
+full power on which the power grid is judged. Each collar compares the read data locally and keeps a sticky fail bit.
+
+BIST is started and read through the TAP:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - step
+     - action
+     - time
+   * - 1
+     - reset the TAP (``trst_n`` low, or five tck cycles with ``tms`` high)
+     -
+   * - 2
+     - shift the instruction MBIST_RUN (1000) into the IR, which starts BIST at Update-IR
+     - synchronized into clk within 3 clk cycles
+   * - 3
+     - the BIST control stops ingress and the queue manager after their current cell and round, aborts a bus
+       transfer that its xoff holds, and raises ``A_BIST_EN`` with an idle cycle on each side
+     - at least 64 clk cycles
+   * - 4
+     - March C- on all macros, one idle cycle after ``A_BIST_EN`` falls
+     - 10,240 clk cycles
+   * - 5
+     - queue reset and initialization sweep, after which done rises
+     - 1,024 clk cycles
+   * - 6
+     - after at least 12,000 clk cycles (120 us, 1,200 tck cycles at 10 MHz), shift the instruction MBIST_STATUS
+       (1001), capture and shift out 14 bits
+     -
+   * - 7
+     - the macros pass when done is 1 and all 13 fail bits are 0, and if done is 0, step 6 is repeated
+     -
+
+BIST takes about 11,400 clk cycles from Update-IR to done, under the 12,000 that the host waits and well within the
+40,000 allowed. Done is 0 from the start of a run until the sweep after it has ended, and an MBIST_RUN issued during
+a run is ignored. The status bits are described in :doc:`interface`. A transfer that its xoff holds when BIST starts
+is aborted, so BIST never waits on a stopped bus. The unit is described in :doc:`units/test`.
+
+
+Scan
+----
+
+Every flop of the clk and rx_clk domains is on one of 8 full-scan chains. The chains are stitched by the project's
+own script after global placement, in placement order, with lengths within 2% of each other. A lockup latch
+(sg13g2_dllrq_1) is inserted wherever a chain passes from one clock tree to the other, and no chain ends on the first
+stage of a synchronizer. The TAP and boundary register are not scanned, and the macros are tested by BIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - in test mode
+   * - ``test_mode``
+     - 1 throughout, so that the raw ``rst_n`` drives the flops' resets and the pad scan multiplexers are selected
+   * - ``scan_en``
+     - 1 to shift, 0 to capture, and 1 enables every clock gate
+   * - ``clk``, ``rx_clk``
+     - driven in phase by the tester at 40 ns (25 MHz) in shift and capture
+   * - ``rx_data[k]``
+     - scan-in of chain k
+   * - ``cb_data[k]``
+     - scan-out of chain k
+   * - ``rst_n``
+     - held high, except to test the resets
+
+A pattern is applied in this order. With ``test_mode`` 1 and ``rst_n`` high, ``scan_en`` is raised and the chains
+are shifted, one bit per clock, for the length of the longest chain. ``scan_en`` is lowered and one capture clock is
+applied to clk and rx_clk together. ``scan_en`` is raised again and the captured state is shifted out on
+``cb_data`` while the next pattern is shifted in. Each chain begins at its ``rx_data`` pad and ends at a chain end
+flop whose output drives the ``cb_data`` pad through the scan multiplexer. The scan shift simulation on the final
+netlist shifts a flush pattern through every chain, which shows each chain's length, and a pattern that shows
+every cell.
+
+
+Power
+-----
+
+The core is fed from 4 VDD and 4 VSS pads through a core ring of 10 um TopMetal1 and TopMetal2 straps. A mesh of
+10 um straps every 100 um per rail, upright on TopMetal1 and level on TopMetal2, covers the core with 10% of each
+layer per rail. Level Metal5 straps, 4 um every 30 um, cross every macro row to reach the macros' Metal4 supply pins,
+and Metal1 rails feed the standard cell rows. Signals are routed on Metal2 to Metal5, with Metal1 for cell pins. The
+grid is described in :doc:`units/floorplan`.
+
+The static IR drop is limited to 2% per rail at 1.25 times the power of BIST on all macros at once, which draws more
+than traffic at full rate. Drop scales with current, so the limit is judged as 1.6% on the BIST window of the
+workload run, between ``FIGURE bist_start_ns`` and ``FIGURE bist_end_ns``, in which every macro is accessed in every
+cycle. That window draws about 160 mA at the typical corner, an estimate. The stock mesh of 2.2 um straps at 75.6 um
+is too light for this. The mesh above, with about 10% of TopMetal1 and TopMetal2 per rail, gives an estimated drop
+of 0.6%. The measured figures are recorded with the sign-off runs.
+
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - estimated cells
+   * - line receive
+     - 1,500
+   * - receive FIFO
+     - 3,400
+   * - lookup with 16 CAM entries
+     - 3,500
+   * - queue manager and initialization
+     - 3,200
+   * - reassembly
+     - 2,500
+   * - egress scheduler
+     - 5,400
+   * - cell egress and frame streamer
+     - 2,000
+   * - management
+     - 3,000
+   * - BIST sequencer and collars
+     - 3,000
+   * - TAP and boundary register
+     - 1,200
+   * - synchronizers, pads, wrappers
+     - 800
+   * - total logic
+     - about 29,500, about 34,000 after scan, clock tree and repair
+
+Each CAM entry is about 130 cells. The number of entries (8 to 32, 16 planned) is set after the first synthesis so
+that the total comes nearest 32,000 cells. The measured count is recorded with the synthesis run.

@@ -1,0 +1,160 @@
+Floorplan
+=========
+
+barnacle-qm is placed as one flat level inside a ring of 68 pads. The 13 macros stand in three rows
+that span the core from edge to edge, with their pin edges turned to the logic that uses them. The
+queue manager sits in a wide channel between the first two rows, and the line receive, lookup
+pipeline, bus output registers and test logic fill the strip between the third row and the south
+pads. Every figure below is set in ``flow/config.mk`` and the Tcl files of ``flow/``, and is held
+to these targets by ``scripts/check_floorplan.tcl`` (``make check-floorplan``).
+
+Die
+---
+
+The south edge carries the three buses in the previous part's order, so its pad row fixes the die
+width. The row holds 42 pads of 80 um: 11 for line receive, 14 for the frame bus, 13 for the cell
+bus and two IOVDD/IOVSS pairs between the groups. The kit's supply pads break its spacing rules
+where they abut another pad, so each of the four supply pads has a 1 um I/O filler on both sides,
+six fillers in all. Each end adds a 180 um corner cell and the 70 um bond pad with the 70 um seal
+ring offset.
+
+.. math::
+
+   W_{die} = 42 \cdot 80 + 6 \cdot 1 + 2 \cdot 180 + 2 \cdot (70 + 70) = 4006\ \mu m
+
+The pad cells end 320 um inside the die edge. The core ring (two 10 um TopMetal1 and TopMetal2
+straps, 2 um apart, 4.5 um from the core) needs 26.5 um, and the core is set 40 um inside the pads,
+which leaves room for the pad connections. The core is therefore 3285.6 um wide (6,845 sites of
+0.48 um), from x = 360 um.
+
+The core height follows from the utilization target of 53%. The macros take 2.792 mm2. Standard
+cells after scan replacement take about 0.66 to 0.72 mm2 at placement, and the height is chosen
+so that macros and cells together fill 53% of the core:
+
+.. math::
+
+   H_{core} = \frac{2.792 + 0.66}{0.53 \cdot 3.2856} \approx 1.98\ mm
+
+This gives 524 rows of 3.78 um (1980.7 um) from y = 362.9 um, and a die 2700 um high. The
+utilization is measured on the placed design and must lie within two points of 53%.
+
+Macro rows
+----------
+
+Every SRAM has all its signal pins on one long edge in Metal2 and its supply pins as upright Metal4
+straps, and routing on Metal1 to Metal4 cannot cross it. A 1024x64 macro is 784.48 um wide, so
+four of them leave 142 um of the core width. Rows B and C are therefore placed as two pairs flush
+with the west and east core edges, which leaves one aligned central channel through both rows.
+Row A has the same pairs, so its own gap lines up with the channel.
+
+=====  ==================================================  ===========  ============  ===========
+row    macros, west to east                                orientation  pins          y (um)
+=====  ==================================================  ===========  ============  ===========
+A      payload banks 0, 1, 2, 3                            R0           south         2003.4
+Q      link memory at the east end                         R0           south         1626.9
+B      payload banks 4, 5, descriptor, reassembly          MX           north         1246.9
+C      lookup ways 0, 1, 2, 3                              R0           south         995.6
+=====  ==================================================  ===========  ============  ===========
+
+The y column gives the lower edge of each macro.
+
+=================================  ========  ===================================================
+region                             height    contents
+=================================  ========  ===================================================
+row A                              336.5 um  flush with the north core edge (within one row)
+channel Q                          420.0 um  queue manager, reassembly, payload registers,
+                                             serializers, management, collars of rows A and B
+row B                              336.5 um  pins north into channel Q
+gap between rows B and C           60.0 um   routing only
+row C                              191.3 um  pins south into the lookup pipeline
+south strip                        632.7 um  line receive and receive FIFO, lookup pipeline and
+                                             CAM, bus output registers, BIST, TAP
+=================================  ========  ===================================================
+
+Channel Q is sized by the link memory (336.5 um high, 236.8 um wide), which stands unrotated at its
+east end. It is placed 40 um below row A, so the pins of payload bank 3 above it still have a
+routing strip, and its own pins face south into the 43.5 um that remain above the descriptor and
+reassembly macros, whose pins face north. Turning the link memory would put its supply pins
+parallel to the Metal5 straps.
+
+The descriptor and reassembly memories form the east pair of row B, next to the link memory, so
+the queue manager's three single-port memories lie within about 300 um of each other. Payload
+banks 4 and 5 form the west pair. The pairs of row B and row C are 1.8 to 2.2 um apart inside a
+pair, and their centre gap is 143.4 um.
+
+Macros are found by their master and by the instance names ``*u_mem_<name>.u_macro`` in
+``flow/macros.tcl``, which places them with ``place_macro -exact`` and fixes them. The flow's macro
+placer then has nothing left to move.
+
+Central channel and crossing nets
+---------------------------------
+
+Only narrow streams cross rows B and C: the receive words going north, lookup requests and results,
+the byte streams to the bus output registers, the management port to the lookup tables, BIST,
+scan, resets and the clock trunks. ``flow/channel.tcl`` counts every signal net with pins both
+north of row B and south of row C, and compares the count with the upright tracks of the central
+channel (Metal2 and Metal4 at a pitch of 0.48 um) less the columns taken by supply vias. The count
+is written to ``3_place_floorplan.rpt`` at every placement.
+
+=========================================  =======
+channel width                              143.4 um
+Metal2 and Metal4 tracks, no supply vias   596
+tracks left beside the supply vias         588
+=========================================  =======
+
+Keep-outs
+---------
+
+Rows are cut 4 um around every macro, so no cell stands within 4 um of a macro and its pins keep
+their access. Two soft placement blockages keep the placer out of the central channel (from the
+bottom of row C to the top of row B) and out of the gap between rows B and C. Repair may still put
+repeaters there, and the check allows buffers and inverters only.
+
+Pads
+----
+
+The pad ring is placed by ``flow/pads.tcl``, whose tables name every pad instance (``u_pad_<port>``,
+bit k of a bus as ``u_pad_<bus>_<k>``). The south row is abutted from the south-west corner. On the
+other edges each pad has a fixed position. Control pads face the south strip or channel Q, never a
+macro row, so their nets enter the core where their logic is. Core supply pads face the macro rows.
+
+=====  =====================================================================================
+edge   pads, from south to north or west to east
+=====  =====================================================================================
+south  rx_data[0..7], rx_valid, rx_parity, rx_clk, IOVDD, IOVSS, fb_data[0..7], fb_sop,
+       fb_eop, fb_err, fb_valid, fb_clk, fb_xoff, IOVDD, IOVSS, cb_data[0..7], cb_soc,
+       cb_valid, cb_parity, cb_clk, cb_xoff
+west   IOVDD, IOVSS, rst_n, test_mode, scan_en, VDD, VSS, clk, IOVDD, IOVSS
+east   IOVDD, IOVSS, tck, tms, tdi, tdo, trst_n, VDD, VSS, lcd_alarm, IOVDD, IOVSS
+north  VDD, VSS over payload bank 1, VDD, VSS over payload bank 3
+=====  =====================================================================================
+
+The full table with positions is in the pin order document (``doc/pinout.rst``), which
+``make pinout`` writes from the tables of ``flow/pads.tcl``.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds the grid after scan replacement.
+
+==================  ==========================================  ===================================
+layer               shapes                                      purpose
+==================  ==========================================  ===================================
+TopMetal1, 2        ring of 10 um straps, 2 um apart             joins the four VDD and four VSS pads
+TopMetal1           upright straps, 10 um every 100 um per rail  mesh, 10% of the layer per rail
+TopMetal2           level straps, 10 um every 100 um per rail    mesh, 10% of the layer per rail
+Metal5              level straps, 4 um every 30 um, over macros  reach the SRAMs' Metal4 supply pins
+Metal1              0.44 um rails on the cell rows               standard cells
+==================  ==========================================  ===================================
+
+The via stacks from the Metal1 rails to TopMetal1 hold two columns of cuts. A stack as wide as the
+10 um strap would close a fifth of the Metal2 and Metal4 tracks (596 to 474 in the central
+channel), while each stack carries only microamperes. Signals use Metal2 to Metal5, with Metal1 for
+cell pins.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan equivalent (``sg13g2_sdfrbpq``) in the floorplan step, before
+the grid, because ``scan_replace`` is known to stop on this kit once the grid exists. The chains are stitched
+after global placement by the project's own script.

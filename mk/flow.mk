@@ -1,0 +1,87 @@
+# flow through placement on the installed flow scripts; a stage reruns when the hash of its inputs changes
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/barnacle_qm/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_CORES := 8
+FLOW_VERILOG ?=
+
+ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+	$(if $(FLOW_VERILOG),VERILOG_FILES="$(abspath $(FLOW_VERILOG))")
+
+RTL_FILES := $(if $(FLOW_VERILOG),$(FLOW_VERILOG),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json 2>/dev/null))
+FLOW_SETTINGS := flow/config.mk mk/flow.mk
+SYNTH_INPUTS := $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sdc) $(FLOW_SETTINGS)
+FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
+	flow/macros.tcl flow/rows.tcl flow/pdn.tcl $(FLOW_SETTINGS)
+PLACE_INPUTS := $(FLOW_STAMPS)/floorplan $(FLOW_SETTINGS)
+REPORT_INPUTS := $(FLOW_STAMPS)/place flow/channel.tcl flow/place_report.tcl flow/picture.tcl flow/picture.py
+EARLY_INPUTS := $(FLOW_STAMPS)/place $(wildcard constraints/*.sdc) signoff/barnacle_qm.toml signoff/barnacle_qm.limits.toml
+
+# $(1) stage, $(2) input files, $(3) commands; the stamp holds the hash of the inputs that built it
+define run_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { echo "$(FLOW_VERILOG) $(FLOW_CORES)"; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(FLOW_STAMPS)/$(1) ] && [ "$$(cat $(FLOW_STAMPS)/$(1))" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(FLOW_STAMPS)/$(1); \
+		start=$$(date +%s); \
+		( $(3) ) || exit 1; \
+		echo "$(1): $$(( $$(date +%s) - start )) s"; \
+		echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-bad pinout
+
+MEMORIES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+synth:
+	$(call run_stage,synth,$(SYNTH_INPUTS), \
+		mkdir -p $(FLOW_WORK)/memory_lib && \
+		for view in $(foreach memory,$(MEMORIES),$(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(memory)_*.lib)); do \
+			sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $$view > $(FLOW_WORK)/memory_lib/$$(basename $$view); \
+		done && \
+		echo "source $(CURDIR)/constraints/func.sdc" > $(FLOW_WORK)/flow.sdc && \
+		$(ORFS) clean_synth && \
+		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS), \
+		$(ORFS) clean_floorplan && \
+		$(ORFS) do-floorplan)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS), \
+		$(ORFS) clean_place && \
+		$(ORFS) do-place)
+	$(call run_stage,place_report,$(REPORT_INPUTS), \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report && \
+		PICTURE_DATABASE=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=$(FLOW_WORK)/3_place_boxes.txt \
+			openroad -exit -no_splash flow/picture.tcl && \
+		$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/3_place_boxes.txt $(FLOW_WORK)/3_place.png)
+
+early: place
+	$(call run_stage,early,$(EARLY_INPUTS), \
+		signoff run signoff/barnacle_qm.toml --early $(FLOW_RESULTS)/3_place.odb)
+
+CHECK_FLOORPLAN := openroad -exit -no_splash -threads $(FLOW_CORES) scripts/check_floorplan.tcl
+
+check-floorplan: place
+	CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
+
+# the check must reject a placed design with one bank of row b unmirrored, and for that reason alone
+check-floorplan-bad: place
+	@CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_EDIT=tests/cases/floorplan_flipped_bank.tcl \
+		$(CHECK_FLOORPLAN) > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; \
+	status=$$?; \
+	grep -E "^(FAIL|floorplan check)" $(FLOW_WORK)/check_floorplan_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL orientation u_mem_pay4" $(FLOW_WORK)/check_floorplan_bad.log; then \
+		echo "the floorplan check did not reject the unmirrored bank"; \
+		exit 1; \
+	fi; \
+	echo "the floorplan check rejected the unmirrored bank, as it must"
+
+pinout:
+	python3 scripts/pinout.py flow/pads.tcl > doc/pinout.rst
