@@ -75,6 +75,8 @@
     "files": [
       "tb/barnacle_tb_pkg.sv",
       "tb/barnacle_scoreboard_pkg.sv",
+      "tb/barnacle_host_pkg.sv",
+      "tb/barnacle_tests_pkg.sv",
       "tb/barnacle_line_driver.sv",
       "tb/barnacle_cell_monitor.sv",
       "tb/barnacle_frame_monitor.sv",

@@ -10,6 +10,9 @@ The covering runs are the testbench runs, named by their plusargs (``+test=workl
 ``delineation``, ``frames``, ``exhaust``, ``mgmt``, ``xoff``, ``resets``, ``rxclk``, ``bist``, ``jtag``), the
 Murphi models of ``make model``, the model's hash placement test, and the flow and sign-off runs. The status column
 says whether the covering run has passed on the design as it stands; "planned" means that it has not yet been run.
+Every testbench run has been run on the first integrated RTL, and every one fails there, mostly because management
+cells get no reply. A status of failing says that the covering run fails as a whole, not that its case was seen
+to fail.
 
 
 First review
@@ -31,8 +34,9 @@ First review
      - serious
      - The receive FIFO publishes a cell only when it is complete. The core writes all six words into the banks
        before the cell is enqueued.
-     - workload (every byte of every cell compared), frames (a frame whose last cell is the only cell in flight)
-     - planned
+     - frames (one-cell frames alone in the chip); exhaust (a lone cell on an idle circuit and a lone end-of-frame
+       cell compared byte for byte)
+     - frames and exhaust run, both failing
    * - 2
      - One 1,100-cell frame, or six interleaved 192-cell frames, took every buffer. The end-of-frame cell then found
        no buffer, nothing was ever freed and the chip stopped, and the free list's tail pointed at a cell in use.
@@ -42,7 +46,7 @@ First review
        timeout free partial frames.
      - exhaust (long frames over the cap and the buffer, then a cell-mode circuit and a management read served,
        counters read back); list model, ownership with an empty free list
-     - list model passed (4,759,650 states); exhaust planned
+     - list model passed (4,759,650 states); exhaust run, failing
    * - 3
      - With frames of circuits 5 and 9 on the frame queue, no memory indexed by cell held the circuit, so the
        frame streamer could not send the frame's label.
@@ -50,7 +54,7 @@ First review
      - The end-of-frame enqueue writes the outgoing label into the last cell's stored trailer in place of the
        checked CRC. The streamer reads that slice anyway for the length, and each frame ends with its label.
      - frames (two circuits' frames back to back with a reply between them, labels checked per frame)
-     - planned
+     - frames run, failing
    * - 4
      - (a) With only frame {A, B} queued, the look-ahead read link[B] before the next splice wrote it, so the
        streamer followed an old pointer and freed a cell twice. (b) A one-cell queue enqueued and dequeued in one
@@ -58,8 +62,9 @@ First review
      - serious
      - The streamer never follows the look-ahead copy of the frame queue's tail and takes the next head from the
        register that the splice sets. The enqueue's link write precedes the dequeue's link read in the round.
-     - pipeline model with those slots; frames and workload (both sequences)
-     - pipeline model passed (19,435,910 states); bench planned
+     - pipeline model with those slots; frames (a frame spliced while the streamer holds the queue's last frame
+       behind ``fb_xoff``); xoff
+     - pipeline model passed (19,435,910 states); frames and xoff run, failing
    * - 5
      - The buses take one full cell per 25.2 cycles together (53 and 48 cycles per cell), so a backlog of full cells
        measured the buses and the dequeue figure could not reach 24.
@@ -67,7 +72,7 @@ First review
      - The drain runs the frame bus on one-cell frames of at most 20 bytes, and the bus-limited rates are printed as
        separate figures.
      - workload, ``FIGURE dequeue_cycles`` at most 24
-     - planned
+     - workload run, failing before the drain
    * - 6
      - With one 9-bit index for all four ways, 1,024 random labels spilled 38 entries on average, 17 to 61 over
        2,000 label sets, into a CAM of at most 32.
@@ -85,9 +90,9 @@ First review
      - An initialization sweep of 1,024 cycles runs after ``rst_n`` and after BIST, with cells dropped and counted
        meanwhile. MBIST_RUN stops traffic and keeps the macros idle around ``A_BIST_EN``. BIST destroys the
        configuration.
-     - gate-level runs from random starts with memories filled at random (sign-off); bist (BIST during traffic,
-       traffic after it)
-     - planned
+     - gate-level runs from random starts with memories filled at random (sign-off); resets; bist (BIST during
+       traffic, traffic after it)
+     - resets and bist run, failing; gate-level runs planned
    * - 8
      - Each cell held its seven words in the 16-word receive FIFO until its enqueue slot, so only two cells fitted
        and the overload run capped enqueues at about 28.8 cycles.
@@ -95,7 +100,7 @@ First review
      - The words are drained into the banks at once at a prefetched pointer, and the cell waits in a
        pending-enqueue register.
      - overload, ``FIGURE enqueue_cycles`` at most 24
-     - planned
+     - overload run, failing
    * - 9
      - At 10 pF the bus pads' delays (fast 1.81 ns rise, slow 4.24 ns) with 5% OCV left data 0.02 ns (fast) and
        0.52 ns (slow) after the forwarded clock edge, against the 1.05 ns of hold needed.
@@ -128,43 +133,43 @@ First review
      - minor
      - One link read and one bank 5 read in every round.
      - pipeline model; frames
-     - pipeline model passed; frames planned
+     - pipeline model passed; frames run, failing
    * - 13
      - In the overload run, replies could wait for ever behind received cells.
      - minor
      - Replies take the enqueue slot ahead of received cells.
      - overload with management cells; mgmt
-     - planned
+     - overload and mgmt run, failing
    * - 14
      - A partial frame on a circuit that went quiet held its cells for ever.
      - minor
      - An idle-frame timeout sweep frees it.
-     - frames (timeout)
-     - planned
+     - exhaust (an unfinished frame freed by the timeout sweep)
+     - exhaust run, failing
    * - 15
      - A stopped rx_clk froze ``lcd_alarm`` low.
      - minor
      - A core-clock monitor raises ``lcd_alarm`` and restarts the hunt when the clock returns.
      - rxclk (rx_clk stopped in SYNC)
-     - planned
+     - rxclk run, failing
    * - 16
      - A synchronized ``trst_n`` did nothing while tck was stopped.
      - minor
      - ``trst_n`` resets the TAP asynchronously.
      - jtag (``trst_n`` pulse with tck stopped)
-     - planned
+     - jtag run, failing
    * - 17
      - ``rst_n`` in the middle of a cell could move bus outputs outside their timing window.
      - minor
      - Output registers change only on clock edges, and the specification describes the cut cell.
      - resets
-     - planned
+     - resets run, failing
    * - 18
      - A full-word descriptor write-back could undo a management write.
      - minor
      - Fields are written under their own bit masks and forwarded per field.
      - mgmt (label write to a circuit in mid-traffic); pipeline model
-     - pipeline model passed; mgmt planned
+     - pipeline model passed; mgmt run, failing
    * - 19
      - The rx inputs need about 0.2 to 0.3 ns of hold delay if the rx_clk tree reaches 1 ns.
      - minor
@@ -211,7 +216,7 @@ Second review
      - severity
      - fix
      - covered by
-     - status
+     - overload run, failing
    * - 24
      - Circuit 5 has three cells queued under ``cb_xoff`` when BIST runs. The sweep erases the lists, but the
        backlog bitmap, frame queue registers and prefetched pointer keep their values, so after xoff falls a count
@@ -220,7 +225,7 @@ Second review
      - After BIST the queue reset clears ingress, lookup pipeline, queue manager, scheduler, reassembly and
        management command state as ``rst_n`` does, before the sweep. BIST empties both serializers before it.
      - bist (BIST with a backlog, then traffic)
-     - planned
+     - bist run, failing
    * - 25
      - An F5 OAM cell (PTI 101) on a frame-mode circuit in the middle of a three-cell frame entered the CRC and cell
        count, so a good frame was freed as bad.
@@ -228,14 +233,14 @@ Second review
      - On a frame-mode circuit only PTI 0xx is AAL5 data. PTI 1xx cells are dropped and counted before they change
        the frame.
      - frames (OAM cell in mid-frame)
-     - planned
+     - frames run, failing
    * - 26
      - A cell-mode circuit with 100 cells queued under ``cb_xoff`` is closed and reused with a new label. Close freed
        only a partial frame, so the old cells left under the new label.
      - serious
      - Close-circuit frees a cell-mode circuit's whole queue and clears its backlog bit before the reply.
      - mgmt (close with a backlog, immediate reuse)
-     - planned
+     - mgmt run, failing
    * - 27
      - The plan did not say where xoff stops a bus. Pausing within a byte or two, at the end of the cell or at the
        end of the frame (over 800 bytes) are all readings of it, and the reused board's receiver overflows on the
@@ -244,7 +249,7 @@ Second review
      - Each bus stops at the next byte, at most 2 bytes after the xoff edge (3 when the edge falls in the
        synchronizer's setup window), and resumes with the next byte. BIST aborts a transfer that xoff holds.
      - xoff (mid-cell and mid-frame); bist (BIST under xoff)
-     - planned
+     - xoff and bist run, failing
    * - 28
      - With a synchronized ``trst_n`` release the TAP stays in reset for two tck edges after ``trst_n`` rises, so a
        tester sending 0, 1, 0, 0 on ``tms`` ends in Run-Test/Idle and cannot read IDCODE.
@@ -252,4 +257,62 @@ Second review
      - ``trst_n`` resets the TAP asynchronously and its release is not synchronized. ``tms`` must be high while
        ``trst_n`` rises.
      - jtag (IDCODE read from the first tck edge after release)
-     - planned
+     - jtag run, failing
+
+
+Found while specifying
+----------------------
+
+These cases were found while the specification was written from the corrected plan and checked against the unit
+designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 20 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 29
+     - The first hash columns took every way's columns from one LFSR, way w starting 64w steps later. Each way's
+       index is then a fixed permutation of way 0's, the four hashes have rank 9 together, and 1,024 random labels
+       spill 26 to 48 entries into the 16-entry CAM, as with one shared hash.
+     - serious
+     - Each way steps the LFSR by its own stride (1, 3, 5 and 7), which gives rank 28.
+     - hash placement test of the model; mgmt (a circuit that needs the CAM)
+     - model test passed; lookup RTL on the new columns planned
+   * - 30
+     - A frame-mode cell that finds no buffer is dropped by ingress before it reaches the queue manager, so its
+       partial frame is neither freed nor put into discard. The frame later fails its check as a CRC or length error
+       and holds its cells until then, where the rule frees it at once and counts a buffer drop.
+     - minor
+     - Ingress offers such a cell to the queue manager without a buffer (``enq_nobuf``), which applies the frame-mode
+       rule.
+     - exhaust (counters read back after long frames overrun the buffer)
+     - open
+   * - 31
+     - A management write that changes a circuit's mode can run while an earlier cell of that circuit still waits
+       in a pending-enqueue register. The queue is empty, so the write is accepted, and the earlier cell is then
+       enqueued under the new mode, out of line order.
+     - minor
+     - Management commands run only after every earlier cell has been enqueued or dropped.
+     - mgmt (mode change right behind a cell of the same circuit)
+     - open
+   * - 32
+     - A frame cut by BIST under ``fb_xoff`` owes its aborting byte, but the queue reset after BIST would clear the
+       serializer and lose the byte, leaving the frame open on the bus.
+     - minor
+     - The serializers are on the chip reset, not the queue reset, and BIST empties them before the queue reset.
+     - bist (BIST under ``fb_xoff``, then xoff released)
+     - bist run, failing
+   * - 33
+     - An xoff edge inside the first synchronizer flop's setup window is taken one clock later, so 3 bytes, not 2,
+       can follow it.
+     - minor
+     - None in the design: the limit is specified as 2 bytes when xoff is set up to a clk edge and 3 otherwise, and
+       the board allows for 3.
+     - xoff (bytes after xoff counted at every edge)
+     - xoff run, failing

@@ -342,8 +342,9 @@ trailer, with L from 1 to 65,535.
 aborted when memory BIST starts while it is on the bus: the bytes of the cell that the serializer holds are sent if
 ``fb_xoff`` is low, and the frame then ends with one byte of data 0 with ``fb_valid``, ``fb_eop`` and ``fb_err``
 high. If ``fb_xoff`` is high when BIST starts, the transfer is cut where it stopped, and the aborting byte is sent
-once ``fb_xoff`` is low again, before any later frame. A frame cut by ``rst_n`` is not completed and gets no
-aborting byte, so the receiver must also discard a frame that is followed by ``fb_sop`` before its ``fb_eop``.
+once ``fb_xoff`` is low again, before any later frame. A frame that has sent no byte owes nothing. A frame cut by
+``rst_n`` is not completed and gets no aborting byte, so the receiver must also discard a frame that is followed by
+``fb_sop`` before its ``fb_eop``.
 
 
 Flow control
@@ -748,9 +749,10 @@ Requests that meet
    * - mode change against a non-empty queue or partial frame
      - refused: the command fails and nothing changes
    * - label change against queued cells of a cell-mode circuit
-     - the queued cells leave with the new label
+     - the queued cells leave with the new label, except at most two cells already handed to the cell serializer
    * - close-circuit against cells in flight
-     - Queued cells and the partial frame are freed before the reply. A cell already in a serializer is completed.
+     - Queued cells and the partial frame are freed before the reply. The cells already in the cell serializer, at
+       most two, are sent.
        Cells of the circuit enqueued after the close are dropped as closed. Frames already spliced onto the frame
        queue are sent with the label that they were spliced with.
    * - timeout sweep against a new cell of the same partial frame

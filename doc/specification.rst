@@ -496,7 +496,8 @@ Accesses that meet
    * - cell dequeue and free of its buffer
      - the free comes in the round after the last slice has been read
    * - enqueue and timeout sweep, one circuit
-     - the enqueue of cycle 4 comes first, so the sweep of cycle 10 sees the new cell and its stamp
+     - the enqueue writes in cycle 4, before the sweep reads in cycles 9 and 10, so the sweep sees the new cell and
+       its stamp
    * - dequeue and management read, one circuit
      - the management read of cycle 11 sees the dequeue's count and head
    * - close and a circuit chosen for the next dequeue

@@ -40,8 +40,8 @@ export SYNTH_KEEP_MODULES = $(foreach wrapper,$(WRAPPERS),$(word 1,$(subst :, ,$
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # floorplan: die from the south pad row, core height from 53% utilization (doc/units/floorplan.rst)
-export DIE_AREA = 0 0 4006 2700
-export CORE_AREA = 360 362.88 3645.6 2343.6
+export DIE_AREA = 0 0 4006 2957
+export CORE_AREA = 360 362.88 3645.6 2600.64
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -57,6 +57,7 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/keepout.tcl
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1

@@ -28,16 +28,16 @@ set south_row {
 set west_column {
     u_pad_iovdd_2 321 u_pad_iovss_2 402
     u_pad_rst_n 560 u_pad_test_mode 700 u_pad_scan_en 840
-    u_pad_vdd_0 1100 u_pad_vss_0 1181
-    u_pad_clk 1740
-    u_pad_iovdd_3 2218 u_pad_iovss_3 2299
+    u_pad_vdd_0 1560 u_pad_vss_0 1641
+    u_pad_clk 2000
+    u_pad_iovdd_3 2476 u_pad_iovss_3 2557
 }
 set east_column {
     u_pad_iovdd_4 321 u_pad_iovss_4 402
     u_pad_tck 500 u_pad_tms 600 u_pad_tdi 700 u_pad_tdo 800 u_pad_trst_n 900
-    u_pad_vdd_1 1100 u_pad_vss_1 1181
-    u_pad_lcd_alarm 1740
-    u_pad_iovdd_5 2218 u_pad_iovss_5 2299
+    u_pad_vdd_1 1560 u_pad_vss_1 1641
+    u_pad_lcd_alarm 2000
+    u_pad_iovdd_5 2476 u_pad_iovss_5 2557
 }
 set north_row {
     u_pad_vdd_2 960 u_pad_vss_2 1041

@@ -84,6 +84,9 @@ package barnacle_host_pkg;
       command_expect.delete();
       command_mask.delete();
       line_put_cell(management_vpi, management_vci, 3'd0, 1'b0, payload);
+      // the interface asks for six cell times after each command cell
+      line_put_idle(6);
+      scoreboard.model_count[idle_cells] += 6;
       scoreboard.expect_reply(words, masks, optional);
       scoreboard.model_count[mgmt_cells]++;
       index = replies_owed;

@@ -9,8 +9,8 @@ module barnacle_qm_tb;
   // bench side of the pins
   logic clk = 1'b0;
   logic rx_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic trst_n = 1'b1;
   logic fb_xoff = 1'b0;
   logic cb_xoff = 1'b0;
   logic test_mode = 1'b0;
@@ -155,26 +155,38 @@ module barnacle_qm_tb;
   end
 
   // what the runs see of the pins
-  always @(posedge clk) begin
-    cycle = cycle + 1;
-    ->clock_rise;
-  end
-
-  always @(negedge clk)
-    ->clock_fall;
-
-  always @* begin
+  task automatic look();
     seen_lcd_alarm = lcd_alarm;
     seen_cb_valid = cb_valid;
     seen_fb_valid = fb_valid;
     seen_fb_sop = fb_sop;
     seen_outputs = output_pins;
+  endtask
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    look();
+    ->clock_rise;
   end
 
-  // lcd_alarm held at a level while a run asks for it
   always @(negedge clk) begin
-    if (alarm_expect >= 0 && lcd_alarm !== 1'(alarm_expect))
+    look();
+    ->clock_fall;
+  end
+
+  always @(output_pins)
+    look();
+
+  // lcd_alarm held at a level while a run asks for it; one report per request
+  string alarm_reported = "";
+
+  always @(negedge clk) begin
+    if (alarm_expect < 0)
+      alarm_reported = "";
+    else if (lcd_alarm !== 1'(alarm_expect) && alarm_reported != alarm_where) begin
       fail($sformatf("%s: lcd_alarm is %b", alarm_where, lcd_alarm));
+      alarm_reported = alarm_where;
+    end
   end
 
   always @(posedge clk) begin

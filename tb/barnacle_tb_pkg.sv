@@ -67,8 +67,8 @@ package barnacle_tb_pkg;
   event clock_rise;
   event clock_fall;
 
-  logic pin_rst_n = 1'b0;
-  logic pin_trst_n = 1'b0;
+  logic pin_rst_n = 1'b1;
+  logic pin_trst_n = 1'b1;
   logic pin_cb_xoff = 1'b0;
   logic pin_fb_xoff = 1'b0;
   logic pin_test_mode = 1'b0;
@@ -192,7 +192,7 @@ package barnacle_tb_pkg;
     return crc;
   endfunction
 
-  // lookup hash columns: c_w(i) = S^(i + 64w)(1)
+  // lookup hash columns: c_w(i) = S^(s_w i + 64w)(1), strides s_w = 1, 3, 5, 7
   function automatic logic [8:0] lfsr_step(logic [8:0] state);
     return {state[7:0], 1'b0} ^ (state[8] ? 9'h011 : 9'h000);
   endfunction
@@ -200,7 +200,7 @@ package barnacle_tb_pkg;
   function automatic logic [8:0] hash_column(int way, int key_bit);
     logic [8:0] state;
     state = 9'd1;
-    for (int step = 0; step < key_bit + 64 * way; step++)
+    for (int step = 0; step < (2 * way + 1) * key_bit + 64 * way; step++)
       state = lfsr_step(state);
     return state;
   endfunction

@@ -143,13 +143,16 @@ package barnacle_tests_pkg;
         fail("lcd_alarm still high after ten idle cells");
     endtask
 
+    // the resets fall after time 0, so that every asynchronous reset sees its edge
     task power_up();
+      #(1);
       pin_trst_n = 1'b0;
       pin_rst_n = 1'b0;
       ->pins_changed;
       #(100);
       pin_trst_n = 1'b1;
       ->pins_changed;
+      jtag_step(1'b0);
       chip_reset(100);
     endtask
 
@@ -476,7 +479,6 @@ package barnacle_tests_pkg;
       realtime first;
       realtime last;
       int units;
-      int number;
 
       bring_up();
       configure(1, 40, 100, 16, cell_circuits, frame_circuits);
@@ -488,6 +490,7 @@ package barnacle_tests_pkg;
       snapshot();
 
       // full line rate, mixed traffic with management reads in between
+      note("full line rate, mixed traffic with management reads in between");
       line_gap_every = 27;
       for (int i = 0; i < 320; i++) begin
         line_pace(2);
@@ -505,6 +508,7 @@ package barnacle_tests_pkg;
       line_gap_every = 0;
 
       // bus-limited rates: a backlog of full cells on each bus
+      note("bus-limited rates: a backlog of full cells on each bus");
       set_xoff(1'b1, 1'b1);
       for (int i = 0; i < 24; i++) begin
         line_pace(4);
@@ -529,6 +533,7 @@ package barnacle_tests_pkg;
                        scoreboard.units[1]));
 
       // dequeue drain: cells on the cell bus, one-cell frames of at most 20 bytes on the frame bus
+      note("dequeue drain: cells on the cell bus, one-cell frames of at most 20 bytes on the frame bus");
       set_xoff(1'b1, 1'b1);
       for (int i = 0; i < 280; i++) begin
         line_pace(4);
@@ -539,9 +544,6 @@ package barnacle_tests_pkg;
       end
       wait_line_idle();
       cycles(300);
-      mgmt_read(address_free_cells, value);
-      note($sformatf("free cells with the drain backlog queued: %0d", value));
-      cycles(100);
       scoreboard.measure_start();
       release_both_xoff();
       drain("workload dequeue drain");
@@ -562,10 +564,10 @@ package barnacle_tests_pkg;
         fail("workload: cells_sent went down");
 
       // bist through the tap, the power window
+      note("bist through the tap, the power window");
       run_bist();
       $display("FIGURE bist_start_ns %0.0f", bist_start_time);
       $display("FIGURE bist_end_ns %0.0f", bist_end_time);
-      number = 0;
     endtask
 
     // overload: rx_clk at 4 ns, cells faster than the queue manager accepts them
@@ -663,9 +665,10 @@ package barnacle_tests_pkg;
 
       power_up();
       line_gap_every = 27;
-      cycles(10);
+      cycles(20);
 
       // hunt: headers with hec errors never lead to sync
+      note("hunt: headers with hec errors never lead to sync");
       alarm_where = "hec errors in hunt";
       alarm_expect = 1;
       for (int i = 0; i < 12; i++)
@@ -680,6 +683,7 @@ package barnacle_tests_pkg;
       snapshot();
 
       // sync: correction mode, then detection mode until an error-free header
+      note("sync: correction mode, then detection mode until an error-free header");
       alarm_where = "header errors in sync";
       alarm_expect = 0;
       host.line_cell(host.circuit_in_label[1], 3'd0, 1'b0, random_payload(), host.single_error(8, 39), 53'd0, 1);
@@ -700,6 +704,7 @@ package barnacle_tests_pkg;
                                               lookup_misses});
 
       // idle cells, misses, parity errors and descrambling of plain patterns
+      note("idle cells, misses, parity errors and descrambling of plain patterns");
       line_put_idle(10);
       scoreboard.model_count[idle_cells] += 10;
       for (int i = 0; i < 3; i++)
@@ -715,6 +720,7 @@ package barnacle_tests_pkg;
                                                     lookup_misses, delineation_losses});
 
       // alpha: six errored headers keep sync
+      note("alpha: six errored headers keep sync");
       for (int i = 0; i < 6; i++)
         host.line_cell(host.circuit_in_label[1], 3'd0, 1'b0, random_payload(), host.multiple_error(), 53'd0, 0);
       host.line_cell(host.circuit_in_label[1], 3'd0, 1'b0, random_payload());
@@ -725,6 +731,7 @@ package barnacle_tests_pkg;
       compare_counters("six errored headers", '{hec_discards, delineation_losses, hec_corrected});
 
       // seven lose it
+      note("seven lose it");
       base = line_cells_sent;
       for (int i = 0; i < 7; i++)
         line_put_cell(host.circuit_in_label[1][27:16], host.circuit_in_label[1][15:0], 3'd0, 1'b0, random_payload(),
@@ -739,6 +746,7 @@ package barnacle_tests_pkg;
         fail("alpha: sync kept after seven errored headers");
 
       // presync: four correct headers, one error, and the count starts again
+      note("presync: four correct headers, one error, and the count starts again");
       line_put_idle(4);
       host.put_clean_bad_cell();
       wait_line_idle();
@@ -764,7 +772,7 @@ package barnacle_tests_pkg;
         @(clock_fall);
       while (!(seen_fb_valid && seen_fb_sop) && cycle < deadline);
       if (!(seen_fb_valid && seen_fb_sop))
-        fail("frame bus: no frame started");
+        fail($sformatf("frame bus: no frame started (cycle %0d, deadline %0d, valid %b sop %b)", cycle, deadline, seen_fb_valid, seen_fb_sop));
     endtask
 
 
@@ -787,12 +795,14 @@ package barnacle_tests_pkg;
       snapshot();
 
       // one-cell frames, each alone in the chip
+      note("one-cell frames, each alone in the chip");
       foreach (one_cell[i]) begin
         host.send_frame(a, one_cell[i]);
         drain("one-cell frame");
       end
 
       // pad placement, the pad spilling into the second-to-last cell
+      note("pad placement, the pad spilling into the second-to-last cell");
       foreach (lengths[i]) begin
         host.send_frame(b, lengths[i]);
         host.send_cell(cell_circuits[0]);
@@ -800,6 +810,7 @@ package barnacle_tests_pkg;
       drain("pad placement");
 
       // bad crc and bad length are freed, the next frame on the circuit is good
+      note("bad crc and bad length are freed, the next frame on the circuit is good");
       host.send_frame(a, 100, frame_bad_crc);
       host.send_frame(a, 60);
       host.send_frame(b, 100, frame_bad_length, 40);
@@ -810,6 +821,7 @@ package barnacle_tests_pkg;
       compare_counters("frames", all_counters_exact);
 
       // oam cells in mid-frame are dropped and counted, the frame stays good
+      note("oam cells in mid-frame are dropped and counted, the frame stays good");
       host.send_frame(c, 130, frame_plain, -1, 0);
       host.send_frame(c, 40, frame_plain, -1, 0);
       host.build_frame(c, 180, frame_plain, -1, 1);
@@ -818,6 +830,7 @@ package barnacle_tests_pkg;
       drain("oam in mid-frame");
 
       // the cap on cells held by unfinished frames
+      note("the cap on cells held by unfinished frames");
       host.set_frame_cap(6);
       host.send_frame(a, 6 * 48 - 8);
       host.send_frame(a, 7 * 48 - 8);
@@ -836,6 +849,7 @@ package barnacle_tests_pkg;
       compare_counters("frame cap and oam", all_counters_exact);
 
       // frames of two circuits completing back to back, a reply between them
+      note("frames of two circuits completing back to back, a reply between them");
       host.build_frame(a, 3 * 48 - 8);
       host.build_frame(b, 2 * 48 - 8);
       host.send_frame_cell(a);
@@ -858,6 +872,7 @@ package barnacle_tests_pkg;
       end
 
       // the next frame is spliced while the streamer holds the queue's last frame
+      note("the next frame is spliced while the streamer holds the queue's last frame");
       host.send_frame(a, 2 * 48 - 8);
       wait_frame_start();
       set_xoff(1'b0, 1'b1);
@@ -901,6 +916,7 @@ package barnacle_tests_pkg;
       snapshot();
 
       // a frame over the cap is freed, the cell-mode circuit beside it is served
+      note("a frame over the cap is freed, the cell-mode circuit beside it is served");
       host.set_frame_cap(100);
       host.build_frame(f1, 130 * 48 - 8);
       for (int i = 0; i < 130; i++) begin
@@ -916,6 +932,7 @@ package barnacle_tests_pkg;
       expect_delta("over the cap", frame_cap_drops, 1);
 
       // unfinished frames take every buffer but the reserve
+      note("unfinished frames take every buffer but the reserve");
       host.set_frame_cap(2047);
       host.build_frame(f1, 1100 * 48 - 8);
       host.build_frame(f2, 60 * 48 - 8);
@@ -945,6 +962,7 @@ package barnacle_tests_pkg;
         fail($sformatf("exhaustion: %0d free cells, expected the two reserved", value));
 
       // no buffer: the cell-mode cell is dropped, the management read still answered
+      note("no buffer: the cell-mode cell is dropped, the management read still answered");
       scoreboard.lossy = 1;
       host.send_cell(c1);
       wait_line_idle();
@@ -953,6 +971,7 @@ package barnacle_tests_pkg;
         fail($sformatf("exhaustion: ID read %08x while the buffer is full", value[31:0]));
 
       // the long frame finds no buffer and is freed; it discards up to its end
+      note("the long frame finds no buffer and is freed; it discards up to its end");
       while (host.frame_pending[f1].size() > 0) begin
         line_pace(3);
         host.send_frame_cell(f1);
@@ -987,12 +1006,14 @@ package barnacle_tests_pkg;
         counter_model[n] = scoreboard.model_count[n];
 
       // an idle circuit's cell leaves at once, checked byte for byte
+      note("an idle circuit's cell leaves at once, checked byte for byte");
       host.send_cell(c2);
       drain("idle circuit");
       host.send_frame(f2, 20);
       drain("lone end-of-frame cell");
 
       // an unfinished frame left idle is freed by the timeout sweep
+      note("an unfinished frame left idle is freed by the timeout sweep");
       host.command(opcode_write, address_frame_timeout, 44'd1);
       host.build_frame(f2, 5 * 48 - 8);
       for (int i = 0; i < 3; i++)
@@ -1055,6 +1076,7 @@ package barnacle_tests_pkg;
       start_background(busy, '{20});
 
       // registers and tables while traffic flows
+      note("registers and tables while traffic flows");
       read_expect("id", address_id, 44'h0B0C0110);
       read_expect("status", address_status, 44'h2, 44'hF);
       do
@@ -1085,6 +1107,7 @@ package barnacle_tests_pkg;
       host.set_frame_cap(512);
 
       // the list ends at the first opcode 0; later words are neither run nor echoed
+      note("the list ends at the first opcode 0; later words are neither run nor echoed");
       payload = 384'd0;
       payload[383 -: 64] = {opcode_read, address_frame_cap, 44'd0};
       payload[319 -: 64] = 64'd0;
@@ -1096,7 +1119,6 @@ package barnacle_tests_pkg;
       end
       words[0] = {opcode_read, address_frame_cap, 44'd512};
       void'(host.mgmt_flush());
-      line_pace(1);
       line_put_cell(management_vpi, management_vci, 3'd0, 1'b0, payload);
       scoreboard.expect_reply(words, masks, 0);
       scoreboard.model_count[mgmt_cells]++;
@@ -1104,6 +1126,7 @@ package barnacle_tests_pkg;
       read_expect("end of list", address_frame_cap, 44'd512);
 
       // a label write in mid-traffic is not undone by queue operations
+      note("a label write in mid-traffic is not undone by queue operations");
       old_label = host.circuit_out_label[1];
       host.write_config(1, mode_cell, host.new_label());
       cycles(3000);
@@ -1119,6 +1142,7 @@ package barnacle_tests_pkg;
       compare_counters("management in mid-traffic", all_counters_exact);
 
       // a mode change is refused while the queue or a partial frame holds cells
+      note("a mode change is refused while the queue or a partial frame holds cells");
       set_xoff(1'b1, 1'b0);
       for (int i = 0; i < 5; i++)
         host.send_cell(5);
@@ -1143,6 +1167,7 @@ package barnacle_tests_pkg;
       drain("mode change on an empty queue");
 
       // close a cell-mode circuit with 100 cells queued, reuse it at once
+      note("close a cell-mode circuit with 100 cells queued, reuse it at once");
       set_xoff(1'b1, 1'b0);
       for (int i = 0; i < 100; i++) begin
         line_pace(3);
@@ -1212,23 +1237,24 @@ package barnacle_tests_pkg;
       configure(1, 4, 20, 2, cell_circuits, frame_circuits);
 
       // cell bus stopped at chosen bytes of a cell
+      note("cell bus stopped at chosen bytes of a cell");
       foreach (cell_points[i]) begin
         host.send_cell(cell_circuits[i % 4]);
         host.send_cell(cell_circuits[(i + 1) % 4]);
-        wait_line_idle();
         pause_after(0, cell_points[i] + 1, $urandom_range(1, 40));
         drain("cell bus xoff");
       end
 
       // frame bus stopped at chosen bytes of a 20-cell frame, one pause each
+      note("frame bus stopped at chosen bytes of a 20-cell frame, one pause each");
       foreach (frame_points[i]) begin
         host.send_frame(frame_circuits[i % 2], 20 * 48 - 8 - 2);
-        wait_line_idle();
         pause_after(1, frame_points[i] + 1, $urandom_range(1, 40));
         drain("frame bus xoff");
       end
 
       // one-cycle pulses and random pauses on both buses under traffic
+      note("one-cycle pulses and random pauses on both buses under traffic");
       toggling = 1;
       fork
         toggle_xoff();
@@ -1289,7 +1315,8 @@ package barnacle_tests_pkg;
       foreach (frame_circuits[i])
         all.push_back(frame_circuits[i]);
 
-      // pin_trst_n alone: traffic goes on untouched
+      // trst_n alone: traffic goes on untouched
+      note("trst_n alone: traffic goes on untouched");
       start_background(cell_circuits, frame_circuits);
       jtag_load(instruction_bypass);
       cycles(300);
@@ -1300,7 +1327,8 @@ package barnacle_tests_pkg;
       stop_background();
       drain("trst_n alone");
 
-      // pin_rst_n alone in mid-traffic; cells in sync before the sweep ends are counted, never answered
+      // rst_n alone in mid-traffic; cells in sync before the sweep ends are counted, never answered
+      note("rst_n alone in mid-traffic; cells in sync before the sweep ends are counted, never answered");
       start_background(cell_circuits, frame_circuits);
       cycles($urandom_range(800, 1600));
       abort_background();
@@ -1330,6 +1358,7 @@ package barnacle_tests_pkg;
       check_free_cells("after rst_n in mid-traffic");
 
       // minimum length, stepped across the receive fifo transfer of a cell
+      note("minimum length, stepped across the receive fifo transfer of a cell");
       for (int step_index = 0; step_index < 12; step_index++) begin
         host.send_cell(1);
         host.send_cell(2);
@@ -1348,7 +1377,8 @@ package barnacle_tests_pkg;
       end
       check_free_cells("after the reset sweep");
 
-      // pin_rst_n and pin_trst_n together in mid-traffic
+      // rst_n and trst_n together in mid-traffic
+      note("rst_n and trst_n together in mid-traffic");
       reload(all);
       start_background(cell_circuits, frame_circuits);
       jtag_load(instruction_bypass);
@@ -1372,7 +1402,7 @@ package barnacle_tests_pkg;
       check_free_cells("after rst_n with trst_n");
     endtask
 
-    // rx_clk stopped: seen_lcd_alarm within about 1 us, the hunt restarts when it returns
+    // rx_clk stopped: lcd_alarm within about 1 us, the hunt restarts when it returns
     task test_rxclk();
       int cell_circuits[$];
       int frame_circuits[$];
@@ -1387,6 +1417,7 @@ package barnacle_tests_pkg;
       alarm_expect = 0;
 
       // a short stop in mid-cell loses nothing
+      note("a short stop in mid-cell loses nothing");
       target = line_bytes_sent + 53 + 20;
       for (int i = 0; i < 3; i++)
         host.send_cell(1);
@@ -1399,6 +1430,7 @@ package barnacle_tests_pkg;
       drain("short rx_clk stop");
 
       // a long stop in sync; the cell in flight is discarded, the cells before it are not
+      note("a long stop in sync; the cell in flight is discarded, the cells before it are not");
       target = line_bytes_sent + 2 * 53 + 20;
       host.send_cell(1);
       host.send_frame(20, 40);
@@ -1424,6 +1456,7 @@ package barnacle_tests_pkg;
       drain("cells before the rx_clk stop");
 
       // the clock returns: the rest of the cut cell arrives, the hunt starts over
+      note("the clock returns: the rest of the cut cell arrives, the hunt starts over");
       rx_running = 1;
       base = line_cells_sent;
       line_put_idle(12);
@@ -1444,7 +1477,7 @@ package barnacle_tests_pkg;
       check_free_cells("after the rx_clk stop");
     endtask
 
-    // bist: with a backlog, during traffic, and with a frame held by pin_fb_xoff
+    // bist: with a backlog, during traffic, and with a frame held by fb_xoff
     task hold_frame_bus_after(input int bytes);
       int seen;
       longint deadline;
@@ -1467,7 +1500,8 @@ package barnacle_tests_pkg;
       configure(5, 2, 20, 2, cell_circuits, frame_circuits);
       all = '{5, 6, 20, 21};
 
-      // circuit 5 backlogged behind pin_cb_xoff, a frame stopped by pin_fb_xoff in mid-transfer
+      // circuit 5 backlogged behind cb_xoff, a frame stopped by fb_xoff in mid-transfer
+      note("circuit 5 backlogged behind cb_xoff, a frame stopped by fb_xoff in mid-transfer");
       set_xoff(1'b1, 1'b0);
       for (int i = 0; i < 3; i++)
         host.send_cell(5);
@@ -1494,6 +1528,7 @@ package barnacle_tests_pkg;
       check_free_cells("after bist with a backlog");
 
       // tables reloaded: every cell of a new backlog comes out once and intact
+      note("tables reloaded: every cell of a new backlog comes out once and intact");
       reload(all);
       set_xoff(1'b1, 1'b1);
       for (int i = 0; i < 160; i++) begin
@@ -1510,6 +1545,7 @@ package barnacle_tests_pkg;
       check_free_cells("traffic after bist");
 
       // bist during traffic: transfers in progress end, nothing is cut
+      note("bist during traffic: transfers in progress end, nothing is cut");
       start_background(cell_circuits, frame_circuits);
       cycles(2000);
       scoreboard.lossy = 1;
@@ -1529,7 +1565,7 @@ package barnacle_tests_pkg;
       check_free_cells("after bist during traffic");
     endtask
 
-    // jtag: idcode, bypass, pin_trst_n with tck stopped, the boundary register
+    // jtag: idcode, bypass, trst_n with tck stopped, the boundary register
     string input_names[17] = '{"clk", "rst_n", "rx_clk", "rx_data[0]", "rx_data[1]", "rx_data[2]", "rx_data[3]",
                                "rx_data[4]", "rx_data[5]", "rx_data[6]", "rx_data[7]", "rx_valid", "rx_parity",
                                "fb_xoff", "cb_xoff", "test_mode", "scan_en"};
@@ -1555,7 +1591,8 @@ package barnacle_tests_pkg;
       int cell_circuits[$];
       int frame_circuits[$];
 
-      // idcode from the first tck edge after pin_trst_n rises with tms high
+      // idcode from the first tck edge after trst_n rises with tms high
+      note("idcode from the first tck edge after trst_n rises with tms high");
       pin_trst_n = 1'b0;
       pin_rst_n = 1'b0;
       ->pins_changed;
@@ -1565,6 +1602,7 @@ package barnacle_tests_pkg;
       cycles(50);
 
       // ir capture, idcode selected again, bypass for every other code
+      note("ir capture, idcode selected again, bypass for every other code");
       jtag_load(instruction_idcode);
       jtag_dr_scan(32, 128'd0, captured);
       if (captured[31:0] != 32'h10B0C001)
@@ -1578,7 +1616,8 @@ package barnacle_tests_pkg;
                          pattern[39:0]));
       end
 
-      // pin_trst_n pulse with tck stopped in the middle of a data scan
+      // trst_n pulse with tck stopped in the middle of a data scan
+      note("trst_n pulse with tck stopped in the middle of a data scan");
       jtag_load(instruction_bypass);
       jtag_step(1'b1);
       jtag_step(1'b0);
@@ -1591,6 +1630,7 @@ package barnacle_tests_pkg;
       check_idcode_after_trst("trst_n with tck stopped");
 
       // boundary register, with the core clock stopped and the input pins driven by the bench
+      note("boundary register, with the core clock stopped and the input pins driven by the bench");
       clk_running = 0;
       monitors_enabled = 0;
       pin_override = 1;
@@ -1615,6 +1655,7 @@ package barnacle_tests_pkg;
         fail($sformatf("SAMPLE/PRELOAD changed the output pins from %07x to %07x", pins_before, seen_outputs));
 
       // extest: a walking one finds each output cell
+      note("extest: a walking one finds each output cell");
       jtag_dr_scan(43, 128'd0, captured);
       jtag_load(instruction_extest);
       if (seen_outputs != 26'd0)
@@ -1646,6 +1687,7 @@ package barnacle_tests_pkg;
           fail($sformatf("EXTEST: no boundary cell drives %s", output_names[o]));
 
       // each input pin captured by exactly one cell
+      note("each input pin captured by exactly one cell");
       for (int i = 0; i < 17; i++) begin
         pin_value = 17'd1 << i;
         ->pins_changed;
@@ -1675,6 +1717,7 @@ package barnacle_tests_pkg;
         note($sformatf("boundary cell %0d from tdo: %s", p, kind[p] == "" ? "unknown" : kind[p]));
 
       // back to the core
+      note("back to the core");
       pin_value = 17'd0;
       ->pins_changed;
       jtag_reset_by_tms();
@@ -1691,8 +1734,6 @@ package barnacle_tests_pkg;
     endtask
 
     // replay of a case from the reference model: line bytes in, both buses compared byte by byte
-    logic [11:0] case_lines[];
-
     task read_case(input string path, inout logic [11:0] values[$], output bit present);
       int handle;
       int lines;

@@ -27,16 +27,18 @@ straps, 2 um apart, 4.5 um from the core) needs 26.5 um, and the core is set 40 
 which leaves room for the pad connections. The core is therefore 3285.6 um wide (6,845 sites of
 0.48 um), from x = 360 um.
 
-The core height follows from the utilization target of 53%. The macros take 2.792 mm2. Standard
-cells after scan replacement take about 0.66 to 0.72 mm2 at placement, and the height is chosen
-so that macros and cells together fill 53% of the core:
+The core height follows from the utilization target of 53%. The macros take 2.792 mm2. The
+standard cells of the first placement of the RTL took 1.104 mm2 after scan replacement and repair,
+more than the 0.7 mm2 first estimated, since 11,385 scan flip-flops alone take 0.73 mm2. The height is
+chosen so that macros and cells together fill 53% of the core:
 
 .. math::
 
-   H_{core} = \frac{2.792 + 0.66}{0.53 \cdot 3.2856} \approx 1.98\ mm
+   H_{core} = \frac{2.792 + 1.104}{0.53 \cdot 3.2856} \approx 2.237\ mm
 
-This gives 524 rows of 3.78 um (1980.7 um) from y = 362.9 um, and a die 2700 um high. The
-utilization is measured on the placed design and must lie within two points of 53%.
+This gives 592 rows of 3.78 um (2237.8 um) from y = 362.9 um, and a die 2957 um high, where the first
+estimate had 2.70 mm. The extra height goes to the south strip. The utilization is measured on the
+placed design and must lie within two points of 53%.
 
 Macro rows
 ----------
@@ -50,10 +52,10 @@ Row A has the same pairs, so its own gap lines up with the channel.
 =====  ==================================================  ===========  ============  ===========
 row    macros, west to east                                orientation  pins          y (um)
 =====  ==================================================  ===========  ============  ===========
-A      payload banks 0, 1, 2, 3                            R0           south         2003.4
-Q      link memory at the east end                         R0           south         1626.9
-B      payload banks 4, 5, descriptor, reassembly          MX           north         1246.9
-C      lookup ways 0, 1, 2, 3                              R0           south         995.6
+A      payload banks 0, 1, 2, 3                            R0           south         2260.4
+Q      link memory at the east end                         R0           south         1884.0
+B      payload banks 4, 5, descriptor, reassembly          MX           north         1504.0
+C      lookup ways 0, 1, 2, 3                              R0           south         1252.6
 =====  ==================================================  ===========  ============  ===========
 
 The y column gives the lower edge of each macro.
@@ -67,7 +69,7 @@ channel Q                          420.0 um  queue manager, reassembly, payload 
 row B                              336.5 um  pins north into channel Q
 gap between rows B and C           60.0 um   routing only
 row C                              191.3 um  pins south into the lookup pipeline
-south strip                        632.7 um  line receive and receive FIFO, lookup pipeline and
+south strip                        889.8 um  line receive and receive FIFO, lookup pipeline and
                                              CAM, bus output registers, BIST, TAP
 =================================  ========  ===================================================
 
@@ -100,6 +102,7 @@ is written to ``3_place_floorplan.rpt`` at every placement.
 channel width                              143.4 um
 Metal2 and Metal4 tracks, no supply vias   596
 tracks left beside the supply vias         588
+crossing nets, first placement of the RTL  426
 =========================================  =======
 
 Keep-outs
@@ -108,7 +111,9 @@ Keep-outs
 Rows are cut 4 um around every macro, so no cell stands within 4 um of a macro and its pins keep
 their access. Two soft placement blockages keep the placer out of the central channel (from the
 bottom of row C to the top of row B) and out of the gap between rows B and C. Repair may still put
-repeaters there, and the check allows buffers and inverters only.
+repeaters there, and the check allows buffers and inverters only. The legalizer can also move a few
+logic cells in, so ``flow/keepout.tcl`` legalizes once more after detailed placement, with the
+blockages made hard and the repeaters in them held.
 
 Pads
 ----

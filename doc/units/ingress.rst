@@ -47,16 +47,18 @@ The header decides the kind of cell, in this order.
    header and state                      handling
    ====================================  ==================================================================
    ``init_busy`` high                    read and dropped, ``ev_sweep_drops``; management cells included
-   VPI 0, VCI 31, ``reply_ok`` high      management cell, ``ev_mgmt_cells``, words 1 to 5 to the management unit
-   VPI 0, VCI 31, ``reply_ok`` low       read and dropped, ``ev_mgmt_drops``
+   VPI 0, VCI 31, a cell free            management cell, ``ev_mgmt_cells``, words 1 to 5 to the management unit
+   VPI 0, VCI 31, ``free_count`` 0       read and dropped, ``ev_mgmt_drops``
    any other label                       looked up
    ====================================  ==================================================================
 
 A looked-up cell waits, once all its words are staged, for its lookup response. A miss is dropped with
 ``ev_lookup_misses`` and nothing is written to the banks. A hit needs ``buf_ok`` and a free pending register. It
-then writes its six words at ``buf_ptr``. If it lacks either, it waits, and it is dropped with ``ev_buffer_drops``
-as soon as the FIFO holds the next complete cell or ``bist_hold`` is high. So the line is never stopped by a full
-buffer, a transient lack of a pointer costs no cell, and a cell alone on an idle line waits until a buffer is freed.
+then writes its six words at ``buf_ptr``. If it lacks either, it waits, but it is dropped with ``ev_buffer_drops``
+while ``free_count`` is 2 or less, or ``bist_hold`` is high. The queue manager refills its prefetched pointer once
+per round, so ``buf_ok`` and ``reply_ok`` are low for up to a round after every ``buf_take`` although cells are
+free. The drop decisions therefore rest on ``free_count``, registered in ingress, and the low ready signals only
+make the cell wait.
 
 A dropped cell does not take its pointer, so the queue manager offers the same pointer to the next cell. Words of
 a dropped cell never reach the banks.
@@ -100,8 +102,8 @@ register, so every cell behind the management cell is looked up after its comman
 When ``result_valid`` arrives, ingress loads the five result words into banks 0 to 4 of ``pw_data`` and the trailer
 into bank 5: UU 0, CPI 0, length 40, and in the CRC field the management label as header bytes 1 to 4
 (``64'h0000_0028_0000_01F0``). It waits for ``reply_ok``, writes the six words at ``buf_ptr`` as above, waits for
-the reply register to be free, pulses ``buf_take`` and fills the reply register. ``reply_ok`` was high when the
-cell was taken, and only ingress takes pointers, so the wait for it is short.
+the reply register to be free, pulses ``buf_take`` and fills the reply register. A cell was free when the
+management cell was taken, and only ingress takes pointers, so ``reply_ok`` comes within a round.
 
 BIST hold
 ---------
@@ -116,9 +118,11 @@ Requirements on the queue manager
 
 - ``buf_ptr`` stays the same while ``buf_ok`` or ``reply_ok`` is high until ``buf_take``, and is not changed by a
   push onto the free list, because ingress may be writing at it.
-- ``buf_ok``, ``reply_ok`` and ``buf_ptr`` reflect a ``buf_take`` from the next cycle on. Ingress looks at
-  ``reply_ok`` again no earlier than three cycles after the cycle of ``buf_take``, and at ``buf_ok`` no earlier
-  than eleven.
+- ``buf_ok``, ``reply_ok`` and ``buf_ptr`` reflect a ``buf_take`` from the next cycle on, and ``free_count``
+  from the cycle after that. Ingress registers ``free_count`` and uses it no earlier than three cycles after the
+  cycle of ``buf_take``, and looks at ``buf_ok`` no earlier than eleven.
+- ``free_count`` counts every free cell, the prefetched one included, and ``buf_ok`` or ``reply_ok`` rises
+  within a bounded time whenever ``free_count`` is above 2 or above 0.
 - ``pw_ready`` comes for every bank within a bounded time, ``bist_hold`` included, and ``enq_ready`` at least once
   the hold has ended.
 
@@ -145,6 +149,7 @@ Ports
    buf_ptr             in    10     prefetched buffer pointer
    buf_ok              in    1      ``buf_ptr`` may be used by a received cell
    reply_ok            in    1      ``buf_ptr`` may be used by a reply
+   free_count          in    11     free cells, prefetched pointer included, from the queue manager
    buf_take            out   1      one cycle: ``buf_ptr`` has been used
    pw_valid            out   6      word for bank k waits
    pw_ptr              out   10     cell pointer of the words

@@ -114,21 +114,40 @@ new cell's link entry with its PTI and CLP at once. A management reply (``enq_re
 one-cell frame and goes straight to the splice. In cycle 3 the modify stage takes one decision from the descriptor
 after forwarding, in the order of this table.
 
-.. table:: Enqueue decisions
+.. list-table:: Enqueue decisions
+   :header-rows: 1
+   :widths: 40 40 20
 
-   ==========================================================  ====================================================  ==========================
-   condition                                                   action                                                event
-   ==========================================================  ====================================================  ==========================
-   mode closed (0 or 3)                                        cell pushed on the stack                              ``ev_closed_drops``
-   cell mode, no buffer (``enq_nobuf``)                        nothing                                               ``ev_buffer_drops``
-   cell mode                                                   appended, backlog bit set
-   frame mode, PTI 1xx (OAM)                                   cell pushed on the stack, no reassembly state touched ``ev_oam_drops``
-   frame mode, discard set                                     cell pushed; an end-of-frame cell clears discard
-   frame mode, no buffer                                       partial frame pushed; discard set unless end of frame ``ev_buffer_drops``
-   frame mode, not end of frame, unfinished-frame cells >= cap  partial frame and cell pushed, discard set             ``ev_frame_cap_drops``
-   frame mode, end of frame                                    appended, then spliced (good) or pushed (bad)         see below
-   frame mode, other                                           appended, CRC and stamp written
-   ==========================================================  ====================================================  ==========================
+   * - condition
+     - action
+     - event
+   * - mode closed (0 or 3)
+     - cell pushed on the stack
+     - ``ev_closed_drops``
+   * - cell mode, no buffer (``enq_nobuf``)
+     - nothing
+     - ``ev_buffer_drops``
+   * - cell mode
+     - appended, backlog bit set
+     -
+   * - frame mode, PTI 1xx (OAM)
+     - cell pushed on the stack, no reassembly state touched
+     - ``ev_oam_drops``
+   * - frame mode, discard set
+     - cell pushed; an end-of-frame cell clears discard
+     -
+   * - frame mode, no buffer
+     - partial frame pushed; discard set unless end of frame
+     - ``ev_buffer_drops``
+   * - frame mode, not end of frame, unfinished-frame cells >= cap
+     - partial frame and cell pushed, discard set
+     - ``ev_frame_cap_drops``
+   * - frame mode, end of frame
+     - appended, then spliced (good) or pushed (bad)
+     - see below
+   * - frame mode, other
+     - appended, CRC and stamp written
+     -
 
 Appending writes the queue fields in cycle 4 (head set to the new cell if the count was zero, tail to the new cell,
 count plus one) and, if the count was not zero, the old tail's next pointer. Every frame-mode outcome other than an
@@ -302,47 +321,154 @@ and stays high while ``bist_hold`` is high.
 Ports
 -----
 
-.. table:: Ports of ``qm``
+.. list-table:: Ports of ``qm``
+   :header-rows: 1
+   :widths: 30 8 8 54
 
-   ===================================  =====  ======  ==========================================================
-   port                                 dir    width   meaning
-   ===================================  =====  ======  ==========================================================
-   ``clk``, ``rst_queue_n``             in     1       clock, asynchronous reset (released synchronously)
-   ``buf_ptr``                          out    10      prefetched buffer pointer
-   ``buf_ok``                           out    1       ``buf_ptr`` may be taken for a received cell
-   ``buf_none``                         out    1       two or fewer cells free
-   ``reply_ok``                         out    1       ``buf_ptr`` may be taken for a reply
-   ``buf_take``                         in     1       pulse: ``buf_ptr`` consumed
-   ``pw_valid``, ``pw_ready``           in/out 6       per bank: word offered, word written this cycle
-   ``pw_ptr``, ``pw_data``              in     10/384  cell pointer, words (bank k in bits 64k+63:64k)
-   ``enq_valid``, ``enq_ready``         in/out 1       transfer in a cycle with both high (cycle 23)
-   ``enq_circuit``, ``enq_ptr``         in     10      circuit, cell pointer
-   ``enq_pti``, ``enq_clp``             in     3/1     header fields
-   ``enq_crc``                          in     32      CRC-32 register of the 48 payload bytes, from 0
-   ``enq_reply``                        in     1       management reply (one-cell frame, trailer in bank 5)
-   ``enq_nobuf``                        in     1       cell without buffer; ``enq_ptr`` is ignored
-   ``init_busy``, ``init_start``        out    1       initialization sweep running, first cycle of it
-   ``mq_valid``, ``mq_ready``           in/out 1       transfer in a cycle with both high (cycle 10)
-   ``mq_op``, ``mq_circuit``            in     2/10    operation, circuit
-   ``mq_wdata``                         in     30      mode 29:28, VPI 27:16, VCI 15:0
-   ``mq_done``, ``mq_ok``               out    1       pulse 5 cycles after the transfer, result
-   ``mq_rdata``                         out    41      count 40:30, mode, VPI, VCI
-   ``frame_cap``, ``frame_timeout``     in     11/8    limits, static
-   ``free_count``, ``frame_cells``      out    11      status
-   ``ce_valid``, ``ce_ready``           out/in 1       cell to the cell egress; pulse, sent only after ready
-   ``ce_data``                          out    384     payload, byte 0 in bits 383:376
-   ``ce_vpi``, ``ce_vci``               out    12/16   outgoing label
-   ``ce_pti``, ``ce_clp``               out    3/1     as received
-   ``fs_valid``, ``fs_ready``           out/in 1       cell to the frame streamer; as for the cell egress
-   ``fs_data``                          out    384     payload
-   ``fs_sop``, ``fs_eop``               out    1       first and last cell of the frame
-   ``fs_bytes``                         out    6       user bytes of this cell, 0 to 48
-   ``fs_label``                         out    32      label bytes, valid with ``fs_eop``
-   ``bist_hold``, ``qm_idle``           in/out 1       stop after the round, stopped
-   ``ev_*``                             out    1       one-cycle event pulses, see below
-   ``desc_*``, ``reas_*``, ``link_*``   out/in         wrapper ports: req, write, addr, wdata, wmask, rdata
-   ``pay0_*`` to ``pay5_*``             out/in         wrapper ports of the payload banks
-   ===================================  =====  ======  ==========================================================
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_queue_n``
+     - in
+     - 1
+     - clock, asynchronous reset (released synchronously)
+   * - ``buf_ptr``
+     - out
+     - 10
+     - prefetched buffer pointer
+   * - ``buf_ok``
+     - out
+     - 1
+     - ``buf_ptr`` may be taken for a received cell
+   * - ``buf_none``
+     - out
+     - 1
+     - two or fewer cells free
+   * - ``reply_ok``
+     - out
+     - 1
+     - ``buf_ptr`` may be taken for a reply
+   * - ``buf_take``
+     - in
+     - 1
+     - pulse: ``buf_ptr`` consumed
+   * - ``pw_valid``, ``pw_ready``
+     - in/out 6
+     - per bank: word offered, word written this cycle
+     -
+   * - ``pw_ptr``, ``pw_data``
+     - in
+     - 10/384
+     - cell pointer, words (bank k in bits 64k+63:64k)
+   * - ``enq_valid``, ``enq_ready``
+     - in/out 1
+     - transfer in a cycle with both high (cycle 23)
+     -
+   * - ``enq_circuit``, ``enq_ptr``
+     - in
+     - 10
+     - circuit, cell pointer
+   * - ``enq_pti``, ``enq_clp``
+     - in
+     - 3/1
+     - header fields
+   * - ``enq_crc``
+     - in
+     - 32
+     - CRC-32 register of the 48 payload bytes, from 0
+   * - ``enq_reply``
+     - in
+     - 1
+     - management reply (one-cell frame, trailer in bank 5)
+   * - ``enq_nobuf``
+     - in
+     - 1
+     - cell without buffer; ``enq_ptr`` is ignored
+   * - ``init_busy``, ``init_start``
+     - out
+     - 1
+     - initialization sweep running, first cycle of it
+   * - ``mq_valid``, ``mq_ready``
+     - in/out 1
+     - transfer in a cycle with both high (cycle 10)
+     -
+   * - ``mq_op``, ``mq_circuit``
+     - in
+     - 2/10
+     - operation, circuit
+   * - ``mq_wdata``
+     - in
+     - 30
+     - mode 29:28, VPI 27:16, VCI 15:0
+   * - ``mq_done``, ``mq_ok``
+     - out
+     - 1
+     - pulse 5 cycles after the transfer, result
+   * - ``mq_rdata``
+     - out
+     - 41
+     - count 40:30, mode, VPI, VCI
+   * - ``frame_cap``, ``frame_timeout``
+     - in
+     - 11/8
+     - limits, static
+   * - ``free_count``, ``frame_cells``
+     - out
+     - 11
+     - status
+   * - ``ce_valid``, ``ce_ready``
+     - out/in 1
+     - cell to the cell egress; pulse, sent only after ready
+     -
+   * - ``ce_data``
+     - out
+     - 384
+     - payload, byte 0 in bits 383:376
+   * - ``ce_vpi``, ``ce_vci``
+     - out
+     - 12/16
+     - outgoing label
+   * - ``ce_pti``, ``ce_clp``
+     - out
+     - 3/1
+     - as received
+   * - ``fs_valid``, ``fs_ready``
+     - out/in 1
+     - cell to the frame streamer; as for the cell egress
+     -
+   * - ``fs_data``
+     - out
+     - 384
+     - payload
+   * - ``fs_sop``, ``fs_eop``
+     - out
+     - 1
+     - first and last cell of the frame
+   * - ``fs_bytes``
+     - out
+     - 6
+     - user bytes of this cell, 0 to 48
+   * - ``fs_label``
+     - out
+     - 32
+     - label bytes, valid with ``fs_eop``
+   * - ``bist_hold``, ``qm_idle``
+     - in/out 1
+     - stop after the round, stopped
+     -
+   * - ``ev_*``
+     - out
+     - 1
+     - one-cycle event pulses, see below
+   * - ``desc_*``, ``reas_*``, ``link_*``
+     - out/in
+     - wrapper ports: req, write, addr, wdata, wmask, rdata
+     -
+   * - ``pay0_*`` to ``pay5_*``
+     - out/in
+     - wrapper ports of the payload banks
+     -
 
 The events are ``ev_buffer_drops``, ``ev_oam_drops``, ``ev_closed_drops``, ``ev_frames_good``,
 ``ev_frame_crc_errors``, ``ev_frame_length_errors``, ``ev_frame_cap_drops`` and ``ev_frame_timeouts``, one pulse
@@ -365,8 +491,8 @@ liveness property that also covers an empty free list). It explored 4,759,650 st
 ``model/murphi/qm_pipeline.m`` models the descriptor and link pipeline cycle by cycle with the slot table above:
 memories with the wrapper's latency, the forwarding of the write in the modify cycle, the head fix-up, the pushes,
 the pop, the splice and the look-ahead with its tail rule, three cells and a cap of two. It also checks that the
-last cell of a frame is read only after its label is written. It explored 19,435,910 states in 182 s with no
-error.
+last cell of a frame is read only after its label is written. It explored 19,435,910 states in 182 to 197 s
+with no error.
 
 The models found no fault in the slot table. Each ordering rule was also removed from a copy of the pipeline model
 once, to see that the model catches its loss. Every such copy fails, and each failing sequence is a case of the

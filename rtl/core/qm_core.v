@@ -131,6 +131,7 @@ module qm_core #(
     );
 
     // ingress
+    wire [10:0] free_count;
     wire lk_req;
     wire [11:0] lk_vpi;
     wire [15:0] lk_vci;
@@ -153,6 +154,8 @@ module qm_core #(
     wire enq_clp;
     wire [31:0] enq_crc;
     wire enq_reply;
+    wire enq_nobuf;
+    wire buf_none;
     wire init_busy;
     wire bist_hold;
     wire ingress_idle;
@@ -182,6 +185,7 @@ module qm_core #(
         .buf_ptr(buf_ptr),
         .buf_ok(buf_ok),
         .reply_ok(reply_ok),
+        .free_count(free_count),
         .buf_take(buf_take),
         .pw_valid(pw_valid),
         .pw_ptr(pw_ptr),
@@ -195,6 +199,7 @@ module qm_core #(
         .enq_clp(enq_clp),
         .enq_crc(enq_crc),
         .enq_reply(enq_reply),
+        .enq_nobuf(enq_nobuf),
         .init_busy(init_busy),
         .bist_hold(bist_hold),
         .ingress_idle(ingress_idle),
@@ -265,7 +270,6 @@ module qm_core #(
     wire [40:0] mq_rdata;
     wire [10:0] frame_cap;
     wire [7:0] frame_timeout;
-    wire [10:0] free_count;
     wire [10:0] frame_cells;
     wire ev_closed_drops;
     wire ev_queue_buffer_drops;
@@ -375,8 +379,9 @@ module qm_core #(
     wire [383:0] pay_wmask;
     wire [383:0] pay_rdata;
 
-    wire buf_none;
-    wire enq_nobuf;
+    // the queue manager holds only once ingress is idle, so that a management cell in progress can finish
+    wire qm_hold = bist_hold & ingress_idle;
+
 
     qm u_qm (
         .clk(clk),
@@ -427,7 +432,7 @@ module qm_core #(
         .fs_eop(fs_eop),
         .fs_bytes(fs_bytes),
         .fs_label(fs_label),
-        .bist_hold(bist_hold),
+        .bist_hold(qm_hold),
         .qm_idle(qm_idle),
         .ev_buffer_drops(ev_queue_buffer_drops),
         .ev_oam_drops(ev_oam_drops),

@@ -14,6 +14,7 @@ module ingress (
     input [9:0] buf_ptr,
     input buf_ok,
     input reply_ok,
+    input [10:0] free_count,
     output reg buf_take,
     output reg [5:0] pw_valid,
     output reg [9:0] pw_ptr,
@@ -27,6 +28,7 @@ module ingress (
     output enq_clp,
     output [31:0] enq_crc,
     output enq_reply,
+    output enq_nobuf,
     input init_busy,
     input bist_hold,
     output reg ingress_idle,
@@ -92,6 +94,7 @@ module ingress (
 
     // fifo words arrive two cycles after their read: fifo register, then this one
     reg [4:0] count_seen;
+    reg [10:0] free_seen;
     reg [2:0] reads_left;
     reg read_pending;
     reg arrive_valid;
@@ -105,9 +108,15 @@ module ingress (
     wire last_arrives = arrive_valid && (arrive_index == 3'd6);
     wire management_label = (arrive_data[31:4] == {12'd0, 16'd31});
 
+    // the queue manager refills its pointer once per round, so a low buf_ok or reply_ok alone
+    // does not mean that the buffer is exhausted; the free cell count decides
+    wire none_free = (free_seen == 11'd0);
+    wire none_above_reserve = (free_seen <= 11'd2);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count_seen <= 5'd0;
+            free_seen <= 11'd0;
             reads_left <= 3'd0;
             fifo_read <= 1'b0;
             read_pending <= 1'b0;
@@ -116,6 +125,7 @@ module ingress (
             arrive_index <= 3'd0;
         end else begin
             count_seen <= fifo_count;
+            free_seen <= free_count;
             if (start_cell) begin
                 reads_left <= 3'd6;
                 fifo_read <= 1'b1;
@@ -142,11 +152,12 @@ module ingress (
     reg lookup_hit;
     reg [9:0] cell_circuit;
     reg cell_is_reply;
+    reg cell_nobuf;
     wire [31:0] crc_next;
 
     // pending enqueues: two received cells and one reply
     reg [1:0] pending_count;
-    reg [23:0] pending_cell [0:1];
+    reg [24:0] pending_cell [0:1];
     reg [31:0] pending_crc [0:1];
     reg reply_pending;
     reg [9:0] reply_ptr;
@@ -170,6 +181,7 @@ module ingress (
             lookup_hit <= 1'b0;
             cell_circuit <= 10'd0;
             cell_is_reply <= 1'b0;
+            cell_nobuf <= 1'b0;
             lk_req <= 1'b0;
             lk_vpi <= 12'd0;
             lk_vci <= 16'd0;
@@ -209,7 +221,7 @@ module ingress (
                 if (init_busy) begin
                     kind <= KIND_DROP;
                     ev_sweep_drops <= 1'b1;
-                end else if (management_label && reply_ok) begin
+                end else if (management_label && !none_free) begin
                     kind <= KIND_COMMAND;
                     ev_mgmt_cells <= 1'b1;
                 end else if (management_label) begin
@@ -241,16 +253,19 @@ module ingress (
                         if (kind == KIND_DROP) begin
                             state <= IDLE;
                         end else if (kind == KIND_COMMAND) begin
-                            command_valid <= 1'b1;
-                            state <= EXECUTE;
+                            // commands wait for earlier cells, so line order holds against a mode change
+                            if ((pending_count == 2'd0) && !reply_pending) begin
+                                command_valid <= 1'b1;
+                                state <= EXECUTE;
+                            end
                         end else begin
                             state <= DECIDE;
                         end
                     end
                 end
 
-                // a hit waits for a buffer above the reserve and a pending register; it is dropped
-                // instead once the next cell is complete in the fifo or bist is waiting
+                // a hit waits for a pointer and a pending register; with no cell above the reserve it is
+                // offered to the queue manager without a buffer, and it is dropped while bist waits
                 DECIDE: begin
                     if (lookup_done && !lookup_hit) begin
                         ev_lookup_misses <= 1'b1;
@@ -259,8 +274,14 @@ module ingress (
                         pw_ptr <= buf_ptr;
                         pw_valid <= 6'b111111;
                         cell_is_reply <= 1'b0;
+                        cell_nobuf <= 1'b0;
                         state <= WRITE;
-                    end else if (lookup_done && ((count_seen >= 5'd7) || bist_hold)) begin
+                    end else if (lookup_done && none_above_reserve && pending_room && !bist_hold) begin
+                        // offered without a buffer, so a frame cell can free its partial frame
+                        cell_is_reply <= 1'b0;
+                        cell_nobuf <= 1'b1;
+                        state <= WRITE;
+                    end else if (lookup_done && bist_hold) begin
                         ev_buffer_drops <= 1'b1;
                         state <= IDLE;
                     end
@@ -276,13 +297,14 @@ module ingress (
                         pw_ptr <= buf_ptr;
                         pw_valid <= 6'b111111;
                         cell_is_reply <= 1'b1;
+                        cell_nobuf <= 1'b0;
                         state <= WRITE;
                     end
                 end
 
                 WRITE: begin
                     if (write_done) begin
-                        buf_take <= 1'b1;
+                        buf_take <= !cell_nobuf;
                         state <= IDLE;
                     end
                 end
@@ -331,8 +353,8 @@ module ingress (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_count <= 2'd0;
-            pending_cell[0] <= 24'd0;
-            pending_cell[1] <= 24'd0;
+            pending_cell[0] <= 25'd0;
+            pending_cell[1] <= 25'd0;
             pending_crc[0] <= 32'd0;
             pending_crc[1] <= 32'd0;
             reply_pending <= 1'b0;
@@ -345,10 +367,10 @@ module ingress (
 
             if (push_cell) begin
                 if ((pending_count == 2'd0) || ((pending_count == 2'd1) && enqueue_cell)) begin
-                    pending_cell[0] <= {cell_circuit, pw_ptr, cell_pti, cell_clp};
+                    pending_cell[0] <= {cell_nobuf, cell_circuit, pw_ptr, cell_pti, cell_clp};
                     pending_crc[0] <= cell_crc;
                 end else begin
-                    pending_cell[1] <= {cell_circuit, pw_ptr, cell_pti, cell_clp};
+                    pending_cell[1] <= {cell_nobuf, cell_circuit, pw_ptr, cell_pti, cell_clp};
                     pending_crc[1] <= cell_crc;
                 end
             end
@@ -370,6 +392,7 @@ module ingress (
     // replies go first
     assign enq_valid = reply_pending || (pending_count != 2'd0);
     assign enq_reply = reply_pending;
+    assign enq_nobuf = reply_pending ? 1'b0 : pending_cell[0][24];
     assign enq_circuit = reply_pending ? 10'd0 : pending_cell[0][23:14];
     assign enq_ptr = reply_pending ? reply_ptr : pending_cell[0][13:4];
     assign enq_pti = reply_pending ? 3'b001 : pending_cell[0][3:1];

@@ -48,7 +48,7 @@ module lookup #(
         reg [8:0] column;
         begin
             for (i = 0; i < 28; i = i + 1) begin
-                column = hash_column(i + 64 * way);
+                column = hash_column((2 * way + 1) * i + 64 * way);
                 hash_row[i] = column[row];
             end
         end

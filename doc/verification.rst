@@ -1,0 +1,177 @@
+Verification
+============
+
+The top-level testbench drives barnacle_qm only through its pins and checks everything that leaves the
+cell bus, the frame bus, ``lcd_alarm`` and ``tdo``. It is written from the specification and reaches no signal
+inside the design. A scoreboard predicts every cell, frame and management reply from what the bench sends
+and from the configuration it has written through command cells. The bench runs under Verilator with
+``--binary --timing`` and is built and run by ``make sim`` (mk/sim.mk), once for each plusargs entry of
+design.json, with ``+period_ns=10`` appended.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - tb/barnacle_tb_pkg.sv
+     - constants, HEC, CRC-32, the lookup hashes, the line encoder with its x^43+1 scrambler, the state that
+       the bench module and the runs share
+   * - tb/barnacle_scoreboard_pkg.sv
+     - the scoreboard: lookup, circuit modes, AAL5 reassembly with cap and drop counts, expected cells, frames
+       and replies per circuit
+   * - tb/barnacle_host_pkg.sv
+     - the host as the bench plays it: label placement in the four ways and the CAM, command cells, AAL5 frame
+       building, traffic mixes
+   * - tb/barnacle_tests_pkg.sv
+     - the runs
+   * - tb/barnacle_line_driver.sv
+     - the framer side of the line: one byte per rx_clk cycle, OC-12 overhead gaps with junk data and parity
+   * - tb/barnacle_cell_monitor.sv, tb/barnacle_frame_monitor.sv
+     - bus receivers: parity, start and end marks, bytes after xoff, cut cells, abort bytes
+   * - tb/barnacle_jtag_driver.sv
+     - TAP sequences at 10 MHz
+   * - tb/barnacle_qm_tb.sv
+     - the top module ``barnacle_qm_tb``: clocks, pins, the design as ``dut``, watchdog
+
+The buses are sampled in the middle of the clk period. A run passes when its last line is ``BENCH PASS``. Every
+check that fails prints a line with ``ERROR`` and the run ends with ``BENCH FAIL``. Each run has a watchdog
+on simulated time (1.5 ms, 2 ms for bist and resets, 3 ms for workload and exhaust).
+
+Scoreboard
+----------
+
+The scoreboard sees every cell that the line delivers in SYNC, in line order, and every command cell. It keeps
+the lookup table and the circuit configuration as the commands leave them, so a cell is routed by the
+table as it stood when the cell arrived.
+
+- Cell-mode cells are expected on the cell bus in circuit order, with the outgoing label, PTI and CLP as
+  received, the HEC recomputed and the payload unchanged. Order between circuits is free.
+- Frame-mode cells with PTI 1xx are dropped (oam_drops). Other cells are reassembled. A frame is expected when
+  the running CRC-32 ends at the residue 0xC704DD7B and the cell count equals ceil((length + 8) / 48), with its
+  user bytes and then the four label bytes of the outgoing label taken at the end-of-frame cell.
+- The cap is modelled exactly: a frame-mode cell that finds the cells held by unfinished frames equal to
+  the cap frees its circuit's partial frame, counts one frame_cap_drops, and the circuit discards through its
+  end-of-frame cell.
+- Replies are compared word by word. Written data is compared, read data is checked by the run that asked.
+- A label write to a cell-mode circuit with cells queued accepts either label for the queued cells until the
+  first cell with the new label appears.
+- Close of a cell-mode circuit drops its queue; at most two cells already handed to the serializer may still
+  leave under the old label.
+- In the runs that drop cells on purpose (overload, exhaustion, BIST during traffic) each circuit's output
+  must be an ordered subsequence of what was sent, and the cells missing are counted against the drop
+  counters.
+
+Counters are read through command cells in snapshots of all twenty; each run compares their increase with
+the scoreboard's count where the specification gives an exact value.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it checks
+     - design-review finding
+   * - ``+test=workload``
+     - 320 cells at the OC-12 payload rate (one overhead byte in 27) over 45 cell-mode and 16 frame-mode
+       circuits, one of them in the CAM, set up and read through command cells; exact counters. Then a backlog
+       of full cells on each bus, printing ``FIGURE cell_bus_cycles_per_cell`` and
+       ``FIGURE frame_bus_cycles_per_cell``. Then the drain of 80 cells and 200 one-cell frames of at most 20
+       bytes with both xoff low, printing ``FIGURE dequeue_cycles`` (first byte of the first unit to first byte
+       of the last, over the units less one), which must be at most 24. Then MBIST_RUN and MBIST_STATUS through
+       the TAP, printing ``FIGURE bist_start_ns`` (Update-IR) and ``FIGURE bist_end_ns`` (Capture-DR of the
+       first status with done), with every macro passing and under 12,000 cycles.
+     - 5, 6
+   * - ``+test=overload``
+     - rx_clk at 4 ns, 400 cells back to back (cells and one-cell frames, four command cells among them).
+       Cells missing at the buses equal fifo_drops plus buffer_drops; some cells must be dropped, none for
+       buffers. ``FIGURE enqueue_cycles`` is the burst length in clk cycles over the cells accepted, at most 24.
+     - 8, 13
+   * - ``+test=delineation``
+     - HEC errors in HUNT never reach SYNC; SYNC on the seventh correct header from HUNT, not before; single-bit
+       correction in correction mode, discard in detection mode, back to correction on a clean header;
+       multi-bit errors; six errored headers keep SYNC, seven lose it (delineation_losses); an error in PRESYNC
+       restarts the count; idle cells, misses and parity errors counted exactly, bytes with rx_valid low ignored;
+       payloads of zeros, ones and patterns descrambled.
+     - (line receive)
+   * - ``+test=frames``
+     - one-cell frames alone in the chip; pad placements including pad spilling into the second-to-last cell;
+       bad CRC and bad length freed and counted; F5 OAM cells in mid-frame dropped with the frame still good;
+       the cap at exactly the cap and one over, alone and with two frames interleaved; two circuits completing
+       back to back with a reply between them, in that order on the frame bus; a frame spliced while the
+       streamer holds the last frame of the queue behind fb_xoff; free cells back to their value after the sweep.
+     - 1, 2, 3, 4
+   * - ``+test=exhaust``
+     - a 130-cell frame over a cap of 100 with a cell-mode circuit beside it; a 1,100-cell frame with the cap at
+       2,047 filling the buffer to the two reserved cells, a cell-mode cell dropped, an ID read answered, the
+       long frame freed on its first cell without a buffer, a second frame and later cells served; drop counters
+       read back; a lone cell on an idle circuit and a lone end-of-frame cell compared byte for byte; an
+       unfinished frame freed by the timeout sweep.
+     - 1, 2, 14
+   * - ``+test=mgmt``
+     - under traffic: ID, status, table and CAM entries written and read back, CAM index beyond the entries,
+       read-only and unknown addresses, a bad opcode, frame cap and timeout, end of list, a circuit never
+       configured, a label write in mid-traffic read back; a mode change refused while the queue or a partial
+       frame holds cells; close of a cell-mode circuit with 100 cells behind cb_xoff and immediate reuse with a
+       new label; a label that needs the CAM.
+     - 3, 6, 18
+   * - ``+test=xoff``
+     - cb_xoff at ten byte positions of a cell and fb_xoff at fifteen positions of a 20-cell frame, including the
+       label bytes; then random pauses and one-cycle pulses on both buses under traffic. Valid must be low from
+       the third clk edge after the pin rises; nothing is lost or repeated.
+     - 4
+   * - ``+test=resets``
+     - trst_n alone under traffic leaves the traffic untouched and selects IDCODE from the first tck edge;
+       rst_n alone in mid-traffic: buses quiet in reset and through the sweep, cells in SYNC before the sweep
+       ends counted as sweep_drops and a command cell among them not answered, the line driven from the first
+       rx_clk cycle after release; rst_n of 40 ns at twelve offsets across the receive FIFO transfer of a cell;
+       rst_n with trst_n; after each, the tables reloaded and cells checked exactly.
+     - 7, 17
+   * - ``+test=rxclk``
+     - rx_clk stopped for 400 ns in mid-cell changes nothing; stopped in SYNC for 3 us, lcd_alarm rises between
+       600 ns and 1.1 us after the last edge, cells published before the stop come out and the cut cell does
+       not; when it returns the hunt starts over.
+     - 15
+   * - ``+test=bist``
+     - MBIST_RUN with cells of circuit 5 behind cb_xoff and a frame held by fb_xoff after 100 bytes: nothing
+       from before comes out, the frame ends with one byte with fb_eop and fb_err and data 0; a backlog of 160
+       cells after the tables are reloaded, every one out once and intact, free cells back to their value;
+       BIST during traffic, with no transfer cut, then traffic checked exactly.
+     - 7 (and the second review's case on queue state after BIST)
+   * - ``+test=jtag``
+     - IDCODE from the first tck edge after trst_n with tms high, rst_n low; IR capture 0001; BYPASS on every
+       code that has no register; trst_n with tck stopped in Shift-DR; boundary register length 43; SAMPLE/PRELOAD
+       leaves the pins alone; EXTEST drives each output pin from exactly one cell and each input pin is captured
+       by exactly one cell; the order found is printed from tdo.
+     - 16 (and the second review's case on trst_n release)
+
+A replay run, ``+test=replay +case=NAME``, plays tests/cases/NAME.rx.hex on the line 1,200 clk cycles after
+rst_n is released and compares both buses byte by byte with NAME.cb.hex and NAME.fb.hex. A missing file fails
+the run.
+
+Findings 9, 10 and 11 are judged by timing and the floorplan, not by the bench. Finding 12 is covered by every
+frame the runs send. Lookup latency is not visible at the pins and is not checked by the bench.
+
+Assumptions
+-----------
+
+The bench holds the design to these readings where the interface leaves room:
+
+- SYNC is reached on the seventh consecutive correct header counted from HUNT (the header found in HUNT and six
+  confirmations in PRESYNC). A cell is passed on only once SYNC holds.
+- The descrambler takes bit 7 of each byte first.
+- hec_discards and hec_corrected count only in SYNC. Rx parity errors are counted on every byte with rx_valid
+  high.
+- A frame of exactly the cap is accepted. The cells discarded after a cap or buffer drop up to the
+  end-of-frame cell are not counted again.
+- A frame whose length field is 0 is a length error.
+- Reply words of commands in error carry the opcode with bit 63 set and the address; their data field is not
+  checked. The data field of a close reply is not checked.
+- cb_parity is not checked while rst_n is low or during the initialization sweep.
+- The buses and management are idle for 1,150 clk cycles after rst_n rises and after BIST reports done.
+- The frame that fb_xoff holds when BIST starts owes the abort byte only if it has already sent its first byte.
+- Free cells read the same value whenever the chip is idle.
