@@ -19,7 +19,7 @@ The core had been sized for about 0.7 mm2 of cells. The scan flip-flops alone ta
 the cells took 1.104 mm2 in all. The core height was raised from 1980.7 to 2237.8 um (592 rows),
 and the die from 2700 to 2957 um, with the extra height in the south strip. The west and east
 pads that face channel Q and the macro rows moved up with them. The second run measured 52.9%
-(``rtl_place_2700.png`` shows the first).
+(``rtl_place_2700.png`` shows the first, ``rtl_placement.png`` the third).
 
 Cells in the channel
 --------------------
@@ -28,16 +28,17 @@ The soft blockages kept the global placer out of the central channel and the gap
 and C, but the legalizer still put five logic cells there in the second run (two nand2, a mux2, a
 scan flip-flop and a tie cell). ``flow/keepout.tcl`` now runs after detailed placement: it holds
 the repeaters that stand in the blockages, makes the blockages hard, legalizes again and restores
-them. On the second run's database this kept 122 repeaters and moved the five cells out, and the
-check passed.
+them. On the second run's database this kept 122 repeaters and moved the five cells out. The third
+run, with the step in the flow and RTL a few edits newer, kept 144 repeaters and passed
+``make check-floorplan`` in full.
 
 ==================================  ============  ============  ============
 figure                              first         taller die    keep-out step
 ==================================  ============  ============  ============
 die (um)                            4006 x 2700   4006 x 2957   4006 x 2957
-utilization                         59.9%         52.9%         see below
-crossing nets / channel tracks      382 / 588     426 / 588     see below
-logic cells in the channel          11            5             see below
+utilization                         59.9%         52.9%         53.0%
+crossing nets / channel tracks      382 / 588     426 / 588     445 / 588
+logic cells in the channel          11            5             0
 ==================================  ============  ============  ============
 
 Timing at placement

@@ -54,3 +54,46 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# drivers at every input, as the board drives them
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+
+# line receive and buses keep their budgets in bist and jtag too
+[[timing.port]]
+name = ["rx_data*", "rx_valid", "rx_parity"]
+modes = ["bist", "jtag"]
+input_ns = [1.0, 5.5]
+
+[[timing.port]]
+name = ["fb_data*", "fb_sop", "fb_eop", "fb_err", "fb_valid", "cb_data*", "cb_soc", "cb_valid", "cb_parity"]
+modes = ["bist", "jtag"]
+output_ns = [-1.0, 4.5]
+
+# the alarm is a level, sampled by the host at any time
+[[timing.port]]
+name = ["lcd_alarm"]
+modes = ["func", "bist", "jtag"]
+output_ns = [0.0, 0.0]
+
+# scan: the tester's own budgets at 40 ns, 40% of the period
+[[timing.port]]
+name = ["rx_data*", "rx_valid", "rx_parity", "scan_en"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["fb_data*", "fb_sop", "fb_eop", "fb_err", "fb_valid", "cb_data*", "cb_soc", "cb_valid", "cb_parity", "lcd_alarm"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["tdi", "tms"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = ["tdo"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 40.0]

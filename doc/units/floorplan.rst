@@ -102,7 +102,7 @@ is written to ``3_place_floorplan.rpt`` at every placement.
 channel width                              143.4 um
 Metal2 and Metal4 tracks, no supply vias   596
 tracks left beside the supply vias         588
-crossing nets, first placement of the RTL  426
+crossing nets, placement of the RTL        445
 =========================================  =======
 
 Keep-outs
