@@ -6,12 +6,12 @@ in a shared buffer of 1,024 cells and sends it out again. A cell-mode circuit se
 header on the cell bus. An AAL5 circuit collects its cells into a frame, checks the frame and sends it whole on the
 frame bus. The host configures the chip with cells on a reserved management label and reads the replies as frames.
 
-The chip is built in IHP SG13G2 as one flat level, ``barnacle_qm``, with 68 pads, 13 SRAM macros and about 32,000
-standard cells. The top module of the same name holds the pad ring, the TAP with its boundary register, the scan
+The chip is built in IHP SG13G2 as one flat level, ``barnacle_qm``, with 68 pads, 13 SRAM macros and about 36,600
+logic cells (see Size). The top module of the same name holds the pad ring, the TAP with its boundary register, the scan
 multiplexers and the core ``u_core`` (module ``qm_core``). Everything seen at the ports is specified in
 :doc:`interface`. The units are described in their own documents, listed in :doc:`index`.
 
-The design is flat because the 13 macros and 32,000 cells fit one placement and routing run, and because the pad
+The design is flat because the 13 macros and 37,000 cells fit one placement and routing run, and because the pad
 ring, the boundary register and the bus timing are paths from pad to register that a partition would only split.
 Flat timing across levels is therefore the level's own timing.
 
@@ -774,5 +774,10 @@ Size
    * - total logic
      - about 29,500, about 34,000 after scan, clock tree and repair
 
-Each CAM entry is about 130 cells. The number of entries (8 to 32, 16 planned) is set after the first synthesis so
-that the total comes nearest 32,000 cells. The measured count is recorded with the synthesis run.
+Each CAM entry is about 130 cells. The number of entries (8 to 32, 16 planned) was to be set after the first
+synthesis so that the total came nearest 32,000 cells. The first synthesis of the whole RTL gave 36,580 logic cells
+(buffers, inverters, ties and delay cells aside) with 16 entries, and 11,403 flip-flops, so no legal entry count
+comes near 32,000: 8 entries would remove about 1,000 cells. The count stays at 16, which keeps the margin over the
+placement spill of the hash test (at most 6 entries over 20 label sets), and the planned size is corrected to about
+37,000 logic cells. The estimate above was low mainly in flip-flops: the pin registers of the 13 memory wrappers
+(about 2,900), the double-buffered bus serializers (about 1,600) and the command and result words of management.

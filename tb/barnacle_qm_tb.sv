@@ -180,6 +180,21 @@ module barnacle_qm_tb;
   // lcd_alarm held at a level while a run asks for it; one report per request
   string alarm_reported = "";
 
+  // lcd_alarm is timed as a four-cycle path to the board, so it must hold four cycles after each change
+  logic alarm_last = 1'b1;
+  int alarm_age = 4;
+
+  always @(posedge clk) begin
+    if (lcd_alarm !== alarm_last) begin
+      if (alarm_age < 4 && rst_n === 1'b1)
+        fail($sformatf("lcd_alarm changed again %0d cycles after its last change", alarm_age));
+      alarm_age = 1;
+    end else if (alarm_age < 4) begin
+      alarm_age = alarm_age + 1;
+    end
+    alarm_last = lcd_alarm;
+  end
+
   always @(negedge clk) begin
     if (alarm_expect < 0)
       alarm_reported = "";

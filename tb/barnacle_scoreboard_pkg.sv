@@ -213,12 +213,12 @@ package barnacle_scoreboard_pkg;
           state.discarding = 0;
         return;
       end
-      if (frame_cells >= frame_cap) begin
+      if (!end_of_frame && frame_cells >= frame_cap) begin
         model_count[frame_cap_drops]++;
         frame_cells -= state.partial_cells;
         state.partial.delete();
         state.partial_cells = 0;
-        state.discarding = !end_of_frame;
+        state.discarding = 1;
         return;
       end
       for (int i = 0; i < 48; i++)

@@ -364,10 +364,11 @@ package barnacle_tests_pkg;
     endtask
 
     // every expected cell, frame and reply out, then nothing more for a while
-    task drain(input string where, input int limit = 100000);
+    task drain(input string where, input int limit = 100000, input bit line_running = 1);
       longint deadline;
       void'(host.mgmt_flush());
-      wait_line_idle();
+      if (line_running)
+        wait_line_idle();
       deadline = cycle + limit;
       while (scoreboard.outstanding() > 0 && cycle < deadline)
         @(clock_rise);
@@ -732,6 +733,7 @@ package barnacle_tests_pkg;
 
       // seven lose it
       note("seven lose it");
+      wait_line_idle();
       base = line_cells_sent;
       for (int i = 0; i < 7; i++)
         line_put_cell(host.circuit_in_label[1][27:16], host.circuit_in_label[1][15:0], 3'd0, 1'b0, random_payload(),
@@ -831,12 +833,14 @@ package barnacle_tests_pkg;
 
       // the cap on cells held by unfinished frames
       note("the cap on cells held by unfinished frames");
+      // end-of-frame cells pass the cap, so a lone frame of cap + 1 cells is good
       host.set_frame_cap(6);
       host.send_frame(a, 6 * 48 - 8);
       host.send_frame(a, 7 * 48 - 8);
+      host.send_frame(a, 8 * 48 - 8);
       host.send_frame(a, 50);
       host.build_frame(b, 5 * 48 - 8);
-      host.build_frame(c, 3 * 48 - 8);
+      host.build_frame(c, 4 * 48 - 8);
       for (int i = 0; i < 4; i++)
         host.send_frame_cell(b);
       for (int i = 0; i < 3; i++)
@@ -948,18 +952,19 @@ package barnacle_tests_pkg;
       note($sformatf("exhaustion: %0d free cells with %0d held by an unfinished frame", free, value));
       if (value != 1000)
         fail($sformatf("exhaustion: %0d cells held by unfinished frames, 1,000 sent", value));
-      if (free - 2 > 60)
+      // the read leaves out the cell of its own reply, so free + 1 cells are free
+      if (free - 1 > 59)
         fail($sformatf("exhaustion: %0d free cells, the reserve is not near", free));
-      for (int i = 0; i < free - 2 && i < 60; i++) begin
+      for (int i = 0; i < free - 1 && i < 59; i++) begin
         line_pace(3);
         host.send_frame_cell(f2);
       end
       wait_line_idle();
       cycles(100);
       mgmt_read(address_free_cells, value);
-      note($sformatf("exhaustion: %0d free cells left for replies", value));
-      if (value != 2)
-        fail($sformatf("exhaustion: %0d free cells, expected the two reserved", value));
+      note($sformatf("exhaustion: %0d free cells beside the reply's, the two reserved left", value));
+      if (value != 1)
+        fail($sformatf("exhaustion: %0d free cells beside the reply's, expected 1 (the two reserved)", value));
 
       // no buffer: the cell-mode cell is dropped, the management read still answered
       note("no buffer: the cell-mode cell is dropped, the management read still answered");
@@ -1453,7 +1458,8 @@ package barnacle_tests_pkg;
       #(3000);
       if (seen_lcd_alarm !== 1'b1)
         fail("rx_clk stopped: lcd_alarm fell while the clock was still stopped");
-      drain("cells before the rx_clk stop");
+      // the rest of the cut cell waits in the line queue for the clock
+      drain("cells before the rx_clk stop", 100000, 0);
 
       // the clock returns: the rest of the cut cell arrives, the hunt starts over
       note("the clock returns: the rest of the cut cell arrives, the hunt starts over");

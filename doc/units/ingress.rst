@@ -54,14 +54,16 @@ The header decides the kind of cell, in this order.
 
 A looked-up cell waits, once all its words are staged, for its lookup response. A miss is dropped with
 ``ev_lookup_misses`` and nothing is written to the banks. A hit needs ``buf_ok`` and a free pending register. It
-then writes its six words at ``buf_ptr``. If it lacks either, it waits, but it is dropped with ``ev_buffer_drops``
-while ``free_count`` is 2 or less, or ``bist_hold`` is high. The queue manager refills its prefetched pointer once
-per round, so ``buf_ok`` and ``reply_ok`` are low for up to a round after every ``buf_take`` although cells are
-free. The drop decisions therefore rest on ``free_count``, registered in ingress, and the low ready signals only
-make the cell wait.
+then writes its six words at ``buf_ptr``. If it lacks either, it waits. While ``free_count`` is 2 or less it
+waits only for a pending register and is then pushed without a buffer (``enq_nobuf``), so that the queue manager
+counts the drop in ``ev_buffer_drops`` and frees the circuit's partial frame. While ``bist_hold`` is high it is
+dropped with ingress's own ``ev_buffer_drops``. The queue manager refills its prefetched pointer once per round, so
+``buf_ok`` and ``reply_ok`` are low for up to a round after every ``buf_take`` although cells are free. The
+decision therefore rests on ``free_count``, registered in ingress, and the low ready signals only make the cell
+wait.
 
-A dropped cell does not take its pointer, so the queue manager offers the same pointer to the next cell. Words of
-a dropped cell never reach the banks.
+A dropped cell or a cell without a buffer does not take a pointer, so the queue manager offers the same pointer to
+the next cell. Its words never reach the banks.
 
 Payload writes
 --------------
@@ -90,6 +92,7 @@ while any of them is full. A reply is offered ahead of the received cells, and a
    ``enq_clp``      CLP of the header                           0
    ``enq_crc``      per-cell CRC-32                             0, not used for replies
    ``enq_reply``    0                                           1
+   ``enq_nobuf``    1 without a buffer, pointer then ignored    0
    ===============  ==========================================  ========================================
 
 Management cells and replies
@@ -163,6 +166,7 @@ Ports
    enq_clp             out   1
    enq_crc             out   32
    enq_reply           out   1
+   enq_nobuf           out   1      the cell has no buffer, ``enq_ptr`` is ignored
    init_busy           in    1      initialization sweep running
    bist_hold           in    1      finish the current cell, start none
    ingress_idle        out   1      registered, ingress has stopped under ``bist_hold``

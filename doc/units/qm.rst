@@ -134,8 +134,8 @@ after forwarding, in the order of this table.
      - cell pushed on the stack, no reassembly state touched
      - ``ev_oam_drops``
    * - frame mode, discard set
-     - cell pushed; an end-of-frame cell clears discard
-     -
+     - cell pushed if it has a buffer; an end-of-frame cell clears discard
+     - none, also without a buffer
    * - frame mode, no buffer
      - partial frame pushed; discard set unless end of frame
      - ``ev_buffer_drops``
@@ -163,8 +163,8 @@ last cell's CRC field is overwritten with the outgoing label in the same cycle. 
 (VPI 0, VCI 31) there.
 
 The end-of-frame cell is always accepted, because it completes the frame. The cap is checked against every other
-frame cell, so a frame of cap+1 cells or more is dropped, and the frames in progress never hold more than
-``frame_cap`` cells between them.
+frame cell, so a frame alone in the chip is dropped from cap+2 cells on (a frame of cap+1 cells passes), and the
+frames in progress never hold more than ``frame_cap`` cells between them.
 
 Dequeue
 -------

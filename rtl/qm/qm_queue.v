@@ -252,7 +252,6 @@ module qm_queue (
             enqueue_oam_drop = 1'b1;
         end else if (current_discard) begin
             action = enqueue_nobuf ? ACTION_NONE : ACTION_DROP;
-            enqueue_buffer_drop = enqueue_nobuf;
             if (enqueue_last) begin
                 enqueue_write_data[31] = 1'b0;
                 enqueue_write_mask = FIELDS_QUEUE;
