@@ -571,6 +571,30 @@ package barnacle_tests_pkg;
       $display("FIGURE bist_end_ns %0.0f", bist_end_time);
     endtask
 
+    // a command cell among back-to-back cells: the cells behind it are the other traffic that the interface
+    // allows in place of idle cells, and its reply is owed like any cell, so a drop of it is counted as missing
+    task command_cell_in_burst();
+      logic [383:0] payload;
+      logic [63:0] words[5];
+      logic [63:0] masks[5];
+      payload = 384'd0;
+      for (int i = 0; i < 5; i++) begin
+        words[i] = 64'd0;
+        masks[i] = {64{1'b1}};
+        if (i < host.command_words.size()) begin
+          payload[383 - 64 * i -: 64] = host.command_words[i];
+          words[i] = host.command_expect[i];
+          masks[i] = host.command_mask[i];
+        end
+      end
+      host.command_words.delete();
+      host.command_expect.delete();
+      host.command_mask.delete();
+      line_put_cell(management_vpi, management_vci, 3'd0, 1'b0, payload);
+      scoreboard.expect_reply(words, masks, 0);
+      scoreboard.model_count[mgmt_cells]++;
+    endtask
+
     // overload: rx_clk at 4 ns, cells faster than the queue manager accepts them
     task test_overload();
       int cell_circuits[$];
@@ -594,7 +618,7 @@ package barnacle_tests_pkg;
         line_pace(3);
         if (i % 100 == 50) begin
           host.command(opcode_read, address_counter + 16'(fifo_drops), 44'd0);
-          void'(host.mgmt_flush(1));
+          command_cell_in_burst();
         end
         else if (i % 5 < 3)
           host.send_cell(cell_circuits[$urandom_range(0, cell_circuits.size() - 1)]);
@@ -1501,6 +1525,7 @@ package barnacle_tests_pkg;
       int cell_circuits[$];
       int frame_circuits[$];
       int all[$];
+      int aborted_before;
 
       bring_up();
       configure(5, 2, 20, 2, cell_circuits, frame_circuits);
@@ -1550,16 +1575,22 @@ package barnacle_tests_pkg;
       drain("traffic after bist");
       check_free_cells("traffic after bist");
 
-      // bist during traffic: transfers in progress end, nothing is cut
-      note("bist during traffic: transfers in progress end, nothing is cut");
+      // bist during traffic: cells in progress end, and a frame on the bus ends its cell and then fb_err
+      note("bist during traffic: cells in progress end, a frame on the bus ends with fb_err");
       start_background(cell_circuits, frame_circuits);
       cycles(2000);
       scoreboard.lossy = 1;
+      scoreboard.abort_allowed = 1;
+      aborted_before = scoreboard.aborted_frames;
       run_bist();
       stop_background();
       wait_quiet(1000);
       scoreboard.final_check("bist during traffic");
       scoreboard.lossy = 0;
+      scoreboard.abort_allowed = 0;
+      if (scoreboard.aborted_frames - aborted_before > 1)
+        fail($sformatf("bist: %0d frames ended with fb_err, at most the one on the bus expected",
+                       scoreboard.aborted_frames - aborted_before));
       mgmt_resync();
       reload(all);
       for (int i = 0; i < 40; i++) begin

@@ -57,8 +57,8 @@ A looked-up cell waits, once all its words are staged, for its lookup response. 
 then writes its six words at ``buf_ptr``. If it lacks either, it waits. While ``free_count`` is 2 or less it
 waits only for a pending register and is then pushed without a buffer (``enq_nobuf``), so that the queue manager
 counts the drop in ``ev_buffer_drops`` and frees the circuit's partial frame. While ``bist_hold`` is high it is
-dropped with ingress's own ``ev_buffer_drops``. The queue manager refills its prefetched pointer once per round, so
-``buf_ok`` and ``reply_ok`` are low for up to a round after every ``buf_take`` although cells are free. The
+dropped with ingress's own ``ev_buffer_drops``. The queue manager pops one pointer per round into ``buf_ptr`` or a spare
+behind it, so ``buf_ok`` and ``reply_ok`` can be low for up to a round after a ``buf_take`` although cells are free. The
 decision therefore rests on ``free_count``, registered in ingress, and the low ready signals only make the cell
 wait.
 

@@ -253,10 +253,12 @@ Free list, reserve and cap
 The free list is a stack. Its head and its count are in flops and the next pointers in the link memory. A push of a
 chain (first cell, last cell, n cells) writes the last cell's next pointer with the old head and makes the first
 cell the head, so a whole frame or a whole queue goes back in one link write. The pop of cycle 9 prefetches the top
-cell into ``buf_ptr`` while ``buf_ptr`` is empty. ``buf_ok`` is high while a pointer is prefetched and at least two
-more cells are on the stack, so two cells always remain for management replies; ``reply_ok`` is high whenever a
+cell while the spare register behind ``buf_ptr`` is empty: into ``buf_ptr`` if that is empty, else into the spare,
+which moves into ``buf_ptr`` at the next ``buf_take``. Ingress can so take two pointers in one round and refill both
+pending registers after a drain. ``buf_ok`` is high while a pointer is prefetched and at least two more cells are on
+the stack or in the spare, so two cells always remain for management replies; ``reply_ok`` is high whenever a
 pointer is prefetched. ``buf_none`` is high when two or fewer cells are free, which tells the ingress that waiting
-will not bring a pointer for a received cell. ``free_count`` counts the stack and the prefetched pointer.
+will not bring a pointer for a received cell. ``free_count`` counts the stack and both prefetched pointers.
 
 ``frame_cells`` counts the cells held by partial frames, and ``frame_cap`` limits it as the enqueue table shows.
 

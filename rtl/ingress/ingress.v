@@ -163,8 +163,7 @@ module ingress (
     reg [9:0] reply_ptr;
 
     wire pending_room = (pending_count != 2'd2);
-    // the last words are written in this cycle
-    wire banks_done = ((pw_valid & ~pw_ready) == 6'd0);
+    wire banks_done = (pw_valid == 6'd0);
     wire enqueue_cell = enq_valid && enq_ready && !reply_pending;
     wire enqueue_reply = enq_ready && reply_pending;
     wire write_done = (state == WRITE) && banks_done && (cell_is_reply ? !reply_pending : 1'b1);
@@ -288,17 +287,9 @@ module ingress (
                     end
                 end
 
-                // the reply words load with result_valid, so they can be written in the next cycle
                 EXECUTE: begin
-                    if (result_valid && reply_ok) begin
-                        pw_ptr <= buf_ptr;
-                        pw_valid <= 6'b111111;
-                        cell_is_reply <= 1'b1;
-                        cell_nobuf <= 1'b0;
-                        state <= WRITE;
-                    end else if (result_valid) begin
+                    if (result_valid)
                         state <= REPLY;
-                    end
                 end
 
                 REPLY: begin

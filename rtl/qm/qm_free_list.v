@@ -28,6 +28,14 @@ module qm_free_list (
     reg pop_read;
     reg pop_pending;
 
+    // a spare pointer behind buf_ptr, so ingress can take two pointers in one round
+    reg [9:0] spare_ptr;
+    reg spare_valid;
+
+    wire take = buf_take && buf_valid;
+    wire pop_done = pop_data_slot && pop_pending;
+    wire front_free = !buf_valid || take;
+
     // a push writes its link entry in the cycle of its strobe; a pop reads in cycle 9 and pops in cycle 12
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -37,17 +45,17 @@ module qm_free_list (
             pop_pending <= 1'b0;
             buf_ptr <= 10'd0;
             buf_valid <= 1'b0;
+            spare_ptr <= 10'd0;
+            spare_valid <= 1'b0;
         end else begin
-            pop_read <= pop_slot && running && !buf_valid && (stack_count != 11'd0);
+            pop_read <= pop_slot && running && !spare_valid && (stack_count != 11'd0);
             if (init_last) begin
                 free_head <= 10'd0;
                 stack_count <= 11'd1024;
             end else if (push_valid) begin
                 free_head <= push_first;
                 stack_count <= stack_count + push_count;
-            end else if (pop_data_slot && pop_pending) begin
-                buf_ptr <= free_head;
-                buf_valid <= 1'b1;
+            end else if (pop_done) begin
                 free_head <= link_next_read;
                 stack_count <= stack_count - 11'd1;
             end
@@ -57,8 +65,20 @@ module qm_free_list (
                 pop_pending <= 1'b0;
             end
             // a take is only valid while a pointer is held, never in the cycle it arrives
-            if (buf_take && buf_valid) begin
+            if (front_free && spare_valid) begin
+                buf_ptr <= spare_ptr;
+                buf_valid <= 1'b1;
+            end else if (front_free && pop_done) begin
+                buf_ptr <= free_head;
+                buf_valid <= 1'b1;
+            end else if (front_free) begin
                 buf_valid <= 1'b0;
+            end
+            if (pop_done && !(front_free && !spare_valid)) begin
+                spare_ptr <= free_head;
+                spare_valid <= 1'b1;
+            end else if (front_free) begin
+                spare_valid <= 1'b0;
             end
         end
     end
@@ -68,9 +88,11 @@ module qm_free_list (
     assign link_addr = push_valid ? push_last : free_head;
     assign link_next = free_head;
 
-    // two cells stay on the stack for management replies
-    assign buf_ok = buf_valid & (stack_count[10:1] != 10'd0);
-    assign free_count = stack_count + {10'd0, buf_valid};
+    // two cells beside buf_ptr stay free for management replies
+    wire [10:0] behind_count = stack_count + {10'd0, spare_valid};
+
+    assign buf_ok = buf_valid & (behind_count[10:1] != 10'd0);
+    assign free_count = behind_count + {10'd0, buf_valid};
     assign buf_none = (free_count[10:2] == 9'd0) & (free_count[1:0] != 2'd3);
 
 endmodule
