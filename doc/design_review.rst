@@ -10,9 +10,8 @@ The covering runs are the testbench runs, named by their plusargs (``+test=workl
 ``delineation``, ``frames``, ``exhaust``, ``mgmt``, ``xoff``, ``resets``, ``rxclk``, ``bist``, ``jtag``), the
 Murphi models of ``make model``, the model's hash placement test, and the flow and sign-off runs. The status column
 says whether the covering run has passed on the design as it stands; "planned" means that it has not yet been run.
-Every testbench run has been run on the first integrated RTL, and every one fails there, mostly because management
-cells get no reply. A status of failing says that the covering run fails as a whole, not that its case was seen
-to fail.
+The statuses are those of the testbench on commit 5c7f720 and later, on which all eleven runs pass on the RTL.
+Runs on netlists and the routed design have not been made yet.
 
 
 First review
@@ -36,7 +35,7 @@ First review
        before the cell is enqueued.
      - frames (one-cell frames alone in the chip); exhaust (a lone cell on an idle circuit and a lone end-of-frame
        cell compared byte for byte)
-     - frames and exhaust run, both failing
+     - frames and exhaust runs pass
    * - 2
      - One 1,100-cell frame, or six interleaved 192-cell frames, took every buffer. The end-of-frame cell then found
        no buffer, nothing was ever freed and the chip stopped, and the free list's tail pointed at a cell in use.
@@ -46,7 +45,7 @@ First review
        timeout free partial frames.
      - exhaust (long frames over the cap and the buffer, then a cell-mode circuit and a management read served,
        counters read back); list model, ownership with an empty free list
-     - list model passed (4,759,650 states); exhaust run, failing
+     - list model passed (4,759,650 states); exhaust run passes
    * - 3
      - With frames of circuits 5 and 9 on the frame queue, no memory indexed by cell held the circuit, so the
        frame streamer could not send the frame's label.
@@ -54,7 +53,7 @@ First review
      - The end-of-frame enqueue writes the outgoing label into the last cell's stored trailer in place of the
        checked CRC. The streamer reads that slice anyway for the length, and each frame ends with its label.
      - frames (two circuits' frames back to back with a reply between them, labels checked per frame)
-     - frames run, failing
+     - frames run passes
    * - 4
      - (a) With only frame {A, B} queued, the look-ahead read link[B] before the next splice wrote it, so the
        streamer followed an old pointer and freed a cell twice. (b) A one-cell queue enqueued and dequeued in one
@@ -64,7 +63,7 @@ First review
        register that the splice sets. The enqueue's link write precedes the dequeue's link read in the round.
      - pipeline model with those slots; frames (a frame spliced while the streamer holds the queue's last frame
        behind ``fb_xoff``); xoff
-     - pipeline model passed (19,435,910 states); frames and xoff run, failing
+     - pipeline model passed (19,435,910 states); frames and xoff runs pass
    * - 5
      - The buses take one full cell per 25.2 cycles together (53 and 48 cycles per cell), so a backlog of full cells
        measured the buses and the dequeue figure could not reach 24.
@@ -72,7 +71,7 @@ First review
      - The drain runs the frame bus on one-cell frames of at most 20 bytes, and the bus-limited rates are printed as
        separate figures.
      - workload, ``FIGURE dequeue_cycles`` at most 24
-     - workload run, failing before the drain
+     - workload run passes, dequeue_cycles 23.82
    * - 6
      - With one 9-bit index for all four ways, 1,024 random labels spilled 38 entries on average, 17 to 61 over
        2,000 label sets, into a CAM of at most 32.
@@ -92,7 +91,7 @@ First review
        configuration.
      - gate-level runs from random starts with memories filled at random (sign-off); resets; bist (BIST during
        traffic, traffic after it)
-     - resets and bist run, failing; gate-level runs planned
+     - resets and bist runs pass; gate-level runs planned
    * - 8
      - Each cell held its seven words in the 16-word receive FIFO until its enqueue slot, so only two cells fitted
        and the overload run capped enqueues at about 28.8 cycles.
@@ -100,7 +99,7 @@ First review
      - The words are drained into the banks at once at a prefetched pointer, and the cell waits in a
        pending-enqueue register.
      - overload, ``FIGURE enqueue_cycles`` at most 24
-     - overload run, failing
+     - overload run passes, enqueue_cycles 23.95
    * - 9
      - At 10 pF the bus pads' delays (fast 1.81 ns rise, slow 4.24 ns) with 5% OCV left data 0.02 ns (fast) and
        0.52 ns (slow) after the forwarded clock edge, against the 1.05 ns of hold needed.
@@ -127,49 +126,49 @@ First review
        with the core edges around one central channel of about 140 um, and wide buses stay out of the crossing.
      - the floorplan script's count of crossing nets against channel tracks; zero global-route overflow at the first
        placement
-     - planned
+     - floorplan check passes: 445 crossing nets on 588 tracks; global-route overflow not yet zero
    * - 12
      - The frame streamer's look-ahead had no slot in the round.
      - minor
      - One link read and one bank 5 read in every round.
      - pipeline model; frames
-     - pipeline model passed; frames run, failing
+     - pipeline model passed; frames run passes
    * - 13
      - In the overload run, replies could wait for ever behind received cells.
      - minor
      - Replies take the enqueue slot ahead of received cells.
      - overload with management cells; mgmt
-     - overload and mgmt run, failing
+     - overload and mgmt runs pass
    * - 14
      - A partial frame on a circuit that went quiet held its cells for ever.
      - minor
      - An idle-frame timeout sweep frees it.
      - exhaust (an unfinished frame freed by the timeout sweep)
-     - exhaust run, failing
+     - exhaust run passes
    * - 15
      - A stopped rx_clk froze ``lcd_alarm`` low.
      - minor
      - A core-clock monitor raises ``lcd_alarm`` and restarts the hunt when the clock returns.
      - rxclk (rx_clk stopped in SYNC)
-     - rxclk run, failing
+     - rxclk run passes
    * - 16
      - A synchronized ``trst_n`` did nothing while tck was stopped.
      - minor
      - ``trst_n`` resets the TAP asynchronously.
      - jtag (``trst_n`` pulse with tck stopped)
-     - jtag run, failing
+     - jtag run passes
    * - 17
      - ``rst_n`` in the middle of a cell could move bus outputs outside their timing window.
      - minor
      - Output registers change only on clock edges, and the specification describes the cut cell.
      - resets
-     - resets run, failing
+     - resets run passes
    * - 18
      - A full-word descriptor write-back could undo a management write.
      - minor
      - Fields are written under their own bit masks and forwarded per field.
      - mgmt (label write to a circuit in mid-traffic); pipeline model
-     - pipeline model passed; mgmt run, failing
+     - pipeline model passed; mgmt run passes
    * - 19
      - The rx inputs need about 0.2 to 0.3 ns of hold delay if the rx_clk tree reaches 1 ns.
      - minor
@@ -189,19 +188,19 @@ First review
      - The size table totals about 34,000 after scan and repair, and the first synthesis sets the number of CAM
        entries.
      - cell count of the first synthesis
-     - planned
+     - done: 36,580 logic cells; planned size corrected to about 37,000
    * - 22
      - A rotated link macro did not fit a 320 um channel Q and turned its supply pins parallel to the Metal5 straps.
      - minor
      - Channel Q is about 420 um and the link macro is unrotated.
      - floorplan check script (macro orientation); power grid connection in sign-off
-     - planned
+     - floorplan check passes (macro orientation); grid connection planned
    * - 23
      - The overload run drives rx_clk 3.2 times faster than its constraint.
      - minor
      - None needed: it is a zero-delay simulation only, and rx_clk is timed at 12.86 ns.
      - overload on RTL and zero-delay netlists
-     - planned
+     - overload run passes on RTL; zero-delay netlist runs planned
 
 
 Second review
@@ -216,7 +215,7 @@ Second review
      - severity
      - fix
      - covered by
-     - overload run, failing
+     - status
    * - 24
      - Circuit 5 has three cells queued under ``cb_xoff`` when BIST runs. The sweep erases the lists, but the
        backlog bitmap, frame queue registers and prefetched pointer keep their values, so after xoff falls a count
@@ -225,7 +224,7 @@ Second review
      - After BIST the queue reset clears ingress, lookup pipeline, queue manager, scheduler, reassembly and
        management command state as ``rst_n`` does, before the sweep. BIST empties both serializers before it.
      - bist (BIST with a backlog, then traffic)
-     - bist run, failing
+     - bist run passes
    * - 25
      - An F5 OAM cell (PTI 101) on a frame-mode circuit in the middle of a three-cell frame entered the CRC and cell
        count, so a good frame was freed as bad.
@@ -233,14 +232,14 @@ Second review
      - On a frame-mode circuit only PTI 0xx is AAL5 data. PTI 1xx cells are dropped and counted before they change
        the frame.
      - frames (OAM cell in mid-frame)
-     - frames run, failing
+     - frames run passes
    * - 26
      - A cell-mode circuit with 100 cells queued under ``cb_xoff`` is closed and reused with a new label. Close freed
        only a partial frame, so the old cells left under the new label.
      - serious
      - Close-circuit frees a cell-mode circuit's whole queue and clears its backlog bit before the reply.
      - mgmt (close with a backlog, immediate reuse)
-     - mgmt run, failing
+     - mgmt run passes
    * - 27
      - The plan did not say where xoff stops a bus. Pausing within a byte or two, at the end of the cell or at the
        end of the frame (over 800 bytes) are all readings of it, and the reused board's receiver overflows on the
@@ -249,7 +248,7 @@ Second review
      - Each bus stops at the next byte, at most 2 bytes after the xoff edge (3 when the edge falls in the
        synchronizer's setup window), and resumes with the next byte. BIST aborts a transfer that xoff holds.
      - xoff (mid-cell and mid-frame); bist (BIST under xoff)
-     - xoff and bist run, failing
+     - xoff and bist runs pass
    * - 28
      - With a synchronized ``trst_n`` release the TAP stays in reset for two tck edges after ``trst_n`` rises, so a
        tester sending 0, 1, 0, 0 on ``tms`` ends in Run-Test/Idle and cannot read IDCODE.
@@ -257,7 +256,7 @@ Second review
      - ``trst_n`` resets the TAP asynchronously and its release is not synchronized. ``tms`` must be high while
        ``trst_n`` rises.
      - jtag (IDCODE read from the first tck edge after release)
-     - jtag run, failing
+     - jtag run passes
 
 
 Found while specifying
@@ -283,7 +282,7 @@ designs.
      - serious
      - Each way steps the LFSR by its own stride (1, 3, 5 and 7), which gives rank 28.
      - hash placement test of the model; mgmt (a circuit that needs the CAM)
-     - model test passed; lookup RTL on the new columns planned
+     - model test passed; lookup RTL and bench on the new columns; mgmt run passes
    * - 30
      - A frame-mode cell that finds no buffer is dropped by ingress before it reaches the queue manager, so its
        partial frame is neither freed nor put into discard. The frame later fails its check as a CRC or length error
@@ -292,7 +291,7 @@ designs.
      - Ingress offers such a cell to the queue manager without a buffer (``enq_nobuf``), which applies the frame-mode
        rule.
      - exhaust (counters read back after long frames overrun the buffer)
-     - open
+     - fixed; exhaust run passes
    * - 31
      - A management write that changes a circuit's mode can run while an earlier cell of that circuit still waits
        in a pending-enqueue register. The queue is empty, so the write is accepted, and the earlier cell is then
@@ -300,14 +299,14 @@ designs.
      - minor
      - Management commands run only after every earlier cell has been enqueued or dropped.
      - mgmt (mode change right behind a cell of the same circuit)
-     - open
+     - fixed; mgmt run passes
    * - 32
      - A frame cut by BIST under ``fb_xoff`` owes its aborting byte, but the queue reset after BIST would clear the
        serializer and lose the byte, leaving the frame open on the bus.
      - minor
      - The serializers are on the chip reset, not the queue reset, and BIST empties them before the queue reset.
      - bist (BIST under ``fb_xoff``, then xoff released)
-     - bist run, failing
+     - bist run passes
    * - 33
      - An xoff edge inside the first synchronizer flop's setup window is taken one clock later, so 3 bytes, not 2,
        can follow it.
@@ -315,4 +314,20 @@ designs.
      - None in the design: the limit is specified as 2 bytes when xoff is set up to a clk edge and 3 otherwise, and
        the board allows for 3.
      - xoff (bytes after xoff counted at every edge)
-     - xoff run, failing
+     - xoff run passes
+   * - 34
+     - Command cells sent back to back at line rate: a cell with five circuit commands takes about 150 cycles (one
+       queue manager round a command) while cells arrive every 71 cycles and the receive FIFO holds two cells, so
+       the third command cell is dropped at the FIFO and its reply never comes.
+     - minor
+     - The interface asks the host to leave six cell times after each command cell or to wait for its reply; cells
+       sent closer are counted in fifo_drops. The management rate is not raised.
+     - workload and mgmt (the host keeps the spacing); overload (command cells inside the burst, drops counted)
+     - workload, mgmt and overload runs pass
+   * - 35
+     - The free list refilled its one prefetched pointer once per round, so after any drain only one pending-enqueue
+       register refilled and the overload figure rose to 24.02 on a clean burst.
+     - minor
+     - A spare pointer register behind ``buf_ptr``; the pop of each round fills whichever is empty.
+     - overload, ``FIGURE enqueue_cycles``
+     - overload run passes, 23.95

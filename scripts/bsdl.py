@@ -20,17 +20,17 @@ PADS = [
     ("cb_soc", None, "out"), ("cb_valid", None, "out"), ("cb_parity", None, "out"),
     ("cb_clk", None, "out"), ("cb_xoff", None, "in"),
     # east edge, south to north
-    ("iovdd", 2, "linkage"), ("iovss", 2, "linkage"),
-    ("tck", None, "in"), ("tms", None, "in"), ("tdi", None, "in"), ("tdo", None, "out"), ("trst_n", None, "in"),
-    ("lcd_alarm", None, "out"), ("vdd", 0, "linkage"), ("vss", 0, "linkage"),
-    ("iovdd", 3, "linkage"), ("iovss", 3, "linkage"),
-    # north edge, east to west
-    ("vdd", 1, "linkage"), ("vss", 1, "linkage"), ("vdd", 2, "linkage"), ("vss", 2, "linkage"),
-    # west edge, north to south
     ("iovdd", 4, "linkage"), ("iovss", 4, "linkage"),
-    ("clk", None, "in"), ("rst_n", None, "in"), ("test_mode", None, "in"), ("scan_en", None, "in"),
-    ("vdd", 3, "linkage"), ("vss", 3, "linkage"),
+    ("tck", None, "in"), ("tms", None, "in"), ("tdi", None, "in"), ("tdo", None, "out"), ("trst_n", None, "in"),
+    ("vdd", 1, "linkage"), ("vss", 1, "linkage"), ("lcd_alarm", None, "out"),
     ("iovdd", 5, "linkage"), ("iovss", 5, "linkage"),
+    # north edge, east to west
+    ("vss", 3, "linkage"), ("vdd", 3, "linkage"), ("vss", 2, "linkage"), ("vdd", 2, "linkage"),
+    # west edge, north to south
+    ("iovss", 3, "linkage"), ("iovdd", 3, "linkage"), ("clk", None, "in"),
+    ("vss", 0, "linkage"), ("vdd", 0, "linkage"),
+    ("scan_en", None, "in"), ("test_mode", None, "in"), ("rst_n", None, "in"),
+    ("iovss", 2, "linkage"), ("iovdd", 2, "linkage"),
 ]
 
 # boundary register, cell 0 next to tdo; the RTL lists the same order in barnacle_qm

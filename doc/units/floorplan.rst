@@ -142,15 +142,15 @@ Power grid
 
 ``flow/pdn.tcl`` builds the grid after scan replacement.
 
-==================  ==========================================  ===================================
-layer               shapes                                      purpose
-==================  ==========================================  ===================================
-TopMetal1, 2        ring of 10 um straps, 2 um apart             joins the four VDD and four VSS pads
-TopMetal1           upright straps, 10 um every 100 um per rail  mesh, 10% of the layer per rail
-TopMetal2           level straps, 10 um every 100 um per rail    mesh, 10% of the layer per rail
-Metal5              level straps, 4 um every 30 um, over macros  reach the SRAMs' Metal4 supply pins
-Metal1              0.44 um rails on the cell rows               standard cells
-==================  ==========================================  ===================================
+============  ===========================================  ====================================
+layer         shapes                                       purpose
+============  ===========================================  ====================================
+TopMetal1, 2  ring of 10 um straps, 2 um apart             joins the four VDD and four VSS pads
+TopMetal1     upright straps, 10 um every 100 um per rail  mesh, 10% of the layer per rail
+TopMetal2     level straps, 10 um every 100 um per rail    mesh, 10% of the layer per rail
+Metal5        level straps, 4 um every 30 um, over macros  reach the SRAMs' Metal4 supply pins
+Metal1        0.44 um rails on the cell rows               standard cells
+============  ===========================================  ====================================
 
 The via stacks from the Metal1 rails to TopMetal1 hold two columns of cuts. A stack as wide as the
 10 um strap would close a fifth of the Metal2 and Metal4 tracks (596 to 474 in the central

@@ -168,24 +168,24 @@ labels for each of 20 seeds, places each label in the first way whose index is f
 and fails when any seed needs more than 16 CAM entries. It places 1,024 consecutive VCIs on each of four VPIs
 under the same limit, and it fails when the four ways together have rank below 28 over the key bits.
 
-With the present columns every way's index is a fixed permutation of way 0's index, because each way's columns
-are those of way 0 advanced by the same LFSR. The four ways together have rank 9, so labels that meet in one way
-meet in all four, and the table behaves as a single 9-bit index with four slots per bucket.
+The first columns took every way's columns from one LFSR, way w starting 64w steps later. Every way's index was
+then a fixed permutation of way 0's, the four ways together had rank 9, and the table behaved as a single 9-bit
+index with four slots per bucket. Each way now steps the LFSR by its own stride, c_w(i) = S^(s_w i + 64w)(1) with
+s_w = 1, 3, 5, 7 (``COLUMN_STRIDES`` in model/lookup_hash.py), which gives rank 28.
 
 .. list-table::
    :header-rows: 1
 
-   * - label set
+   * - columns, label set
      - CAM entries needed
-   * - random, 20 seeds
-     - mean 36.8, max 48, min 26 (every seed fails)
-   * - 1,024 consecutive VCIs on one VPI (four VPIs)
+   * - one stride, random, 20 seeds
+     - mean 36.8, max 48, min 26 (every seed over 16)
+   * - strides 1, 3, 5, 7, random, 20 seeds (``make model-test``)
+     - mean 2.45, max 6, min 0
+   * - strides 1, 3, 5, 7, random, 2,000 label sets
+     - mean 1.96, max 8
+   * - either, 1,024 consecutive VCIs on one VPI (four VPIs)
      - 0
-
-The test therefore fails and is kept failing until the columns change. Columns taken with a different LFSR step
-per way, c_w(i) = S^(s_w i + 64w)(1) with s_w = 1, 3, 5, 7, give rank 28 and, over 2,000 random label sets, a
-mean of 1.96 and a maximum of 8 CAM entries, with 0 for the consecutive VCIs. That choice is a single constant
-(``COLUMN_STRIDES``) in model/lookup_hash.py, after which ``make cases`` rewrites the table and the cases.
 
 Generated cases
 ---------------

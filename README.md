@@ -15,29 +15,33 @@ The specification is [doc/specification.rst](doc/specification.rst), the port an
 ## Status
 
 The design is **not signed off**. It is at the trial netlist: RTL, testbench, models, constraints and the flow
-through global placement. Clock tree, routing, GDS and the full sign-off run have not been made. Figures below come
-from commit FIGURE_COMMIT unless a row names another.
+through global placement. Clock tree, routing, GDS and the full sign-off run have not been made. Bench figures come
+from commit fe8368f, on which all eleven bench runs pass on the RTL; layout figures name their run and commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at the slow corner with 5% OCV | placed: worst setup slack -11.2 ns (func, slow, ideal clocks) | [first placement](runs/rtl_first_placement.rst), 5c7f720 |
-| utilization | 53% | 53.0% | [first placement](runs/rtl_first_placement.rst) |
-| dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | `+test=workload`, sign-off bench check |
-| enqueue capacity | `FIGURE enqueue_cycles` at most 24 | ENQUEUE_FIGURE | `+test=overload` |
-| memory BIST | every macro passes, under 40,000 cycles | BIST_FIGURE | `+test=workload` on RTL (not yet on a netlist) |
+| core clock | 100 MHz at the slow corner with 5% OCV | placed: worst setup slack on clk -9.90 ns, TNS -1,850 ns (func, slow, ideal clocks) | [placement](runs/rtl_place_0ac6e75.rst), 0ac6e75 |
+| utilization | 53% | 53% | [placement](runs/rtl_place_0ac6e75.rst), 0ac6e75 |
+| dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | `+test=workload`, sign-off bench check, fe8368f |
+| enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | `+test=overload`, fe8368f |
+| memory BIST | every macro passes, under 40,000 cycles | all 13 pass, 11,535 cycles (805,215 to 920,565 ns) | `+test=workload` on RTL, fe8368f; not yet on a netlist |
 | lookup latency | at most 7 cycles | 6, asserted in the lookup RTL | every bench run |
 | overflow CAM | holds the spill of 1,024 circuits | 16 entries, spill at most 6 over 20 label sets | `make model-test` |
 | size | 64,000 cells at most (planned 32,000) | 36,580 logic cells, 50,616 with buffers | [first synthesis](runs/synthesis_cell_count.rst) |
-| channel crossings | within the central channel's tracks | 445 nets on 588 tracks | [first placement](runs/rtl_first_placement.rst) |
-| global-route overflow | 0 at placement | GRT_FIGURE | place report |
+| channel crossings | within the central channel's tracks | 445 nets on 588 tracks | [placement](runs/rtl_place_0ac6e75.rst), 0ac6e75 |
+| global-route overflow | 0 at placement | not zero: the placer ends with 15.6% of tiles overflowed | [placement](runs/rtl_place_0ac6e75.rst), 0ac6e75 |
 | hold buffers | under 10% of cell area | not run (no clock tree) | |
 | static IR drop | 1.6% at BIST power | not run | |
 | scan | 8 chains within 2%, lockup latches | scan flops placed; chains not stitched | |
 | DRC, LVS, density | clean | not run | |
 
-Open, with their figures, in [signoff/pending](signoff/pending): BENCH_OPEN. Placed timing is far from closed:
-the descriptor forwarding path misses by 11 ns and the boundary register's capture of the clock pad is timed as
-data. Nothing after global placement exists yet.
+Closed: the specification and interface, the review table, both Murphi models (`make model`), the reference model
+and its hash placement test, the full RTL, and a testbench whose eleven runs pass on the RTL in the sign-off
+command's bench check. Open: placed timing (the serializers' byte select and the unbuffered clock pad capture lead
+the worst paths, and the bus outputs miss by 3.5 ns), placement congestion, the clock trees, scan stitching,
+routing, GDS and every layout sign-off check; coverage and gate-level simulation have not been run. The mutants
+check runs in CI; its result is recorded in the run table. [signoff/pending](signoff/pending) lists what the CI
+checks leave open.
 
 ## Building and testing
 
