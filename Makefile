@@ -17,4 +17,4 @@ help:
 signoff-ci:
 	signoff run signoff/barnacle_qm.toml --only lock,design,bench,mutants
 
-ci: signoff-ci model-test place early check-floorplan
+ci: signoff-ci model-test place early check-floorplan check-floorplan-bad

@@ -175,3 +175,36 @@ The bench holds the design to these readings where the interface leaves room:
 - The buses and management are idle for 1,150 clk cycles after rst_n rises and after BIST reports done.
 - The frame that fb_xoff holds when BIST starts owes the abort byte only if it has already sent its first byte.
 - Free cells read the same value whenever the chip is idle.
+
+Mutants
+-------
+
+The sign-off command's mutants check (``--only mutants``, commit fe8368f with the two-scan bypass check) catches
+26 of 30 mutants drawn over all modules and passes its control draw. A first draw left the TAP's bypass capture
+(``state == CAPTURE_DR`` read as Capture-IR) alive, because every bypass scan followed an instruction scan, which
+had already cleared the register; the jtag run now makes two data scans in a row, the first ending with a 1. The
+survivors that remain, with the reason no run catches them yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why it survives
+   * - ``rx_fifo`` published write pointer, bit 2 held at 1 in its increment
+     - not analysed yet; it should corrupt the Gray pointer, so a run that fills the FIFO across that bit is owed
+   * - BIST collar of the reassembly memory, fail bit stuck at 0
+     - the bench cannot plant a fault in a macro, so every collar reports pass in every run
+   * - lookup ``table_read_stage`` without its reset
+     - the bench starts from zeros; only a random start (gate-level simulation) shows it
+   * - placeholder chain end 1 stuck at 1
+     - no run shifts the scan path; on the stitched netlist the chain is long, so a one-flop check would be wrong
+   * - frame serializer label decode, ``position[4]`` stuck at 0 (control)
+     - not analysed yet
+   * - boundary register update condition inverted on cell 33 (control)
+     - EXTEST drives each output from its update stage after Update-DR; the inverted condition differs only between
+       updates
+   * - ingress ``reads_left`` bit 2 inverted (control)
+     - not analysed yet
+   * - line reset synchronizer and frame-queue look-ahead stage without reset (control)
+     - the bench starts from zeros

@@ -42,9 +42,13 @@ The global placer ended at its routability limit::
    [INFO GPL-0041] Total routing overflow: 954.8258
    [INFO GPL-0042] Number of overflowed tiles: 35600 (15.62%)
 
-and the global route of the place report had not finished after 28 minutes of congestion rounds. The picture shows
-why: most cells sit in two dense clumps in the south strip (serializers, lookup, CAM and the receive FIFO pulled
-toward the bus pads and row C), while channel Q is evenly filled. The place report now bounds the global route to
+and the global route of the place report (``global_route -allow_congestion``, unbounded) took 32 minutes of
+congestion rounds and ended with::
+
+   global route: 3627 overflowing gcells
+
+The picture shows why: most cells sit in two dense clumps in the south strip (serializers, lookup, CAM and the
+receive FIFO pulled toward the bus pads and row C), while channel Q is evenly filled. The place report now bounds the global route to
 ten congestion rounds, so that CI reports an estimate in minutes. Zero overflow at placement is not reached.
 
 ==========================  ======================
@@ -55,6 +59,7 @@ setup WNS, all groups       -17.07 ns
 setup TNS                   -1849.78 ns
 hold WNS (fast, no tree)    -0.77 ns
 placer overflowed tiles     15.62%
+global-route overflow       3,627 gcells
 crossing nets / tracks      445 / 588
 utilization                 53%
 ==========================  ======================

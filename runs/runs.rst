@@ -13,7 +13,8 @@ trial_supply_vias          --        floorplan   --          --          --     
 trial_wrapper_registers    --        synthesis   --          --          --            --     --          --
 synthesis_cell_count       3a9993d   synthesis   --          --          --            --     --          --
 rtl_first_placement        4bce9ea   placement   -11.2       -1787       not judged    --     1,103,932   not finished
-rtl_place_0ac6e75          0ac6e75   placement   -17.07      -1849.78    -0.77 ideal   --     3,897,655   placer 15.62% of tiles
+rtl_place_0ac6e75          0ac6e75   placement   -17.07      -1849.78    -0.77 ideal   --     3,897,655   3,627 gcells          
+rtl_place_fe8368f          fe8368f   placement   -10.04      -2237.24    -0.32 ideal   --     3,898,856   8,106 gcells (ten rounds)
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 =========================  ========  ==========  ==========  ==========  ============  =====  ==========  ===================================
 

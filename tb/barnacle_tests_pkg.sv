@@ -1646,11 +1646,15 @@ package barnacle_tests_pkg;
         fail($sformatf("IDCODE instruction reads %08x", captured[31:0]));
       foreach (codes[i]) begin
         jtag_load(codes[i]);
-        pattern = {$urandom, $urandom};
-        jtag_dr_scan(41, pattern, captured);
-        if (captured[0] !== 1'b0 || captured[40:1] != pattern[39:0])
-          fail($sformatf("instruction %04b is not a one-bit bypass: %011x for %010x", codes[i], captured[40:0],
-                         pattern[39:0]));
+        // two scans in a row: the second must capture 0 although the first left a 1 in the register
+        for (int scan = 0; scan < 2; scan++) begin
+          pattern = {$urandom, $urandom};
+          pattern[40] = 1'b1;
+          jtag_dr_scan(41, pattern, captured);
+          if (captured[0] !== 1'b0 || captured[40:1] != pattern[39:0])
+            fail($sformatf("instruction %04b is not a one-bit bypass: %011x for %010x", codes[i], captured[40:0],
+                           pattern[39:0]));
+        end
       end
 
       // trst_n pulse with tck stopped in the middle of a data scan

@@ -20,16 +20,17 @@ from commit fe8368f, on which all eleven bench runs pass on the RTL; layout figu
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at the slow corner with 5% OCV | placed: worst setup slack on clk -9.90 ns, TNS -1,850 ns (func, slow, ideal clocks) | [placement](runs/rtl_place_0ac6e75.rst), 0ac6e75 |
-| utilization | 53% | 53% | [placement](runs/rtl_place_0ac6e75.rst), 0ac6e75 |
+| core clock | 100 MHz at the slow corner with 5% OCV | placed: worst setup slack on clk -10.04 ns, TNS -2,237 ns (func, slow, ideal clocks) | [placement](runs/rtl_place_fe8368f.rst), fe8368f |
+| utilization | 53% | 53% | [placement](runs/rtl_place_fe8368f.rst), fe8368f |
 | dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | `+test=workload`, sign-off bench check, fe8368f |
 | enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | `+test=overload`, fe8368f |
 | memory BIST | every macro passes, under 40,000 cycles | all 13 pass, 11,535 cycles (805,215 to 920,565 ns) | `+test=workload` on RTL, fe8368f; not yet on a netlist |
 | lookup latency | at most 7 cycles | 6, asserted in the lookup RTL | every bench run |
 | overflow CAM | holds the spill of 1,024 circuits | 16 entries, spill at most 6 over 20 label sets | `make model-test` |
 | size | 64,000 cells at most (planned 32,000) | 36,580 logic cells, 50,616 with buffers | [first synthesis](runs/synthesis_cell_count.rst) |
-| channel crossings | within the central channel's tracks | 445 nets on 588 tracks | [placement](runs/rtl_place_0ac6e75.rst), 0ac6e75 |
-| global-route overflow | 0 at placement | not zero: the placer ends with 15.6% of tiles overflowed | [placement](runs/rtl_place_0ac6e75.rst), 0ac6e75 |
+| channel crossings | within the central channel's tracks | 428 nets on 588 tracks | [placement](runs/rtl_place_fe8368f.rst), fe8368f |
+| global-route overflow | 0 at placement | 3,627 overflowing gcells (unbounded route, 0ac6e75); 8,106 after ten rounds (fe8368f) | [0ac6e75](runs/rtl_place_0ac6e75.rst), [fe8368f](runs/rtl_place_fe8368f.rst) |
+| bus output hold | met at slow and fast | met with ideal clocks: +0.71 ns fast, +1.39 ns slow; setup misses by 3.5 ns | [fe8368f](runs/rtl_place_fe8368f.rst) |
 | hold buffers | under 10% of cell area | not run (no clock tree) | |
 | static IR drop | 1.6% at BIST power | not run | |
 | scan | 8 chains within 2%, lockup latches | scan flops placed; chains not stitched | |
@@ -37,10 +38,11 @@ from commit fe8368f, on which all eleven bench runs pass on the RTL; layout figu
 
 Closed: the specification and interface, the review table, both Murphi models (`make model`), the reference model
 and its hash placement test, the full RTL, and a testbench whose eleven runs pass on the RTL in the sign-off
-command's bench check. Open: placed timing (the serializers' byte select and the unbuffered clock pad capture lead
-the worst paths, and the bus outputs miss by 3.5 ns), placement congestion, the clock trees, scan stitching,
+command's bench check. Open: placed timing (the descriptor write decode and the serializers' byte select lead the
+worst paths, the boundary capture of the clock pad is timed on the unbuffered clock net, and the bus outputs miss
+setup by 3.5 ns), placement congestion, the clock trees, scan stitching,
 routing, GDS and every layout sign-off check; coverage and gate-level simulation have not been run. The mutants
-check runs in CI; its result is recorded in the run table. [signoff/pending](signoff/pending) lists what the CI
+check passes (26 of 30 and the control draw), with survivors listed in the verification plan. [signoff/pending](signoff/pending) lists what the CI
 checks leave open.
 
 ## Building and testing
