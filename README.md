@@ -14,7 +14,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the port an
 
 ## Status
 
-The design is **not signed off**. It is at the trial netlist: RTL, testbench, models, constraints and the flow
+The design is **not signed off**. What exists is the RTL, the testbench, the models, the constraints and the flow
 through global placement. Clock tree, routing, GDS and the full sign-off run have not been made. Bench figures come
 from commit fe8368f, on which all eleven bench runs pass on the RTL; layout figures name their run and commit.
 
@@ -38,12 +38,13 @@ from commit fe8368f, on which all eleven bench runs pass on the RTL; layout figu
 
 Closed: the specification and interface, the review table, both Murphi models (`make model`), the reference model
 and its hash placement test, the full RTL, and a testbench whose eleven runs pass on the RTL in the sign-off
-command's bench check. Open: placed timing (the descriptor write decode and the serializers' byte select lead the
-worst paths, the boundary capture of the clock pad is timed on the unbuffered clock net, and the bus outputs miss
-setup by 3.5 ns), placement congestion, the clock trees, scan stitching,
-routing, GDS and every layout sign-off check; coverage and gate-level simulation have not been run. The mutants
-check passes (26 of 30 and the control draw), with survivors listed in the verification plan. [signoff/pending](signoff/pending) lists what the CI
-checks leave open.
+command's bench check. The mutants check passes (26 of 30 and the control draw); the survivors are listed in the
+verification plan. Every check that CI runs passes, so [signoff/pending](signoff/pending) is empty.
+
+Open: placed timing (the descriptor write decode and the serializers' byte select lead the worst paths, the boundary
+capture of the clock pad is timed on the unbuffered clock net, and the bus outputs miss setup by 3.5 ns), placement
+congestion, the clock trees, scan stitching, routing, GDS and every layout sign-off check. Coverage and gate-level
+simulation have not been run.
 
 ## Building and testing
 
