@@ -141,6 +141,9 @@ Known limits
 - The xoff synchronizer lets up to 3 bytes follow the xoff edge when the edge falls inside its setup window, and 2
   otherwise.
 - BIST destroys the configuration and drops the cells received while it runs.
+- Command cells need six cell times between them, or the host waits for each reply. A command cell that touches
+  circuits takes up to one queue manager round a command, and cells sent closer can be lost at the receive FIFO
+  (counted in fifo_drops).
 - Two buffer cells are always kept for management replies, so received cells are dropped at 2 free cells, not 0.
 - A frame freed by the timeout sweep is not followed by discard, so cells of that frame that arrive later form a
   new partial frame, which fails its check at its end-of-frame cell.
