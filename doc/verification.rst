@@ -176,6 +176,15 @@ The bench holds the design to these readings where the interface leaves room:
 - The frame that fb_xoff holds when BIST starts owes the abort byte only if it has already sent its first byte.
 - Free cells read the same value whenever the chip is idle.
 
+Coverage
+--------
+
+The sign-off command's coverage check (``--only coverage``, commit ddddb4a) measures 98.8% of the RTL's lines
+(1,826 of 1,849) and 96.3% of its branches (760 of 789) over the eleven runs. The uncovered items are listed in the
+check's ``coverage/uncovered.txt``. The largest group is the TAP's pause and exit-2 states, which no run enters;
+the rest are single branches such as a cell waiting for a buffer under ``bist_hold``, a line-counter read while the
+line clock is lost, and the collar's mismatch branch, which needs a faulty macro. The check is not yet part of CI.
+
 Mutants
 -------
 

@@ -25,6 +25,7 @@ from commit fe8368f, on which all eleven bench runs pass on the RTL; layout figu
 | dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | `+test=workload`, sign-off bench check, fe8368f |
 | enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | `+test=overload`, fe8368f |
 | memory BIST | every macro passes, under 40,000 cycles | all 13 pass, 11,535 cycles (805,215 to 920,565 ns) | `+test=workload` on RTL, fe8368f; not yet on a netlist |
+| coverage | 90% of lines and branches (from RTL freeze) | 98.8% of lines, 96.3% of branches | `signoff run --only coverage`, ddddb4a; not yet in CI |
 | lookup latency | at most 7 cycles | 6, asserted in the lookup RTL | every bench run |
 | overflow CAM | holds the spill of 1,024 circuits | 16 entries, spill at most 6 over 20 label sets | `make model-test` |
 | size | 64,000 cells at most (planned 32,000) | 36,580 logic cells, 50,616 with buffers | [first synthesis](runs/synthesis_cell_count.rst) |
@@ -43,8 +44,8 @@ verification plan. Every check that CI runs passes, so [signoff/pending](signoff
 
 Open: placed timing (the descriptor write decode and the serializers' byte select lead the worst paths, the boundary
 capture of the clock pad is timed on the unbuffered clock net, and the bus outputs miss setup by 3.5 ns), placement
-congestion, the clock trees, scan stitching, routing, GDS and every layout sign-off check. Coverage and gate-level
-simulation have not been run.
+congestion, the clock trees, scan stitching, routing, GDS and every layout sign-off check. Gate-level simulation
+has not been run.
 
 ## Building and testing
 
