@@ -49,6 +49,15 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
+# the boundary cells of the clock pads sample the clock as a level in sample and extest, with the tap
+# on its own clock; no phase relation exists, and the value is read only as a level
+set_false_path -from [get_ports {clk rx_clk}] -to [get_clocks tck]
+
+# no register of the line clock meets the tap; the boundary cells sample the line input pads, which jtag
+# mode times against tck
+set_false_path -from [get_clocks rx_clk] -to [get_clocks tck]
+set_false_path -from [get_clocks tck] -to [get_clocks rx_clk]
+
 set line_inputs [get_ports {rx_data[*] rx_valid rx_parity}]
 set frame_outputs [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid}]
 set cell_outputs [get_ports {cb_data[*] cb_soc cb_valid cb_parity}]
@@ -78,6 +87,14 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cloc
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk]
+
+# tap-driven values reach the outputs in extest alone, which jtag mode times against tck; core-driven
+# values reach them outside extest, timed against the forwarded clocks and clk
+set bus_outputs [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid fb_clk cb_data[*] cb_soc cb_valid cb_parity cb_clk lcd_alarm}]
+set_false_path -from [get_clocks tck] -through $bus_outputs -to [get_clocks {clk fb_clk cb_clk}]
+if {$mode eq "jtag"} {
+    set_false_path -from [get_clocks clk] -through $bus_outputs -to [get_clocks tck]
+}
 
 # frame and cell buses against their forwarded clocks
 set_output_delay -clock fb_clk -max 4.5 $frame_outputs
