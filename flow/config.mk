@@ -54,16 +54,19 @@ export MAX_ROUTING_LAYER = Metal5
 export DONT_BUFFER_PORTS = 1
 
 # placement
-export PLACE_DENSITY = 0.35
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/keepout.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_opt.tcl
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FLOW_CONSTRAINTS = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -25,8 +25,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 # congestion estimate
 set congestion $::env(REPORTS_DIR)/3_place_congestion.rpt
 file delete $congestion
-# bounded, so that a congested placement reports in minutes; the figure is then an estimate after ten rounds
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion
+# bounded, so that a congested placement reports in minutes; the figure is then an estimate after 30 rounds
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion
 set overflows 0
 if {[file exists $congestion]} {
     set overflows [regexp -all {violation type} [exec cat $congestion]]

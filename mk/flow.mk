@@ -14,7 +14,7 @@ FLOW_SETTINGS := flow/config.mk mk/flow.mk
 SYNTH_INPUTS := $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sdc) $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
 	flow/macros.tcl flow/rows.tcl flow/pdn.tcl $(FLOW_SETTINGS)
-PLACE_INPUTS := $(FLOW_STAMPS)/floorplan flow/keepout.tcl $(FLOW_SETTINGS)
+PLACE_INPUTS := $(FLOW_STAMPS)/floorplan flow/keepout.tcl flow/place_opt.tcl $(FLOW_SETTINGS)
 REPORT_INPUTS := $(FLOW_STAMPS)/place flow/channel.tcl flow/place_report.tcl flow/picture.tcl flow/picture.py
 EARLY_INPUTS := $(FLOW_STAMPS)/place $(wildcard constraints/*.sdc) signoff/barnacle_qm.toml signoff/barnacle_qm.limits.toml
 
@@ -43,7 +43,7 @@ synth:
 		for view in $(foreach memory,$(MEMORIES),$(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(memory)_*.lib)); do \
 			sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $$view > $(FLOW_WORK)/memory_lib/$$(basename $$view); \
 		done && \
-		echo "source $(CURDIR)/constraints/func.sdc" > $(FLOW_WORK)/flow.sdc && \
+		echo "source $(CURDIR)/constraints/flow.sdc" > $(FLOW_WORK)/flow.sdc && \
 		$(ORFS) clean_synth && \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -85,3 +85,31 @@ check-floorplan-bad: place
 
 pinout:
 	python3 scripts/pinout.py flow/pads.tcl > doc/pinout.rst
+
+# clock trees, routing and the final database
+.PHONY: cts grt route final
+
+CTS_INPUTS := $(FLOW_STAMPS)/place flow/pre_cts.tcl flow/macro_clock.tcl flow/post_cts.tcl constraints/flow.sdc constraints/common.sdc $(FLOW_SETTINGS)
+GRT_INPUTS := $(FLOW_STAMPS)/cts $(FLOW_SETTINGS)
+ROUTE_INPUTS := $(FLOW_STAMPS)/grt $(FLOW_SETTINGS)
+FINAL_INPUTS := $(FLOW_STAMPS)/route $(FLOW_SETTINGS)
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS), \
+		$(ORFS) clean_cts && \
+		$(ORFS) do-cts)
+
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS), \
+		rm -f $(FLOW_RESULTS)/5_* && \
+		$(ORFS) do-5_1_grt)
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS), \
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS), \
+		rm -f $(FLOW_RESULTS)/6_* && \
+		$(ORFS) do-finish && \
+		$(ORFS) do-gds)
