@@ -43,6 +43,7 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export DIE_AREA = 0 0 4006 2957
 export CORE_AREA = 360 362.88 3645.6 2600.64
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
@@ -55,6 +56,7 @@ export DONT_BUFFER_PORTS = 1
 
 # placement
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/output_fences.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_opt.tcl
@@ -62,7 +64,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_opt.tcl
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

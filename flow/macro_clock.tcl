@@ -1,6 +1,8 @@
-# macro clocks (design-review finding 10): the memories' clock pins leave the tree builder's sinks and
-# join the tree afterwards at a branch about 1.0 ns (slow corner) ahead of the register leaves, so that
-# hold into the macros is met without delay cells and the read data gets that time back
+# early sinks: the memories' clock pins (design-review finding 10) and the bus output registers
+# (finding 9) leave the tree builder's sinks and join the tree afterwards at a branch ahead of the
+# register leaves; the memories run about 1.0 ns (slow corner) early, so that hold into them is met
+# without delay cells, and the output registers about 0.5 ns after the forwarded clocks leave the
+# root, so that the lag of the bus data at the pins lies inside its window
 proc macro_clock_pins {} {
     set pins {}
     foreach instance [[ord::get_db_block] getInsts] {
@@ -14,13 +16,52 @@ proc macro_clock_pins {} {
     return $pins
 }
 
-proc detach_macro_clocks {} {
-    set ::macro_clock_nets {}
-    foreach term [macro_clock_pins] {
-        lappend ::macro_clock_nets [list [$term getInst] [[$term getMTerm] getName] [[$term getNet] getName]]
-        $term disconnect
+# registers that reach a bus pad through the test and extest muxes and the output delay cells
+proc output_register_clock_pins {} {
+    set found {}
+    foreach pad [[ord::get_db_block] getInsts] {
+        if {![regexp {^u_pad_(fb|cb)_(data_[0-7]|sop|eop|err|valid|soc|parity)$} [$pad getName]]} continue
+        set frontier [list [$pad findITerm c2p]]
+        for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+            set next {}
+            foreach term $frontier {
+                set net [$term getNet]
+                if {$net eq "NULL"} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set instance [$driver getInst]
+                    if {[[$instance getMaster] isSequential]} {
+                        if {![regexp {^u_(bsr|tap)\.} [$instance getName]]} {
+                            lappend found [$instance findITerm CLK]
+                        }
+                        continue
+                    }
+                    foreach input [$instance getITerms] {
+                        if {[$input isInputSignal]} {
+                            lappend next $input
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
     }
-    utl::info FLW 60 "[llength $::macro_clock_nets] macro clock pins left out of the tree"
+    return [lsort -unique $found]
+}
+
+proc detach_early_sinks {} {
+    set ::early_sinks {}
+    foreach term [macro_clock_pins] {
+        lappend ::early_sinks [list macro [$term getInst] [[$term getMTerm] getName] [[$term getNet] getName]]
+    }
+    foreach term [output_register_clock_pins] {
+        lappend ::early_sinks [list output [$term getInst] [[$term getMTerm] getName] [[$term getNet] getName]]
+    }
+    foreach entry $::early_sinks {
+        lassign $entry kind instance terminal root
+        [$instance findITerm $terminal] disconnect
+    }
+    utl::info FLW 60 "[llength $::early_sinks] clock pins of macros and bus output registers left out of the tree"
 }
 
 proc pin_arrival {name} {
@@ -32,13 +73,13 @@ proc pin_arrival {name} {
     return [$path arrival]
 }
 
-proc attach_macro_clocks {lead} {
+proc attach_early_sinks {macro_lead output_lag} {
     set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     report_wns
 
-    # mean arrival at the register leaves of clk
+    # mean arrival at the register leaves of clk, and where the forwarded clocks leave the root
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
@@ -50,11 +91,12 @@ proc attach_macro_clocks {lead} {
         }
     }
     set leaf_arrival [expr {$sum / $count}]
-    set target [expr {$leaf_arrival - $lead}]
-    utl::info FLW 61 "register leaves at [format %.3f [expr {$leaf_arrival * 1e9}]] ns on average ($count pins), macro target [format %.3f [expr {$target * 1e9}]] ns"
+    set forward_arrival [pin_arrival u_fb_clk_mux/A0]
+    set targets [dict create macro [expr {$leaf_arrival - $macro_lead}] output [expr {$forward_arrival + $output_lag}]]
+    utl::info FLW 61 "register leaves at [format %.3f [expr {$leaf_arrival * 1e9}]] ns on average ($count pins), forwarded clocks at [format %.3f [expr {$forward_arrival * 1e9}]] ns; targets: macros [format %.3f [expr {[dict get $targets macro] * 1e9}]] ns, output registers [format %.3f [expr {[dict get $targets output] * 1e9}]] ns"
 
-    # buffers of the macros' own tree with room for the two clock pins of a macro
-    set roots [lsort -unique [lmap entry $::macro_clock_nets {lindex $entry 2}]]
+    # buffers of the early sinks' own trees with room for more loads
+    set roots [lsort -unique [lmap entry $::early_sinks {lindex $entry 3}]]
     set candidates {}
     foreach instance [$block getInsts] {
         set name [$instance getName]
@@ -79,45 +121,80 @@ proc attach_macro_clocks {lead} {
         lappend candidates [list $instance [$output getNet] $arrival]
     }
 
-    # each macro joins the branch within 400 um of its clock pin that comes nearest the target,
-    # counting 0.1 ns per mm of wire
-    set reach [ord::microns_to_dbu 400.0]
-    foreach macro [lsort -unique [lmap entry $::macro_clock_nets {lindex $entry 0}]] {
-        set pin [[$macro findITerm A_CLK] getBBox]
-        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    # each instance joins the branch that comes nearest its target; an output register joins it
+    # directly, within 800 um, and a memory through a buffer of its own beside its clock pin, within
+    # 1600 um, since its two clock pins want a sharp edge; a wire of L mm counts 0.1 L + 0.4 L^2 ns and the
+    # buffer 0.15 ns, as read on the first tree
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+    set index 0
+    foreach instance [lsort -unique [lmap entry $::early_sinks {lindex $entry 1}]] {
+        set pins [lmap entry $::early_sinks {expr {[lindex $entry 1] eq $instance ? [lindex $entry 2] : [continue]}}]
+        set kind [lindex [lsearch -exact -inline -index 1 $::early_sinks $instance] 0]
+        set target [dict get $targets $kind]
+        set box [[$instance findITerm [lindex $pins 0]] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$kind eq "macro"} {
+            set reach [ord::microns_to_dbu 1600.0]
+            set buffer_delay 0.15e-9
+            set room 1
+        } else {
+            set reach [ord::microns_to_dbu 800.0]
+            set buffer_delay 0.0
+            set room [llength $pins]
+        }
         set best ""
         set best_cost 1e9
         foreach candidate $candidates {
             lassign $candidate buffer net arrival
-            if {[llength [$net getITerms]] > 7} continue
+            if {[llength [$net getITerms]] + $room > 9} continue
             lassign [$buffer getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$distance > $reach} continue
-            set wire [expr {[ord::dbu_to_microns $distance] * 1e-13}]
-            set cost [expr {abs($arrival + $wire - $target)}]
+            set length [expr {[ord::dbu_to_microns $distance] / 1000.0}]
+            set wire [expr {(0.1 * $length + 0.4 * $length * $length) * 1e-9}]
+            set cost [expr {abs($arrival + $wire + $buffer_delay - $target)}]
             if {$cost < $best_cost} {
                 set best_cost $cost
                 set best $candidate
             }
         }
         if {$best eq ""} {
-            utl::error FLW 64 "no clock branch within reach of [$macro getName]"
+            utl::error FLW 64 "no clock branch within reach of [$instance getName]"
         }
         lassign $best buffer net arrival
-        foreach entry $::macro_clock_nets {
-            lassign $entry instance terminal root
-            if {$instance eq $macro} {
-                [$macro findITerm $terminal] connect $net
+        set sink_net $net
+        if {$kind eq "macro"} {
+            # the buffer stands 10 um outside the pin edge; detailed placement legalizes it
+            set macro_box [$instance getBBox]
+            if {$pin_y < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+                set buffer_y [expr {[$macro_box yMin] - [ord::microns_to_dbu 10.0]}]
+            } else {
+                set buffer_y [expr {[$macro_box yMax] + [ord::microns_to_dbu 10.0]}]
             }
+            set early [odb::dbInst_create $block $buffer_master "early_clock_buffer_$index"]
+            set sink_net [odb::dbNet_create $block "early_clock_$index"]
+            $sink_net setSigType CLOCK
+            incr index
+            $early setLocation $pin_x $buffer_y
+            $early setPlacementStatus PLACED
+            [$early findITerm A] connect $net
+            [$early findITerm X] connect $sink_net
+            $net setSigType CLOCK
         }
-        utl::info FLW 62 "[$macro getName] clocked from [$buffer getName] at [format %.3f [expr {$arrival * 1e9}]] ns"
+        foreach pin $pins {
+            [$instance findITerm $pin] connect $sink_net
+        }
+        utl::info FLW 62 "[$instance getName] ($kind) clocked from [$buffer getName] at [format %.3f [expr {$arrival * 1e9}]] ns"
     }
+    global_connect
+    detailed_placement
+
     estimate_parasitics -placement
     report_wns
-    foreach entry $::macro_clock_nets {
-        lassign $entry instance terminal root
+    foreach entry $::early_sinks {
+        lassign $entry kind instance terminal root
         set arrival [pin_arrival "[$instance getName]/$terminal"]
-        utl::info FLW 63 "[$instance getName]/$terminal arrives at [format %.3f [expr {$arrival * 1e9}]] ns"
+        utl::info FLW 63 "[$instance getName]/$terminal ($kind) arrives at [format %.3f [expr {$arrival * 1e9}]] ns"
     }
 }

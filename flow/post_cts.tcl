@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
 
-attach_macro_clocks 1.0e-9
+attach_early_sinks 1.0e-9 0.5e-9
 
 estimate_parasitics -placement
 repair_timing_helper

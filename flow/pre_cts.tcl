@@ -1,2 +1,2 @@
 source $::env(FLOW_DIR)/macro_clock.tcl
-detach_macro_clocks
+detach_early_sinks

@@ -2,10 +2,10 @@ Bus serializers
 ===============
 
 Two serializers put dequeued cells onto the buses, one byte per ``clk`` cycle: ``cell_tx`` drives the cell bus and
-``frame_tx`` the frame bus. Each takes a whole cell from the queue manager into a staging buffer, moves it to an
-active buffer when the bus is free, and sends it from there, so the next cell can be staged while one is sent and
-back-to-back cells leave without a gap. Both buffers load through clock gates (``clock_gate``), so they need no
-hold muxes. The bus outputs are registers and are the last stage before the output delay and the pad.
+``frame_tx`` the frame bus. Each takes a whole cell from the queue manager into a staging buffer and moves it into
+a shift register when the bus is free, so the next cell can be staged while one is sent and back-to-back cells leave
+without a gap. Every byte is sent from the top of the shift register. The bus outputs are registers and are the last
+stage before the output delay and the pad.
 
 Cell bus
 --------
@@ -38,6 +38,40 @@ A frame is sent as the ``fs_bytes`` user bytes of each of its cells in order, fo
 of the frame, which is the first label byte if the frame has no user bytes, and ``fb_eop`` with the last label byte.
 A cell with ``fs_bytes`` 0 and without ``fs_eop`` sends nothing and takes one cycle. ``fb_err`` is high only with the
 byte that ends an aborted frame. ``ev_frames_sent`` pulses in the cycle after the ``fb_eop`` byte of a complete frame.
+
+Datapath
+--------
+
+Every buffer loads through a clock gate (``clock_gate``), so none needs a hold mux. The staging gate is enabled by
+an accepted cell and the gate of ``active_label`` by a move. A shift register's gate is enabled by a move and by
+every byte it sends, and its input mux either loads the staging buffer or shifts up by one byte with zeros below.
+
+.. table:: Serializer datapath registers
+
+   ==========  ==================  =====  ====================================  ================================
+   unit        register            width  loaded at a move with                 shifted or selected
+   ==========  ==================  =====  ====================================  ================================
+   cell_tx     ``shift``           424    staged header, HEC, staged payload    up one byte per byte sent
+   frame_tx    ``user_shift``      384    staged payload                        up one byte per user byte sent
+   frame_tx    ``active_label``    32     staged label                          byte by ``position[1:0]``
+   ==========  ==================  =====  ====================================  ================================
+
+The HEC is computed from the staged header in the cycle of the move, so its exclusive-or tree lies before the load
+mux and not on the path of the sent byte. The output register takes ``cb_data`` and ``cb_parity`` from the top byte
+of ``shift``, and ``cb_soc`` from the position counter (0 to 52), which also marks the end of the cell. On the
+frame bus the position counts 0 to 47 over user bytes and 48 to 51 over label bytes, and picks the top byte of
+``user_shift`` or a label byte.
+
+The load mux is driven by a register (``load_select``) rather than by the move, because it fans out to every bit of
+the shift register. It is set once no later byte of the shift register is needed: when the second-to-last byte is
+sent (the second-to-last user byte on the frame bus), when a cut drops the active cell, or at a move of a cell with
+fewer than two user bytes. The move of any longer cell clears it. A move happens only when the shift register is
+empty or sends its last needed byte, so it always finds the select set. A byte sent with the select set and no move
+loads the staging buffer, whose content is never sent.
+
+In ``frame_tx`` the position and the load select take their next-cell values whenever the active cell ends or is
+absent, with or without a move, because the position of an absent cell is never read. This keeps the move out of
+their next-state logic and shortens the path from the synchronized ``fb_xoff``.
 
 xoff
 ----
@@ -130,11 +164,14 @@ Ports
 Tests
 -----
 
-A block testbench kept outside the repository checked both serializers under Icarus Verilog and Verilator against
-a byte-level model of the formats above: four back-to-back cells and a three-cell frame at once, one-cell frames
-of 20 bytes, cells with 0 user bytes, a frame ending in a label-only cell, the HEC of every header, odd parity in
-every cycle, two bytes at most after xoff rises on each bus with the transfer resumed in place, outputs other than
-valid unchanged in every cycle without a byte (including a pause right after the first byte), an abort of a cell
-held by xoff and of its staged successor, an abort during a running cell (completed), the owed ``fb_eop`` and
-``fb_err`` byte for a frame cut while paused, for a frame waiting for its next cell and after a running cell that
-did not end its frame, no owed byte when the running cell ends the frame, and a reset in mid-cell. All passed.
+The shift-register datapath was compared with the byte-select datapath of commit a576d01 in a random simulation
+(Icarus Verilog, both versions side by side with the same inputs). Over 4.4 million cycles in five seeds, with random
+xoff, abort, reset and frame cells of 0 to 48 user bytes, no port differed in any cycle. The random inputs sent
+about 2.5 million bytes on each bus, 40,000 cells, 35,000 complete frames and 33,000 owed abort bytes. The eleven
+runs of the top-level testbench pass, with ``FIGURE dequeue_cycles`` 23.82 as before the change.
+
+After placement with its setup repair pass (slow corner, ideal clocks, placement parasitics), the worst register path
+ends in ``cell_tx`` with 1.30 ns of slack (the fanout of ``load_select``) and in ``frame_tx`` with 1.17 ns (the
+synchronized ``fb_xoff`` to ``position``). On the byte-select RTL the same steps gave -9.90 ns and -3.35 ns, from
+the position counter to the data output register. The paths from the bus output registers to the pads are timed
+after clock tree synthesis.

@@ -61,6 +61,7 @@ module cell_tx (
     reg staged_full;
     reg active_full;
     reg [5:0] position;
+    reg load_select;
 
     wire sending = active_full & !xoff;
     wire last_byte = (position == 6'd52);
@@ -75,6 +76,7 @@ module cell_tx (
             staged_full <= 1'b0;
             active_full <= 1'b0;
             position <= 6'd0;
+            load_select <= 1'b1;
         end else begin
             if (accept) begin
                 staged_full <= 1'b1;
@@ -84,23 +86,32 @@ module cell_tx (
 
             if (move) begin
                 active_full <= 1'b1;
-                position <= 6'd0;
             end else if (cell_end | cut_active) begin
                 active_full <= 1'b0;
+            end
+
+            // the position is 0 whenever no cell is active
+            if (cell_end | cut_active) begin
                 position <= 6'd0;
             end else if (sending) begin
                 position <= position + 1'b1;
             end
+
+            // set once no later byte is needed, so every move finds it set
+            if (move) begin
+                load_select <= 1'b0;
+            end else if (cut_active | (sending & (position == 6'd51))) begin
+                load_select <= 1'b1;
+            end
         end
     end
 
-    // staging and active buffers, loaded through clock gates
+    // staging buffer and shift register, loaded through clock gates
     wire staged_clk;
-    wire active_clk;
+    wire shift_clk;
     reg [383:0] staged_payload;
     reg [31:0] staged_header;
-    reg [383:0] active_payload;
-    reg [31:0] active_header;
+    reg [423:0] shift;
 
     clock_gate u_staged_gate (
         .clk(clk),
@@ -109,11 +120,11 @@ module cell_tx (
         .gated_clk(staged_clk)
     );
 
-    clock_gate u_active_gate (
+    clock_gate u_shift_gate (
         .clk(clk),
-        .enable(move),
+        .enable(move | sending),
         .scan_en(scan_en),
-        .gated_clk(active_clk)
+        .gated_clk(shift_clk)
     );
 
     always @(posedge staged_clk) begin
@@ -121,26 +132,18 @@ module cell_tx (
         staged_header <= {ce_vpi, ce_vci, ce_pti, ce_clp};
     end
 
-    always @(posedge active_clk) begin
-        active_payload <= staged_payload;
-        active_header <= staged_header;
+    // header 0-3, hec 4, payload 5-52, sent from the top byte
+    wire [7:0] staged_hec = header_check(staged_header);
+
+    always @(posedge shift_clk) begin
+        if (load_select) begin
+            shift <= {staged_header, staged_hec, staged_payload};
+        end else begin
+            shift <= {shift[415:0], 8'h00};
+        end
     end
 
-    // header 0-3, hec 4, payload 5-52
-    wire [7:0] hec = header_check(active_header);
-    wire [5:0] payload_index = position - 6'd5;
-    reg [7:0] next_byte;
-
-    always @(*) begin
-        case (position)
-            6'd0: next_byte = active_header[31:24];
-            6'd1: next_byte = active_header[23:16];
-            6'd2: next_byte = active_header[15:8];
-            6'd3: next_byte = active_header[7:0];
-            6'd4: next_byte = hec;
-            default: next_byte = active_payload[383 - 8 * payload_index -: 8];
-        endcase
-    end
+    wire [7:0] next_byte = shift[423:416];
 
     // output registers, held while no byte is sent
     reg [7:0] data_q;

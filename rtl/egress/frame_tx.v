@@ -51,7 +51,7 @@ module frame_tx (
     reg [5:0] staged_bytes;
     reg staged_sop;
     reg staged_eop;
-    reg [383:0] active_payload;
+    reg [383:0] user_shift;
     reg [31:0] active_label;
     reg [5:0] active_bytes;
     reg active_eop;
@@ -62,13 +62,15 @@ module frame_tx (
     reg frame_open;
     reg abort_owed;
     reg finish_then_owe;
+    reg load_select;
 
     wire emit_owed = abort_owed & !xoff;
     wire sending = active_full & !xoff & !abort_owed;
     wire in_label = position[5] & position[4];
     wire last_user = (position + 1'b1 == active_bytes);
     wire last_label = (position == 6'd51);
-    wire cell_end = sending & (in_label ? last_label : (last_user & !active_eop));
+    wire last_byte = in_label ? last_label : (last_user & !active_eop);
+    wire cell_end = sending & last_byte;
     wire frame_end = sending & last_label;
     wire cut_active = bus_abort & active_full & xoff;
     wire ready = running & !staged_full;
@@ -76,6 +78,7 @@ module frame_tx (
     wire move = staged_full & !bus_abort & (!active_full | cell_end | frame_end | cut_active);
     wire [5:0] staged_first = (staged_bytes == 6'd0) ? 6'd48 : 6'd0;
     wire staged_empty = (staged_bytes == 6'd0) & !staged_eop;
+    wire cell_change = (staged_full & !active_full) | cut_active | cell_end;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -86,6 +89,7 @@ module frame_tx (
             frame_open <= 1'b0;
             abort_owed <= 1'b0;
             finish_then_owe <= 1'b0;
+            load_select <= 1'b1;
         end else begin
             if (accept) begin
                 staged_full <= 1'b1;
@@ -96,10 +100,13 @@ module frame_tx (
             // a cell without user bytes or label passes straight through
             if (move) begin
                 active_full <= !staged_empty;
-                position <= staged_first;
             end else if (cell_end | frame_end | cut_active) begin
                 active_full <= 1'b0;
-                position <= 6'd0;
+            end
+
+            // an absent cell's position is never read, so it takes the staged start without a move
+            if (cell_change) begin
+                position <= staged_first;
             end else if (sending) begin
                 if (!in_label & last_user) begin
                     position <= 6'd48;
@@ -134,11 +141,19 @@ module frame_tx (
             end else if (bus_abort & active_full & !xoff) begin
                 finish_then_owe <= 1'b1;
             end
+
+            // set once no later user byte is needed, so every move finds it set
+            if (cell_change) begin
+                load_select <= bus_abort | !staged_full | (staged_bytes < 6'd2);
+            end else if (sending & (position + 6'd2 == active_bytes)) begin
+                load_select <= 1'b1;
+            end
         end
     end
 
     wire staged_clk;
     wire active_clk;
+    wire user_clk;
 
     clock_gate u_staged_gate (
         .clk(clk),
@@ -154,6 +169,13 @@ module frame_tx (
         .gated_clk(active_clk)
     );
 
+    clock_gate u_user_gate (
+        .clk(clk),
+        .enable(move | (sending & !in_label)),
+        .scan_en(scan_en),
+        .gated_clk(user_clk)
+    );
+
     always @(posedge staged_clk) begin
         staged_payload <= fs_data;
         staged_label <= fs_label;
@@ -163,24 +185,33 @@ module frame_tx (
     end
 
     always @(posedge active_clk) begin
-        active_payload <= staged_payload;
         active_label <= staged_label;
         active_bytes <= staged_bytes;
         active_eop <= staged_eop;
     end
 
+    // user bytes sent from the top byte
+    always @(posedge user_clk) begin
+        if (load_select) begin
+            user_shift <= staged_payload;
+        end else begin
+            user_shift <= {user_shift[375:0], 8'h00};
+        end
+    end
+
     // byte select
-    reg [7:0] next_byte;
+    reg [7:0] label_byte;
 
     always @(*) begin
-        case (position)
-            6'd48: next_byte = active_label[31:24];
-            6'd49: next_byte = active_label[23:16];
-            6'd50: next_byte = active_label[15:8];
-            6'd51: next_byte = active_label[7:0];
-            default: next_byte = active_payload[383 - 8 * position -: 8];
+        case (position[1:0])
+            2'd0: label_byte = active_label[31:24];
+            2'd1: label_byte = active_label[23:16];
+            2'd2: label_byte = active_label[15:8];
+            default: label_byte = active_label[7:0];
         endcase
     end
+
+    wire [7:0] next_byte = in_label ? label_byte : user_shift[383:376];
 
     // output registers, held while no byte is sent
     reg [7:0] data_q;
