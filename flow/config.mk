@@ -56,7 +56,7 @@ export DONT_BUFFER_PORTS = 1
 
 # placement
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/output_fences.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/output_cells.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_opt.tcl

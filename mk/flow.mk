@@ -14,7 +14,7 @@ FLOW_SETTINGS := flow/config.mk mk/flow.mk
 SYNTH_INPUTS := $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sdc) $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth flow/keep.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
 	flow/macros.tcl flow/rows.tcl flow/pdn.tcl $(FLOW_SETTINGS)
-PLACE_INPUTS := $(FLOW_STAMPS)/floorplan flow/output_fences.tcl flow/keepout.tcl flow/place_opt.tcl $(FLOW_SETTINGS)
+PLACE_INPUTS := $(FLOW_STAMPS)/floorplan flow/output_cells.tcl flow/keepout.tcl flow/place_opt.tcl $(FLOW_SETTINGS)
 REPORT_INPUTS := $(FLOW_STAMPS)/place flow/channel.tcl flow/place_report.tcl flow/picture.tcl flow/picture.py
 EARLY_INPUTS := $(FLOW_STAMPS)/place $(wildcard constraints/*.sdc) signoff/barnacle_qm.toml signoff/barnacle_qm.limits.toml
 
