@@ -1,17 +1,16 @@
 Design review
 =============
 
-Before design work the plan was reviewed by engineers who had no part in it and had only the requirements and the
-plan. They worked concrete cases through it and recomputed its budgets, and reported only faults that they could
-show with a failing case. The plan was corrected for every finding. A second review of the plan later gave five
+Before design work the plan was reviewed against the requirements: concrete cases were worked through it and its
+budgets recomputed, and only faults that a failing case shows were kept. The plan was corrected for every finding. A second review of the plan later gave five
 more cases, listed after the first review's 23.
 
 The covering runs are the testbench runs, named by their plusargs (``+test=workload``, ``overload``,
 ``delineation``, ``frames``, ``exhaust``, ``mgmt``, ``xoff``, ``resets``, ``rxclk``, ``bist``, ``jtag``), the
 Murphi models of ``make model``, the model's hash placement test, and the flow and sign-off runs. The status column
 says whether the covering run has passed on the design as it stands; "planned" means that it has not yet been run.
-The statuses are those of the testbench on commit 5c7f720 and later, on which all eleven runs pass on the RTL.
-Runs on netlists and the routed design have not been made yet.
+The statuses are those of the testbench on commit 5c7f720 and later, on which all eleven runs pass on the RTL, and
+of the flow runs named in the run table.
 
 
 First review
@@ -331,3 +330,66 @@ designs.
      - A spare pointer register behind ``buf_ptr``; the pop of each round fills whichever is empty.
      - overload, ``FIGURE enqueue_cycles``
      - overload run passes, 23.95
+
+
+Found in the flow
+-----------------
+
+These cases were found in the placement and clock-tree runs of the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 20 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 36
+     - The flow's removal of synthesis buffers after the floorplan also took the 115 delay cells after the bus
+       output registers, so every placed design so far had bus outputs without their hold delay.
+     - serious
+     - ``flow/keep.tcl`` sets the delay cells dont-touch before that step, which holds them against every later
+       repair too.
+     - count of ``sg13g2_dlygate4sd3_1`` in each stage's database; bus output hold in ``scripts/bus_timing.tcl``
+       and sign-off
+     - planned
+   * - 37
+     - With the slow and fast corners in one session, the forwarded clocks take the other corner's latency: a
+       trial tree read -4.84 ns of hold on ``fb_data[5]`` at the fast corner with the slow pad delay on the clock
+       side, and the flow would have repaired that with delay on every bus output.
+     - serious
+     - The flow's constraints leave the bus outputs to sign-off; ``scripts/bus_timing.tcl`` times them with one
+       corner loaded.
+     - ``scripts/bus_timing.tcl`` at slow and fast after the tree
+     - planned
+   * - 38
+     - At a buffer distance of 100 um the clock tree of ``clk`` reached the register leaves after 4.25 ns (slow),
+       which puts the bus data 3.8 ns behind forwarded clocks taken from the root and leaves no setup window at
+       the pins.
+     - serious
+     - A buffer distance of 250 um (leaves at 3.57 ns), and the bus output registers clocked from a branch about
+       0.5 ns after the forwarded clocks leave the root; the macros' clock pins join the tree about 1.0 ns ahead
+       of the leaves through a buffer of their own (finding 10).
+     - ``flow/macro_clock.tcl`` messages; sign-off clocks and output timing
+     - planned
+   * - 39
+     - The shifting serializers load the shift register while ``load_select`` is set, which holds only because a
+       move never coincides with a cut. A change that let both happen in one cycle would corrupt the next cell
+       without any test failing but a cycle comparison against the previous design.
+     - minor
+     - None in the design; the condition is stated in the egress unit document.
+     - the bench runs (indirectly); no assertion is built in the bench
+     - open
+   * - 40
+     - A management reply reads no descriptor, yet its splice took the frame-queue first cell from the descriptor
+       read register, which still held the previous round's sweep or management read. A reply after a sweep step
+       that read a circuit with queued cells linked that circuit's cells into the frame queue: frames that no
+       circuit sends appeared on the frame bus and later replies were lost. The eleven runs missed it because all
+       257 of their replies saw a count of 0.
+     - serious
+     - The reply is spliced with its own cell as first cell, as the Murphi list model already has it.
+     - a bench case with the cell bus held and many busy circuits while the host reads their configuration
+     - open: the fix is in the RTL, the bench case is not yet written

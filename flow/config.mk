@@ -39,7 +39,7 @@ WRAPPERS = sram_1024x64:pay0 sram_1024x64:pay1 sram_1024x64:pay2 sram_1024x64:pa
 export SYNTH_KEEP_MODULES = $(foreach wrapper,$(WRAPPERS),$(word 1,$(subst :, ,$(wrapper)))$$$(DESIGN_NAME).u_core.u_mem_$(word 2,$(subst :, ,$(wrapper))))
 export DONT_USE_CELLS = sg13g2_IOPad*
 
-# floorplan: die from the south pad row, core height from 53% utilization (doc/units/floorplan.rst)
+# floorplan: die from the south pad row, core height from 53% utilization (Floorplan, section Die)
 export DIE_AREA = 0 0 4006 2957
 export CORE_AREA = 360 362.88 3645.6 2600.64
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl

@@ -1,4 +1,4 @@
-# macro rows, north to south (doc/units/floorplan.rst)
+# macro rows, north to south (Floorplan, section Macro rows)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]

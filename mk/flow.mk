@@ -15,7 +15,7 @@ SYNTH_INPUTS := $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sd
 FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth flow/keep.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
 	flow/macros.tcl flow/rows.tcl flow/pdn.tcl $(FLOW_SETTINGS)
 PLACE_INPUTS := $(FLOW_STAMPS)/floorplan flow/output_cells.tcl flow/keepout.tcl flow/place_opt.tcl $(FLOW_SETTINGS)
-REPORT_INPUTS := $(FLOW_STAMPS)/place flow/channel.tcl flow/place_report.tcl flow/picture.tcl flow/picture.py
+REPORT_INPUTS := $(FLOW_STAMPS)/place flow/channel.tcl flow/place_report.tcl flow/mode_report.tcl flow/picture.tcl flow/picture.py
 EARLY_INPUTS := $(FLOW_STAMPS)/place $(wildcard constraints/*.sdc) signoff/barnacle_qm.toml signoff/barnacle_qm.limits.toml
 
 # $(1) stage, $(2) input files, $(3) commands; the stamp holds the hash of the inputs that built it
@@ -58,6 +58,8 @@ place: floorplan
 		$(ORFS) do-place)
 	$(call run_stage,place_report,$(REPORT_INPUTS), \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_report.tcl RUN_LOG_NAME_STEM=3_place_func REPORT_MODE=func && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_report.tcl RUN_LOG_NAME_STEM=3_place_bist REPORT_MODE=bist && \
 		PICTURE_DATABASE=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=$(FLOW_WORK)/3_place_boxes.txt \
 			openroad -exit -no_splash flow/picture.tcl && \
 		$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/3_place_boxes.txt $(FLOW_WORK)/3_place.png)

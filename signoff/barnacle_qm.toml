@@ -97,3 +97,15 @@ input_ns = [0.0, 40.0]
 name = ["tdo"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 40.0]
+
+# the bus output registers run on their own branch, about 0.5 ns after the forwarded clocks leave the
+# root, so that the bus data lag at the pins stays inside its window (Floorplan, section Clock trees)
+[[timing.offset]]
+name = ["u_core.u_frame_tx.fb_*", "u_core.u_cell_tx.cb_*", "u_scan_end_*"]
+reason = "bus output registers timed against forwarded clocks at the pins, clocked early on purpose"
+
+# the board loads the output pads with 10 pF, above their Liberty limits (0.7 to 2.6 pF); their tables
+# reach 10 to 30 pF
+[[timing.macro_pin]]
+name = ["u_pad_fb_*/pad", "u_pad_cb_*/pad", "u_pad_lcd_alarm/pad", "u_pad_tdo/pad"]
+reason = "board load of 10 pF on the output pads, within their tables but above their Liberty limits"

@@ -157,6 +157,49 @@ The via stacks from the Metal1 rails to TopMetal1 hold two columns of cuts. A st
 channel), while each stack carries only microamperes. Signals use Metal2 to Metal5, with Metal1 for
 cell pins.
 
+Placement
+---------
+
+The placer runs at a target density of 0.55. At 0.35 it could not keep the queue manager's side in
+channel Q and spread the backlog bitmap and part of the queue into the south strip, which raised the
+crossing nets from about 360 to 445. Placement ends with a setup repair on the legal placement
+(``flow/place_opt.tcl``), so that placed timing is read after sizing and buffering.
+
+The bus output registers, their test and extest muxes and their five delay cells are moved beside
+their pads after global placement (``flow/output_cells.tcl``), and detailed placement legalizes them.
+Each register then drives its pad over a few tens of micrometres. Fences were not used, because the
+global placer counts a fence as taken for every cell outside it. The delay cells look like buffers to
+the flow, so ``flow/keep.tcl`` sets them dont-touch before the flow removes the synthesis buffers.
+
+Global routing derates Metal2 by 0.5, Metal3 by 0.4 and Metal4 and Metal5 by 0.1
+(``flow/fastroute.tcl``). The crossing nets need most of the central channel's upright tracks, and the
+stock 0.65 on Metal2 left about 35 of them without a track.
+
+Clock trees
+-----------
+
+The trees are built with clusters of at most 8 sinks, the kit's fanout limit, and a buffer every
+250 um on the trunks. At 100 um the tree of ``clk`` took 4.25 ns (slow corner) to its register
+leaves, and at 250 um 3.57 ns. The forwarded clocks ``fb_clk`` and ``cb_clk`` leave from the root
+through their muxes and pads.
+
+Two kinds of sinks are left out of the tree and joined to it afterwards by ``flow/macro_clock.tcl``:
+
+==========================  =============================================  =====================================
+sinks                       joined at                                      reason
+==========================  =============================================  =====================================
+memory clock pins           a buffer of their own beside the pin, fed from  input hold of the SRAMs and their read
+                            a branch about 1.0 ns ahead of the leaves       paths (design-review finding 10)
+bus output registers        a branch about 0.5 ns after the forwarded       lag of the bus data at the pins
+                            clocks leave the root                           (design-review finding 9)
+==========================  =============================================  =====================================
+
+The constraints are read again with propagated clocks after the tree, before timing repair. The flow's
+own constraints (``constraints/flow.sdc``) leave ``test_mode`` and ``scan_en`` free, so that the shift
+paths get hold repair, and leave the bus outputs to sign-off: with both corners loaded in one session
+the forwarded clocks take the other corner's latency. ``scripts/bus_timing.tcl`` times the bus outputs
+with one corner loaded.
+
 Scan
 ----
 

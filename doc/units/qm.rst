@@ -68,6 +68,18 @@ After the initialization sweep the round repeats every 24 cycles, numbered 0 to 
 cycle: ``enq_ready`` is high in it, the dequeue is chosen, and ``bist_hold`` has been sampled in cycle 22. The
 management port is ready in cycle 10. Every access in the table has its cycle whether or not its operation runs.
 
+The slot register is a one-hot ring that reaches every part of the unit. Selects that drive many bits or long wires
+are therefore taken from flops of their own, set one cycle ahead: ``enq_ready`` (cycle 22 without ``bist_hold``, or
+the last cycle of the sweep), the four modify stages (the slot before, with the operation's own valid bit), the bank
+reservations of the payload port, the look-ahead request and the sweep's writes. The enqueue's modify stage has
+three more copies, for the link port, the reassembly port and the label, and the management's one, for the
+descriptor port. Each copy is qualified by what its port needs in any case: a buffer for the link write, a received
+cell for the reassembly word, a splice for the label, a configuration write or a close for the descriptor. Every one
+of these flops has an input of its own, so synthesis, which merges registers with equal inputs, keeps them apart
+from the slot register and from each other. Registers whose value is used only in a later cycle that checks its own
+valid bit (the CRC, the trailer length, the label of a cell dequeue, the management read data) are loaded in every
+round or every cycle, without an enable.
+
 .. table:: Slot table (R read, W write; the request is issued in the cycle shown)
 
    =====  ========================  =====================  =============================  ===============  ==========  ============================================
@@ -76,7 +88,7 @@ management port is ready in cycle 10. Every access in the table has its cycle wh
    23                                                                                                                  enqueue accepted, dequeue chosen
    0      R enqueue                 R enqueue              W new cell's entry: PTI, CLP   R trailer
    1      R cell dequeue
-   2                                                       W free of last round's cell
+   2                                                       W free of last round's cell                                 enqueue plan from the cell alone
    3                                                                                                                   enqueue modify stage
    4      W enqueue queue fields    W enqueue CRC, stamp   W tail's next = new cell                                    dequeue modify stage
    5      W dequeue count                                  R dequeued cell's entry        R dequeue        R dequeue
@@ -90,8 +102,8 @@ management port is ready in cycle 10. Every access in the table has its cycle wh
    13                                                                                                                  sweep modify stage
    14     W sweep                                          W push of a timed-out frame                                 management modify stage
    15     W management                                     W push of a closed queue                                    ``mq_done``
-   16-21                                                                                                               round robin search
-   22                                                                                                                  ``bist_hold`` sampled
+   16-22                                                                                                               round robin search
+   22                                                                                                                  ``bist_hold`` sampled, search result
    =====  ========================  =====================  =============================  ===============  ==========  ============================================
 
 The ordering rules of the Queue manager round section of :doc:`../specification` follow from the table:
@@ -111,8 +123,10 @@ Enqueue
 
 The enqueue reads the circuit's descriptor and reassembly word and bank 5 of the new cell in cycle 0, and writes the
 new cell's link entry with its PTI and CLP at once. A management reply (``enq_reply``) reads neither word; it is a
-one-cell frame and goes straight to the splice. In cycle 3 the modify stage takes one decision from the descriptor
-after forwarding, in the order of this table.
+one-cell frame and goes straight to the splice with its own cell as first and last cell. The decision follows this
+table, in its order. What depends on the cell alone (reply, no buffer, OAM, end of frame, cap reached) is decided in
+cycle 2 and registered, so the modify stage of cycle 3 only adds the mode, discard bit and count of the descriptor
+as read. No write is in flight in cycle 3, so nothing is forwarded to it.
 
 .. list-table:: Enqueue decisions
    :header-rows: 1
@@ -220,9 +234,12 @@ queue fields, a dequeue writes the count, the head fix-up writes the head, and a
 management fields (and discard on a mode change). In the slot table only two reads come before a write that they
 must see, and in both the write is issued in the reader's modify cycle: the enqueue write of cycle 4 for the cell
 dequeue, and the sweep write of cycle 14 for the management access. The modify stage therefore forwards exactly one
-source, the descriptor write request in its own cycle, field by field under that write's mask. The circuit compare
-is registered in the cycle before (cycles 3 and 13), so the modify cycle holds only the select and the 11-bit count
-increment or decrement, between the read data register and the write request register. No other bypass exists.
+source, the descriptor write request in its own cycle, field by field under that write's mask. Both of these writes
+cover all the queue fields, so one flop selects the queue fields of the write request in place of the read data, and
+the mode and label fields come from the read data alone. The circuit compare is registered two cycles before the
+modify stage (cycles 2 and 12) and the select, which adds the write's own condition, in the cycle before (cycles 3
+and 13). The modify cycle then holds only the select and the 11-bit count increment or decrement, between the read
+data register and the write request register. No other bypass exists.
 
 Accesses that meet on one address
 ---------------------------------
@@ -296,25 +313,33 @@ Backlog and round robin
 -----------------------
 
 A 1,024-bit register holds one backlog bit per cell-mode circuit with cells queued. The enqueue sets it in cycle 4,
-the dequeue clears it in cycle 5 when the count reaches zero, and a close clears it in cycle 15. In cycles 16 to 21
+the dequeue clears it in cycle 5 when the count reaches zero, and a close clears it in cycle 15. In cycles 16 to 22
 the search takes the next set bit after the last served circuit, circularly: first in the served circuit's group of
 32 above it, else the lowest bit of the next group with any bit set. The result is used in cycle 23.
+
+The served circuit changes in cycle 0, and its group as one-hot, the mask of the bits above it and the next group
+are registered in the cycle after, long before the search needs them. A group's word is taken from the bitmap by a
+one-hot group select in both steps that need one (cycles 16 and 21), never by a binary index into 1,024 bits.
 
 Payload banks
 -------------
 
 The ingress writes payload words through ``pw_valid``, ``pw_ptr`` and ``pw_data``. ``pw_ready`` is high for a bank
-in every cycle without a fixed slot on it: banks 0 to 4 are reserved in cycle 5, bank 5 in cycles 0, 5, 7 and 8.
-A word is written in a cycle where its ``pw_valid`` and ``pw_ready`` are both high. The ingress must write all six
-words before it offers the enqueue.
+in every cycle without a fixed slot on it: banks 0 to 4 are reserved in cycle 5, bank 5 in cycles 0, 5, 7 and 8. A
+word is written in a cycle where its ``pw_valid`` and ``pw_ready`` are both high. The ingress must write all six
+words before it offers the enqueue. The reservations come from flops set in the cycle before. Bank 5's data and mask
+are selected by its reservation, because its trailer read, label write and look-ahead read fall only in reserved
+cycles.
 
 Initialization, reset and BIST hold
 -----------------------------------
 
 Every flop of the unit is reset by ``rst_queue_n``. After each release, ``init_start`` is high for one cycle and
 ``init_busy`` for 1,024 cycles, in which the sweep writes cycle by cycle descriptor and reassembly words of zero and
-link entries that thread all cells onto the free list in order. Rounds start in the cycle after ``init_busy``
-falls, and the first pointer is in ``buf_ptr`` 14 cycles after that. Nothing is accepted while ``init_busy`` is high.
+link entries that thread all cells onto the free list in order. The sweep's writes come from the unit's request
+registers, which reset to the write of address 0 and then follow a flop that is high while another sweep write
+follows, so no multiplexer after them selects the sweep. Rounds start in the cycle after ``init_busy`` falls, and
+the first pointer is in ``buf_ptr`` 14 cycles after that. Nothing is accepted while ``init_busy`` is high.
 
 With ``bist_hold`` high in cycle 22, the next round starts nothing: no enqueue, dequeue, management operation, sweep
 step, pop or look-ahead. The operations of the previous round end in that round, and ``qm_idle`` rises at its end

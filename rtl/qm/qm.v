@@ -133,8 +133,10 @@ module qm (
     wire [23:0] slot;
     /* verilator lint_on UNUSEDSIGNAL */
     wire running;
+    wire accept;
     wire [9:0] init_address;
     wire init_last;
+    wire init_more;
 
     qm_round u_round (
         .clk(clk),
@@ -142,8 +144,10 @@ module qm (
         .bist_hold(bist_hold),
         .slot(slot),
         .running(running),
+        .accept(accept),
         .init_busy(init_busy),
         .init_start(init_start),
+        .init_more(init_more),
         .init_address(init_address),
         .init_last(init_last),
         .qm_idle(qm_idle)
@@ -197,7 +201,10 @@ module qm (
         .rst_n(rst_queue_n),
         .slot(slot[14:0]),
         .accept_slot(slot[23]),
+        .accept(accept),
         .running(running),
+        .init_more(init_more),
+        .init_address(init_address),
         .enq_valid(enq_valid),
         .enq_ready(enq_ready),
         .enq_circuit(enq_circuit),
@@ -323,7 +330,7 @@ module qm (
     qm_frame_queue u_frame_queue (
         .clk(clk),
         .rst_n(rst_queue_n),
-        .look_slot(slot[8]),
+        .look_early_slot(slot[7]),
         .look_data_slot(slot[11]),
         .push_slot(slot[13]),
         .running(running),
@@ -350,7 +357,7 @@ module qm (
     qm_backlog u_backlog (
         .clk(clk),
         .rst_n(rst_queue_n),
-        .slot(slot[21:16]),
+        .slot(slot[22:16]),
         .set_valid(backlog_set),
         .set_circuit(backlog_set_circuit),
         .clear_valid(backlog_clear),
@@ -369,8 +376,10 @@ module qm (
     wire [383:0] bank_wmask;
 
     qm_payload u_payload (
-        .low_bank_slot(slot[5]),
-        .bank_five_slot(slot[0] | slot[5] | slot[7] | slot[8]),
+        .clk(clk),
+        .rst_n(rst_queue_n),
+        .low_bank_early(slot[4]),
+        .bank_five_early(slot[23] | slot[4] | slot[6] | slot[7]),
         .pay5_req(queue_pay5_req),
         .pay5_write(queue_pay5_write),
         .pay5_addr(queue_pay5_addr),
@@ -428,32 +437,27 @@ module qm (
     assign ce_clp = link_rdata[13];
     assign fs_label = pay5_rdata[31:0];
 
-    // descriptor and reassembly ports: the sweep writes zero words
-    assign desc_req = queue_desc_req | init_busy;
-    assign desc_write = queue_desc_write | init_busy;
-    assign desc_addr = init_busy ? init_address : queue_desc_addr;
-    assign desc_wdata = init_busy ? 64'd0 : queue_desc_wdata;
-    assign desc_wmask = init_busy ? {64{1'b1}} : queue_desc_wmask;
-    assign reas_req = queue_reas_req | init_busy;
-    assign reas_write = queue_reas_write | init_busy;
-    assign reas_addr = init_busy ? init_address : queue_reas_addr;
-    assign reas_wdata = init_busy ? 64'd0 : queue_reas_wdata;
+    // descriptor and reassembly ports come straight from request registers, the sweep's writes included
+    assign desc_req = queue_desc_req;
+    assign desc_write = queue_desc_write;
+    assign desc_addr = queue_desc_addr;
+    assign desc_wdata = queue_desc_wdata;
+    assign desc_wmask = queue_desc_wmask;
+    assign reas_req = queue_reas_req;
+    assign reas_write = queue_reas_write;
+    assign reas_addr = queue_reas_addr;
+    assign reas_wdata = queue_reas_wdata;
     assign reas_wmask = {64{1'b1}};
 
-    // link port: every source owns its own slots, the sweep threads the free list
-    wire [9:0] init_next = init_address + 10'd1;
-
-    assign link_req = queue_link_req | free_link_req | frame_link_req | init_busy;
-    assign link_write = (queue_link_req & queue_link_write) | free_link_push | (frame_link_req & frame_link_write) | init_busy;
-    assign link_addr = init_busy ? init_address
-                     : queue_link_req ? queue_link_addr
+    // link port: every source owns its own slots, the sweep's writes come with the queue's requests
+    assign link_req = queue_link_req | free_link_req | frame_link_req;
+    assign link_write = (queue_link_req & queue_link_write) | free_link_push | (frame_link_req & frame_link_write);
+    assign link_addr = queue_link_req ? queue_link_addr
                      : free_link_req ? free_link_addr
                      : frame_link_addr;
-    assign link_wdata = init_busy ? {6'd0, init_next}
-                      : queue_link_req ? queue_link_wdata
+    assign link_wdata = queue_link_req ? queue_link_wdata
                       : {6'd0, free_link_req ? free_link_next : frame_link_next};
-    assign link_wmask = init_busy ? {16{1'b1}}
-                      : queue_link_req ? queue_link_wmask
+    assign link_wmask = queue_link_req ? queue_link_wmask
                       : 16'h03FF;
 
 endmodule

@@ -1,7 +1,7 @@
 module qm_backlog (
     input clk,
     input rst_n,
-    input [21:16] slot,
+    input [22:16] slot,
     input set_valid,
     input [9:0] set_circuit,
     input clear_valid,
@@ -53,7 +53,24 @@ module qm_backlog (
         end
     end
 
-    // two-level round robin in cycles 16 to 21, after the last clear of the round
+    // decodes of the last served circuit, registered long before the search starts in cycle 16
+    reg [31:0] last_group_hot;
+    reg [31:0] above_mask;
+    reg [4:0] first_group;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_group_hot <= 32'h8000_0000;
+            above_mask <= 32'd0;
+            first_group <= 5'd0;
+        end else begin
+            last_group_hot <= 32'd1 << last[9:5];
+            above_mask <= ~((32'd2 << last[4:0]) - 32'd1);
+            first_group <= last[9:5] + 5'd1;
+        end
+    end
+
+    // two-level round robin in cycles 16 to 22, after the last clear of the round
     reg [31:0] group_any;
     reg [31:0] word_current;
     reg [31:0] above;
@@ -62,15 +79,16 @@ module qm_backlog (
     reg any_group;
     reg [4:0] offset;
     reg [4:0] pick_group;
+    reg [31:0] pick_group_hot;
     reg [4:0] pick_bit;
     reg [31:0] word_other;
 
     wire [4:0] last_group = last[9:5];
-    wire [4:0] last_bit = last[4:0];
-    wire [31:0] above_mask = ~((32'd2 << last_bit) - 32'd1);
-    wire [4:0] first_group = last_group + 5'd1;
     reg [31:0] group_rotated;
+    reg [31:0] current_select;
+    reg [31:0] other_select;
     integer position;
+    integer group;
 
     // groups in search order, starting after the last served group
     always @(*) begin
@@ -79,7 +97,15 @@ module qm_backlog (
         end
     end
 
-    integer group;
+    // word of one group by its one-hot select
+    always @(*) begin
+        current_select = 32'd0;
+        other_select = 32'd0;
+        for (group = 0; group < 32; group = group + 1) begin
+            current_select = current_select | (backlog[group * 32 +: 32] & {32{last_group_hot[group]}});
+            other_select = other_select | (backlog[group * 32 +: 32] & {32{pick_group_hot[group]}});
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -91,6 +117,7 @@ module qm_backlog (
             any_group <= 1'b0;
             offset <= 5'd0;
             pick_group <= 5'd0;
+            pick_group_hot <= 32'd0;
             pick_bit <= 5'd0;
             word_other <= 32'd0;
             pick_valid <= 1'b0;
@@ -99,7 +126,7 @@ module qm_backlog (
                 for (group = 0; group < 32; group = group + 1) begin
                     group_any[group] <= |backlog[group * 32 +: 32];
                 end
-                word_current <= backlog[last_group * 32 +: 32];
+                word_current <= current_select;
             end
             if (slot[17]) begin
                 above <= word_current & above_mask;
@@ -113,15 +140,18 @@ module qm_backlog (
             end
             if (slot[19]) begin
                 if (!found_current) begin
-                    pick_group <= last_group + 5'd1 + offset;
+                    pick_group <= first_group + offset;
                 end else begin
                     pick_group <= last_group;
                 end
             end
             if (slot[20]) begin
-                word_other <= backlog[pick_group * 32 +: 32];
+                pick_group_hot <= 32'd1 << pick_group;
             end
             if (slot[21]) begin
+                word_other <= other_select;
+            end
+            if (slot[22]) begin
                 if (!found_current) begin
                     pick_bit <= lowest(word_other);
                 end

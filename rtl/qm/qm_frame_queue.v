@@ -1,7 +1,7 @@
 module qm_frame_queue (
     input clk,
     input rst_n,
-    input look_slot,
+    input look_early_slot,
     input look_data_slot,
     input push_slot,
     input running,
@@ -29,6 +29,7 @@ module qm_frame_queue (
     reg [9:0] look_pointer;
     reg [9:0] tail;
     reg reading;
+    reg look_read;
     reg reading_tail;
     reg [9:0] reading_pointer;
 
@@ -89,9 +90,9 @@ module qm_frame_queue (
     wire push = stage2_valid & push_slot;
     wire [0:0] push_index = entry_valid[0] ? 1'b1 : 1'b0;
 
-    // splice in cycle 7 links the tail only while the look-ahead has not read it; look-ahead read in cycle 8
+    // splice in cycle 7 links the tail only while the look-ahead has not read it; look-ahead read in cycle 8,
+    // decided in cycle 7 with the splice of that cycle counted in
     wire splice_link = splice_valid & look_valid;
-    wire look_read = look_slot & running & look_valid & !entry_valid[1];
 
     assign link_req = splice_link | look_read;
     assign link_write = splice_link;
@@ -108,7 +109,9 @@ module qm_frame_queue (
             reading <= 1'b0;
             reading_tail <= 1'b0;
             reading_pointer <= 10'd0;
+            look_read <= 1'b0;
         end else begin
+            look_read <= look_early_slot & running & (look_valid | splice_valid) & !entry_valid[1];
             if (splice_valid) begin
                 if (!look_valid) begin
                     look_valid <= 1'b1;

@@ -49,15 +49,19 @@ module qm_free_list (
             spare_valid <= 1'b0;
         end else begin
             pop_read <= pop_slot && running && !spare_valid && (stack_count != 11'd0);
+            // pushes (cycles 2, 7, 14, 15) never meet the pop (cycle 12), and push_count is zero without a push,
+            // so the count needs no select by push_valid
             if (init_last) begin
                 free_head <= 10'd0;
-                stack_count <= 11'd1024;
             end else if (push_valid) begin
                 free_head <= push_first;
-                stack_count <= stack_count + push_count;
             end else if (pop_done) begin
                 free_head <= link_next_read;
-                stack_count <= stack_count - 11'd1;
+            end
+            if (init_last) begin
+                stack_count <= 11'd1024;
+            end else begin
+                stack_count <= stack_count + push_count - {10'd0, pop_done};
             end
             if (pop_read) begin
                 pop_pending <= 1'b1;

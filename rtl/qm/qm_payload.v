@@ -1,6 +1,8 @@
 module qm_payload (
-    input low_bank_slot,
-    input bank_five_slot,
+    input clk,
+    input rst_n,
+    input low_bank_early,
+    input bank_five_early,
     input pay5_req,
     input pay5_write,
     input [9:0] pay5_addr,
@@ -20,8 +22,21 @@ module qm_payload (
     output [383:0] bank_wmask
 );
 
-    // fixed read and write slots; the ingress writes a bank in any other cycle
-    wire [5:0] reserved = {bank_five_slot, {5{low_bank_slot}}};
+    // fixed read and write slots, registered a cycle ahead; the ingress writes a bank in any other cycle
+    reg low_bank_reserved;
+    reg bank_five_reserved;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_bank_reserved <= 1'b0;
+            bank_five_reserved <= 1'b0;
+        end else begin
+            low_bank_reserved <= low_bank_early;
+            bank_five_reserved <= bank_five_early;
+        end
+    end
+
+    wire [5:0] reserved = {bank_five_reserved, {5{low_bank_reserved}}};
 
     assign pw_ready = ~reserved;
 
@@ -39,13 +54,12 @@ module qm_payload (
         end
     endgenerate
 
-    // bank 5 also serves the trailer read, the label rewrite and the look-ahead
-    wire slot_five = all_req | pay5_req | look_req;
-
-    assign bank_req[5] = slot_five | ingress_write[5];
-    assign bank_write[5] = slot_five ? (pay5_req & pay5_write) : 1'b1;
+    // bank 5 also serves the trailer read, the label rewrite and the look-ahead, all in its reserved cycles,
+    // so the reservation rather than the requests selects its data and mask
+    assign bank_req[5] = all_req | pay5_req | look_req | ingress_write[5];
+    assign bank_write[5] = bank_five_reserved ? (pay5_req & pay5_write) : 1'b1;
     assign bank_addr[59:50] = all_req ? all_addr : (pay5_req ? pay5_addr : (look_req ? look_addr : pw_ptr));
-    assign bank_wdata[383:320] = slot_five ? {32'd0, pay5_label} : pw_data[383:320];
-    assign bank_wmask[383:320] = slot_five ? {32'd0, 32'hFFFF_FFFF} : {64{1'b1}};
+    assign bank_wdata[383:320] = bank_five_reserved ? {32'd0, pay5_label} : pw_data[383:320];
+    assign bank_wmask[383:320] = {{32{!bank_five_reserved}}, 32'hFFFF_FFFF};
 
 endmodule

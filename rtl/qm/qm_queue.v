@@ -6,7 +6,10 @@ module qm_queue (
     input [14:0] slot,
     /* verilator lint_on UNUSEDSIGNAL */
     input accept_slot,
+    input accept,
     input running,
+    input init_more,
+    input [9:0] init_address,
 
     // enqueue
     input enq_valid,
@@ -57,7 +60,7 @@ module qm_queue (
     output reg fs_eop,
     output reg [5:0] fs_bytes,
 
-    // free-list pushes and splices, strobed one cycle before their link write
+    // free-list pushes and splices, strobed one cycle before their link write; push_count is zero without a push
     output reg push_valid,
     output reg [9:0] push_first,
     output reg [9:0] push_last,
@@ -72,7 +75,10 @@ module qm_queue (
     output reg [9:0] desc_addr,
     output reg [63:0] desc_wdata,
     output reg [63:0] desc_wmask,
+    // spare bits of the descriptor word
+    /* verilator lint_off UNUSEDSIGNAL */
     input [63:0] desc_rdata,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg reas_req,
     output reg reas_write,
     output reg [9:0] reas_addr,
@@ -133,20 +139,27 @@ module qm_queue (
     localparam [2:0] ACTION_LAST = 3'd5;
     localparam [2:0] ACTION_REPLY = 3'd6;
 
-    // forwarding: the descriptor write issued in a modify cycle is the only one its read can miss
-    reg forward_hit;
-    wire [63:0] forward_mask = desc_wmask & {64{forward_hit & desc_req & desc_write}};
-    wire [63:0] current = (desc_rdata & ~forward_mask) | (desc_wdata & forward_mask);
+    // descriptor as read; the enqueue and sweep modify stages (cycles 3 and 13) have nothing to forward
+    wire [9:0] read_head = desc_rdata[9:0];
+    wire [9:0] read_tail = desc_rdata[19:10];
+    wire [10:0] read_count = desc_rdata[30:20];
+    wire read_discard = desc_rdata[31];
+    wire [15:0] read_vci = desc_rdata[47:32];
+    wire [11:0] read_vpi = desc_rdata[59:48];
+    wire [1:0] read_mode = desc_rdata[61:60];
+    wire read_cell = (read_mode == MODE_CELL);
+    wire read_frame = (read_mode == MODE_FRAME);
+    wire read_empty = (read_count == 11'd0);
+    wire [10:0] read_count_up = read_count + 11'd1;
 
-    wire [9:0] current_head = current[9:0];
-    wire [9:0] current_tail = current[19:10];
-    wire [10:0] current_count = current[30:20];
-    wire current_discard = current[31];
-    wire [15:0] current_vci = current[47:32];
-    wire [11:0] current_vpi = current[59:48];
-    wire [1:0] current_mode = current[61:60];
+    // forwarding: the queue-field write issued in a modify cycle is the only one its read can miss
+    reg forward_queue;
+    wire [30:0] queue_fields = forward_queue ? desc_wdata[30:0] : desc_rdata[30:0];
+
+    wire [9:0] current_head = queue_fields[9:0];
+    wire [9:0] current_tail = queue_fields[19:10];
+    wire [10:0] current_count = queue_fields[30:20];
     wire current_empty = (current_count == 11'd0);
-    wire [10:0] current_count_up = current_count + 11'd1;
     wire [10:0] current_count_down = current_count - 11'd1;
 
     // enqueue registers
@@ -172,7 +185,11 @@ module qm_queue (
     reg length_ok;
     reg [31:0] crc_new;
     reg crc_ok;
-    reg cap_reached;
+    reg enqueue_modify;
+    reg enqueue_link_stage;
+    reg enqueue_reas_stage;
+    reg enqueue_label_stage;
+    reg enqueue_match;
 
     // dequeue registers
     reg dequeue_cell;
@@ -184,6 +201,7 @@ module qm_queue (
     reg free_pending;
     reg [9:0] free_pointer;
     reg frame_turn;
+    reg dequeue_modify;
 
     // sweep and management registers
     reg [9:0] sweep_circuit;
@@ -193,11 +211,10 @@ module qm_queue (
     reg [1:0] management_op;
     reg [9:0] management_circuit;
     reg [29:0] management_wdata;
-
-    wire [1:0] enqueue_mode = current_mode;
-    wire enqueue_cell_mode = (enqueue_mode == MODE_CELL);
-    wire enqueue_frame_mode = (enqueue_mode == MODE_FRAME);
-    wire enqueue_closed = !enqueue_cell_mode && !enqueue_frame_mode;
+    reg sweep_modify;
+    reg sweep_match;
+    reg management_modify;
+    reg management_desc_stage;
 
     // reassembly crc: the first cell of a frame starts from all ones
     wire [31:0] crc_advanced;
@@ -207,13 +224,12 @@ module qm_queue (
         .advanced(crc_advanced)
     );
 
-    wire [31:0] crc_combined = (current_empty ? CRC_FIRST_CELL : crc_advanced) ^ enqueue_crc;
+    wire [31:0] crc_combined = (read_empty ? CRC_FIRST_CELL : crc_advanced) ^ enqueue_crc;
 
     wire [8:0] sweep_age = epoch - reas_rdata[40:32];
-    wire dequeue_possible = (current_mode == MODE_CELL) && !current_empty;
+    wire dequeue_possible = read_cell && !current_empty;
 
     // acceptance in cycle 23
-    wire accept = accept_slot & running;
     assign enq_ready = accept;
     wire enqueue_accept = accept & enq_valid;
     wire cell_possible = pick_valid & ce_ready;
@@ -222,132 +238,202 @@ module qm_queue (
     wire choose_cell = cell_possible & !choose_frame;
     assign frame_take = accept & choose_frame;
 
-    // enqueue modify stage, cycle 3
-    reg [2:0] action;
-    reg [63:0] enqueue_write_data;
-    reg [63:0] enqueue_write_mask;
-    reg enqueue_buffer_drop;
-    reg enqueue_oam_drop;
-    reg enqueue_closed_drop;
-    reg enqueue_cap_drop;
+    // enqueue plan, registered in cycle 2 from the cell alone, so that cycle 3 only adds the descriptor
+    reg plan_cell_append;
+    reg plan_frame_append;
+    reg plan_frame_write;
+    reg plan_discard_write;
+    reg plan_frame_clear;
+    reg plan_frame_link;
+    reg plan_discard_bit;
+    reg plan_cap_drop;
+    reg [2:0] plan_drop_action;
+    reg [2:0] plan_cell_action;
+    reg [2:0] plan_frame_action;
 
-    always @(*) begin
-        action = ACTION_NONE;
-        enqueue_write_data = current;
-        enqueue_write_mask = 64'd0;
-        enqueue_buffer_drop = 1'b0;
-        enqueue_oam_drop = 1'b0;
-        enqueue_closed_drop = 1'b0;
-        enqueue_cap_drop = 1'b0;
-        if (enqueue_reply) begin
-            action = ACTION_REPLY;
-        end else if (enqueue_closed) begin
-            action = enqueue_nobuf ? ACTION_NONE : ACTION_DROP;
-            enqueue_closed_drop = 1'b1;
-        end else if (enqueue_cell_mode) begin
-            action = enqueue_nobuf ? ACTION_NONE : ACTION_APPEND;
-            enqueue_buffer_drop = enqueue_nobuf;
-        end else if (enqueue_oam) begin
-            action = enqueue_nobuf ? ACTION_NONE : ACTION_DROP;
-            enqueue_oam_drop = 1'b1;
-        end else if (current_discard) begin
-            action = enqueue_nobuf ? ACTION_NONE : ACTION_DROP;
-            if (enqueue_last) begin
-                enqueue_write_data[31] = 1'b0;
-                enqueue_write_mask = FIELDS_QUEUE;
-            end
-        end else if (enqueue_nobuf) begin
-            action = current_empty ? ACTION_NONE : ACTION_FREE_PARTIAL;
-            enqueue_buffer_drop = 1'b1;
-            enqueue_write_data[31] = !enqueue_last;
-            enqueue_write_data[30:20] = 11'd0;
-            enqueue_write_mask = FIELDS_QUEUE;
-        end else if (!enqueue_last && cap_reached) begin
-            action = ACTION_CAP;
-            enqueue_cap_drop = 1'b1;
-            enqueue_write_data[31] = 1'b1;
-            enqueue_write_data[30:20] = 11'd0;
-            enqueue_write_mask = FIELDS_QUEUE;
-        end else if (enqueue_last) begin
-            action = ACTION_LAST;
-            enqueue_write_data[30:20] = 11'd0;
-            enqueue_write_mask = FIELDS_QUEUE;
-        end else begin
-            action = ACTION_APPEND;
-        end
-        if (action == ACTION_APPEND) begin
-            if (current_empty) begin
-                enqueue_write_data[9:0] = enqueue_pointer;
-            end
-            enqueue_write_data[19:10] = enqueue_pointer;
-            enqueue_write_data[30:20] = current_count_up;
-            enqueue_write_mask = FIELDS_QUEUE;
-        end
-    end
+    wire cap_reached = (frame_cells >= frame_cap);
+    wire plan_keep = !enqueue_reply && !enqueue_oam;
 
-    // management modify stage, cycle 14
-    reg [63:0] management_write_data;
-    reg [63:0] management_write_mask;
-    reg management_ok;
-    reg management_free;
-
-    wire [1:0] management_new_mode = management_wdata[29:28];
-    wire management_mode_change = (management_new_mode != current_mode);
-
-    always @(*) begin
-        management_write_data = current;
-        management_write_mask = 64'd0;
-        management_ok = 1'b1;
-        management_free = 1'b0;
-        case (management_op)
-            2'd1: begin
-                if (management_mode_change && !current_empty) begin
-                    management_ok = 1'b0;
-                end else begin
-                    management_write_data[61:60] = management_new_mode;
-                    management_write_data[59:48] = management_wdata[27:16];
-                    management_write_data[47:32] = management_wdata[15:0];
-                    management_write_mask = FIELD_LABEL | FIELD_MODE;
-                    if (management_mode_change) begin
-                        management_write_data[31] = 1'b0;
-                        management_write_mask = FIELD_LABEL | FIELD_MODE | FIELD_DISCARD;
-                    end
-                end
-            end
-            2'd2: begin
-                management_free = !current_empty;
-                management_write_data[61:60] = 2'd0;
-                management_write_data[31:0] = 32'd0;
-                management_write_mask = FIELDS_QUEUE | FIELD_MODE;
-            end
-            2'd3: begin
-                management_ok = 1'b0;
-            end
-            default: begin
-            end
-        endcase
-    end
-
-    reg sweep_old;
-    wire sweep_expire = sweep_go && (current_mode == MODE_FRAME) && !current_empty && sweep_old;
-
-    // request registers for the next cycle
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            desc_req <= 1'b0;
-            desc_write <= 1'b0;
+            plan_cell_append <= 1'b0;
+            plan_frame_append <= 1'b0;
+            plan_frame_write <= 1'b0;
+            plan_discard_write <= 1'b0;
+            plan_frame_clear <= 1'b0;
+            plan_frame_link <= 1'b0;
+            plan_discard_bit <= 1'b0;
+            plan_cap_drop <= 1'b0;
+            plan_drop_action <= ACTION_NONE;
+            plan_cell_action <= ACTION_NONE;
+            plan_frame_action <= ACTION_NONE;
+        end else if (slot[2]) begin
+            plan_cell_append <= !enqueue_reply && !enqueue_nobuf;
+            plan_frame_append <= plan_keep && !enqueue_nobuf && !enqueue_last && !cap_reached;
+            plan_frame_write <= plan_keep;
+            plan_discard_write <= plan_keep && enqueue_last;
+            plan_frame_clear <= plan_keep && (enqueue_nobuf || enqueue_last || cap_reached);
+            plan_frame_link <= plan_keep && !enqueue_nobuf;
+            plan_discard_bit <= !enqueue_last && (enqueue_nobuf || cap_reached);
+            plan_cap_drop <= plan_keep && !enqueue_nobuf && !enqueue_last && cap_reached;
+            plan_drop_action <= enqueue_nobuf ? ACTION_NONE : ACTION_DROP;
+            plan_cell_action <= enqueue_nobuf ? ACTION_NONE : ACTION_APPEND;
+            if (enqueue_nobuf) begin
+                plan_frame_action <= ACTION_FREE_PARTIAL;
+            end else if (!enqueue_last && cap_reached) begin
+                plan_frame_action <= ACTION_CAP;
+            end else if (enqueue_last) begin
+                plan_frame_action <= ACTION_LAST;
+            end else begin
+                plan_frame_action <= ACTION_APPEND;
+            end
+        end
+    end
+
+    // enqueue modify stage, cycle 3
+    wire frame_open = read_frame && !read_discard;
+    wire frame_taken = frame_open && !enqueue_oam;
+    wire enqueue_append = (read_cell && plan_cell_append) || (frame_open && plan_frame_append);
+    wire enqueue_write = (read_cell && plan_cell_append) || (frame_open && plan_frame_write)
+                       || (read_frame && read_discard && plan_discard_write);
+    wire enqueue_link = !read_empty && ((read_cell && plan_cell_append) || (frame_open && plan_frame_link));
+    wire enqueue_clear = frame_open && plan_frame_clear;
+    wire [9:0] enqueue_new_head = (enqueue_append && read_empty) ? enqueue_pointer : read_head;
+    wire [9:0] enqueue_new_tail = enqueue_append ? enqueue_pointer : read_tail;
+    wire [10:0] enqueue_new_count = enqueue_append ? read_count_up : (enqueue_clear ? 11'd0 : read_count);
+    wire enqueue_new_discard = read_frame ? (!read_discard && plan_discard_bit) : read_discard;
+
+    reg [2:0] action;
+
+    always @(*) begin
+        if (enqueue_reply) begin
+            action = ACTION_REPLY;
+        end else if (read_cell) begin
+            action = plan_cell_action;
+        end else if (!frame_taken) begin
+            action = plan_drop_action;
+        end else if (plan_frame_action == ACTION_FREE_PARTIAL && read_empty) begin
+            action = ACTION_NONE;
+        end else begin
+            action = plan_frame_action;
+        end
+    end
+
+    // management modify stage, cycle 14; the written fields never depend on the count, which only refuses
+    wire [1:0] management_new_mode = management_wdata[29:28];
+    wire management_mode_change = (management_new_mode != read_mode);
+    wire [1:0] management_mode = (management_op == 2'd1) ? management_new_mode : 2'd0;
+    wire [63:0] management_write_data = {2'd0, management_mode, management_wdata[27:0], 32'd0};
+    wire [63:0] management_write_mask = (management_op == 2'd2) ? (FIELDS_QUEUE | FIELD_MODE)
+                                      : management_mode_change ? (FIELD_LABEL | FIELD_MODE | FIELD_DISCARD)
+                                      : (FIELD_LABEL | FIELD_MODE);
+    wire management_refused = (management_op == 2'd3) || (management_op == 2'd1 && management_mode_change && !current_empty);
+    wire management_ok = !management_refused;
+    wire management_write = (management_op == 2'd2) || (management_op == 2'd1 && management_ok);
+    wire management_free = (management_op == 2'd2) && !current_empty;
+
+    reg sweep_old;
+    wire sweep_expire = sweep_modify && read_frame && !read_empty && sweep_old;
+
+    // descriptor requests: at most one strobe per cycle, merged by and-or so that no strobe waits for another
+    wire desc_read_enqueue = enqueue_accept && !enq_reply;
+    wire desc_read_dequeue = slot[0] && dequeue_cell;
+    wire desc_fix = slot[8] && dequeue_fix;
+    wire desc_read_sweep = slot[9] && running;
+    wire desc_read_management = slot[10] && mq_valid && mq_ready;
+
+    wire desc_req_next = desc_read_enqueue
+                       || desc_read_dequeue
+                       || (enqueue_modify && enqueue_write)
+                       || (dequeue_modify && dequeue_possible)
+                       || desc_fix
+                       || desc_read_sweep
+                       || desc_read_management
+                       || sweep_expire
+                       || (management_desc_stage && management_write);
+    wire desc_write_next = enqueue_modify || dequeue_modify || desc_fix || sweep_modify || management_desc_stage;
+    // addresses and data of cycle 23 load on accept alone, so that enq_valid reaches only the requests
+    wire [9:0] desc_addr_next = ({10{accept}} & enq_circuit)
+                              | ({10{desc_read_dequeue || dequeue_modify || desc_fix}} & dequeue_circuit)
+                              | ({10{enqueue_modify}} & enqueue_circuit)
+                              | ({10{desc_read_sweep || sweep_modify}} & sweep_circuit)
+                              | ({10{desc_read_management}} & mq_circuit)
+                              | ({10{management_desc_stage}} & management_circuit);
+    wire [31:0] enqueue_write_data = {enqueue_new_discard, enqueue_new_count, enqueue_new_tail, enqueue_new_head};
+    wire [63:0] desc_wdata_next = ({64{enqueue_modify}} & {32'd0, enqueue_write_data})
+                                | ({64{dequeue_modify}} & {33'd0, current_count_down, 20'd0})
+                                | ({64{desc_fix}} & {54'd0, link_next_read})
+                                | ({64{management_desc_stage}} & management_write_data);
+    wire [63:0] desc_wmask_next = ({64{enqueue_modify || sweep_modify}} & FIELDS_QUEUE)
+                                | ({64{dequeue_modify}} & FIELD_COUNT)
+                                | ({64{desc_fix}} & FIELD_HEAD)
+                                | ({64{management_desc_stage}} & management_write_mask);
+
+    // they reset to the sweep's first write, to address 0; no strobe runs in the sweep, so its data is zero
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_req <= 1'b1;
+            desc_write <= 1'b1;
             desc_addr <= 10'd0;
             desc_wdata <= 64'd0;
-            desc_wmask <= 64'd0;
-            reas_req <= 1'b0;
-            reas_write <= 1'b0;
+            desc_wmask <= {64{1'b1}};
+        end else begin
+            desc_req <= desc_req_next || init_more;
+            desc_write <= desc_write_next || init_more;
+            desc_addr <= init_more ? init_address + 10'd1 : desc_addr_next;
+            desc_wdata <= desc_wdata_next;
+            desc_wmask <= init_more ? {64{1'b1}} : desc_wmask_next;
+        end
+    end
+
+    // reassembly and link requests, from the sweep's first write as above
+    wire reas_read_enqueue = enqueue_accept && !enq_reply;
+    wire reas_read_sweep = slot[8] && running;
+    wire link_entry = enqueue_accept && !enq_nobuf;
+    wire [15:0] link_entry_data = {2'b00, enq_clp & !enq_reply, enq_reply ? 3'b001 : enq_pti, 10'd0};
+
+    wire reas_req_next = reas_read_enqueue || (enqueue_reas_stage && enqueue_append && read_frame) || reas_read_sweep;
+    wire [9:0] reas_addr_next = ({10{accept}} & enq_circuit)
+                              | ({10{enqueue_reas_stage}} & enqueue_circuit)
+                              | ({10{reas_read_sweep}} & sweep_circuit);
+    wire link_req_next = link_entry || (enqueue_link_stage && enqueue_link) || (dequeue_modify && dequeue_possible);
+    wire [9:0] link_addr_next = ({10{accept}} & enq_ptr)
+                              | ({10{enqueue_link_stage}} & read_tail)
+                              | ({10{dequeue_modify}} & current_head);
+    wire [15:0] link_wdata_next = ({16{accept}} & link_entry_data)
+                                | ({16{enqueue_link_stage}} & {6'd0, enqueue_pointer});
+    wire [15:0] link_wmask_next = ({16{accept}} & LINK_ENTRY)
+                                | ({16{enqueue_link_stage}} & LINK_NEXT);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reas_req <= 1'b1;
+            reas_write <= 1'b1;
             reas_addr <= 10'd0;
             reas_wdata <= 64'd0;
-            link_req <= 1'b0;
-            link_write <= 1'b0;
+            link_req <= 1'b1;
+            link_write <= 1'b1;
             link_addr <= 10'd0;
-            link_wdata <= 16'd0;
-            link_wmask <= 16'd0;
+            link_wdata <= 16'd1;
+            link_wmask <= {16{1'b1}};
+        end else begin
+            reas_req <= reas_req_next || init_more;
+            reas_write <= enqueue_reas_stage || init_more;
+            reas_addr <= init_more ? init_address + 10'd1 : reas_addr_next;
+            if (enqueue_reas_stage) begin
+                reas_wdata <= {23'd0, epoch, crc_combined};
+            end
+            link_req <= link_req_next || init_more;
+            link_write <= accept || enqueue_link_stage || init_more;
+            link_addr <= init_more ? init_address + 10'd1 : link_addr_next;
+            link_wdata <= init_more ? {6'd0, init_address + 10'd2} : link_wdata_next;
+            link_wmask <= init_more ? {16{1'b1}} : link_wmask_next;
+        end
+    end
+
+    // payload requests
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             pay5_req <= 1'b0;
             pay5_write <= 1'b0;
             pay5_addr <= 10'd0;
@@ -355,64 +441,21 @@ module qm_queue (
             pay_all_req <= 1'b0;
             pay_all_addr <= 10'd0;
         end else begin
-            desc_req <= 1'b0;
-            desc_write <= 1'b0;
-            reas_req <= 1'b0;
-            reas_write <= 1'b0;
-            link_req <= 1'b0;
-            link_write <= 1'b0;
             pay5_req <= 1'b0;
             pay5_write <= 1'b0;
             pay_all_req <= 1'b0;
 
-            // cycle 0: enqueue reads, own link entry
-            if (enqueue_accept) begin
-                desc_req <= !enq_reply;
-                desc_addr <= enq_circuit;
-                reas_req <= !enq_reply;
-                reas_addr <= enq_circuit;
-                pay5_req <= !enq_nobuf;
+            // written in cycle 7 only, under pay5_write
+            pay5_label <= enqueue_label;
+
+            // cycle 0: trailer read of the new cell
+            if (accept) begin
+                pay5_req <= enq_valid && !enq_nobuf;
                 pay5_addr <= enq_ptr;
-                link_req <= !enq_nobuf;
-                link_write <= 1'b1;
-                link_addr <= enq_ptr;
-                link_wdata <= {2'b00, enq_clp & !enq_reply, enq_reply ? 3'b001 : enq_pti, 10'd0};
-                link_wmask <= LINK_ENTRY;
             end
 
-            // cycle 1: dequeue read
-            if (slot[0] && dequeue_cell) begin
-                desc_req <= 1'b1;
-                desc_addr <= dequeue_circuit;
-            end
-
-            // cycle 4: enqueue write-back and append
-            if (slot[3] && enqueue_go) begin
-                desc_req <= (enqueue_write_mask != 64'd0);
-                desc_write <= 1'b1;
-                desc_addr <= enqueue_circuit;
-                desc_wdata <= enqueue_write_data;
-                desc_wmask <= enqueue_write_mask;
-                reas_req <= (action == ACTION_APPEND) && enqueue_frame_mode;
-                reas_write <= 1'b1;
-                reas_addr <= enqueue_circuit;
-                reas_wdata <= {23'd0, epoch, crc_combined};
-                link_req <= ((action == ACTION_APPEND) || (action == ACTION_CAP) || (action == ACTION_LAST)) && !current_empty;
-                link_write <= 1'b1;
-                link_addr <= current_tail;
-                link_wdata <= {6'd0, enqueue_pointer};
-                link_wmask <= LINK_NEXT;
-            end
-
-            // cycle 5: dequeue count write, link and payload reads
-            if (slot[4] && dequeue_cell) begin
-                desc_req <= dequeue_possible;
-                desc_write <= 1'b1;
-                desc_addr <= dequeue_circuit;
-                desc_wdata <= {33'd0, current_count_down, 20'd0};
-                desc_wmask <= FIELD_COUNT;
-                link_req <= dequeue_possible;
-                link_addr <= current_head;
+            // cycle 5: the dequeued cell from all six banks
+            if (dequeue_modify) begin
                 pay_all_req <= dequeue_possible;
                 pay_all_addr <= current_head;
             end
@@ -426,61 +469,40 @@ module qm_queue (
                 pay5_req <= 1'b1;
                 pay5_write <= 1'b1;
                 pay5_addr <= enqueue_pointer;
-                pay5_label <= enqueue_label;
-            end
-
-            // cycle 9: head of the dequeued queue
-            if (slot[8] && dequeue_fix) begin
-                desc_req <= 1'b1;
-                desc_write <= 1'b1;
-                desc_addr <= dequeue_circuit;
-                desc_wdata <= {54'd0, link_next_read};
-                desc_wmask <= FIELD_HEAD;
-            end
-
-            // cycle 9: sweep reads the stamp, cycle 10 the descriptor
-            if (slot[8] && running) begin
-                reas_req <= 1'b1;
-                reas_addr <= sweep_circuit;
-            end
-            if (slot[9] && running) begin
-                desc_req <= 1'b1;
-                desc_addr <= sweep_circuit;
-            end
-
-            // cycle 11: management read
-            if (slot[10] && mq_valid && mq_ready) begin
-                desc_req <= 1'b1;
-                desc_addr <= mq_circuit;
-            end
-
-            // cycle 14: sweep frees an idle partial frame
-            if (slot[13] && sweep_expire) begin
-                desc_req <= 1'b1;
-                desc_write <= 1'b1;
-                desc_addr <= sweep_circuit;
-                desc_wdata <= 64'd0;
-                desc_wmask <= FIELDS_QUEUE;
-            end
-
-            // cycle 15: management write
-            if (slot[14] && management_go) begin
-                desc_req <= (management_write_mask != 64'd0);
-                desc_write <= 1'b1;
-                desc_addr <= management_circuit;
-                desc_wdata <= management_write_data;
-                desc_wmask <= management_write_mask;
             end
         end
     end
 
-    // forwarding compare, registered the cycle before each modify stage
+    // modify strobes in their own flops, and the forwarding compare, registered the cycle before
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            forward_hit <= 1'b0;
+            enqueue_modify <= 1'b0;
+            enqueue_link_stage <= 1'b0;
+            enqueue_reas_stage <= 1'b0;
+            enqueue_label_stage <= 1'b0;
+            dequeue_modify <= 1'b0;
+            sweep_modify <= 1'b0;
+            management_modify <= 1'b0;
+            management_desc_stage <= 1'b0;
+            enqueue_match <= 1'b0;
+            sweep_match <= 1'b0;
+            forward_queue <= 1'b0;
         end else begin
-            forward_hit <= (slot[3] && enqueue_circuit == dequeue_circuit)
-                        || (slot[13] && sweep_circuit == management_circuit);
+            enqueue_modify <= slot[2] && enqueue_go;
+            // copies for the link port, which a cell without buffer never writes, for the reassembly port,
+            // which a reply never touches, and for the label, which only a splice uses
+            enqueue_link_stage <= slot[2] && enqueue_go && !enqueue_nobuf;
+            enqueue_reas_stage <= slot[2] && enqueue_go && !enqueue_reply;
+            enqueue_label_stage <= slot[2] && enqueue_go && (enqueue_reply || enqueue_last);
+            dequeue_modify <= slot[3] && dequeue_cell;
+            sweep_modify <= slot[12] && sweep_go;
+            management_modify <= slot[13] && management_go;
+            // a copy for the descriptor port, which only a configuration write or a close writes
+            management_desc_stage <= slot[13] && management_go && (management_op == 2'd1 || management_op == 2'd2);
+            enqueue_match <= (enqueue_circuit == dequeue_circuit);
+            sweep_match <= (sweep_circuit == management_circuit);
+            forward_queue <= (enqueue_modify && enqueue_write && enqueue_match)
+                          || (sweep_expire && sweep_match);
         end
     end
 
@@ -509,7 +531,6 @@ module qm_queue (
             length_ok <= 1'b0;
             crc_new <= 32'd0;
             crc_ok <= 1'b0;
-            cap_reached <= 1'b0;
             frame_cells <= 11'd0;
             dequeue_cell <= 1'b0;
             dequeue_frame <= 1'b0;
@@ -567,6 +588,7 @@ module qm_queue (
             ce_valid <= 1'b0;
             fs_valid <= 1'b0;
             push_valid <= 1'b0;
+            push_count <= 11'd0;
             splice_valid <= 1'b0;
             mq_ready <= 1'b0;
             mq_done <= 1'b0;
@@ -578,7 +600,6 @@ module qm_queue (
             ev_frame_length_errors <= 1'b0;
             ev_frame_cap_drops <= 1'b0;
             ev_frame_timeouts <= 1'b0;
-            cap_reached <= (frame_cells >= frame_cap);
 
             // cycle 23: accept the enqueue, choose the dequeue
             if (accept_slot) begin
@@ -613,28 +634,35 @@ module qm_queue (
                 push_count <= 11'd1;
             end
 
-            // cycle 3: enqueue modify stage
-            if (slot[3] && enqueue_go) begin
+            // checked in cycle 4 only, so loaded in every cycle
+            enqueue_length <= trailer_length;
+            crc_new <= crc_combined;
+
+            // cycle 3: what the later enqueue cycles need, loaded in every round and used only with enqueue_go
+            if (slot[3]) begin
                 enqueue_action <= action;
-                enqueue_first <= current_empty ? enqueue_pointer : current_head;
-                enqueue_tail <= current_tail;
-                enqueue_count <= current_count;
-                enqueue_count_up <= current_count_up;
-                enqueue_label <= enqueue_reply ? REPLY_LABEL : {current_vpi, current_vci, 4'd0};
-                enqueue_length <= trailer_length;
-                crc_new <= crc_combined;
-                backlog_set <= (action == ACTION_APPEND) && enqueue_cell_mode;
+                // a reply reads no descriptor, so what the read register holds belongs to another access
+                enqueue_first <= (read_empty || enqueue_reply) ? enqueue_pointer : read_head;
+                enqueue_tail <= read_tail;
+                enqueue_count <= read_count;
+                enqueue_count_up <= read_count_up;
                 backlog_set_circuit <= enqueue_circuit;
-                ev_buffer_drops <= enqueue_buffer_drop;
-                ev_oam_drops <= enqueue_oam_drop;
-                ev_closed_drops <= enqueue_closed_drop;
-                ev_frame_cap_drops <= enqueue_cap_drop;
-                if (enqueue_frame_mode && !enqueue_reply) begin
-                    if (action == ACTION_APPEND) begin
-                        frame_cells <= frame_cells + 11'd1;
-                    end else if (action == ACTION_FREE_PARTIAL || action == ACTION_CAP || action == ACTION_LAST) begin
-                        frame_cells <= frame_cells - current_count;
-                    end
+            end
+            if (enqueue_label_stage) begin
+                enqueue_label <= enqueue_reply ? REPLY_LABEL : {read_vpi, read_vci, 4'd0};
+            end
+
+            // cycle 3: enqueue modify stage
+            if (enqueue_modify) begin
+                backlog_set <= read_cell && plan_cell_append;
+                ev_buffer_drops <= !enqueue_reply && enqueue_nobuf && (read_cell || frame_taken);
+                ev_oam_drops <= !enqueue_reply && read_frame && enqueue_oam;
+                ev_closed_drops <= !enqueue_reply && !read_cell && !read_frame;
+                ev_frame_cap_drops <= frame_open && plan_cap_drop;
+                if (frame_open && plan_frame_append) begin
+                    frame_cells <= frame_cells + 11'd1;
+                end else if (enqueue_clear) begin
+                    frame_cells <= frame_cells - read_count;
                 end
             end
 
@@ -677,12 +705,12 @@ module qm_queue (
                             ev_frames_good <= 1'b1;
                         end else begin
                             push_valid <= 1'b1;
+                            push_count <= enqueue_count_up;
                             ev_frame_crc_errors <= !crc_ok;
                             ev_frame_length_errors <= crc_ok;
                         end
                         push_first <= enqueue_first;
                         push_last <= enqueue_pointer;
-                        push_count <= enqueue_count_up;
                     end
                     ACTION_REPLY: begin
                         splice_valid <= 1'b1;
@@ -695,14 +723,18 @@ module qm_queue (
             end
 
             // cycle 4: dequeue modify stage
-            if (slot[4] && dequeue_cell) begin
+            if (dequeue_modify) begin
                 dequeue_valid <= dequeue_possible;
                 dequeue_fix <= dequeue_possible && (current_count != 11'd1);
                 dequeue_pointer <= current_head;
-                backlog_clear <= (current_mode != MODE_CELL) || (current_count <= 11'd1);
+                backlog_clear <= !read_cell || (current_count <= 11'd1);
                 backlog_clear_circuit <= dequeue_circuit;
-                ce_vpi <= current_vpi;
-                ce_vci <= current_vci;
+            end
+
+            // outgoing label of a cell dequeue, valid with ce_valid
+            if (slot[4]) begin
+                ce_vpi <= read_vpi;
+                ce_vci <= read_vci;
             end
             if (slot[4] && dequeue_frame) begin
                 dequeue_valid <= 1'b1;
@@ -743,34 +775,37 @@ module qm_queue (
             end
 
             // cycle 13: sweep modify stage
-            if (slot[13] && sweep_go) begin
+            if (sweep_modify) begin
                 sweep_go <= 1'b0;
                 sweep_circuit <= sweep_circuit + 10'd1;
                 if (sweep_circuit == 10'd1023) begin
                     epoch <= epoch + 9'd1;
                 end
+                // the chain is loaded in any case, push_valid and push_count decide
+                push_first <= read_head;
+                push_last <= read_tail;
                 if (sweep_expire) begin
                     push_valid <= 1'b1;
-                    push_first <= current_head;
-                    push_last <= current_tail;
-                    push_count <= current_count;
-                    frame_cells <= frame_cells - current_count;
+                    push_count <= read_count;
+                    frame_cells <= frame_cells - read_count;
                     ev_frame_timeouts <= 1'b1;
                 end
             end
 
-            // cycle 14: management modify stage, reply in cycle 15
-            if (slot[14] && management_go) begin
+            // cycle 14: management modify stage, reply in cycle 15; the read data is valid with mq_done
+            if (slot[14]) begin
+                mq_rdata <= {current_count, read_mode, read_vpi, read_vci};
+            end
+            if (management_modify) begin
                 management_go <= 1'b0;
                 mq_done <= 1'b1;
                 mq_ok <= management_ok;
-                mq_rdata <= {current_count, current_mode, current_vpi, current_vci};
                 if (management_op == 2'd2) begin
                     push_valid <= management_free;
                     push_first <= current_head;
                     push_last <= current_tail;
                     push_count <= current_count;
-                    if (current_mode == MODE_FRAME) begin
+                    if (read_frame) begin
                         frame_cells <= frame_cells - current_count;
                     end
                     backlog_clear <= 1'b1;
