@@ -393,3 +393,12 @@ These cases were found in the placement and clock-tree runs of the run table.
      - The reply is spliced with its own cell as first cell, as the Murphi list model already has it.
      - a bench case with the cell bus held and many busy circuits while the host reads their configuration
      - open: the fix is in the RTL, the bench case is not yet written
+   * - 41
+     - The queue manager latches the ``enq_*`` fields at every slot 23 and compares the enqueue circuit for
+       forwarding without the enqueue's valid bit. This is safe only because the forward mask also needs a
+       descriptor write, which only the enqueue write-back makes in slot 4; another write in that slot would
+       forward a descriptor on a stale circuit number.
+     - minor
+     - None in the design; the condition is stated in the queue manager's unit document.
+     - the bench runs (forwarding in workload, overload and mgmt)
+     - open

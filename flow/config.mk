@@ -70,5 +70,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_CONSTRAINTS = $(PROJECT_ROOT)/constraints/flow.sdc
 
+# global routing: the repair after global routing took about 4 minutes per 1,000 nets here (an
+# incremental route and a legalization every few buffers), so timing is closed at the tree instead
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -68,18 +68,26 @@ the next cell. Its words never reach the banks.
 Payload writes
 --------------
 
-``pw_data`` holds the six words, bank k in bits 64k+63 to 64k, each in a register behind its own
-``clock_gate``, loaded by its arriving word or by a reply. Once the pointer is known, ingress raises all six
-bits of ``pw_valid`` at once, and each bit falls in the cycle after its bank's ``pw_ready``. ``pw_ptr`` and
-``pw_data`` hold until the last bank has accepted. The cell is pushed into a pending register, and ``buf_take`` is
-pulsed, only after that, so a cell is never enqueued before its payload is in the banks.
+``pw_data`` holds the six words, bank k in bits 64k+63 to 64k, each in a register behind its own ``clock_gate``,
+loaded by its arriving word or by a reply. No payload word arrives while a management cell executes, so the state of
+waiting for the result alone selects the reply words and ``result_valid`` only opens the six gates. Once the pointer
+is known, ingress raises all six bits of ``pw_valid`` at once, and each bit falls in the cycle after its bank's
+``pw_ready``. ``pw_ptr`` and ``pw_data`` hold until the last bank has accepted. The cell is pushed into a pending
+register, and ``buf_take`` is pulsed, only after that, so a cell is never enqueued before its payload is in the
+banks.
 
 Enqueue
 -------
 
 The two pending registers form a queue, oldest first, and a third register holds one reply. ``enq_valid`` is high
-while any of them is full. A reply is offered ahead of the received cells, and an entry leaves in the cycle in which
-``enq_valid`` and ``enq_ready`` are both high.
+while any of them is full, except in the cycle after an acceptance. A reply is offered ahead of the received cells,
+and an entry is taken in the cycle in which ``enq_valid`` and ``enq_ready`` are both high.
+
+``enq_ready`` is decoded from the queue manager's round at the other side of the chip, so it only sets a local
+register (``cell_taken`` or ``reply_taken``), and the pending registers move in the next cycle. ``enq_valid`` is low
+in that cycle, so the entry can never be taken twice. The round accepts only in cycle 23, never in the cycle after
+it, so every transfer happens in the same cycle as with an immediate move. The room for a new cell and the wait of a
+management cell count the taken entry as gone from the acceptance on, so the cell flow keeps its timing too.
 
 .. table:: Enqueue fields
 
@@ -126,6 +134,8 @@ Requirements on the queue manager
   cycle of ``buf_take``, and looks at ``buf_ok`` no earlier than eleven.
 - ``free_count`` counts every free cell, the prefetched one included, and ``buf_ok`` or ``reply_ok`` rises
   within a bounded time whenever ``free_count`` is above 2 or above 0.
+- ``enq_ready`` is high in only one cycle of each round, because ingress offers nothing in the cycle after an
+  acceptance.
 - ``pw_ready`` comes for every bank within a bounded time, ``bist_hold`` included, and ``enq_ready`` at least once
   the hold has ended.
 
@@ -158,7 +168,7 @@ Ports
    pw_ptr              out   10     cell pointer of the words
    pw_data             out   384    bank k in bits 64k+63:64k, payload bytes 8k to 8k+7, first byte in the top bits
    pw_ready            in    6      bank k accepts its word in this cycle
-   enq_valid           out   1      an enqueue is offered
+   enq_valid           out   1      an enqueue is offered, low in the cycle after an acceptance
    enq_ready           in    1      the queue manager takes it in this cycle
    enq_circuit         out   10     see the enqueue fields
    enq_ptr             out   10

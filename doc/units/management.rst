@@ -15,6 +15,19 @@ On ``command_valid`` the unit copies the five words into its own five word regis
 executed, and its result word is written back in place of the command word. After the fifth word ``result_valid`` is
 pulsed, and the registers then hold the reply words until the next cell. Words from the first opcode 0 on are replaced by zero without being executed.
 
+The opcode and address of each word are decoded when the words are loaded, into eight route bits per word (end of
+list, lookup table, queue manager, register read, line counter, counter, frame cap write, frame timeout write). A
+one-hot turn register selects the word being fetched and its route bits, each a single AND-OR level, and the route
+flags and a one-hot counter select are registered with the command. The cycle that executes the command therefore
+starts from registers alone. A word is fetched only once per list, before its result replaces it, so the route bits
+are not updated when results are stored. After the end of the list the fetched word is not executed, because the
+stored result word is zero whatever the command and result registers hold.
+
+The result register is loaded only with values that a command reads: a register, a table entry, a circuit
+configuration, a counter or a line counter snapshot. A command that returns its data as sent sets a flag instead, and
+the data field is then taken from the command register when the result word is stored. The result register thus has
+only the read sources as inputs, and only its output crosses to the word registers, which are placed beside ingress.
+
 .. table:: Execution of one command
 
    ======================================  =====================================================================
@@ -44,10 +57,10 @@ Counters
 
 Counters 6 to 19 count the event pulses of ingress, the queue manager and the egress on ``clk``. The pulses are
 registered first. Each counter is split into two 16-bit halves, and the carry out of the lower half is registered
-before it reaches the upper one, so no add is longer than 16 bits. A read takes the selected counter with its
-pending carry into a register, and adds the carry to the upper half when the result is stored, so a read never sees
-the halves apart. Buffer drops come from ingress (``ev_buffer_drops``) and from the queue manager
-(``ev_queue_buffer_drops``), and counter 8 adds 2 when both arrive in one cycle.
+before it reaches the upper one, so no add is longer than 16 bits. A read takes the counter chosen by the registered
+one-hot select, with its pending carry, into a register, and adds the carry to the upper half when the result is
+stored, so a read never sees the halves apart. Buffer drops come from ingress (``ev_buffer_drops``) and from the
+queue manager (``ev_queue_buffer_drops``), and counter 8 adds 2 when both arrive in one cycle.
 
 Counters 0 to 5 count on ``rx_clk`` in line receive. A read sets ``snapshot_index``, toggles ``snapshot_request``
 and waits until the synchronized ``snapshot_acknowledge`` equals the request, then takes ``snapshot_data``. A new

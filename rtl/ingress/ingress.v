@@ -162,11 +162,18 @@ module ingress (
     reg reply_pending;
     reg [9:0] reply_ptr;
 
-    wire pending_room = (pending_count != 2'd2);
+    // enq_ready comes from the round across the chip, so a taken entry leaves the pending registers one
+    // cycle later. Nothing is offered in that cycle, which the round never accepts in, and the decisions
+    // below count the entry as gone.
+    reg cell_taken;
+    reg reply_taken;
+    wire entry_leaving = cell_taken || reply_taken;
+    wire [1:0] cells_waiting = pending_count - {1'b0, cell_taken};
+    wire reply_waiting = reply_pending && !reply_taken;
+
+    wire pending_room = (cells_waiting != 2'd2);
     wire banks_done = (pw_valid == 6'd0);
-    wire enqueue_cell = enq_valid && enq_ready && !reply_pending;
-    wire enqueue_reply = enq_ready && reply_pending;
-    wire write_done = (state == WRITE) && banks_done && (cell_is_reply ? !reply_pending : 1'b1);
+    wire write_done = (state == WRITE) && banks_done && (cell_is_reply ? !reply_waiting : 1'b1);
     wire push_cell = write_done && !cell_is_reply;
 
     always @(posedge clk or negedge rst_n) begin
@@ -254,7 +261,7 @@ module ingress (
                             state <= IDLE;
                         end else if (kind == KIND_COMMAND) begin
                             // commands wait for earlier cells, so line order holds against a mode change
-                            if ((pending_count == 2'd0) && !reply_pending) begin
+                            if ((cells_waiting == 2'd0) && !reply_waiting) begin
                                 command_valid <= 1'b1;
                                 state <= EXECUTE;
                             end
@@ -314,8 +321,10 @@ module ingress (
         end
     end
 
-    // payload words for the banks, one clock gate per bank; a reply loads all six at once
-    wire load_reply = (state == EXECUTE) && result_valid;
+    // payload words for the banks, one clock gate per bank; a reply loads all six at once. No payload
+    // arrives while a command executes, so the state alone selects the reply and result_valid only opens the gates.
+    wire executing = (state == EXECUTE);
+    wire load_reply = executing && result_valid;
     wire [383:0] reply_words = {REPLY_TRAILER, result_words[63:0], result_words[127:64], result_words[191:128],
                                 result_words[255:192], result_words[319:256]};
 
@@ -334,7 +343,7 @@ module ingress (
             );
 
             always @(posedge bank_clk) begin
-                bank_word <= load_reply ? reply_words[64 * bank +: 64] : arrive_data;
+                bank_word <= executing ? reply_words[64 * bank +: 64] : arrive_data;
             end
 
             assign pw_data[64 * bank +: 64] = bank_word;
@@ -352,6 +361,8 @@ module ingress (
     // pending-enqueue registers, oldest first
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            cell_taken <= 1'b0;
+            reply_taken <= 1'b0;
             pending_count <= 2'd0;
             pending_cell[0] <= 25'd0;
             pending_cell[1] <= 25'd0;
@@ -360,13 +371,16 @@ module ingress (
             reply_pending <= 1'b0;
             reply_ptr <= 10'd0;
         end else begin
-            if (enqueue_cell) begin
+            cell_taken <= enq_ready && enq_valid && !reply_pending;
+            reply_taken <= enq_ready && enq_valid && reply_pending;
+
+            if (cell_taken) begin
                 pending_cell[0] <= pending_cell[1];
                 pending_crc[0] <= pending_crc[1];
             end
 
             if (push_cell) begin
-                if ((pending_count == 2'd0) || ((pending_count == 2'd1) && enqueue_cell)) begin
+                if ((pending_count == 2'd0) || ((pending_count == 2'd1) && cell_taken)) begin
                     pending_cell[0] <= {cell_nobuf, cell_circuit, pw_ptr, cell_pti, cell_clp};
                     pending_crc[0] <= cell_crc;
                 end else begin
@@ -375,22 +389,22 @@ module ingress (
                 end
             end
 
-            if (push_cell && !enqueue_cell)
+            if (push_cell && !cell_taken)
                 pending_count <= pending_count + 2'd1;
-            else if (enqueue_cell && !push_cell)
+            else if (cell_taken && !push_cell)
                 pending_count <= pending_count - 2'd1;
 
             if (write_done && cell_is_reply) begin
                 reply_pending <= 1'b1;
                 reply_ptr <= pw_ptr;
-            end else if (enqueue_reply) begin
+            end else if (reply_taken) begin
                 reply_pending <= 1'b0;
             end
         end
     end
 
     // replies go first
-    assign enq_valid = reply_pending || (pending_count != 2'd0);
+    assign enq_valid = !entry_leaving && (reply_pending || (pending_count != 2'd0));
     assign enq_reply = reply_pending;
     assign enq_nobuf = reply_pending ? 1'b0 : pending_cell[0][24];
     assign enq_circuit = reply_pending ? 10'd0 : pending_cell[0][23:14];

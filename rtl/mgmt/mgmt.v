@@ -71,27 +71,87 @@ module mgmt #(
 
     reg [3:0] state;
     wire [319:0] words;
-    reg [2:0] slot;
+    reg [4:0] turn;
     reg ended;
     reg [63:0] command;
     reg failed;
     reg [43:0] result;
+    reg keep_data;
     reg queue_accepted;
 
     wire [3:0] opcode = command[63:60];
     wire [15:0] address = command[59:44];
     wire [43:0] data = command[43:0];
 
-    // address decode
-    wire is_way = (address[15:11] == 5'd0);
     wire is_cam = (address[15:5] == 11'h040);
-    wire is_circuit = (address[15:10] == 6'h04);
-    wire is_register = (address[15:3] == 13'h0400) && (address[2:0] <= 3'd5);
-    wire is_counter = (address[15:8] == 8'h21) && (address[7:0] < 8'd20);
-    wire is_line_counter = is_counter && (address[7:0] < 8'd6);
     wire is_write = (opcode == OPCODE_WRITE);
     wire is_read = (opcode == OPCODE_READ);
-    wire is_close = (opcode == OPCODE_CLOSE);
+
+    // route from a command word's opcode and address: end of list, lookup table, queue manager,
+    // register read, line counter, counter, frame cap write, frame timeout write
+    function [7:0] route_of;
+        input [19:0] head;
+        reg [3:0] code;
+        reg [15:0] place;
+        reg write;
+        reg read;
+        reg register;
+        reg counter;
+        begin
+            code = head[19:16];
+            place = head[15:0];
+            write = (code == OPCODE_WRITE);
+            read = (code == OPCODE_READ);
+            register = (place[15:3] == 13'h0400) && (place[2:0] <= 3'd5);
+            counter = (place[15:8] == 8'h21) && (place[7:0] < 8'd20);
+            route_of[7] = (code == OPCODE_END);
+            route_of[6] = (write || read) && ((place[15:11] == 5'd0) || (place[15:5] == 11'h040));
+            route_of[5] = (write || read || (code == OPCODE_CLOSE)) && (place[15:10] == 6'h04);
+            route_of[4] = read && register;
+            route_of[3] = read && counter && (place[7:0] < 8'd6);
+            route_of[2] = read && counter;
+            route_of[1] = write && register && (place[2:0] == 3'd1);
+            route_of[0] = write && register && (place[2:0] == 3'd2);
+        end
+    endfunction
+
+    // word and route of the turn, one-hot select; each word's route is decoded as the word is loaded
+    wire [39:0] routes;
+    reg [63:0] fetched;
+    reg [7:0] fetched_route;
+    integer i;
+    integer k;
+
+    always @(*) begin
+        fetched = 64'd0;
+        for (i = 0; i < 5; i = i + 1)
+            fetched = fetched | (words[319 - 64 * i -: 64] & {64{turn[i]}});
+    end
+
+    always @(*) begin
+        fetched_route = 8'd0;
+        for (k = 0; k < 5; k = k + 1)
+            fetched_route = fetched_route | (routes[8 * k +: 8] & {8{turn[k]}});
+    end
+
+    wire [4:0] fetched_number = fetched[48:44];
+    wire [13:0] fetched_select;
+
+    genvar n;
+    generate
+        for (n = 0; n < 14; n = n + 1) begin : g_select
+            assign fetched_select[n] = (fetched_number == n + 6);
+        end
+    endgenerate
+
+    reg route_table;
+    reg route_queue;
+    reg route_register;
+    reg route_line_counter;
+    reg route_counter;
+    reg write_cap;
+    reg write_timeout;
+    reg [13:0] counter_select;
 
     // counters of the clk domain
     wire [32:0] counter_value;
@@ -114,7 +174,7 @@ module mgmt #(
         .ev_mgmt_cells(ev_mgmt_cells),
         .ev_mgmt_drops(ev_mgmt_drops),
         .ev_sweep_drops(ev_sweep_drops),
-        .number(address[4:0]),
+        .select(counter_select),
         .value(counter_value)
     );
 
@@ -149,10 +209,10 @@ module mgmt #(
         if (!rst_n) begin
             frame_cap <= 11'd512;
             frame_timeout <= 8'd0;
-        end else if ((state == DISPATCH) && is_write && is_register) begin
-            if (address[2:0] == 3'd1)
+        end else if (state == DISPATCH) begin
+            if (write_cap)
                 frame_cap <= data[10:0];
-            if (address[2:0] == 3'd2)
+            if (write_timeout)
                 frame_timeout <= data[7:0];
         end
     end
@@ -172,11 +232,19 @@ module mgmt #(
     always @(posedge clk or negedge queue_rst_n) begin
         if (!queue_rst_n) begin
             state <= IDLE;
-            slot <= 3'd0;
+            turn <= 5'b00001;
             ended <= 1'b0;
             command <= 64'd0;
+            route_table <= 1'b0;
+            route_queue <= 1'b0;
+            route_register <= 1'b0;
+            route_line_counter <= 1'b0;
+            route_counter <= 1'b0;
+            write_cap <= 1'b0;
+            write_timeout <= 1'b0;
+            counter_select <= 14'd0;
             failed <= 1'b0;
-            result <= 44'd0;
+            keep_data <= 1'b0;
             queue_accepted <= 1'b0;
             result_valid <= 1'b0;
             lm_req <= 1'b0;
@@ -194,19 +262,25 @@ module mgmt #(
             case (state)
                 IDLE: begin
                     if (command_valid) begin
-                        slot <= 3'd0;
+                        turn <= 5'b00001;
                         ended <= 1'b0;
                         state <= FETCH;
                     end
                 end
 
+                // after the end of the list the stored word is zero whatever command and result hold
                 FETCH: begin
-                    command <= words[319 - 64 * slot -: 64];
-                    if (ended || (words[319 - 64 * slot -: 4] == OPCODE_END)) begin
+                    command <= fetched;
+                    route_table <= fetched_route[6];
+                    route_queue <= fetched_route[5];
+                    route_register <= fetched_route[4];
+                    route_line_counter <= fetched_route[3];
+                    route_counter <= fetched_route[2];
+                    write_cap <= fetched_route[1];
+                    write_timeout <= fetched_route[0];
+                    counter_select <= fetched_select;
+                    if (ended || fetched_route[7]) begin
                         ended <= 1'b1;
-                        command <= 64'd0;
-                        failed <= 1'b0;
-                        result <= 44'd0;
                         state <= STORE;
                     end else begin
                         state <= DISPATCH;
@@ -215,29 +289,28 @@ module mgmt #(
 
                 DISPATCH: begin
                     failed <= 1'b0;
-                    result <= data;
-                    if ((is_write || is_read) && (is_way || is_cam)) begin
+                    keep_data <= !route_register;
+                    if (route_table) begin
                         lm_req <= 1'b1;
                         lm_write <= is_write;
                         lm_addr <= is_cam ? {7'b1000000, address[4:0]} : {1'b0, address[10:0]};
                         lm_wdata <= data[38:0];
                         state <= TABLE_WAIT;
-                    end else if ((is_write || is_read || is_close) && is_circuit) begin
+                    end else if (route_queue) begin
                         mq_valid <= 1'b1;
                         mq_op <= is_read ? 2'd0 : (is_write ? 2'd1 : 2'd2);
                         mq_circuit <= address[9:0];
                         mq_wdata <= data[29:0];
                         queue_accepted <= 1'b0;
                         state <= QUEUE_WAIT;
-                    end else if (is_read && is_register) begin
-                        result <= {12'd0, register_value};
+                    end else if (route_register) begin
                         state <= STORE;
-                    end else if (is_read && is_line_counter) begin
+                    end else if (route_line_counter) begin
                         state <= SNAPSHOT_START;
-                    end else if (is_read && is_counter) begin
+                    end else if (route_counter) begin
                         state <= COUNTER;
                     end else begin
-                        failed <= !(is_write && is_register && ((address[2:0] == 3'd1) || (address[2:0] == 3'd2)));
+                        failed <= !(write_cap || write_timeout);
                         state <= STORE;
                     end
                 end
@@ -246,7 +319,7 @@ module mgmt #(
                     if (lm_done) begin
                         failed <= lm_error;
                         if (!lm_write && !lm_error)
-                            result <= {5'd0, lm_rdata};
+                            keep_data <= 1'b0;
                         state <= STORE;
                     end
                 end
@@ -260,7 +333,7 @@ module mgmt #(
                     if (mq_done && (mq_ready || queue_accepted)) begin
                         failed <= !mq_ok;
                         if (mq_op == 2'd0)
-                            result <= {3'd0, mq_rdata};
+                            keep_data <= 1'b0;
                         state <= STORE;
                     end
                 end
@@ -277,7 +350,7 @@ module mgmt #(
 
                 SNAPSHOT_WAIT: begin
                     if (snapshot_idle) begin
-                        result <= {12'd0, snapshot_data};
+                        keep_data <= 1'b0;
                         state <= STORE;
                     end else if (clock_lost) begin
                         failed <= 1'b1;
@@ -285,15 +358,14 @@ module mgmt #(
                     end
                 end
 
-                // the counter is registered one cycle after the address, with its pending carry
                 COUNTER: begin
-                    result <= {12'd0, counter_value[31:16] + {15'd0, counter_value[32]}, counter_value[15:0]};
+                    keep_data <= 1'b0;
                     state <= STORE;
                 end
 
                 STORE: begin
-                    slot <= slot + 3'd1;
-                    if (slot == 3'd4) begin
+                    turn <= {turn[3:0], 1'b0};
+                    if (turn[4]) begin
                         result_valid <= 1'b1;
                         state <= IDLE;
                     end else begin
@@ -306,19 +378,44 @@ module mgmt #(
         end
     end
 
+    // read results; the sources belong to different states, so their selects never meet
+    wire take_register = (state == DISPATCH);
+    wire take_table = (state == TABLE_WAIT) && lm_done && !lm_write && !lm_error;
+    wire take_queue = (state == QUEUE_WAIT) && mq_done && (mq_ready || queue_accepted) && (mq_op == 2'd0);
+    wire take_snapshot = (state == SNAPSHOT_WAIT) && snapshot_idle;
+    wire take_counter = (state == COUNTER);
+
+    // the counter is registered one cycle after the address, with its pending carry
+    wire [15:0] counter_high = counter_value[31:16] + {15'd0, counter_value[32]};
+
+    always @(posedge clk or negedge queue_rst_n) begin
+        if (!queue_rst_n) begin
+            result <= 44'd0;
+        end else if (take_register || take_table || take_queue || take_snapshot || take_counter) begin
+            result <= ({44{take_register}} & {12'd0, register_value})
+                    | ({44{take_table}} & {5'd0, lm_rdata})
+                    | ({44{take_queue}} & {3'd0, mq_rdata})
+                    | ({44{take_snapshot}} & {12'd0, snapshot_data})
+                    | ({44{take_counter}} & {12'd0, counter_high, counter_value[15:0]});
+        end
+    end
+
     // command words, each replaced by its result; one clock gate per word
     wire load_commands = (state == IDLE) && command_valid;
-    wire [63:0] result_word = ended ? 64'd0 : {failed | opcode[3], opcode[2:0], address, result};
+    // data as sent unless a read replaced it, so that result stays beside its sources
+    wire [43:0] returned = keep_data ? data : result;
+    wire [63:0] result_word = ended ? 64'd0 : {failed | opcode[3], opcode[2:0], address, returned};
 
     genvar w;
     generate
         for (w = 0; w < 5; w = w + 1) begin : g_word
             wire word_clk;
             reg [63:0] word;
+            reg [7:0] word_route;
 
             clock_gate u_gate (
                 .clk(clk),
-                .enable(load_commands || ((state == STORE) && (slot == w))),
+                .enable(load_commands || ((state == STORE) && turn[w])),
                 .scan_en(scan_en),
                 .gated_clk(word_clk)
             );
@@ -327,7 +424,13 @@ module mgmt #(
                 word <= load_commands ? command_words[319 - 64 * w -: 64] : result_word;
             end
 
+            always @(posedge clk) begin
+                if (load_commands)
+                    word_route <= route_of(command_words[319 - 64 * w -: 20]);
+            end
+
             assign words[319 - 64 * w -: 64] = word;
+            assign routes[8 * w +: 8] = word_route;
         end
     endgenerate
 

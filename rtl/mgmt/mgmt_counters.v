@@ -16,7 +16,7 @@ module mgmt_counters (
     input ev_mgmt_cells,
     input ev_mgmt_drops,
     input ev_sweep_drops,
-    input [4:0] number,
+    input [13:0] select,
     output reg [32:0] value
 );
 
@@ -65,26 +65,14 @@ module mgmt_counters (
         end
     endgenerate
 
+    // one-hot select, registered by the caller with the command
     reg [32:0] selected;
+    integer i;
 
     always @(*) begin
-        case (number)
-            5'd6: selected = {carry[0], count_high[0], count_low[0]};
-            5'd7: selected = {carry[1], count_high[1], count_low[1]};
-            5'd8: selected = {carry[2], count_high[2], count_low[2]};
-            5'd9: selected = {carry[3], count_high[3], count_low[3]};
-            5'd10: selected = {carry[4], count_high[4], count_low[4]};
-            5'd11: selected = {carry[5], count_high[5], count_low[5]};
-            5'd12: selected = {carry[6], count_high[6], count_low[6]};
-            5'd13: selected = {carry[7], count_high[7], count_low[7]};
-            5'd14: selected = {carry[8], count_high[8], count_low[8]};
-            5'd15: selected = {carry[9], count_high[9], count_low[9]};
-            5'd16: selected = {carry[10], count_high[10], count_low[10]};
-            5'd17: selected = {carry[11], count_high[11], count_low[11]};
-            5'd18: selected = {carry[12], count_high[12], count_low[12]};
-            5'd19: selected = {carry[13], count_high[13], count_low[13]};
-            default: selected = 33'd0;
-        endcase
+        selected = 33'd0;
+        for (i = 0; i < 14; i = i + 1)
+            selected = selected | ({33{select[i]}} & {carry[i], count_high[i], count_low[i]});
     end
 
     always @(posedge clk or negedge rst_n) begin
