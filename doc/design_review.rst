@@ -391,8 +391,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        257 of their replies saw a count of 0.
      - serious
      - The reply is spliced with its own cell as first cell, as the Murphi list model already has it.
-     - a bench case with the cell bus held and many busy circuits while the host reads their configuration
-     - open: the fix is in the RTL, the bench case is not yet written
+     - mgmt (a final phase reads 182 busy circuits through 64 command cells while ``cb_xoff`` holds 492 cells)
+     - mgmt run passes; it fails with 31 to 35 errors on the queue manager of a576d01
    * - 41
      - The queue manager latches the ``enq_*`` fields at every slot 23 and compares the enqueue circuit for
        forwarding without the enqueue's valid bit. This is safe only because the forward mask also needs a

@@ -38,7 +38,7 @@ Structure
 
 The buses are sampled in the middle of the clk period. A run passes when its last line is ``BENCH PASS``. Every
 check that fails prints a line with ``ERROR`` and the run ends with ``BENCH FAIL``. Each run has a watchdog
-on simulated time (1.5 ms, 2 ms for bist and resets, 3 ms for workload and exhaust).
+on simulated time (1.5 ms, 2 ms for bist and resets, 3 ms for workload, exhaust and mgmt).
 
 Scoreboard
 ----------
@@ -117,8 +117,15 @@ Runs
        read-only and unknown addresses, a bad opcode, frame cap and timeout, end of list, a circuit never
        configured, a label write in mid-traffic read back; a mode change refused while the queue or a partial
        frame holds cells; close of a cell-mode circuit with 100 cells behind cb_xoff and immediate reuse with a
-       new label; a label that needs the CAM.
-     - 3, 6, 18
+       new label; a label that needs the CAM. Then every fourth circuit from 40 to 1,020 (246 cell-mode
+       circuits) holds two cells behind cb_xoff while 64 command cells read five of these circuits each, with
+       frames of circuits 20 and 21 between them on the frame bus. The timeout sweep reads one circuit per
+       round, so many replies follow a round in which the sweep or a management read found a queue that is not
+       empty. Every frame must be a reply or a frame of a frame-mode circuit, every command cell gets its reply,
+       each read shows the circuit's mode and label and a count of two, less at most two cells in the serializer
+       over all circuits, and after cb_xoff falls all 492 cells come out in circuit order, with exact counters
+       and free cells afterwards.
+     - 3, 6, 18, 40
    * - ``+test=xoff``
      - cb_xoff at ten byte positions of a cell and fb_xoff at fifteen positions of a 20-cell frame, including the
        label bytes; then random pauses and one-cycle pulses on both buses under traffic. Valid must be low from

@@ -1,8 +1,9 @@
-# early sinks: the memories' clock pins (design-review finding 10) and the bus output registers
-# (finding 9) leave the tree builder's sinks and join the tree afterwards at a branch ahead of the
-# register leaves; the memories run about 1.0 ns (slow corner) early, so that hold into them is met
-# without delay cells, and the output registers about 0.5 ns after the forwarded clocks leave the
-# root, so that the lag of the bus data at the pins lies inside its window
+# early sinks: the memories' clock pins (design-review finding 10), the bus output registers (finding
+# 9) and the forwarded clocks' muxes leave the tree builder's sinks and join the tree afterwards; the
+# muxes rejoin the root net, the memories a branch about 1.0 ns (slow corner) ahead of the register
+# leaves, so that hold into them is met without delay cells, and the output registers a branch about
+# 0.5 ns after the forwarded clocks leave the root, so that the bus data lag at the pins lies inside
+# its window
 proc macro_clock_pins {} {
     set pins {}
     foreach instance [[ord::get_db_block] getInsts] {
@@ -51,11 +52,17 @@ proc output_register_clock_pins {} {
 
 proc detach_early_sinks {} {
     set ::early_sinks {}
+    set ::forward_pins {}
     foreach term [macro_clock_pins] {
         lappend ::early_sinks [list macro [$term getInst] [[$term getMTerm] getName] [[$term getNet] getName]]
     }
     foreach term [output_register_clock_pins] {
         lappend ::early_sinks [list output [$term getInst] [[$term getMTerm] getName] [[$term getNet] getName]]
+    }
+    foreach name {u_fb_clk_mux u_cb_clk_mux} {
+        set term [[[ord::get_db_block] findInst $name] findITerm A0]
+        lappend ::forward_pins [list $term [[$term getNet] getName]]
+        $term disconnect
     }
     foreach entry $::early_sinks {
         lassign $entry kind instance terminal root
@@ -75,6 +82,13 @@ proc pin_arrival {name} {
 
 proc attach_early_sinks {macro_lead output_lag} {
     set block [ord::get_db_block]
+
+    # the forwarded clocks leave from the root net, ahead of the tree's first buffer
+    foreach entry $::forward_pins {
+        lassign $entry term root
+        $term connect [$block findNet $root]
+    }
+
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     report_wns

@@ -1092,6 +1092,13 @@ package barnacle_tests_pkg;
       logic [383:0] payload;
       logic [43:0] value;
       int index;
+      int held[$];
+      int read_circuits[$];
+      int read_indexes[$];
+      int shortfall[int];
+      int short_total;
+      int number;
+      int no_cells[$];
 
       bring_up();
       configure(1, 8, 20, 2, cell_circuits, frame_circuits);
@@ -1222,6 +1229,68 @@ package barnacle_tests_pkg;
       snapshot();
       compare_counters("close with a backlog", all_counters_exact);
       check_free_cells("close with a backlog");
+
+      // replies while a quarter of all circuits hold cells: the sweep reads one circuit per round, so many
+      // replies follow a round whose sweep or management read found a queue that is not empty
+      note("replies while a quarter of all circuits hold cells behind cb_xoff");
+      for (number = 40; number < circuits; number += 4) begin
+        line_pace(3);
+        host.open_circuit(number, mode_cell);
+        held.push_back(number);
+      end
+      mgmt_settle();
+      snapshot();
+      set_xoff(1'b1, 1'b0);
+      for (int copy = 0; copy < 2; copy++) begin
+        foreach (held[i]) begin
+          line_pace(3);
+          host.send_cell(held[i]);
+        end
+      end
+      wait_line_idle();
+      cycles(200);
+      for (int command_cell = 0; command_cell < 64; command_cell++) begin
+        for (int i = 0; i < 5; i++) begin
+          number = held[$urandom_range(0, held.size() - 1)];
+          read_circuits.push_back(number);
+          host.command(opcode_read, address_circuit + 16'(number), 44'd0);
+        end
+        read_indexes.push_back(host.replies_owed - 1);
+        line_pace(3);
+        host.traffic_step(no_cells, frame_circuits, 200);
+      end
+      finish_frames(frame_circuits);
+
+      // two cells each, less at most two in the serializer, the same count on every read
+      foreach (read_indexes[command_cell]) begin
+        mgmt_wait(read_indexes[command_cell], words);
+        for (int i = 0; i < 5; i++) begin
+          number = read_circuits[5 * command_cell + i];
+          value = words[i][43:0];
+          if (words[i][63:60] != opcode_read)
+            continue;
+          if (value[29:0] != {mode_cell, host.circuit_out_label[number]} || value[40:30] > 2)
+            fail($sformatf("held queues: circuit %0d reads mode %0d, label %s, count %0d", number, value[29:28],
+                           label_text(value[27:0]), value[40:30]));
+          else if (shortfall.exists(number) && shortfall[number] != 2 - value[40:30])
+            fail($sformatf("held queues: circuit %0d count %0d, read before as %0d", number, value[40:30],
+                           2 - shortfall[number]));
+          else
+            shortfall[number] = 2 - value[40:30];
+        end
+      end
+      short_total = 0;
+      foreach (shortfall[n])
+        short_total += shortfall[n];
+      if (short_total > 2)
+        fail($sformatf("held queues: %0d cells missing from the counts read, at most 2 in the serializer",
+                       short_total));
+      note($sformatf("held queues: %0d command cells read %0d circuits", read_indexes.size(), shortfall.size()));
+      set_xoff(1'b0, 1'b0);
+      drain("replies over held queues");
+      snapshot();
+      compare_counters("replies over held queues", all_counters_exact);
+      check_free_cells("replies over held queues");
     endtask
 
     // xoff: at most two bytes after the pin edge, nothing lost on resume
@@ -1853,6 +1922,7 @@ package barnacle_tests_pkg;
         "exhaust": watchdog_ns = 3.0e6;
         "bist": watchdog_ns = 2.0e6;
         "resets": watchdog_ns = 2.0e6;
+        "mgmt": watchdog_ns = 3.0e6;
         default: watchdog_ns = 1.5e6;
       endcase
       note($sformatf("test %s, seed %0d, clk period %0.2f ns", test_name, seed, clk_period));
