@@ -1,0 +1,85 @@
+# the project's own checks of what the sign-off command does not measure; each bad case must be rejected
+# for its own reason
+CHECK_WORK := $(CURDIR)/build/checks
+CHECK_THREADS := 4
+CHECK_OPENROAD := openroad -exit -no_splash -threads $(CHECK_THREADS)
+
+# databases: placed for utilization, the latest with a clock tree for hold buffers and trees
+CHECK_PLACED ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_UTILIZATION_DATABASE ?= $(CHECK_PLACED)
+CHECK_TREE_DATABASE ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb) $(FLOW_RESULTS)/6_final.odb)
+CHECK_TREE_SPEF ?= $(if $(findstring 6_final,$(CHECK_TREE_DATABASE)),$(wildcard $(dir $(CHECK_TREE_DATABASE))6_final.spef))
+CHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+CHECK_FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+.PHONY: checks check-utilization check-utilization-bad check-hold-buffers check-hold-buffers-bad \
+	check-clock-trees check-clock-trees-bad check-xcheck check-xcheck-rtl check-xcheck-final check-xcheck-bad \
+	check-floorplan-pads-bad
+
+checks: check-utilization check-utilization-bad check-hold-buffers check-hold-buffers-bad check-clock-trees \
+	check-clock-trees-bad check-xcheck check-xcheck-rtl check-xcheck-final check-xcheck-bad check-floorplan-pads-bad
+
+# $(1) log name, $(2) command, $(3) line that the rejection must print, $(4) what the bad case is
+define expect_rejection
+	@mkdir -p $(CHECK_WORK)
+	@$(2) > $(CHECK_WORK)/$(1).log 2>&1; \
+	status=$$?; \
+	grep -E "^(FAIL|XCHECK)" $(CHECK_WORK)/$(1).log; \
+	if [ $$status -eq 0 ] || ! grep -qE "$(strip $(3))" $(CHECK_WORK)/$(1).log; then \
+		echo "the check did not reject $(strip $(4))"; \
+		exit 1; \
+	fi; \
+	echo "the check rejected $(strip $(4)), as it must"
+endef
+
+UTILIZATION_BAD = CHECK_DATABASE=$(CHECK_PLACED) CHECK_EDIT=tests/cases/utilization_first_core.tcl \
+	$(CHECK_OPENROAD) scripts/check_utilization.tcl
+HOLD_BUFFERS_BAD = CHECK_DATABASE=$(CHECK_TREE_DATABASE) CHECK_EDIT=tests/cases/hold_buffers_macro_inputs.tcl \
+	$(CHECK_OPENROAD) scripts/check_hold_buffers.tcl
+CLOCK_TREES_BAD = CHECK_CORNER=slow CHECK_DATABASE=$(CHECK_TREE_DATABASE) CHECK_EDIT=tests/cases/clock_trees_macros_on_leaves.tcl \
+	$(CHECK_OPENROAD) scripts/check_clock_trees.tcl
+XCHECK_BAD = scripts/xcheck/run $(CHECK_WORK)/xcheck_bad $(CHECK_WORK)/xcheck_bad/unreset_soc.v
+PADS_BAD = CHECK_DATABASE=$(CHECK_PLACED) CHECK_EDIT=tests/cases/floorplan_swapped_pads.tcl \
+	$(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+check-utilization: place
+	CHECK_DATABASE=$(CHECK_UTILIZATION_DATABASE) $(CHECK_OPENROAD) scripts/check_utilization.tcl
+
+check-utilization-bad: place
+	$(call expect_rejection,utilization_bad,$(UTILIZATION_BAD),^FAIL utilization: [0-9.]+% of the core,the core cut to 1.98 mm)
+
+check-hold-buffers:
+	CHECK_DATABASE=$(CHECK_TREE_DATABASE) $(CHECK_OPENROAD) scripts/check_hold_buffers.tcl
+
+check-hold-buffers-bad:
+	$(call expect_rejection,hold_buffers_bad,$(HOLD_BUFFERS_BAD),^FAIL hold buffers: [0-9.]+% of the cell area,hold delay cells at every macro input)
+
+# one corner a session
+check-clock-trees:
+	@status=0; \
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_DATABASE=$(CHECK_TREE_DATABASE) $(if $(CHECK_TREE_SPEF),CHECK_SPEF=$(CHECK_TREE_SPEF)) \
+			$(CHECK_OPENROAD) scripts/check_clock_trees.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-clock-trees-bad:
+	$(call expect_rejection,clock_trees_bad,$(CLOCK_TREES_BAD),^FAIL macro clock offset: .* 26 of 26 pins miss,macro clock pins on register leaves)
+
+check-xcheck: synth
+	scripts/xcheck/run $(CHECK_WORK)/xcheck $(CHECK_NETLIST)
+
+check-xcheck-rtl:
+	scripts/xcheck/run $(CHECK_WORK)/xcheck_rtl
+
+check-xcheck-final:
+	scripts/xcheck/run $(CHECK_WORK)/xcheck_final $(CHECK_FINAL_NETLIST)
+
+check-xcheck-bad: synth
+	@mkdir -p $(CHECK_WORK)/xcheck_bad
+	python3 tests/cases/xcheck_unreset_soc.py $(CHECK_NETLIST) $(CHECK_WORK)/xcheck_bad/unreset_soc.v
+	$(call expect_rejection,xcheck_bad,$(XCHECK_BAD),^XCHECK unknown cb_soc,the cb_soc register without its reset)
+
+# the south order item of the floorplan check, on two frame bus pads exchanged
+check-floorplan-pads-bad: place
+	$(call expect_rejection,floorplan_pads_bad,$(PADS_BAD),^FAIL south order,the exchanged frame bus pads)
