@@ -18,4 +18,5 @@ signoff-ci:
 	signoff run signoff/barnacle_qm.toml --only lock,design,bench,mutants
 
 ci: signoff-ci model-test place early check-floorplan check-floorplan-bad check-floorplan-pads-bad \
-	check-utilization check-utilization-bad check-xcheck check-xcheck-rtl check-xcheck-bad
+	check-utilization check-utilization-bad check-xcheck check-xcheck-rtl check-xcheck-bad \
+	check-scan check-scan-bad scan-flush scan-flush-bad

@@ -42,21 +42,15 @@ set_input_delay -clock tck -min 0.0 [get_ports {tdi tms}]
 set_output_delay -clock tck -max 40.0 [get_ports tdo]
 set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
-# the tap exchanges mbist_toggle, done and fail with the core through synchronizers; bound the crossing
-# to one core period and leave out hold, since the two clocks have no phase relation
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
-
-# the boundary cells of the clock pads sample the clock as a level in sample and extest, with the tap
-# on its own clock; no phase relation exists, and the value is read only as a level
-set_false_path -from [get_ports {clk rx_clk}] -to [get_clocks tck]
-
-# no register of the line clock meets the tap; the boundary cells sample the line input pads, which jtag
-# mode times against tck
-set_false_path -from [get_clocks rx_clk] -to [get_clocks tck]
-set_false_path -from [get_clocks tck] -to [get_clocks rx_clk]
+# tck and the other clocks have no phase relation; every path between them passes a synchronizer (the tap's
+# mbist_toggle, done and fail) or holds for whole tck periods (the extest select, the boundary cells'
+# capture of the pads, the clock pads' levels included, and the tester's boundary inputs in jtag mode,
+# 40 ns after tck), so each is bounded to 60 ns, 40% under the tck period, and left out of hold
+set tap_crossed [get_clocks {clk rx_clk fb_clk cb_clk}]
+set_max_delay 60.0 -ignore_clock_latency -from [get_clocks tck] -to $tap_crossed
+set_max_delay 60.0 -ignore_clock_latency -from $tap_crossed -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to $tap_crossed
+set_false_path -hold -from $tap_crossed -to [get_clocks tck]
 
 set line_inputs [get_ports {rx_data[*] rx_valid rx_parity}]
 set frame_outputs [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid}]
@@ -87,14 +81,6 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cloc
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk]
-
-# tap-driven values reach the outputs in extest alone, which jtag mode times against tck; core-driven
-# values reach them outside extest, timed against the forwarded clocks and clk
-set bus_outputs [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid fb_clk cb_data[*] cb_soc cb_valid cb_parity cb_clk lcd_alarm}]
-set_false_path -from [get_clocks tck] -through $bus_outputs -to [get_clocks {clk fb_clk cb_clk}]
-if {$mode eq "jtag"} {
-    set_false_path -from [get_clocks clk] -through $bus_outputs -to [get_clocks tck]
-}
 
 # frame and cell buses against their forwarded clocks
 set_output_delay -clock fb_clk -max 4.5 $frame_outputs

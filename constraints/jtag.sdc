@@ -15,6 +15,3 @@ set boundary_outputs [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid cb_dat
 set_output_delay -clock tck -max 40.0 -add_delay $boundary_outputs
 set_output_delay -clock tck -min 0.0 -add_delay $boundary_outputs
 
-# the tck budgets above hold for the boundary cells; core registers that the line inputs feed are timed
-# against rx_clk
-set_false_path -from [get_clocks tck] -through $boundary_inputs -to [get_clocks {clk rx_clk}]

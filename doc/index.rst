@@ -21,4 +21,5 @@ barnacle-qm is an OC-12 ATM cell demultiplexer and per-circuit queue manager in 
    units/egress
    units/test
    units/floorplan
+   units/scan
    units/model

@@ -59,6 +59,7 @@ export PLACE_DENSITY = 0.55
 export PRE_RESIZE_TCL = $(FLOW_DIR)/output_cells.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_opt.tcl
 
 # clock tree and repair

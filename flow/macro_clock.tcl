@@ -83,10 +83,41 @@ proc pin_arrival {name} {
 proc attach_early_sinks {macro_lead output_lag} {
     set block [ord::get_db_block]
 
-    # the forwarded clocks leave from the root net, ahead of the tree's first buffer
+    # the forwarded clocks leave from the root net, ahead of the tree's first buffer, through three
+    # repeaters of their own along the core's edge to the muxes, so that the long wire to the south row
+    # neither loads the root nor slows the forwarded edge
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+    set root_net [$block findNet [lindex $::forward_pins 0 1]]
+    set source ""
+    foreach term [$root_net getITerms] {
+        if {[$term isOutputSignal]} {
+            set source [$term getInst]
+        }
+    }
+    set source_box [$source getBBox]
+    set core [$block getCoreArea]
+    set start_x [expr {max([$core xMin], min([$core xMax], ([$source_box xMin] + [$source_box xMax]) / 2))}]
+    set start_y [expr {max([$core yMin], min([$core yMax], ([$source_box yMin] + [$source_box yMax]) / 2))}]
+    set end_x 0
+    set end_y 0
     foreach entry $::forward_pins {
-        lassign $entry term root
-        $term connect [$block findNet $root]
+        lassign [[[lindex $entry 0] getInst] getLocation] x y
+        set end_x [expr {$end_x + $x / [llength $::forward_pins]}]
+        set end_y [expr {$end_y + $y / [llength $::forward_pins]}]
+    }
+    set net $root_net
+    set middle_x [expr {($start_x + $end_x) / 2}]
+    foreach stage {0 1 2} x [list $start_x $start_x $middle_x] y [list $start_y $end_y $end_y] {
+        set repeater [odb::dbInst_create $block $buffer_master "forward_clock_buffer_$stage"]
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block "forward_clock_$stage"]
+        $net setSigType CLOCK
+        [$repeater findITerm X] connect $net
+    }
+    foreach entry $::forward_pins {
+        [lindex $entry 0] connect $net
     }
 
     set_propagated_clock [all_clocks]

@@ -14,7 +14,7 @@ FLOW_SETTINGS := flow/config.mk mk/flow.mk
 SYNTH_INPUTS := $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sdc) $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth flow/keep.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
 	flow/macros.tcl flow/rows.tcl flow/pdn.tcl $(FLOW_SETTINGS)
-PLACE_INPUTS := $(FLOW_STAMPS)/floorplan flow/output_cells.tcl flow/keepout.tcl flow/place_opt.tcl $(FLOW_SETTINGS)
+PLACE_INPUTS := $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl flow/output_cells.tcl flow/keepout.tcl flow/place_opt.tcl $(FLOW_SETTINGS)
 REPORT_INPUTS := $(FLOW_STAMPS)/place flow/channel.tcl flow/place_report.tcl flow/mode_report.tcl flow/picture.tcl flow/picture.py
 EARLY_INPUTS := $(FLOW_STAMPS)/place $(wildcard constraints/*.sdc) signoff/barnacle_qm.toml signoff/barnacle_qm.limits.toml
 
@@ -115,3 +115,53 @@ final: route
 		rm -f $(FLOW_RESULTS)/6_* && \
 		$(ORFS) do-finish && \
 		$(ORFS) do-gds)
+
+.PHONY: check-scan check-scan-bad scan-flush scan-flush-bad
+
+CHECK_SCAN := CHECK_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	openroad -exit -no_splash -threads $(FLOW_CORES) scripts/check_scan.tcl
+SCAN_CHAINS := $(FLOW_WORK)/scan_chains.txt
+
+check-scan: place
+	CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_REPORT=$(SCAN_CHAINS) $(CHECK_SCAN) | tee $(FLOW_WORK)/check_scan.log; \
+	exit $${PIPESTATUS[0]}
+
+# the check must reject chain 0 without its lockup latch and chain 5 cut after its 700th register, each for
+# that reason
+check-scan-bad: place
+	@CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_EDIT=tests/cases/scan_missing_lockup.tcl \
+		$(CHECK_SCAN) > $(FLOW_WORK)/check_scan_lockup.log 2>&1; \
+	status=$$?; \
+	grep -E "^(FAIL|scan check)" $(FLOW_WORK)/check_scan_lockup.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL chain 0: .*rx_clk to clk from .* without a lockup" $(FLOW_WORK)/check_scan_lockup.log; then \
+		echo "the scan check did not reject the missing lockup"; \
+		exit 1; \
+	fi
+	@CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_EDIT=tests/cases/scan_cut_link.tcl \
+		$(CHECK_SCAN) > $(FLOW_WORK)/check_scan_cut.log 2>&1; \
+	status=$$?; \
+	grep -E "^(FAIL|scan check)" $(FLOW_WORK)/check_scan_cut.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL chain 5: 700 registers .* 0 scan links after" $(FLOW_WORK)/check_scan_cut.log; then \
+		echo "the scan check did not reject the cut chain"; \
+		exit 1; \
+	fi; \
+	echo "the scan check rejected the missing lockup and the cut chain, as it must"
+
+SCAN_FLUSH := python3 scripts/scan_flush.py $(FLOW_RESULTS)/3_place.odb $(SCAN_CHAINS)
+
+scan-flush: check-scan
+	$(SCAN_FLUSH) $(FLOW_WORK)/scan_flush --threads $(FLOW_CORES)
+
+# the simulation must fail on the netlist with chain 5 cut, on that chain alone
+scan-flush-bad: check-scan
+	@$(SCAN_FLUSH) $(FLOW_WORK)/scan_flush_cut --threads $(FLOW_CORES) --edit tests/cases/scan_cut_link.tcl \
+		> $(FLOW_WORK)/scan_flush_cut.log 2>&1; \
+	status=$$?; \
+	grep -E "^(chain|SCAN)" $(FLOW_WORK)/scan_flush_cut.log; \
+	if [ $$status -eq 0 ] || [ "$$(tail -1 $(FLOW_WORK)/scan_flush_cut.log)" != "SCAN FAIL" ] || \
+		! grep -q "^chain 5 .* measured -1 " $(FLOW_WORK)/scan_flush_cut.log || \
+		[ $$(grep -c "^chain [0-7] .* mismatches 0 " $(FLOW_WORK)/scan_flush_cut.log) -ne 7 ]; then \
+		echo "the scan simulation did not reject the cut chain"; \
+		exit 1; \
+	fi; \
+	echo "the scan simulation rejected the cut chain, as it must"

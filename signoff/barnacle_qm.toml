@@ -109,3 +109,9 @@ reason = "bus output registers timed against forwarded clocks at the pins, clock
 [[timing.macro_pin]]
 name = ["u_pad_fb_*/pad", "u_pad_cb_*/pad", "u_pad_lcd_alarm/pad", "u_pad_tdo/pad"]
 reason = "board load of 10 pF on the output pads, within their tables but above their Liberty limits"
+
+# lockup latches where a scan chain passes from the rx_clk tree to the clk tree
+[[allow]]
+names = ["u_scan_lockup_*"]
+what = "latch"
+reason = "scan lockup latches (sg13g2_dllrq_1), transparent while their launching clock is low"

@@ -1,0 +1,227 @@
+set ::scan_block [ord::get_db_block]
+set ::scan_db [ord::get_db]
+set chain_count 8
+set band_height [ord::microns_to_dbu 30]
+
+proc scan_pad_net {pad} {
+    set instance [$::scan_block findInst $pad]
+    if {$instance eq "NULL"} {
+        utl::error FLW 101 "scan stitch: no pad $pad"
+    }
+    set net [[$instance findITerm p2c] getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 102 "scan stitch: pad $pad drives no net"
+    }
+    return $net
+}
+
+proc scan_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# the pad that clocks a flop, through buffers, inverters and clock gates; falling edges get a suffix
+proc scan_domain {instance} {
+    set net [[$instance findITerm CLK] getNet]
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[dict exists $::scan_pads [$net getName]]} {
+            set domain [dict get $::scan_pads [$net getName]]
+            return [expr {$inverted ? "${domain}_fall" : $domain}]
+        }
+        set driver [scan_driver $net]
+        if {$driver eq "NULL"} break
+        set master [[$driver getInst] getMaster]
+        switch -regexp -- [$master getName] {
+            {^sg13g2_(buf|clkbuf)_} {set input A}
+            {^sg13g2_(inv|clkinv)_} {set input A; set inverted [expr {!$inverted}]}
+            {^sg13g2_(s)?lgcp_} {set input CLK}
+            default {break}
+        }
+        set net [[[$driver getInst] findITerm $input] getNet]
+        if {$net eq "NULL"} break
+    }
+    utl::error FLW 103 "scan stitch: no clock pad found for [$instance getName]"
+}
+
+proc scan_cell {master name x y} {
+    set instance [odb::dbInst_create $::scan_block [$::scan_db findMaster $master] $name]
+    $instance setLocation $x $y
+    $instance setPlacementStatus PLACED
+    return $instance
+}
+
+proc scan_tie_low {flop} {
+    lassign [$flop getLocation] x y
+    set tie [scan_cell sg13g2_tielo "[$flop getName]_scan_tie" $x $y]
+    set net [odb::dbNet_create $::scan_block "[$flop getName]_scan_low"]
+    [$tie findITerm L_LO] connect $net
+    [$flop findITerm SCE] connect $net
+    [$flop findITerm SCD] connect $net
+}
+
+proc scan_output {flop} {
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::scan_block "[$flop getName]_scan_out"]
+        [$flop findITerm Q] connect $net
+    }
+    return $net
+}
+
+# sort by bands of rows, west to east and back
+proc scan_serpentine {flops band_height} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set band [expr {$y / $band_height}]
+        set position [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $position $flop]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# pads
+set ::scan_pads [dict create]
+dict set ::scan_pads [[scan_pad_net u_pad_clk] getName] clk
+dict set ::scan_pads [[scan_pad_net u_pad_rx_clk] getName] rx_clk
+dict set ::scan_pads [[scan_pad_net u_pad_tck] getName] tck
+set scan_enable [scan_pad_net u_pad_scan_en]
+set scan_in {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend scan_in [scan_pad_net u_pad_rx_data_$chain]
+}
+
+# flops by domain
+set ends [lrepeat $chain_count NULL]
+set groups [dict create clk {} rx_clk {}]
+set tck_flops {}
+foreach instance [$::scan_block getInsts] {
+    if {![string match sg13g2_sdfrbpq_* [[$instance getMaster] getName]]} continue
+    foreach pin {SCE SCD} {
+        if {[[$instance findITerm $pin] getNet] ne "NULL"} {
+            utl::error FLW 104 "scan stitch: [$instance getName] already has $pin connected"
+        }
+    }
+    set domain [scan_domain $instance]
+    if {[regexp {^u_scan_end_([0-9]+)\.} [$instance getName] - chain]} {
+        if {$domain ne "clk" || $chain >= $chain_count} {
+            utl::error FLW 105 "scan stitch: unexpected chain end [$instance getName] on $domain"
+        }
+        lset ends $chain $instance
+        continue
+    }
+    switch -- $domain {
+        clk - rx_clk {dict lappend groups $domain $instance}
+        tck - tck_fall {lappend tck_flops $instance}
+        default {utl::error FLW 106 "scan stitch: [$instance getName] is clocked on $domain, which no chain takes"}
+    }
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {[lindex $ends $chain] eq "NULL"} {
+        utl::error FLW 107 "scan stitch: no chain end u_scan_end_$chain"
+    }
+}
+
+# tck registers are not scanned
+foreach flop $tck_flops {
+    scan_tie_low $flop
+}
+
+# rx_clk flops first, beside the scan-in pads, so that the joined order changes clock only once
+set order [concat [scan_serpentine [dict get $groups rx_clk] $band_height] [scan_serpentine [dict get $groups clk] $band_height]]
+
+# a synchronizer's first stage is followed by its own second stage, so that its output feeds nothing else
+set stages [dict create]
+foreach flop $order {
+    if {[regexp {^(.+)\.stage([12])((?:\\\[[0-9]+\\\])?)\$} [$flop getName] - path stage bit]} {
+        dict set stages "$path$bit" $stage $flop
+    }
+}
+set placed_second [dict create]
+dict for {key pair} $stages {
+    if {[dict exists $pair 1] && [dict exists $pair 2]} {
+        dict set placed_second [[dict get $pair 2] getName] [dict get $pair 2]
+    }
+}
+set paired {}
+foreach flop $order {
+    if {[dict exists $placed_second [$flop getName]]} continue
+    lappend paired $flop
+    if {[regexp {^(.+)\.stage1((?:\\\[[0-9]+\\\])?)\$} [$flop getName] - path bit] && [dict exists $stages "$path$bit" 2]} {
+        lappend paired [dict get $stages "$path$bit" 2]
+    }
+}
+set order $paired
+
+# equal lengths, never cut between the two stages of a synchronizer
+set domain_of [dict create]
+foreach domain {clk rx_clk} {
+    foreach flop [dict get $groups $domain] {
+        dict set domain_of [$flop getName] $domain
+    }
+}
+set total [llength $order]
+set cuts {0}
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+    set cut [expr {($total * $chain + $chain_count / 2) / $chain_count}]
+    if {[dict exists $placed_second [[lindex $order $cut] getName]]} {
+        incr cut
+    }
+    lappend cuts $cut
+}
+lappend cuts $total
+
+# stitch
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set flops [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+    set end [lindex $ends $chain]
+    set previous NULL
+    set net [lindex $scan_in $chain]
+    set wire 0
+    foreach flop [concat $flops [list $end]] {
+        if {$previous ne "NULL"} {
+            lassign [$previous getLocation] x y
+            lassign [$flop getLocation] next_x next_y
+            incr wire [expr {abs($next_x - $x) + abs($next_y - $y)}]
+        }
+        set domain [expr {$flop eq $end ? "clk" : [dict get $domain_of [$flop getName]]}]
+        if {$previous ne "NULL" && [dict get $domain_of [$previous getName]] ne $domain} {
+            lassign [$previous getLocation] x y
+            set name "u_scan_lockup_${chain}_$lockups"
+            set latch [scan_cell sg13g2_dllrq_1 $name $x $y]
+            set high [scan_cell sg13g2_tiehi "${name}_tie" $x $y]
+            set tie [odb::dbNet_create $::scan_block "scan_lockup_${chain}_${lockups}_high"]
+            [$high findITerm L_HI] connect $tie
+            [$latch findITerm RESET_B] connect $tie
+            [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+            [$latch findITerm D] connect $net
+            set net [odb::dbNet_create $::scan_block "scan_lockup_${chain}_$lockups"]
+            [$latch findITerm Q] connect $net
+            utl::info FLW 108 "scan chain $chain: lockup $name from [dict get $domain_of [$previous getName]] to $domain after [$previous getName]"
+            incr lockups
+        }
+        [$flop findITerm SCE] connect $scan_enable
+        [$flop findITerm SCD] connect $net
+        set net [scan_output $flop]
+        dict set domain_of [$flop getName] $domain
+        set previous $flop
+    }
+    utl::info FLW 109 "scan chain $chain: [expr {[llength $flops] + 1}] flops from rx_data\[$chain\] to [$end getName], [format %.0f [ord::dbu_to_microns $wire]] um between them"
+}
+utl::info FLW 110 "scan stitch: $total flops on $chain_count chains, $lockups lockups, [llength $tck_flops] tck flops tied off"
+
+# repair_design skips the scan enable net, which the flow's case analysis holds constant, so its tree is
+# built here with the case analysis lifted; only the database is written after this hook
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set before [llength [$::scan_block getInsts]]
+rsz::repair_net_cmd [get_nets [$scan_enable getName]] 0 0 0
+utl::info FLW 111 "scan stitch: [expr {[llength [$::scan_block getInsts]] - $before}] buffers on the scan enable net"
+
+global_connect
