@@ -15,7 +15,7 @@ help:
 	@echo "make signoff    the whole flow and the full sign-off run (hours)"
 
 signoff-ci:
-	signoff run signoff/barnacle_qm.toml --only lock,design,bench,mutants
+	signoff run signoff/barnacle_qm.toml --only lock,design,bench,mutants,coverage
 
 ci: signoff-ci model-test place early check-floorplan check-floorplan-bad check-floorplan-pads-bad \
 	check-utilization check-utilization-bad check-xcheck check-xcheck-rtl check-xcheck-bad \

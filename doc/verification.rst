@@ -186,20 +186,23 @@ The bench holds the design to these readings where the interface leaves room:
 Coverage
 --------
 
-The sign-off command's coverage check (``--only coverage``, commit ddddb4a) measures 98.8% of the RTL's lines
-(1,826 of 1,849) and 96.3% of its branches (760 of 789) over the eleven runs. The uncovered items are listed in the
+The sign-off command's coverage check (``--only coverage``) measures 98.8% of the RTL's lines and 96.7% of its
+branches over the eleven runs at commit 94212d3 (98.8% and 96.3% at ddddb4a), against the bar of 90%. The uncovered items are listed in the
 check's ``coverage/uncovered.txt``. The largest group is the TAP's pause and exit-2 states, which no run enters;
 the rest are single branches such as a cell waiting for a buffer under ``bist_hold``, a line-counter read while the
-line clock is lost, and the collar's mismatch branch, which needs a faulty macro. The check is not yet part of CI.
+line clock is lost, and the collar's mismatch branch, which needs a faulty macro. CI runs the check with the
+bench and mutants.
 
 Mutants
 -------
 
-The sign-off command's mutants check (``--only mutants``, commit fe8368f with the two-scan bypass check) catches
-26 of 30 mutants drawn over all modules and passes its control draw. A first draw left the TAP's bypass capture
+The sign-off command's mutants check (``--only mutants``) catches 26 of 30 mutants drawn over all modules and
+passes its control draw, at commit fe8368f and again at 94212d3, after the timing changes to the queue manager,
+ingress, management and serializers. A first draw left the TAP's bypass capture
 (``state == CAPTURE_DR`` read as Capture-IR) alive, because every bypass scan followed an instruction scan, which
 had already cleared the register; the jtag run now makes two data scans in a row, the first ending with a 1. The
-survivors that remain, with the reason no run catches them yet:
+survivors at 94212d3, with the reason no run catches them yet (the frame serializer's label decode mutant of the
+fe8368f draw is now caught, and the frame-queue look-ahead stage is no longer drawn):
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +218,11 @@ survivors that remain, with the reason no run catches them yet:
      - the bench starts from zeros; only a random start (gate-level simulation) shows it
    * - placeholder chain end 1 stuck at 1
      - no run shifts the scan path; on the stitched netlist the chain is long, so a one-flop check would be wrong
-   * - frame serializer label decode, ``position[4]`` stuck at 0 (control)
-     - not analysed yet
    * - boundary register update condition inverted on cell 33 (control)
      - EXTEST drives each output from its update stage after Update-DR; the inverted condition differs only between
        updates
    * - ingress ``reads_left`` bit 2 inverted (control)
      - not analysed yet
-   * - line reset synchronizer and frame-queue look-ahead stage without reset (control)
-     - the bench starts from zeros
+   * - line reset synchronizer, and the queue manager's ``management_modify`` stage, without reset (control)
+     - the bench starts from zeros; the gate-level runs from random starts pass with the reset in place, so
+       whether a random start reaches a wrong output through them is not shown
