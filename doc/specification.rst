@@ -339,7 +339,7 @@ vertical routing on Metal2 and Metal4 cannot cross them.
      - 336
      - payload banks 0 to 3, flush with the north core edge, pins facing south
    * - channel Q
-     - 420
+     - 440
      - queue manager, reassembly datapath, payload write and read registers, bus serializers, management, the
        collars of rows A and B. The link macro stands at its east end, unrotated, pins facing the queue manager.
    * - row B
@@ -352,7 +352,7 @@ vertical routing on Metal2 and Metal4 cannot cross them.
      - 191
      - lookup ways 0 to 3, pins facing south
    * - south strip
-     - 633
+     - 870
      - line receive and receive FIFO over the rx pads, lookup pipeline and CAM below row C, bus output registers
        over their pads, BIST sequencer in the centre, TAP and boundary register along the pad ring
 

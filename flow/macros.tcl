@@ -5,7 +5,7 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
-set channel_q 420.0
+set channel_q 440.0
 set row_c_gap 60.0
 set pair_gap 2.0
 set link_gap_north 40.0

@@ -54,8 +54,8 @@ row    macros, west to east                                orientation  pins    
 =====  ==================================================  ===========  ============  ===========
 A      payload banks 0, 1, 2, 3                            R0           south         2260.4
 Q      link memory at the east end                         R0           south         1884.0
-B      payload banks 4, 5, descriptor, reassembly          MX           north         1504.0
-C      lookup ways 0, 1, 2, 3                              R0           south         1252.6
+B      payload banks 4, 5, descriptor, reassembly          MX           north         1484.0
+C      lookup ways 0, 1, 2, 3                              R0           south         1232.6
 =====  ==================================================  ===========  ============  ===========
 
 The y column gives the lower edge of each macro.
@@ -64,19 +64,22 @@ The y column gives the lower edge of each macro.
 region                             height    contents
 =================================  ========  ===================================================
 row A                              336.5 um  flush with the north core edge (within one row)
-channel Q                          420.0 um  queue manager, reassembly, payload registers,
+channel Q                          440.0 um  queue manager, reassembly, payload registers,
                                              serializers, management, collars of rows A and B
 row B                              336.5 um  pins north into channel Q
 gap between rows B and C           60.0 um   routing only
 row C                              191.3 um  pins south into the lookup pipeline
-south strip                        889.8 um  line receive and receive FIFO, lookup pipeline and
+south strip                        869.8 um  line receive and receive FIFO, lookup pipeline and
                                              CAM, bus output registers, BIST, TAP
 =================================  ========  ===================================================
 
 Channel Q is sized by the link memory (336.5 um high, 236.8 um wide), which stands unrotated at its
 east end. It is placed 40 um below row A, so the pins of payload bank 3 above it still have a
-routing strip, and its own pins face south into the 43.5 um that remain above the descriptor and
-reassembly macros, whose pins face north. Turning the link memory would put its supply pins
+routing strip, and its own pins face south into the 63.5 um that remain above the descriptor and
+reassembly macros, whose pins face north. At 420 um the strip below it was 43.5 um, and the reassembly
+memory's pins under the link memory could only be reached around the east end of the core (six nets,
+288 overflowing gcells in the placement estimate of e6a73fb), so the channel takes 20 um from the south
+strip. Turning the link memory would put its supply pins
 parallel to the Metal5 straps.
 
 The descriptor and reassembly memories form the east pair of row B, next to the link memory, so
