@@ -12,7 +12,7 @@ help:
 	@echo "make sim        every bench run on the RTL"
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make place      synthesis, floorplan and global placement"
-	@echo "make signoff    the whole flow and the full sign-off run (hours)"
+	@echo "make signoff    the whole flow, seal ring and fill, the sign-off command and the own checks (hours)"
 
 signoff-ci:
 	signoff run signoff/barnacle_qm.toml --only lock,design,bench,mutants,coverage

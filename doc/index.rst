@@ -22,4 +22,5 @@ barnacle-qm is an OC-12 ATM cell demultiplexer and per-circuit queue manager in 
    units/test
    units/floorplan
    units/scan
+   units/finish
    units/model

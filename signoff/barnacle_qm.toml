@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/flow/results/ihp-sg13g2/barnacle_qm/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/barnacle_qm/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/barnacle_qm/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/barnacle_qm/base/6_2_finished.gds"
 
 # the pad ring's own views
 [[corner]]

@@ -1,0 +1,205 @@
+import argparse
+import math
+import re
+import resource
+import sys
+import time
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--input", required=True)
+parser.add_argument("--seal", required=True)
+parser.add_argument("--output", required=True)
+parser.add_argument("--die", required=True, help="x0 y0 x1 y1 in um")
+parser.add_argument("--top", default="barnacle_qm")
+parser.add_argument("--threads", type=int, default=4)
+arguments = parser.parse_args()
+
+started = time.time()
+
+
+def step(text):
+    peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
+    print(f"fill: {time.time() - started:6.1f} s {peak:7.0f} MB  {text}", flush=True)
+
+
+def um(value):
+    return round(value / layout.dbu)
+
+
+layout = db.Layout()
+layout.read(arguments.input)
+if not layout.has_cell(arguments.top):
+    sys.exit(f"fill: {arguments.input} has no cell {arguments.top}")
+top = layout.cell(arguments.top)
+extent = top.bbox()
+step(f"read {arguments.input}, extent {extent.to_dtype(layout.dbu)}")
+
+
+def layer(number, datatype):
+    return layout.layer(number, datatype)
+
+
+def shapes(number, datatype, where=None):
+    if where is None:
+        found = db.Region(top.begin_shapes_rec(layer(number, datatype)))
+    else:
+        found = db.Region(db.RecursiveShapeIterator(layout, top, layer(number, datatype), where, False))
+    found.merged_semantics = True
+    return found
+
+
+# seal ring: the kit's cell goes under the top cell, with nothing above the top cell
+known = {cell.cell_index() for cell in layout.top_cells()}
+layout.read(arguments.seal)
+for holder in [cell for cell in layout.top_cells() if cell.cell_index() not in known]:
+    for instance in holder.each_inst():
+        top.insert(instance.cell_inst)
+    holder.delete()
+if len(layout.top_cells()) != 1:
+    sys.exit(f"fill: top cells after the seal ring: {[cell.name for cell in layout.top_cells()]}")
+boundary = shapes(39, 4).bbox()
+wanted = db.DBox(*map(float, arguments.die.split())).to_itype(layout.dbu)
+if boundary != wanted or not top.bbox().inside(wanted):
+    sys.exit(f"fill: the seal ring's boundary {boundary.to_dtype(layout.dbu)} "
+             f"is not the die {wanted.to_dtype(layout.dbu)}")
+die = wanted
+edge = db.Region(die) - db.Region(die.enlarged(-um(60), -um(60)))
+seal = shapes(8, 0, edge).merged()
+inside = seal.holes().sized(-um(5.0))
+if inside.is_empty():
+    sys.exit("fill: the seal ring encloses nothing")
+step(f"seal ring {seal.bbox().to_dtype(layout.dbu)}, fill inside {inside.bbox().to_dtype(layout.dbu)}")
+
+# cell outlines: standard cells keep their metal shapes, every other cell its whole outline; the
+# routing's via cells hold only metal and cuts, which the metal fill sees as shapes
+standard = re.compile(r"^sg13g2_[a-z]")
+cells = {}
+for instance in top.each_inst():
+    cell = instance.cell
+    if cell.name.startswith(("sealring", "VIA_")):
+        continue
+    cells.setdefault(cell.cell_index(), []).append(instance)
+outlines = db.Region()
+blocked = {}
+metals = {"Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0),
+          "TopMetal1": (126, 0), "TopMetal2": (134, 0)}
+for index, instances in cells.items():
+    cell = layout.cell(index)
+    boxes = db.Region()
+    for instance in instances:
+        boxes.insert(instance.bbox())
+    outlines += boxes
+    if standard.match(cell.name):
+        continue
+    for name, (number, datatype) in metals.items():
+        if not cell.bbox(layer(number, datatype)).empty():
+            blocked.setdefault(name, db.Region())
+            blocked[name] += boxes
+outlines.merge()
+step(f"{sum(map(len, cells.values()))} instances of {len(cells)} cells")
+
+def fill_cell(name, boxes):
+    cell = layout.create_cell(name)
+    for (number, datatype), box in boxes:
+        cell.shapes(layer(number, datatype)).insert(db.DBox(*box))
+    return cell
+
+
+def fill(region, cell, pitch_x, pitch_y):
+    # the footprint is one pitch square, so neighbours keep the spacing that the cell leaves at its edges
+    parts, untouched = db.Region(), db.Region()
+    footprint = db.Box(0, 0, um(pitch_x), um(pitch_y))
+    top.fill_region(region, cell.cell_index(), footprint, db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)),
+                    None, parts, db.Vector(0, 0), untouched)
+    return parts + untouched
+
+
+# activ and gatpoly: outside every cell, clear of the seal ring and the bond pads; the gatpoly bar
+# crosses the activ square with a 0.3 um end cap on both sides, as the kit's own fill pattern does
+front = [(1, 0), (1, 22), (1, 23), (5, 0), (5, 22), (5, 23), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0),
+         (31, 0), (32, 0), (46, 21)]
+free = inside - outlines.sized(um(1.2)) - shapes(41, 0).sized(um(3.0))
+near = db.Region()
+for number, datatype in front:
+    near += shapes(number, datatype, free)
+free -= near.sized(um(1.5))
+large = fill_cell("fill_activ_gatpoly", [((1, 22), (0.3, 0.75, 4.7, 5.15)), ((5, 22), (1.5, 0.45, 3.5, 5.45))])
+small = fill_cell("fill_activ", [((1, 22), (0.3, 0.5, 2.3, 2.5))])
+fill(fill(free, large, 5.0, 5.9), small, 2.6, 3.0)
+step(f"activ and gatpoly fill in {free.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+
+# metals: squares at the pitch that brings each layer to about 45%, midway in the density rules' range;
+# smaller squares go into what the large ones leave wherever the layer is still short
+squares = {name: [(3.0, 0.8), (1.2, 0.6)] for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]}
+squares["TopMetal1"] = [(8.0, 3.1), (5.0, 3.1)]
+squares["TopMetal2"] = [(8.0, 3.1), (5.0, 3.1)]
+# space from the fill's footprint to drawn metal, on top of half the fill's own spacing
+clearance = {name: 0.5 for name in squares}
+clearance["TopMetal1"] = 3.5
+clearance["TopMetal2"] = 3.5
+target = 0.45
+die_area = die.area()
+
+
+class Total(db.TileOutputReceiver):
+    def __init__(self):
+        self.area = 0
+
+    def put(self, ix, iy, tile, value, dbu, clip):
+        self.area += value
+
+
+def placed(cell):
+    return sum(parent.inst().size() for parent in cell.each_parent_inst())
+
+
+def pitch(size, space, coverage):
+    wanted = size / math.sqrt(min(max(coverage, 0.05), 1.0))
+    return max(round(wanted / 0.02) * 0.02, size + space)
+
+
+trans = shapes(26, 0).sized(um(1.0)) + shapes(160, 0)
+for name, (number, datatype) in metals.items():
+    kept = (blocked.get(name, db.Region()).sized(um(1.0)) + seal.sized(um(2.0)) + trans
+            + shapes(number, 23) + shapes(number, 24))
+    free, drawn = db.Region(), Total()
+    tiles = db.TilingProcessor()
+    tiles.frame = die.to_dtype(layout.dbu)
+    tiles.dbu = layout.dbu
+    tiles.tile_size(250.0, 250.0)
+    tiles.tile_border(6.0, 6.0)
+    tiles.threads = arguments.threads
+    tiles.input("metal", layout, top.cell_index(), layer(number, datatype))
+    tiles.input("pin", layout, top.cell_index(), layer(number, 2))
+    tiles.input("filler", layout, top.cell_index(), layer(number, 22))
+    tiles.input("kept", kept)
+    tiles.input("inside", inside)
+    tiles.var("clearance", um(clearance[name]))
+    tiles.output("free", free)
+    tiles.output("drawn", drawn)
+    tiles.queue("_output(free, (inside & _tile) - (metal + pin + filler).sized(clearance) - kept); "
+                "_output(drawn, (metal + filler).merged.area(_tile.bbox))")
+    tiles.execute(f"free {name}")
+    free.merge()
+    density = drawn.area / die_area
+    figures = [f"{name} drawn {100 * density:.1f}%, free {100 * free.area() / die_area:.1f}%",
+               f"free area at {time.time() - started:.0f} s"]
+    left = free
+    for size, space in squares[name]:
+        if density >= target or left.is_empty():
+            break
+        step_um = pitch(size, space, (target - density) * die_area / left.area())
+        margin = (step_um - size) / 2
+        square = (margin, margin, margin + size, margin + size)
+        cell = fill_cell(f"fill_{name.lower()}_{size:g}", [((number, 22), square)])
+        left = fill(left, cell, step_um, step_um)
+        density += placed(cell) * um(size) ** 2 / die_area
+        figures.append(f"{size:g} um squares at {step_um:.2f} um")
+    step(f"{', '.join(figures)}, filled to {100 * density:.1f}%")
+
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(arguments.output, options)
+step(f"wrote {arguments.output}")

@@ -1,0 +1,44 @@
+# seal ring and fill on the final stage's GDS; the finished GDS is the one that sign-off reads
+FINISH_WORK = $(FLOW_WORK)/finish
+FINISH_INPUT ?= $(FLOW_RESULTS)/6_1_merged.gds
+FINISHED_GDS ?= $(FLOW_RESULTS)/6_2_finished.gds
+FINISH_THREADS := 4
+FINISH_INPUTS = $(FINISH_INPUT) flow/fill.py mk/finish.mk flow/config.mk
+
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
+
+.PHONY: finish
+
+# the kit's seal ring script takes width as the ring's extent in y and height as its extent in x
+finish: final
+	$(call run_stage,finish,$(FINISH_INPUTS), \
+		mkdir -p $(FINISH_WORK) && \
+		if [ "$(word 1,$(DIE_AREA)) $(word 2,$(DIE_AREA))" != "0 0" ]; then echo "the die must start at 0 0"; exit 1; fi && \
+		PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+			-rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$(FINISH_WORK)/seal_ring.gds \
+			> $(FINISH_WORK)/seal_ring.log 2>&1 && \
+		$(PYTHON_EXE) flow/fill.py --input $(FINISH_INPUT) --seal $(FINISH_WORK)/seal_ring.gds --die "$(DIE_AREA)" \
+			--threads $(FINISH_THREADS) --output $(FINISHED_GDS) 2>&1 | tee $(FINISH_WORK)/fill.log; \
+		exit $${PIPESTATUS[0]})
+
+# the whole sign-off: the command on the finished layout, then the project's own checks of the final
+# database and netlist; every check runs, and the target fails if any of them fails
+FINAL_DATABASE := $(FLOW_RESULTS)/6_final.odb
+FINAL_CHAINS := $(FLOW_WORK)/scan_chains_final.txt
+
+.PHONY: signoff
+
+signoff: finish
+	@status=0; \
+	signoff run signoff/barnacle_qm.toml || status=1; \
+	$(MAKE) --no-print-directory check-utilization CHECK_UTILIZATION_DATABASE=$(FINAL_DATABASE) || status=1; \
+	$(MAKE) --no-print-directory check-hold-buffers check-clock-trees CHECK_TREE_DATABASE=$(FINAL_DATABASE) || status=1; \
+	$(MAKE) --no-print-directory check-xcheck-final || status=1; \
+	CHECK_DATABASE=$(FINAL_DATABASE) CHECK_REPORT=$(FINAL_CHAINS) $(CHECK_SCAN) || status=1; \
+	python3 scripts/scan_flush.py $(FINAL_DATABASE) $(FINAL_CHAINS) $(FLOW_WORK)/scan_flush_final --threads $(FLOW_CORES) || status=1; \
+	for corner in slow fast; do \
+		$(ORFS) CORNERS=$$corner BUS_DATABASE=$(FINAL_DATABASE) BUS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+			run RUN_SCRIPT=$(CURDIR)/scripts/bus_timing.tcl RUN_LOG_NAME_STEM=bus_timing_$$corner || status=1; \
+	done; \
+	exit $$status
