@@ -32,7 +32,7 @@ FINAL_CHAINS := $(FLOW_WORK)/scan_chains_final.txt
 signoff: finish
 	@status=0; \
 	signoff run signoff/barnacle_qm.toml || status=1; \
-	$(MAKE) --no-print-directory check-utilization CHECK_UTILIZATION_DATABASE=$(FINAL_DATABASE) || status=1; \
+	$(MAKE) --no-print-directory check-utilization || status=1; \
 	$(MAKE) --no-print-directory check-hold-buffers check-clock-trees CHECK_TREE_DATABASE=$(FINAL_DATABASE) || status=1; \
 	$(MAKE) --no-print-directory check-xcheck-final || status=1; \
 	CHECK_DATABASE=$(FINAL_DATABASE) CHECK_REPORT=$(FINAL_CHAINS) $(CHECK_SCAN) || status=1; \

@@ -115,3 +115,11 @@ reason = "board load of 10 pF on the output pads, within their tables but above 
 names = ["u_scan_lockup_*"]
 what = "latch"
 reason = "scan lockup latches (sg13g2_dllrq_1), transparent while their launching clock is low"
+
+# the scan chains are stitched after global placement on the functional scan_en and test pads; with
+# scan_en low every scan flop takes its functional data
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains stitched after global placement; scan_en low selects the functional data"
