@@ -8,7 +8,8 @@ add_global_connection -net VDD -pin_pattern {^vdd$}
 add_global_connection -net VSS -pin_pattern {^vss$}
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
-global_connect
+
+source $::env(FLOW_DIR)/connect.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core ring from the four vdd and four vss pads, mesh at 10% of TopMetal1 and TopMetal2 per rail,

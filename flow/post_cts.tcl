@@ -15,3 +15,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# supplies of the cells that the tree and repair added, and of the held delay cells
+source $::env(FLOW_DIR)/connect.tcl

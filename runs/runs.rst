@@ -15,8 +15,17 @@ synthesis_cell_count       3a9993d   synthesis   --          --          --     
 rtl_first_placement        4bce9ea   placement   -11.2       -1787       not judged    --     1,103,932   not finished
 rtl_place_0ac6e75          0ac6e75   placement   -17.07      -1849.78    -0.77 ideal   --     3,897,655   3,627 gcells          
 rtl_place_fe8368f          fe8368f   placement   -10.04      -2237.24    -0.32 ideal   --     3,898,856   8,106 gcells (ten rounds)
+place_closure_55416d5      55416d5   placement   -0.02       -36.16      -0.77 ideal   --     3,896,268   0 (30 rounds)
+cts_915563e                915563e   clock tree  -0.06 flow  --          +0.10 flow    --     4,094,225   0 after the tree
+route_915563e              915563e   routed      -6.47 flow  -510.42     see record    0      4,094,225   0
+place_e6a73fb              e6a73fb   placement   0.00        --          --            --     --          288 gcells (30 rounds)
+place_a41f9b2              a41f9b2   placement   +0.14       --          --            --     --          0 (30 rounds)
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 =========================  ========  ==========  ==========  ==========  ============  =====  ==========  ===================================
 
-The area of rtl_first_placement is standard cells alone; that of rtl_place_0ac6e75 is the placer's design area,
-macros included. No run has reached the clock tree, routing or DRC.
+The area of rtl_first_placement is standard cells alone; the others give the placer's or the final report's
+design area, macros included. "flow" marks the flow's own multi-corner view after the tree, whose forwarded
+clocks mix corners; sign-off times one corner a session. Placement WNS from place_closure_55416d5 on is that of
+registers and macros; the bus outputs against ideal forwarded clocks are left to the tree. The DRC column of
+route_915563e is the router's count; the kit's deck is in the record. place_e6a73fb and place_a41f9b2 have the
+scan chains stitched; place_a41f9b2 is the CI run on a clean clone.

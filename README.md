@@ -7,45 +7,50 @@ Cell-mode circuits leave on the cell bus with a translated header; AAL5 circuits
 whole on the frame bus. The host configures the chip in band through command cells. The chip has 68 pads, 13 SRAM
 macros and about 37,000 logic cells at 100 MHz, with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![placed design](runs/rtl_place.png)
+![routed design at 915563e: pad ring, the three macro rows, filler cells over the core](runs/route_915563e.png)
 
-The specification is [doc/specification.rst](doc/specification.rst), the port and register reference
-[doc/interface.rst](doc/interface.rst), and the review table [doc/design_review.rst](doc/design_review.rst).
+The reference documents are the specification, the interface (ports, commands and registers) and the design
+review table, in `doc/`.
 
 ## Status
 
-The design is **not signed off**. What exists is the RTL, the testbench, the models, the constraints and the flow
-through global placement. Clock tree, routing, GDS and the full sign-off run have not been made. Bench figures come
-from commit fe8368f, on which all eleven bench runs pass on the RTL; layout figures name their run and commit.
+The design is **not signed off**. Placement closes at commit a41f9b2 (scan stitched, no global-route
+overflow, register paths met in func and bist); the clock trees, routing and a partial sign-off have run
+on an earlier netlist (915563e), and the bus output window, the routed timing, the macro clock offsets and
+most layout checks are open. Bench figures come from the sign-off bench check at a41f9b2 (the RTL of
+94212d3); layout figures name their run and commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at the slow corner with 5% OCV | placed: worst setup slack on clk -10.04 ns, TNS -2,237 ns (func, slow, ideal clocks) | [placement](runs/rtl_place_fe8368f.rst), fe8368f |
-| utilization | 53% | 53% | [placement](runs/rtl_place_fe8368f.rst), fe8368f |
-| dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | `+test=workload`, sign-off bench check, fe8368f |
-| enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | `+test=overload`, fe8368f |
-| memory BIST | every macro passes, under 40,000 cycles | all 13 pass, 11,535 cycles (805,215 to 920,565 ns) | `+test=workload` on RTL, fe8368f; not yet on a netlist |
-| coverage | 90% of lines and branches (from RTL freeze) | 98.8% of lines, 96.3% of branches | `signoff run --only coverage`, ddddb4a; not yet in CI |
-| lookup latency | at most 7 cycles | 6, asserted in the lookup RTL | every bench run |
-| overflow CAM | holds the spill of 1,024 circuits | 16 entries, spill at most 6 over 20 label sets | `make model-test` |
-| size | 64,000 cells at most (planned 32,000) | 36,580 logic cells, 50,616 with buffers | [first synthesis](runs/synthesis_cell_count.rst) |
-| channel crossings | within the central channel's tracks | 428 nets on 588 tracks | [placement](runs/rtl_place_fe8368f.rst), fe8368f |
-| global-route overflow | 0 at placement | 3,627 overflowing gcells (unbounded route, 0ac6e75); 8,106 after ten rounds (fe8368f) | [0ac6e75](runs/rtl_place_0ac6e75.rst), [fe8368f](runs/rtl_place_fe8368f.rst) |
-| bus output hold | met at slow and fast | met with ideal clocks: +0.71 ns fast, +1.39 ns slow; setup misses by 3.5 ns | [fe8368f](runs/rtl_place_fe8368f.rst) |
-| hold buffers | under 10% of cell area | not run (no clock tree) | |
-| static IR drop | 1.6% at BIST power | not run | |
-| scan | 8 chains within 2%, lockup latches | scan flops placed; chains not stitched | |
-| DRC, LVS, density | clean | not run | |
+| core clock | 100 MHz at the slow corner with 5% OCV | placed: worst setup slack +0.14 ns at registers and macros in func and bist (ideal clocks); routed at 915563e: -6.47 ns in the flow's view (reset fanout, no repair after global routing) | [a41f9b2](runs/place_a41f9b2.rst), [915563e](runs/cts_915563e.rst) |
+| global-route overflow | 0 at placement | 0 after 30 rounds, 361 crossing nets on 588 tracks | [a41f9b2](runs/place_a41f9b2.rst) |
+| utilization | 53% within two points, placed | 53.5% (55.7% after tree and repair at 915563e) | [a41f9b2](runs/place_a41f9b2.rst) |
+| dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | `+test=workload`, a41f9b2 |
+| enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | `+test=overload`, a41f9b2 |
+| memory BIST | every macro passes, under 40,000 cycles | all 13 pass, 11,535 cycles (805,215 to 920,565 ns) on the RTL and the synthesized netlist | `+test=workload`; gate-level runs at 915563e |
+| coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches, in CI | sign-off coverage check, 94212d3 |
+| mutants | 26 of 30 and 14 of 20 in control | 26 of 30, control draw passed | sign-off mutants check, a41f9b2 |
+| gate-level simulation | every run, synthesized and final netlists | synthesized: all eleven from four starts; final (915563e, unstitched scan): fails | [915563e](runs/route_915563e.rst) |
+| scan | 8 chains within 2%, lockups | 1,440 to 1,441 registers, 2 lockups, flush passes | [a41f9b2](runs/place_a41f9b2.rst) |
+| bus outputs | lag within 1.05 to 5.2 ns at both corners | after the tree at e6a73fb: setup -1.47 ns slow, hold -0.41 ns fast | [a41f9b2](runs/place_a41f9b2.rst) |
+| macro clocks | about 1.0 ns ahead of the register leaves (slow) | 0.31 to 1.80 ns ahead, 26 of 26 pins outside 1.0 +/- 0.1 ns; slew 0.07 ns | [915563e](runs/route_915563e.rst) |
+| hold buffers | under 10% of cell area | 3.34% | [915563e](runs/route_915563e.rst) |
+| size | 64,000 cells at most | 40,998 cells, buffers and ties aside | sign-off size check, 915563e |
+| routing | no router violation, no antenna | 0 router violations; 1 antenna net (ratio 204 against 200) | [915563e](runs/route_915563e.rst) |
+| static IR drop, DRC, LVS, density | 1.6%, clean | see the routing record | [915563e](runs/route_915563e.rst) |
 
-Closed: the specification and interface, the review table, both Murphi models (`make model`), the reference model
-and its hash placement test, the full RTL, and a testbench whose eleven runs pass on the RTL in the sign-off
-command's bench check. The mutants check passes (26 of 30 and the control draw); the survivors are listed in the
-verification plan. Every check that CI runs passes, so [signoff/pending](signoff/pending) is empty.
+Closed: the specification, interface and review table (41 entries), both Murphi models, the reference model
+and its hash placement test, the RTL at full size with its timing fixes, the testbench (eleven runs, all
+passing, including the reply-splice case of review entry 40), coverage and mutants in CI, the floorplan,
+scan stitching with its chain check and shift simulation, the own checks (utilization, hold buffers, clock
+trees, four-state run, pad order, each failing on its bad input), and placement closure at a41f9b2.
 
-Open: placed timing (the descriptor write decode and the serializers' byte select lead the worst paths, the boundary
-capture of the clock pad is timed on the unbuffered clock net, and the bus outputs miss setup by 3.5 ns), placement
-congestion, the clock trees, scan stitching, routing, GDS and every layout sign-off check. Gate-level simulation
-has not been run.
+Open, each with its figure in the run records and in [signoff/pending](signoff/pending): the bus output
+window (finding 9), the macro clock offsets of the memories at the ends of channel Q (finding 10), the
+forwarded clocks' repeaters (fixed in the flow after 915563e, not yet judged), routed timing, the antenna
+net, and the sign-off checks that need a stitched, routed and filled layout: equivalence, structure and
+gate-level simulation of the final netlist, power, IR, DRC, LVS and density. No whole sign-off run of the
+current commit has been made, so RTL freeze is not yet declared.
 
 ## Building and testing
 
@@ -54,13 +59,14 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
     make ci
 
 It runs the sign-off command's function checks (`signoff run signoff/barnacle_qm.toml --only
-lock,design,bench,mutants`), the model's own tests, synthesis, floorplan and global placement, the early sign-off
-run on the placed database, and the floorplan check (`make check-floorplan`, and `make check-floorplan-bad`, which
-must see it reject a mirrored bank).
+lock,design,bench,mutants,coverage`), the model's own tests, synthesis, floorplan and global placement, the early sign-off
+run on the placed database, the floorplan, utilization, scan and four-state checks, and each check's bad input,
+which it must reject.
 
 Other targets: `make sim` (every bench run on the RTL, Verilator), `make model` (the two Murphi models, about
-eight minutes, outside CI), `make cases` (regenerates `tests/cases/` from the model), `make place`,
-`make pinout` (regenerates the pin order document).
+eight minutes, outside CI), `make cases` (regenerates `tests/cases/` from the model), `make place`, `make cts`,
+`make route`, `make final`, `make finish` (seal ring and fill), `make signoff` (the whole flow, the sign-off
+command and the own checks on the final database, hours), `make pinout` (regenerates the pin order document).
 
 Tools the project needs, used where they are installed: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, KLayout with its
@@ -74,10 +80,11 @@ Python module (`$PYTHON_EXE`), rumur (for `make model`), Python 3 and the IHP SG
 | rtl/ | the Verilog, one module per file (`top`, `core`, `rx`, `ingress`, `lookup`, `mgmt`, `qm`, `egress`, `test`, `lib`) |
 | tb/ | the self-checking top-level testbench |
 | model/ | the Python reference model, the hash and CRC helpers and the Murphi models |
-| tests/cases/ | generated line streams and expected bus bytes, and the floorplan check's bad input |
-| constraints/ | one SDC per mode (func, shift, capture, bist, jtag) and their shared file |
+| tests/cases/ | generated line streams and expected bus bytes, and the bad inputs of the own checks |
+| tests/scan/ | the scan shift testbench |
+| constraints/ | one SDC per mode (func, shift, capture, bist, jtag), their shared file, and the flow's own set |
 | flow/ | flow settings and Tcl steps on OpenROAD-flow-scripts |
-| scripts/ | the project's own checks and generators (floorplan check, pin order, BSDL) |
+| scripts/ | the project's own checks and generators (floorplan, utilization, hold buffers, clock trees, bus outputs, scan chains and shift simulation, four-state run, pin order, BSDL) |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | views/ | hand-off views: the BSDL file |
 | doc/ | specification, interface, unit documents, verification plan, review table |
