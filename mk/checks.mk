@@ -83,3 +83,13 @@ check-xcheck-bad: synth
 # the south order item of the floorplan check, on two frame bus pads exchanged
 check-floorplan-pads-bad: place
 	$(call expect_rejection,floorplan_pads_bad,$(PADS_BAD),^FAIL south order,the exchanged frame bus pads)
+
+# stands in for the sign-off routing check's top layer, which counts the bond pads' own pins
+.PHONY: check-signal-layers check-signal-layers-bad
+SIGNAL_LAYERS := openroad -exit -no_splash scripts/check_signal_layers.tcl
+
+check-signal-layers:
+	CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb $(SIGNAL_LAYERS)
+
+check-signal-layers-bad:
+	$(call expect_rejection,signal_layers_bad,CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb CHECK_EDIT=tests/cases/signal_layers_topmetal.tcl $(SIGNAL_LAYERS),^FAIL signal layers: 1 of [0-9]+ routed nets above Metal5: .cb_data.0. on TopMetal1,a signal wire on TopMetal1)

@@ -36,8 +36,9 @@ most layout checks are open. Bench figures come from the sign-off bench check at
 | macro clocks | about 1.0 ns ahead of the register leaves (slow) | 0.31 to 1.80 ns ahead, 26 of 26 pins outside 1.0 +/- 0.1 ns; slew 0.07 ns | [915563e](runs/route_915563e.rst) |
 | hold buffers | under 10% of cell area | 3.34% | [915563e](runs/route_915563e.rst) |
 | size | 64,000 cells at most | 40,998 cells, buffers and ties aside | sign-off size check, 915563e |
-| routing | no router violation, no antenna | 0 router violations; 1 antenna net (ratio 204 against 200) | [915563e](runs/route_915563e.rst) |
-| static IR drop, DRC, LVS, density | 1.6%, clean | see the routing record | [915563e](runs/route_915563e.rst) |
+| routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations; 1 antenna net (ratio 204 against 200); no routed signal wire above Metal5 | [915563e](runs/route_915563e.rst) |
+| power | BIST window at typical | 238.7 mW | [915563e](runs/route_915563e.rst) |
+| static IR drop, DRC, LVS, density | 1.6%, clean | IR not measured (delay cells without supply, mended since); DRC, LVS and density not judged on a filled GDS | [915563e](runs/route_915563e.rst) |
 
 Closed: the specification, interface and review table (41 entries), both Murphi models, the reference model
 and its hash placement test, the RTL at full size with its timing fixes, the testbench (eleven runs, all
@@ -51,6 +52,10 @@ forwarded clocks' repeaters (fixed in the flow after 915563e, not yet judged), r
 net, and the sign-off checks that need a stitched, routed and filled layout: equivalence, structure and
 gate-level simulation of the final netlist, power, IR, DRC, LVS and density. No whole sign-off run of the
 current commit has been made, so RTL freeze is not yet declared.
+
+One pending row is the sign-off command's own: its routing check counts the bond pads' TopMetal2 pins over the
+signal pads as nets above Metal5. `make check-signal-layers` stands in; on the routed database of 915563e it
+finds no routed signal wire above Metal5, and it rejects its bad input (a TopMetal1 wire on `cb_data[0]`).
 
 ## Building and testing
 
