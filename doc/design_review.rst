@@ -402,3 +402,17 @@ These cases were found in the placement and clock-tree runs of the run table.
      - None in the design; the condition is stated in the queue manager's unit document.
      - the bench runs (forwarding in workload, overload and mgmt)
      - open
+   * - 42
+     - ``global_connect`` passes over dont-touch instances, so the held output delay cells had no supply in the
+       routed design of 915563e: 234 pins on no net, and the IR check could not run.
+     - serious
+     - The held cells are released for ``global_connect`` at the grid and after the tree (``flow/connect.tcl``).
+     - sign-off grid and ir checks
+     - planned
+   * - 43
+     - ``lcd_alarm`` leaves through a 4 mA pad, which takes 14.2 ns to slew into the board's 10 pF, outside the
+       pad's Liberty tables; the sign-off electrical check fails it.
+     - minor
+     - None yet: a stronger pad or a lighter board load for the alarm is to be decided.
+     - sign-off electrical check
+     - open
