@@ -183,8 +183,10 @@ Clock trees
 
 The trees are built with clusters of at most 8 sinks, the kit's fanout limit, and a buffer every
 250 um on the trunks. At 100 um the tree of ``clk`` took 4.25 ns (slow corner) to its register
-leaves, and at 250 um 3.57 ns. The forwarded clocks ``fb_clk`` and ``cb_clk`` leave from the root
-through their muxes and pads.
+leaves, and at 250 um 3.57 ns. The forwarded clocks ``fb_clk`` and ``cb_clk`` leave from the root net,
+ahead of the tree's first buffer, through three repeaters of their own along the core's west and south
+edges to their muxes and pads. Joined straight to the root net, their 2 mm of wire had slowed the root
+itself by 1.1 ns.
 
 Two kinds of sinks are left out of the tree and joined to it afterwards by ``flow/macro_clock.tcl``:
 
