@@ -79,4 +79,10 @@ from the port (mean 3.34), rx_clk 1.13 to 1.68 ns, tck 1.31 to 2.04 ns. Macro cl
 forwarded clocks take a leaf four repeaters below the root (fixed in e6a73fb). rx_clk reaches 1.19 ns
 from its pad, over the 1.0 ns of design-review finding 19.
 
-DRC and LVS ran in a separate sign-off run; their result is not part of this record.
+DRC and LVS ran in a sign-off run of their own. LVS passed, 28 of 28 items in 1,371 s::
+
+   PASS  lvs          28 of 28 items passed, 1371 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass top/barnacle_qm: compared 934774 instances, 85444 nets and 52 ports
+
+The DRC deck had not finished when this record was written.

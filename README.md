@@ -38,7 +38,8 @@ most layout checks are open. Bench figures come from the sign-off bench check at
 | size | 64,000 cells at most | 40,998 cells, buffers and ties aside | sign-off size check, 915563e |
 | routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations; 1 antenna net (ratio 204 against 200); no routed signal wire above Metal5 | [915563e](runs/route_915563e.rst) |
 | power | BIST window at typical | 238.7 mW | [915563e](runs/route_915563e.rst) |
-| static IR drop, DRC, LVS, density | 1.6%, clean | IR not measured (delay cells without supply, mended since); DRC, LVS and density not judged on a filled GDS | [915563e](runs/route_915563e.rst) |
+| LVS | clean | passed, 28 of 28 items, on the GDS of 915563e (no seal ring or fill) | [915563e](runs/route_915563e.rst) |
+| static IR drop, DRC, density | 1.6%, clean | IR not measured (delay cells without supply, mended since); DRC and density not judged on a filled GDS | [915563e](runs/route_915563e.rst) |
 
 Closed: the specification, interface and review table (41 entries), both Murphi models, the reference model
 and its hash placement test, the RTL at full size with its timing fixes, the testbench (eleven runs, all
@@ -50,7 +51,7 @@ Open, each with its figure in the run records and in [signoff/pending](signoff/p
 window (finding 9), the macro clock offsets of the memories at the ends of channel Q (finding 10), the
 forwarded clocks' repeaters (fixed in the flow after 915563e, not yet judged), routed timing, the antenna
 net, and the sign-off checks that need a stitched, routed and filled layout: equivalence, structure and
-gate-level simulation of the final netlist, power, IR, DRC, LVS and density. No whole sign-off run of the
+gate-level simulation of the final netlist, IR, DRC and density (LVS passed on the unfilled GDS of 915563e). No whole sign-off run of the
 current commit has been made, so RTL freeze is not yet declared.
 
 One pending row is the sign-off command's own: its routing check counts the bond pads' TopMetal2 pins over the
