@@ -21,8 +21,15 @@ set outputs [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid cb_data[*] cb_s
 set worst_setup 1e9
 set worst_hold 1e9
 foreach port $outputs {
-    set setup [get_property [lindex [find_timing_paths -to $port -path_delay max] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -to $port -path_delay min] 0] slack]
+    # the worst over every path group, since the tck crossings end here too
+    set setup 1e9
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100] {
+        set setup [expr {min($setup, [get_property $path slack])}]
+    }
+    set hold 1e9
+    foreach path [find_timing_paths -to $port -path_delay min -group_path_count 100] {
+        set hold [expr {min($hold, [get_property $path slack])}]
+    }
     puts [format "%-12s %-10s setup %7.3f hold %7.3f" $corner [get_full_name $port] $setup $hold]
     set worst_setup [expr {min($worst_setup, $setup)}]
     set worst_hold [expr {min($worst_hold, $hold)}]
