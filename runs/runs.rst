@@ -20,6 +20,7 @@ cts_915563e                915563e   clock tree  -0.06 flow  --          +0.10 f
 route_915563e              915563e   routed      -6.47 flow  -510.42     see record    0      4,094,225   0
 place_e6a73fb              e6a73fb   placement   0.00        --          --            --     --          288 gcells (30 rounds)
 place_a41f9b2              a41f9b2   placement   +0.14       --          --            --     --          0 (30 rounds)
+cts_0aa65b1                0aa65b1   clock tree  +0.53 flow  0.00        +0.09 flow    --     --          0 at placement
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 =========================  ========  ==========  ==========  ==========  ============  =====  ==========  ===================================
 
