@@ -89,13 +89,20 @@ module tap (
         end
     end
 
+    // the EXTEST select has a register of its own, so that an instruction change whose bits pass through
+    // EXTEST on the way cannot pulse the pad muxes and the forwarded clocks behind them
+    reg extest_select;
+
     always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             instruction <= IDCODE;
+            extest_select <= 1'b0;
         end else if (state == TEST_LOGIC_RESET) begin
             instruction <= IDCODE;
+            extest_select <= 1'b0;
         end else if (state == UPDATE_IR) begin
             instruction <= instruction_shift;
+            extest_select <= (instruction_shift == EXTEST);
         end
     end
 
@@ -198,7 +205,7 @@ module tap (
 
     assign tdo = tdo_q;
     assign tdo_enable = tdo_enable_q;
-    assign extest = (instruction == EXTEST);
+    assign extest = extest_select;
     assign bsr_capture = select_boundary & (state == CAPTURE_DR);
     assign bsr_shift = select_boundary & (state == SHIFT_DR);
     assign bsr_update = select_boundary & (state == UPDATE_DR);
