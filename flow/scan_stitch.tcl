@@ -135,25 +135,35 @@ foreach flop $tck_flops {
 # rx_clk flops first, beside the scan-in pads, so that the joined order changes clock only once
 set order [concat [scan_serpentine [dict get $groups rx_clk] $band_height] [scan_serpentine [dict get $groups clk] $band_height]]
 
-# a synchronizer's first stage is followed by its own second stage, so that its output feeds nothing else
-set stages [dict create]
+# a synchronizer's first stage is followed by its own second stage, the one register whose D its output
+# drives, so that its output feeds nothing else; synthesis names a sync2 second stage after its output
+# (q), so the pair is found by connection, not by name
+set in_order [dict create]
 foreach flop $order {
-    if {[regexp {^(.+)\.stage([12])((?:\\\[[0-9]+\\\])?)\$} [$flop getName] - path stage bit]} {
-        dict set stages "$path$bit" $stage $flop
-    }
+    dict set in_order [$flop getName] $flop
 }
+set second_of [dict create]
 set placed_second [dict create]
-dict for {key pair} $stages {
-    if {[dict exists $pair 1] && [dict exists $pair 2]} {
-        dict set placed_second [[dict get $pair 2] getName] [dict get $pair 2]
+foreach flop $order {
+    if {![regexp {\.stage1((?:\\\[[0-9]+\\\])?)\$} [$flop getName]]} continue
+    set loads {}
+    foreach term [[[$flop findITerm Q] getNet] getITerms] {
+        if {[[$term getMTerm] getName] eq "D" && [dict exists $in_order [[$term getInst] getName]]} {
+            lappend loads [$term getInst]
+        }
     }
+    if {[llength $loads] != 1} {
+        utl::error FLW 108 "scan stitch: synchronizer first stage [$flop getName] drives [llength $loads] registers"
+    }
+    dict set second_of [$flop getName] [lindex $loads 0]
+    dict set placed_second [[lindex $loads 0] getName] [lindex $loads 0]
 }
 set paired {}
 foreach flop $order {
     if {[dict exists $placed_second [$flop getName]]} continue
     lappend paired $flop
-    if {[regexp {^(.+)\.stage1((?:\\\[[0-9]+\\\])?)\$} [$flop getName] - path bit] && [dict exists $stages "$path$bit" 2]} {
-        lappend paired [dict get $stages "$path$bit" 2]
+    if {[dict exists $second_of [$flop getName]]} {
+        lappend paired [dict get $second_of [$flop getName]]
     }
 }
 set order $paired

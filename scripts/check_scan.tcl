@@ -272,11 +272,16 @@ foreach instance [$block getInsts] {
 }
 puts "registers: [dict size $flops] on clk and rx_clk, [llength $tck_flops] on tck, [dict size $latches] lockup latches"
 
-# synchronizer stages
+# synchronizer stages: a first stage's own second stage is the register whose D its output drives
 set second_stage [dict create]
 dict for {name clock} $flops {
-    if {[regexp {^(.+)\.stage2((?:\\\[[0-9]+\\\])?)\$} $name - path bit]} {
-        dict set second_stage "$path$bit" $name
+    if {![regexp {\.stage1((?:\\\[[0-9]+\\\])?)\$} $name]} continue
+    set output [[[$block findInst $name] findITerm Q] getNet]
+    if {$output eq "NULL"} continue
+    foreach term [$output getITerms] {
+        if {[[$term getMTerm] getName] eq "D" && [dict exists $flops [[$term getInst] getName]]} {
+            dict lappend second_stage $name [[$term getInst] getName]
+        }
     }
 }
 
@@ -355,7 +360,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             if {$lockup ne ""} {
                 lappend lockup_list "[$lockup getName] ($launch to $clock)"
             }
-            if {[regexp {^(.+)\.stage1((?:\\\[[0-9]+\\\])?)\$} [$previous getName] - path bit] && [dict exists $second_stage "$path$bit"] && [dict get $second_stage "$path$bit"] ne $name} {
+            if {[dict exists $second_stage [$previous getName]] && [dict get $second_stage [$previous getName]] ne [list $name]} {
                 lappend problems "synchronizer first stage [$previous getName] is followed by $name, not its own second stage"
             }
         }
