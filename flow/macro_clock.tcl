@@ -2,7 +2,7 @@
 # 9) and the forwarded clocks' muxes leave the tree builder's sinks and join the tree afterwards; the
 # muxes rejoin the root net, the memories a branch about 1.0 ns (slow corner) ahead of the register
 # leaves, so that hold into them is met without delay cells, and the output registers a branch about
-# 0.5 ns after the forwarded clocks leave the root, so that the bus data lag at the pins lies inside
+# 0.6 ns after the forwarded clocks reach their muxes, so that the bus data lag at the pins lies inside
 # its window
 proc macro_clock_pins {} {
     set pins {}
@@ -23,7 +23,7 @@ proc output_register_clock_pins {} {
     foreach pad [[ord::get_db_block] getInsts] {
         if {![regexp {^u_pad_(fb|cb)_(data_[0-7]|sop|eop|err|valid|soc|parity)$} [$pad getName]]} continue
         set frontier [list [$pad findITerm c2p]]
-        for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+        for {set level 0} {$level < 16 && [llength $frontier]} {incr level} {
             set next {}
             foreach term $frontier {
                 set net [$term getNet]
@@ -92,6 +92,7 @@ proc attach_early_sinks {macro_lead output_lag} {
     foreach term [$root_net getITerms] {
         if {[$term isOutputSignal]} {
             set source [$term getInst]
+            set source_pin "[$source getName]/[[$term getMTerm] getName]"
         }
     }
     set source_box [$source getBBox]
@@ -172,6 +173,34 @@ proc attach_early_sinks {macro_lead output_lag} {
     # buffer 0.15 ns, as read on the first tree
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
     set index 0
+    set taken {}
+
+    # a trunk of repeaters from beside the clock pad along its row, about 1 mm apart, offers the
+    # memories at the far end of the core an early tap; it counts 0.45 ns per mm, as read on the
+    # forwarded clocks' repeaters, and its unused end is removed afterwards
+    set root_arrival [pin_arrival $source_pin]
+    set far_x $start_x
+    foreach entry $::early_sinks {
+        lassign $entry kind instance terminal
+        if {$kind ne "macro"} continue
+        set box [[$instance findITerm $terminal] getBBox]
+        set far_x [expr {max($far_x, ([$box xMin] + [$box xMax]) / 2)}]
+    }
+    set trunk_stages [expr {max(1, int(ceil([ord::dbu_to_microns [expr {$far_x - $start_x}]] / 1000.0)))}]
+    set step [expr {($far_x - $start_x) / $trunk_stages}]
+    set trunk {}
+    set net $root_net
+    for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+        set repeater [odb::dbInst_create $block $buffer_master "trunk_clock_buffer_$stage"]
+        $repeater setLocation [expr {$start_x + $stage * $step}] $start_y
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block "trunk_clock_$stage"]
+        $net setSigType CLOCK
+        [$repeater findITerm X] connect $net
+        set arrival [expr {$root_arrival + 0.15e-9 + 0.45e-9 * $stage * [ord::dbu_to_microns $step] / 1000.0}]
+        lappend trunk [list $repeater $net $arrival]
+    }
     foreach instance [lsort -unique [lmap entry $::early_sinks {lindex $entry 1}]] {
         set pins [lmap entry $::early_sinks {expr {[lindex $entry 1] eq $instance ? [lindex $entry 2] : [continue]}}]
         set kind [lindex [lsearch -exact -inline -index 1 $::early_sinks $instance] 0]
@@ -190,25 +219,34 @@ proc attach_early_sinks {macro_lead output_lag} {
         }
         set best ""
         set best_cost 1e9
-        foreach candidate $candidates {
+        set offered $candidates
+        if {$kind eq "macro"} {
+            set offered [concat $candidates $trunk]
+        }
+        foreach candidate $offered {
             lassign $candidate buffer net arrival
             if {[llength [$net getITerms]] + $room > 9} continue
+            # a memory takes a branch of its own (a trunk repeater serves two), and a loaded leaf
+            # buffer was 0.4 ns slower than counted on the first tree
+            set penalty 0.0
+            if {$kind eq "macro"} {
+                if {[lsearch -exact $taken $buffer] >= 0} continue
+                if {[string match trunk_* [$buffer getName]] && [llength [$net getITerms]] > 3} continue
+                if {[string match *leaf* [$buffer getName]]} {
+                    set penalty 0.4e-9
+                }
+            }
             lassign [$buffer getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$distance > $reach} continue
             set length [expr {[ord::dbu_to_microns $distance] / 1000.0}]
             set wire [expr {(0.1 * $length + 0.4 * $length * $length) * 1e-9}]
-            set cost [expr {abs($arrival + $wire + $buffer_delay - $target)}]
+            set cost [expr {abs($arrival + $wire + $buffer_delay + $penalty - $target)}]
             if {$cost < $best_cost} {
                 set best_cost $cost
                 set best $candidate
             }
         }
-        if {$best eq ""} {
-            utl::error FLW 64 "no clock branch within reach of [$instance getName]"
-        }
-        lassign $best buffer net arrival
-        set sink_net $net
         if {$kind eq "macro"} {
             # the buffer stands 10 um outside the pin edge; detailed placement legalizes it
             set macro_box [$instance getBBox]
@@ -216,6 +254,14 @@ proc attach_early_sinks {macro_lead output_lag} {
                 set buffer_y [expr {[$macro_box yMin] - [ord::microns_to_dbu 10.0]}]
             } else {
                 set buffer_y [expr {[$macro_box yMax] + [ord::microns_to_dbu 10.0]}]
+            }
+
+            if {$best eq ""} {
+                utl::error FLW 64 "no clock branch within reach of [$instance getName]"
+            }
+            lassign $best buffer net arrival
+            if {![string match trunk_* [$buffer getName]]} {
+                lappend taken $buffer
             }
             set early [odb::dbInst_create $block $buffer_master "early_clock_buffer_$index"]
             set sink_net [odb::dbNet_create $block "early_clock_$index"]
@@ -226,12 +272,26 @@ proc attach_early_sinks {macro_lead output_lag} {
             [$early findITerm A] connect $net
             [$early findITerm X] connect $sink_net
             $net setSigType CLOCK
+        } else {
+            if {$best eq ""} {
+                utl::error FLW 64 "no clock branch within reach of [$instance getName]"
+            }
+            lassign $best buffer net arrival
+            set sink_net $net
         }
         foreach pin $pins {
             [$instance findITerm $pin] connect $sink_net
         }
         utl::info FLW 62 "[$instance getName] ($kind) clocked from [$buffer getName] at [format %.3f [expr {$arrival * 1e9}]] ns"
     }
+    foreach stage [lreverse $trunk] {
+        lassign $stage repeater net arrival
+        if {[llength [$net getITerms]] > 1} break
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $net
+    }
+    utl::info FLW 66 "[llength [lsearch -all [lmap instance [$block getInsts] {$instance getName}] trunk_clock_buffer_*]] of [expr {$trunk_stages + 1}] trunk repeaters kept"
+
     global_connect
     detailed_placement
 

@@ -1,10 +1,37 @@
 # bus output registers, with the muxes and delay cells that follow them, stand beside their pads
 # (design-review finding 9), so that each register drives its pad over a short wire; they are moved
-# there after global placement, and detailed placement legalizes them; cells that drive more than a
+# there after global placement, and detailed placement legalizes them; gates that drive more than a
 # pin or two belong to shared decode and stay
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
+
+# the cell that drives a register's D from its own Q (an enable flop's hold mux), if any
+proc hold_mux {register} {
+    set q_net [[$register findITerm Q] getNet]
+    set d_net [[$register findITerm D] getNet]
+    if {$q_net eq "NULL" || $d_net eq "NULL"} {
+        return ""
+    }
+    foreach term [$d_net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set cell [$term getInst]
+        foreach input [$cell getITerms] {
+            if {[$input isInputSignal] && [$input getNet] eq $q_net} {
+                return $cell
+            }
+        }
+    }
+    return ""
+}
+
+# the forwarded clocks' muxes stand beside their pads, so that each drives its pad over a short wire
+foreach name {fb cb} {
+    set pad_box [[$block findInst u_pad_${name}_clk] getBBox]
+    set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+    [$block findInst u_${name}_clk_mux] setLocation $x [expr {[$core yMin] + [ord::microns_to_dbu 8.0]}]
+    incr moved
+}
 foreach pad [$block getInsts] {
     if {![regexp {^u_pad_(fb|cb)_(data_[0-7]|sop|eop|err|valid|soc|parity)$} [$pad getName]]} continue
     set pad_box [$pad getBBox]
@@ -20,10 +47,21 @@ foreach pad [$block getInsts] {
                 if {![$driver isOutputSignal]} continue
                 set instance [$driver getInst]
                 if {[regexp {^u_(bsr|tap)\.} [$instance getName]]} continue
+                if {[[$instance getMaster] isSequential]} {
+                    # the register goes whatever else its output feeds (scan, its own hold mux), with the
+                    # mux that holds its value
+                    $instance setLocation $x $y
+                    incr moved
+                    set hold_mux [hold_mux $instance]
+                    if {$hold_mux ne ""} {
+                        $hold_mux setLocation $x $y
+                        incr moved
+                    }
+                    continue
+                }
                 if {[llength [$net getITerms]] > 3} continue
                 $instance setLocation $x $y
                 incr moved
-                if {[[$instance getMaster] isSequential]} continue
                 foreach input [$instance getITerms] {
                     if {[$input isInputSignal]} {
                         lappend next $input

@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
 
-attach_early_sinks 1.0e-9 0.5e-9
+attach_early_sinks 1.0e-9 0.6e-9
 
 # the router's wires run longer than the placement estimate, and the repair after global routing is
 # skipped, so long nets get repeaters here: on the first routed run a reset fanout of sg13g2_buf_1 stages
