@@ -7,10 +7,10 @@ CHECK_OPENROAD := openroad -exit -no_splash -threads $(CHECK_THREADS)
 # databases: placed for utilization, the latest with a clock tree for hold buffers and trees
 CHECK_PLACED ?= $(FLOW_RESULTS)/3_place.odb
 CHECK_UTILIZATION_DATABASE ?= $(CHECK_PLACED)
-CHECK_TREE_DATABASE ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb) $(FLOW_RESULTS)/6_final.odb)
+CHECK_TREE_DATABASE ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb) $(ECO_RESULTS)/6_final.odb)
 CHECK_TREE_SPEF ?= $(if $(findstring 6_final,$(CHECK_TREE_DATABASE)),$(wildcard $(dir $(CHECK_TREE_DATABASE))6_final.spef))
 CHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
-CHECK_FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHECK_FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
 .PHONY: checks check-utilization check-utilization-bad check-hold-buffers check-hold-buffers-bad \
 	check-clock-trees check-clock-trees-bad check-xcheck check-xcheck-rtl check-xcheck-final check-xcheck-bad \
@@ -89,7 +89,7 @@ check-floorplan-pads-bad: place
 SIGNAL_LAYERS := openroad -exit -no_splash scripts/check_signal_layers.tcl
 
 check-signal-layers:
-	CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb $(SIGNAL_LAYERS)
+	CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb $(SIGNAL_LAYERS)
 
 check-signal-layers-bad:
-	$(call expect_rejection,signal_layers_bad,CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb CHECK_EDIT=tests/cases/signal_layers_topmetal.tcl $(SIGNAL_LAYERS),^FAIL signal layers: 1 of [0-9]+ routed nets above Metal5: .cb_data.0. on TopMetal1,a signal wire on TopMetal1)
+	$(call expect_rejection,signal_layers_bad,CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb CHECK_EDIT=tests/cases/signal_layers_topmetal.tcl $(SIGNAL_LAYERS),^FAIL signal layers: 1 of [0-9]+ routed nets above Metal5: .cb_data.0. on TopMetal1,a signal wire on TopMetal1)

@@ -1,7 +1,7 @@
 # seal ring and fill on the final stage's GDS; the finished GDS is the one that sign-off reads
 FINISH_WORK = $(FLOW_WORK)/finish
-FINISH_INPUT ?= $(FLOW_RESULTS)/6_1_merged.gds
-FINISHED_GDS ?= $(FLOW_RESULTS)/6_2_finished.gds
+FINISH_INPUT ?= $(ECO_RESULTS)/6_1_merged.gds
+FINISHED_GDS ?= $(ECO_RESULTS)/6_2_finished.gds
 FINISH_THREADS := 4
 FINISH_INPUTS = $(FINISH_INPUT) flow/fill.py mk/finish.mk flow/config.mk
 
@@ -11,7 +11,7 @@ DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
 .PHONY: finish
 
 # the kit's seal ring script takes width as the ring's extent in y and height as its extent in x
-finish: final
+finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS), \
 		mkdir -p $(FINISH_WORK) && \
 		if [ "$(word 1,$(DIE_AREA)) $(word 2,$(DIE_AREA))" != "0 0" ]; then echo "the die must start at 0 0"; exit 1; fi && \
@@ -24,8 +24,8 @@ finish: final
 
 # the whole sign-off: the command on the finished layout, then the project's own checks of the final
 # database and netlist; every check runs, and the target fails if any of them fails
-FINAL_DATABASE := $(FLOW_RESULTS)/6_final.odb
-FINAL_CHAINS := $(FLOW_WORK)/scan_chains_final.txt
+FINAL_DATABASE = $(ECO_RESULTS)/6_final.odb
+FINAL_CHAINS = $(FLOW_WORK)/scan_chains_final.txt
 
 .PHONY: signoff
 
@@ -38,7 +38,7 @@ signoff: finish
 	CHECK_DATABASE=$(FINAL_DATABASE) CHECK_REPORT=$(FINAL_CHAINS) $(CHECK_SCAN) || status=1; \
 	python3 scripts/scan_flush.py $(FINAL_DATABASE) $(FINAL_CHAINS) $(FLOW_WORK)/scan_flush_final --threads $(FLOW_CORES) || status=1; \
 	for corner in slow fast; do \
-		$(ORFS) CORNERS=$$corner BUS_DATABASE=$(FINAL_DATABASE) BUS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		$(ORFS) CORNERS=$$corner BUS_DATABASE=$(FINAL_DATABASE) BUS_SPEF=$(ECO_RESULTS)/6_final.spef \
 			run RUN_SCRIPT=$(CURDIR)/scripts/bus_timing.tcl RUN_LOG_NAME_STEM=bus_timing_$$corner || status=1; \
 	done; \
 	exit $$status

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/barnacle_qm/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/barnacle_qm/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/barnacle_qm/base/6_2_finished.gds"
+odb = "build/flow/results/ihp-sg13g2/barnacle_qm/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/barnacle_qm/eco/6_2_finished.gds"
 
 # the pad ring's own views
 [[corner]]
@@ -123,3 +123,136 @@ hold = { scan_en = 0 }
 ports = []
 stage = "layout"
 reason = "scan chains stitched after global placement; scan_en low selects the functional data"
+
+# clock-domain crossings
+
+# boundary cells
+[[crossing]]
+scheme = "other"
+from = ["clk", "rx_clk", "rst_n", "fb_xoff", "cb_xoff", "u_core.u_frame_tx.fb_*", "u_core.u_cell_tx.cb_*", "u_core.u_rx_monitor.lcd_alarm", "u_scan_end_*.q"]
+to = ["u_bsr.shift_register"]
+reason = "boundary cells capture their pads and the values at the output multiplexers (core outputs, chain ends in test mode) at Capture-DR, with no phase relation to clk or rx_clk; IEEE 1149.1 allows either value of a pin that changes at that edge, and the captured bit moves on only one tck period (100 ns) later"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_data", "rx_valid", "rx_parity"]
+to = ["u_bsr.shift_register"]
+modes = ["func", "bist"]
+reason = "boundary cells capture the line pads at Capture-DR, with no phase relation to rx_clk; the captured bit moves on only one tck period (100 ns) later"
+
+# scan ports in scan test
+[[crossing]]
+scheme = "other"
+from = ["rx_data", "rx_valid", "rx_parity"]
+modes = ["shift", "capture"]
+reason = "scan-in and line pads, driven by the tester in phase with clk and rx_clk and timed against both; the boundary cells also capture them on tck"
+
+# line pads under extest
+[[crossing]]
+scheme = "other"
+from = ["rx_data", "rx_valid", "rx_parity"]
+modes = ["jtag"]
+reason = "under EXTEST the board drives the line pads from its own boundary cells on tck; line receive and the chain ends sample them on rx_clk and clk, and no result of a board test depends on that traffic"
+
+# resets in scan test
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the raw rst_n resets every flop, and its boundary cell samples it on tck; the tester holds it high through shift and capture, except to test the resets"
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist", "jtag"]
+gated_by = ["u_core.u_bist.queue_clear"]
+reason = "asserted at once, released through two flops in each domain (rst_clk_n, rst_queue_n, rst_rx_n, the line reset and the tap's run toggle); the queue reset is also cleared by BIST"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_rx_monitor.clock_lost"]
+modes = ["func", "bist", "jtag"]
+reason = "line clock lost: holds delineation and packing in reset, released two rx_clk edges after the clock returns"
+
+# tap reset
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "released unsynchronized, with tms high as the specification requires: in Test-Logic-Reset every register that trst_n clears has its reset value at D, except tdo, which drives the pad only in a shift state several tck edges later"
+
+# single-bit synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["fb_xoff", "cb_xoff"]
+reason = "bus stop inputs, two flops on clk; the bus pauses at most two bytes later"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_monitor.rx_toggle"]
+reason = "line clock activity, a toggle watched for 64 clk cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_line.u_delineation.in_presync", "u_core.u_rx_line.u_delineation.in_sync"]
+reason = "delineation state levels for lcd_alarm and the status register; lcd_alarm uses in_sync alone, and the status register can show hunt for one cycle where presync turns to sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mgmt.snapshot_request", "u_core.u_rx_line.u_counters.snapshot_acknowledge"]
+reason = "line counter snapshot, request and acknowledge toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_toggle", "u_core.u_bist.mbist_done"]
+reason = "BIST start toggle from the tap, and done back to tck"
+
+# receive fifo pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo.write_gray", "u_core.u_rx_fifo.read_gray"]
+reason = "Gray pointers, one bit per step: the write pointer is published one word per cycle after a cell commits, the read pointer moves one word per read"
+
+# held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo.g_word[*].word"]
+to = ["u_core.u_rx_fifo.read_data"]
+reason = "fifo words, read only below the write pointer from u_write_pointer_sync, which passes a word only after it is written; the read pointer from u_read_pointer_sync keeps the writer off words not yet read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mgmt.snapshot_index"]
+to = ["u_core.u_rx_line.u_counters.snapshot_data"]
+reason = "counter index, set with the request toggle and held until the acknowledge returns; loaded when u_request_sync shows a new request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_line.u_counters.snapshot_data"]
+to = ["u_core.u_mgmt.result"]
+reason = "counter snapshot, loaded with the acknowledge toggle and held until the next request; taken when u_acknowledge_sync shows the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_bist.mbist_fail"]
+to = ["u_tap.status_shift"]
+reason = "fail bits, written more than 1,000 clk cycles before done rises (queue reset and sweep between) and held while done is 1; captured ANDed with done from u_done_sync"
+
+# extest select and boundary outputs
+[[crossing]]
+scheme = "static"
+from = ["u_tap.extest_select"]
+reason = "EXTEST select of the output pads, a register of its own that changes only at Update-IR and in Test-Logic-Reset, with no traffic relied on across the change"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bsr.g_cell[*].g_output.update_q"]
+reason = "boundary update cells reach the output pads only in EXTEST, where the board samples them on tck (timed in the jtag mode)"
+
+# scan chain ends
+[[crossing]]
+scheme = "other"
+from = ["rx_data"]
+to = ["u_scan_end_*.q"]
+modes = ["func", "bist"]
+reason = "chain ends sample the scan-in pads on clk in every mode; outside test mode their output reaches only the scan-out multiplexers, which test_mode holds on the cell bus"

@@ -1,0 +1,90 @@
+# timing repair on the routed database with its extracted parasitics; cells that the repair leaves
+# alone are locked while the new and resized ones are legalized, and only the nets that they touch
+# lose their wires and are routed again
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+source $::env(FLOW_CONSTRAINTS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(ECO_SPEF)
+set block [ord::get_db_block]
+
+puts "before the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# state before the repair
+set before [dict create]
+foreach instance [$block getInsts] {
+    dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# new and resized cells move, the rest stay
+set changed {}
+foreach instance [$block getInsts] {
+    if {[$instance isFixed] || [[$instance getMaster] isBlock] || [[$instance getMaster] isPad]} continue
+    set name [$instance getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$instance getMaster] getName]} {
+        $instance setPlacementStatus LOCKED
+    } else {
+        lappend changed $instance
+    }
+}
+detailed_placement
+foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] eq "LOCKED"} {
+        $instance setPlacementStatus PLACED
+    }
+}
+utl::info FLW 70 "[llength $changed] cells added or resized by the repair"
+
+# every net on a new, resized or moved cell is routed again
+set rerouted {}
+foreach instance [$block getInsts] {
+    set name [$instance getName]
+    set moved [expr {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$instance getLocation]}]
+    if {!$moved && [lsearch -exact $changed $instance] < 0} continue
+    foreach term [$instance getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 71 "[dict size $rerouted] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+source $::env(FLOW_DIR)/connect.tcl
+
+# the estimate after the repair: routed nets from the extraction, the rerouted ones from their new wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "after the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+file mkdir [file dirname $::env(ECO_OUTPUT)]
+write_db $::env(ECO_OUTPUT)
+write_sdc $::env(ECO_SDC)
