@@ -136,8 +136,35 @@ foreach flop $tck_flops {
 set order [concat [scan_serpentine [dict get $groups rx_clk] $band_height] [scan_serpentine [dict get $groups clk] $band_height]]
 
 # a synchronizer's first stage is followed by its own second stage, the one register whose D its output
-# drives, so that its output feeds nothing else; synthesis names a sync2 second stage after its output
-# (q), so the pair is found by connection, not by name
+# reaches directly or through a gate (a reset synchronizer's clear), so that its output feeds nothing
+# else; synthesis names a sync2 second stage after its output (q), so the pair is found by connection
+proc scan_second_stage {flop in_order} {
+    set found {}
+    set frontier [list [[$flop findITerm Q] getNet]]
+    for {set level 0} {$level < 2 && [llength $frontier]} {incr level} {
+        set next {}
+        foreach net $frontier {
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set load [$term getInst]
+                if {[[$load getMaster] isSequential]} {
+                    if {[[$term getMTerm] getName] eq "D" && [dict exists $in_order [$load getName]]} {
+                        lappend found $load
+                    }
+                    continue
+                }
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [lsort -unique $found]
+}
+
 set in_order [dict create]
 foreach flop $order {
     dict set in_order [$flop getName] $flop
@@ -146,14 +173,9 @@ set second_of [dict create]
 set placed_second [dict create]
 foreach flop $order {
     if {![regexp {\.stage1((?:\\\[[0-9]+\\\])?)\$} [$flop getName]]} continue
-    set loads {}
-    foreach term [[[$flop findITerm Q] getNet] getITerms] {
-        if {[[$term getMTerm] getName] eq "D" && [dict exists $in_order [[$term getInst] getName]]} {
-            lappend loads [$term getInst]
-        }
-    }
+    set loads [scan_second_stage $flop $in_order]
     if {[llength $loads] != 1} {
-        utl::error FLW 108 "scan stitch: synchronizer first stage [$flop getName] drives [llength $loads] registers"
+        utl::error FLW 108 "scan stitch: synchronizer first stage [$flop getName] reaches [llength $loads] registers"
     }
     dict set second_of [$flop getName] [lindex $loads 0]
     dict set placed_second [[lindex $loads 0] getName] [lindex $loads 0]

@@ -272,16 +272,33 @@ foreach instance [$block getInsts] {
 }
 puts "registers: [dict size $flops] on clk and rx_clk, [llength $tck_flops] on tck, [dict size $latches] lockup latches"
 
-# synchronizer stages: a first stage's own second stage is the register whose D its output drives
+# synchronizer stages: a first stage's own second stage is the register whose D its output reaches
+# directly or through a gate
 set second_stage [dict create]
 dict for {name clock} $flops {
     if {![regexp {\.stage1((?:\\\[[0-9]+\\\])?)\$} $name]} continue
-    set output [[[$block findInst $name] findITerm Q] getNet]
-    if {$output eq "NULL"} continue
-    foreach term [$output getITerms] {
-        if {[[$term getMTerm] getName] eq "D" && [dict exists $flops [[$term getInst] getName]]} {
-            dict lappend second_stage $name [[$term getInst] getName]
+    set frontier [list [[[$block findInst $name] findITerm Q] getNet]]
+    for {set level 0} {$level < 2 && [llength $frontier]} {incr level} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} continue
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set load [$term getInst]
+                if {[[$load getMaster] isSequential]} {
+                    if {[[$term getMTerm] getName] eq "D" && [dict exists $flops [$load getName]]} {
+                        dict lappend second_stage $name [$load getName]
+                    }
+                    continue
+                }
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
         }
+        set frontier $next
     }
 }
 
