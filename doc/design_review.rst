@@ -413,6 +413,47 @@ These cases were found in the placement and clock-tree runs of the run table.
      - ``lcd_alarm`` leaves through a 4 mA pad, which takes 14.2 ns to slew into the board's 10 pF, outside the
        pad's Liberty tables; the sign-off electrical check fails it.
      - minor
-     - None yet: a stronger pad or a lighter board load for the alarm is to be decided.
+     - ``lcd_alarm`` leaves through the 16 mA pad of the buses, which the pad's tables cover at 10 pF.
      - sign-off electrical check
-     - open
+     - fixed, to be judged by the next sign-off run
+   * - 44
+     - The scan stitching paired a synchronizer's first stage with its second by name (``stage2``), but
+       synthesis names a ``sync2`` second stage after its output (``q``). In the placements up to 1bf1493,
+       16 of 18 first stages of the xoff, acknowledge, clock-monitor and receive FIFO pointer synchronizers
+       drove the scan input of an unrelated register, which loads a node that can go metastable. The
+       chain check compared names too and passed.
+     - minor
+     - Both the stitching and the chain check find the second stage as the one register whose D the first
+       stage drives.
+     - ``make check-scan``; the new check fails four chains of the 1bf1493 placement
+     - fixed at 23e7636
+   * - 45
+     - The EXTEST select was decoded from the four instruction flops without a register. An instruction
+       change whose bits pass through EXTEST (0001 to 1000, the load of MBIST_RUN) could pulse the select and
+       so the output pad muxes, the forwarded clock muxes included, while the buses still carry traffic.
+     - minor
+     - The select has its own falling-edge register, loaded at Update-IR and cleared in Test-Logic-Reset.
+     - jtag run (EXTEST and SAMPLE/PRELOAD through the boundary register); the glitch itself is not visible in
+       a zero-delay simulation
+     - fixed at d4bec5c
+   * - 46
+     - The bus output registers stayed in the core, up to 1.8 mm from their pads: the move beside the pads
+       skipped every register whose output had three loads (its own hold mux, the next scan input and the
+       path), and the early clock search stopped after eight cells, so that repair buffers hid ``cb_data[3]``,
+       ``cb_data[6]`` and ``cb_data[7]`` and they stayed on the register tree. Per bit, the lag at the pins
+       spread by 1.8 ns at the slow corner.
+     - serious
+     - Registers and their hold muxes are moved whatever their other loads, the forwarded clock muxes stand
+       beside their pads, and the clock search follows sixteen cells.
+     - ``scripts/bus_timing.tcl`` after the tree: slow setup from -1.61 to -1.14 ns, fast hold from -0.64 to
+       -0.29 ns (1bf1493 against the same RTL with the fix)
+     - fixed at ebb9b12
+   * - 47
+     - Memories at the ends of channel Q took their early clock from a tree branch that also fed other
+       memories over long wires, so pay0, pay3, reas and the link memory were clocked as late as the register
+       leaves (3.35 to 3.69 ns against 3.63 ns) instead of about 1.0 ns ahead.
+     - minor
+     - Each memory takes a branch of its own, loaded leaf buffers count 0.4 ns more, and a repeater trunk from
+       beside the clock pad offers taps to the far memories.
+     - memory clock arrivals in the tree step's log and the hold-buffer area script
+     - planned

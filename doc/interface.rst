@@ -160,7 +160,7 @@ is low, and for the JTAG pads while ``trst_n`` is low.
      - clk
      - status level, valid 40 ns (4 clk cycles) after it changes
      - 1
-     - sg13g2_IOPadOut4mA
+     - sg13g2_IOPadOut16mA
 
 In test mode ``rx_data[k]`` is the scan-in and ``cb_data[k]`` the scan-out of chain k. In shift and capture, with
 clk and rx_clk at 40 ns, the scan inputs have an input delay of up to 16 ns and the bus outputs an output delay of

@@ -264,7 +264,7 @@ The other 26 pads lie on the west, east and north edges:
      - VDD, VSS over payload bank 1, VDD, VSS over payload bank 3
      - two core supply pairs over the payload banks
 
-Inputs use sg13g2_IOPadIn, ``tdo`` uses sg13g2_IOPadTriOut16mA and ``lcd_alarm`` uses sg13g2_IOPadOut4mA. The
+Inputs use sg13g2_IOPadIn, ``tdo`` uses sg13g2_IOPadTriOut16mA and ``lcd_alarm`` uses sg13g2_IOPadOut16mA. The
 core is fed by 4 VDD and 4 VSS pads, and the pad ring by six IOVDD and IOVSS pairs, two on the south row and one at
 each end of the west and east edges. The IO pairs at the south end of the west and east edges lie next to the bus
 groups. Control pads face the south strip or channel Q, never a macro row, so that their nets enter the core where

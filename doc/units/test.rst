@@ -316,7 +316,7 @@ Pad ring and scan ports
 
 ``barnacle_qm`` instantiates the kit pad cells as ``u_pad_<port>`` (bit k of a bus ``u_pad_<port>_<k>``):
 sg13g2_IOPadIn for every input, sg13g2_IOPadOut16mA for the bus outputs and the forwarded clocks,
-sg13g2_IOPadOut4mA for ``lcd_alarm`` and sg13g2_IOPadTriOut16mA for ``tdo``, enabled by ``tdo_enable``. The supply
+sg13g2_IOPadOut16mA for ``lcd_alarm`` and sg13g2_IOPadTriOut16mA for ``tdo``, enabled by ``tdo_enable``. The supply
 pads are ``u_pad_vdd_0`` to ``u_pad_vdd_3``, ``u_pad_vss_0`` to ``u_pad_vss_3``, ``u_pad_iovdd_0`` to
 ``u_pad_iovdd_5`` and ``u_pad_iovss_0`` to ``u_pad_iovss_5``, marked keep. Supply pins of all pads are left open in
 the netlist and joined by the flow's global connections.

@@ -645,7 +645,7 @@ module barnacle_qm (
         .c2p(forward_cb_clk)
     );
 
-    sg13g2_IOPadOut4mA u_pad_lcd_alarm (
+    sg13g2_IOPadOut16mA u_pad_lcd_alarm (
         .pad(lcd_alarm),
         .c2p(select_lcd_alarm)
     );
