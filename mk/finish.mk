@@ -22,8 +22,9 @@ finish: eco
 			--threads $(FINISH_THREADS) --output $(FINISHED_GDS) 2>&1 | tee $(FINISH_WORK)/fill.log; \
 		exit $${PIPESTATUS[0]})
 
-# the whole sign-off: the command on the finished layout, then the project's own checks of the final
-# database and netlist; every check runs, and the target fails if any of them fails
+# the whole sign-off: the command on the finished layout, which records its figures in runs/signoff.csv,
+# then the project's own checks of the final database and netlist; every check runs, and the target fails
+# if any of them fails
 FINAL_DATABASE = $(ECO_RESULTS)/6_final.odb
 FINAL_CHAINS = $(FLOW_WORK)/scan_chains_final.txt
 
@@ -31,7 +32,7 @@ FINAL_CHAINS = $(FLOW_WORK)/scan_chains_final.txt
 
 signoff: finish
 	@status=0; \
-	signoff run signoff/barnacle_qm.toml || status=1; \
+	signoff run signoff/barnacle_qm.toml --record || status=1; \
 	$(MAKE) --no-print-directory check-utilization || status=1; \
 	$(MAKE) --no-print-directory check-hold-buffers check-clock-trees CHECK_TREE_DATABASE=$(FINAL_DATABASE) || status=1; \
 	$(MAKE) --no-print-directory check-xcheck-final check-signal-layers check-signal-layers-bad || status=1; \
