@@ -69,7 +69,10 @@ dict for {name net} $rerouted {
 utl::info FLW 71 "[dict size $rerouted] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-if {[repair_antennas]} {
+
+# rerouted nets can break antenna rules again; on the routed 915563e one round left 9 nets
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
