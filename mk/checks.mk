@@ -14,7 +14,7 @@ CHECK_FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
 .PHONY: checks check-utilization check-utilization-bad check-hold-buffers check-hold-buffers-bad \
 	check-clock-trees check-clock-trees-bad check-xcheck check-xcheck-rtl check-xcheck-final check-xcheck-bad \
-	check-floorplan-pads-bad
+	check-floorplan-pads-bad check-scan-synchronizer-bad
 
 checks: check-utilization check-utilization-bad check-hold-buffers check-hold-buffers-bad check-clock-trees \
 	check-clock-trees-bad check-xcheck check-xcheck-rtl check-xcheck-final check-xcheck-bad check-floorplan-pads-bad
@@ -93,3 +93,8 @@ check-signal-layers:
 
 check-signal-layers-bad:
 	$(call expect_rejection,signal_layers_bad,CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb CHECK_EDIT=tests/cases/signal_layers_topmetal.tcl $(SIGNAL_LAYERS),^FAIL signal layers: 1 of [0-9]+ routed nets above Metal5: .cb_data.0. on TopMetal1,a signal wire on TopMetal1)
+
+# the chain check must reject a synchronizer first stage followed by another register than its own second stage
+check-scan-synchronizer-bad: place
+	$(call expect_rejection,scan_synchronizer_bad,CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb \
+		CHECK_EDIT=tests/cases/scan_split_synchronizer.tcl $(CHECK_SCAN),^FAIL chain [0-9]: .*synchronizer first stage u_core.u_cell_tx.u_xoff_sync.stage1.* is followed by,the xoff synchronizer split by the chain)

@@ -168,9 +168,11 @@ channel Q and spread the backlog bitmap and part of the queue into the south str
 crossing nets from about 360 to 445. Placement ends with a setup repair on the legal placement
 (``flow/place_opt.tcl``), so that placed timing is read after sizing and buffering.
 
-The bus output registers, their test and extest muxes and their five delay cells are moved beside
-their pads after global placement (``flow/output_cells.tcl``), and detailed placement legalizes them.
-Each register then drives its pad over a few tens of micrometres. Fences were not used, because the
+The bus output registers, their hold muxes, their test and extest muxes and their five delay cells
+are moved beside their pads after global placement (``flow/output_cells.tcl``), and detailed placement
+legalizes them. Each register then drives its pad over a few tens of micrometres. A register is moved
+whatever else its output feeds (its hold mux and the next scan input), while a gate that feeds more than
+two pins is shared decode and stays. The forwarded clocks' muxes stand beside their own pads. Fences were not used, because the
 global placer counts a fence as taken for every cell outside it. The delay cells look like buffers to
 the flow, so ``flow/keep.tcl`` sets them dont-touch before the flow removes the synthesis buffers.
 
@@ -194,10 +196,16 @@ Two kinds of sinks are left out of the tree and joined to it afterwards by ``flo
 sinks                       joined at                                      reason
 ==========================  =============================================  =====================================
 memory clock pins           a buffer of their own beside the pin, fed from  input hold of the SRAMs and their read
-                            a branch about 1.0 ns ahead of the leaves       paths (design-review finding 10)
-bus output registers        a branch about 0.5 ns after the forwarded       lag of the bus data at the pins
-                            clocks leave the root                           (design-review finding 9)
+                            a branch about 1.0 ns ahead of the leaves, or   paths (design-review finding 10)
+                            from a repeater trunk from the clock pad
+bus output registers        a branch about 0.6 ns after the forwarded       lag of the bus data at the pins
+                            clocks reach their muxes                        (design-review finding 9)
 ==========================  =============================================  =====================================
+
+Each memory takes a branch of its own, since three memories on one branch at 915563e arrived 0.8 ns
+later than counted. The trunk runs from beside the clock pad along its row with a repeater about every
+millimetre, and the memories at the far end of the core can tap it; repeaters that no memory takes are
+removed.
 
 The constraints are read again with propagated clocks after the tree, before timing repair. The flow's
 own constraints (``constraints/flow.sdc``) leave ``test_mode`` and ``scan_en`` free, so that the shift
