@@ -4,11 +4,12 @@ source $::env(FLOW_CONSTRAINTS)
 
 attach_early_sinks 1.0e-9 0.6e-9
 
-# the router's wires run longer than the placement estimate, and the repair after global routing is
-# skipped, so long nets get repeaters here: on the first routed run a reset fanout of sg13g2_buf_1 stages
-# took 2.8 ns a stage and left -6.47 ns of recovery slack after routing
+# slew and capacitance with margin, since the wires of the router run longer than the placement
+# estimate; a maximum wire length of 500 um here put repeaters of long nets on the far side of the macro
+# rows, and global routing at 0aa65b1 and 2bf2db2 found no way over the macros for about 440 of their
+# nets (13,800 overflowing gcells after five rounds, twice the count without them)
 estimate_parasitics -placement
-repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
