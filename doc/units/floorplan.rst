@@ -213,6 +213,19 @@ paths get hold repair, and leave the bus outputs to sign-off: with both corners 
 the forwarded clocks take the other corner's latency. ``scripts/bus_timing.tcl`` times the bus outputs
 with one corner loaded.
 
+Routing and timing repair
+-------------------------
+
+Global routing runs on the tree step's database without the flow's own repair after it, which took
+about 4 minutes per 1,000 nets here. Detailed routing repairs antennas, and filler cells go in before the
+final report. Timing is then repaired on the routed database as an engineering change (``make eco``,
+``flow/eco.tcl``): with the final report's extracted parasitics loaded, ``repair_design`` mends slew and
+capacitance, ``repair_timing`` sizes cells for setup and inserts hold buffers, the cells that the repair
+left alone are locked while the new and resized ones are legalized, and only the nets on a new, resized
+or moved cell lose their wires and are routed again, with up to three rounds of antenna repair. The
+final report and the GDS are then made again from the repaired database, which the finish, sign-off and
+the project's own checks read.
+
 Scan
 ----
 
