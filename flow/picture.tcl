@@ -6,6 +6,8 @@ set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
+    # filler cells would cover the routed core
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master isBlock]} {
         set kind memories
     } elseif {[$master isPad] || [$master getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER PAD_SPACER ENDCAP_TOPLEFT} || [string match sg13g2_Corner [$master getName]] || [string match bondpad* [$master getName]]} {

@@ -241,8 +241,8 @@ reason = "fail bits, written more than 1,000 clk cycles before done rises (queue
 # extest select and boundary outputs
 [[crossing]]
 scheme = "static"
-from = ["u_tap.extest_select"]
-reason = "EXTEST select of the output pads, a register of its own that changes only at Update-IR and in Test-Logic-Reset, with no traffic relied on across the change"
+from = ["u_tap.extest"]
+reason = "EXTEST select of the output pads, a register of its own (extest_select, named after its output by synthesis) that changes only at Update-IR and in Test-Logic-Reset, with no traffic relied on across the change"
 
 [[crossing]]
 scheme = "other"
