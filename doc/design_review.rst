@@ -456,4 +456,31 @@ These cases were found in the placement and clock-tree runs of the run table.
      - Each memory takes a branch of its own, loaded leaf buffers count 0.4 ns more, and a repeater trunk from
        beside the clock pad offers taps to the far memories.
      - memory clock arrivals in the tree step's log and the hold-buffer area script
-     - planned
+     - fixed at ebb9b12: 0.87 to 1.22 ns ahead after the tree at ae6770e
+   * - 48
+     - The repair after the tree, run with a maximum wire length of 500 um, put repeaters of long nets on
+       the far side of macro rows B and C. Global routing then found no upright track over the macros for
+       about 440 nets and did not converge in 87 extra rounds (0aa65b1, ab084c2).
+     - serious
+     - No maximum wire length after the tree; global routing converged in 19 extra rounds.
+     - global routing of the tree step's database
+     - fixed at ae6770e
+   * - 49
+     - Routed setup misses by up to 9.93 ns at the slow corner on 140 endpoints: weak cells of the queue
+       manager's address selects drive routed nets of 0.5 pF. The flow skips the repair after global
+       routing, and the repair on the routed database can size cells but not buffer (RSZ-0075), since it
+       has no estimate for the nets a buffer would make.
+     - serious
+     - None yet: a buffering repair before detailed routing, or an ECO that places repeaters by hand.
+     - sign-off slack and electrical checks
+     - open
+   * - 50
+     - The plan sized the bus output delay from the pads alone. On the layout the delay cells grow from
+       1.34 to 3.29 ns between the corners, the output registers' tree branch grows about twice as much as
+       the forwarded clock's repeaters, and 5% OCV applies to both 4 ns pads, so that for every bit the
+       slow-corner setup and fast-corner hold slacks sum to less than zero and no register clock closes
+       the window.
+     - serious
+     - None yet: output registers clocked from the forwarded clock's repeaters is the next change to try.
+     - ``scripts/bus_timing.tcl`` and sign-off slack (output setup and hold)
+     - open

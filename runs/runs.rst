@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL is frozen at ab084c2, after the changes that the first full pass called for (review entries 43
+and 45); route_ae6770e is the first layout of the frozen RTL. A later RTL change needs a reason from a
+report, a review entry or a failing test.
+
 One line a run that decided something. Timing is setup at the slow corner and hold at the fast corner in func mode;
 "ideal" means before the clock tree. The records beside this table give the tool lines and the diagnosis.
 
@@ -21,6 +25,8 @@ route_915563e              915563e   routed      -6.47 flow  -510.42     see rec
 place_e6a73fb              e6a73fb   placement   0.00        --          --            --     --          288 gcells (30 rounds)
 place_a41f9b2              a41f9b2   placement   +0.14       --          --            --     --          0 (30 rounds)
 cts_0aa65b1                0aa65b1   clock tree  +0.53 flow  0.00        +0.09 flow    --     --          0 at placement
+cts_ae6770e                ae6770e   clock tree  +0.34 flow  0.00        +0.10 flow    --     --          0 (19 extra rounds)
+route_ae6770e              ae6770e   repaired    -9.93       -154.9      -0.07         0      --          0
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 =========================  ========  ==========  ==========  ==========  ============  =====  ==========  ===================================
 
@@ -28,5 +34,6 @@ The area of rtl_first_placement is standard cells alone; the others give the pla
 design area, macros included. "flow" marks the flow's own multi-corner view after the tree, whose forwarded
 clocks mix corners; sign-off times one corner a session. Placement WNS from place_closure_55416d5 on is that of
 registers and macros; the bus outputs against ideal forwarded clocks are left to the tree. The DRC column of
-route_915563e is the router's count; the kit's deck is in the record. place_e6a73fb and place_a41f9b2 have the
+route_915563e and route_ae6770e is the router's count; the kit's deck is in the records. route_ae6770e gives sign-off's
+figures, one corner a session, after the repair on the routed database. place_e6a73fb and place_a41f9b2 have the
 scan chains stitched; place_a41f9b2 is the CI run on a clean clone.

@@ -291,7 +291,8 @@ proc clock_source {iterm} {
     return ""
 }
 
-# forwarded clocks leave from the root: the first cell on their path that is not a repeater reads a trunk net
+# forwarded clocks leave from the root: the first cell on their path, their own repeater or the mux, reads a
+# trunk net
 foreach forward {fb_clk cb_clk} {
     set pad [$block findInst u_pad_$forward]
     set path [expr {$pad eq "NULL" ? "" : [clock_source [$pad findITerm c2p]]}]
@@ -304,7 +305,7 @@ foreach forward {fb_clk cb_clk} {
         if {![is_repeater $instance]} break
         incr repeaters
     }
-    set tap [string map {\\ {}} [$net getName]]
+    set tap [string map {\\ {}} [[lindex $path 0] getName]]
     set cells [lmap {net instance} $path {format "%s (%s)" [$instance getName] [[$instance getMaster] getName]}]
     set ends [find_timing_paths -to [get_ports [expr {$forward eq "fb_clk" ? "fb_valid" : "cb_valid"}]] -path_delay max]
     set port_latency [expr {[llength $ends] ? [ns [expr {[[lindex $ends 0] target_clk_delay] * 1e9}]] : "not timed"}]

@@ -7,56 +7,59 @@ Cell-mode circuits leave on the cell bus with a translated header; AAL5 circuits
 whole on the frame bus. The host configures the chip in band through command cells. The chip has 68 pads, 13 SRAM
 macros and about 37,000 logic cells at 100 MHz, with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![routed design at 915563e: pad ring, the three macro rows, filler cells over the core](runs/route_915563e.png)
+![routed and repaired design at ae6770e, filler cells left out: pad ring, the three macro rows, the logic between and south of them](runs/route_ae6770e.png)
 
 The reference documents are the specification, the interface (ports, commands and registers) and the design
 review table, in `doc/`.
 
 ## Status
 
-The design is **not signed off**. Placement closes at commit a41f9b2 (scan stitched, no global-route
-overflow, register paths met in func and bist); the clock trees, routing and a partial sign-off have run
-on an earlier netlist (915563e), and the bus output window, the routed timing, the macro clock offsets and
-most layout checks are open. Bench figures come from the sign-off bench check at a41f9b2 (the RTL of
-94212d3); layout figures name their run and commit.
+The design is **not signed off**. The RTL is frozen at ab084c2; a later RTL change needs a reason from a
+report, a review entry or a failing test. The first full pass of the frozen RTL
+(ae6770e) ran through scan, clock trees, routing, a timing repair on the routed database, seal ring and
+fill; `make signoff` at 3e9d34e ran on that build. The sign-off command was stopped by the kernel's
+out-of-memory killer after 23 of its checks, before the decks and the record, so those ran in runs of
+their own (see [runs/route_ae6770e.rst](runs/route_ae6770e.rst)). Routed setup, the bus output window and
+the clock tree's slew and port skew are open. Figures name their run; bench and layout figures are from
+the ae6770e build unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at the slow corner with 5% OCV | placed: worst setup slack +0.14 ns at registers and macros in func and bist (ideal clocks); routed at 915563e: -6.47 ns in the flow's view (reset fanout, no repair after global routing) | [a41f9b2](runs/place_a41f9b2.rst), [915563e](runs/cts_915563e.rst) |
-| global-route overflow | 0 at placement | 0 after 30 rounds, 361 crossing nets on 588 tracks | [a41f9b2](runs/place_a41f9b2.rst) |
-| utilization | 53% within two points, placed | 53.5% (55.7% after tree and repair at 915563e) | [a41f9b2](runs/place_a41f9b2.rst) |
-| dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | `+test=workload`, a41f9b2 |
-| enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | `+test=overload`, a41f9b2 |
-| memory BIST | every macro passes, under 40,000 cycles | all 13 pass, 11,535 cycles (805,215 to 920,565 ns) on the RTL and the synthesized netlist | `+test=workload`; gate-level runs at 915563e |
-| coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches, in CI | sign-off coverage check, 94212d3 |
-| mutants | 26 of 30 and 14 of 20 in control | 26 of 30, control draw passed | sign-off mutants check, a41f9b2 |
-| gate-level simulation | every run, synthesized and final netlists | synthesized: all eleven from four starts; final (915563e, unstitched scan): fails | [915563e](runs/route_915563e.rst) |
-| scan | 8 chains within 2%, lockups | 1,440 to 1,441 registers, 2 lockups, flush passes | [a41f9b2](runs/place_a41f9b2.rst) |
-| bus outputs | lag within 1.05 to 5.2 ns at both corners | after the tree at e6a73fb: setup -1.47 ns slow, hold -0.41 ns fast | [a41f9b2](runs/place_a41f9b2.rst) |
-| macro clocks | about 1.0 ns ahead of the register leaves (slow) | 0.31 to 1.80 ns ahead, 26 of 26 pins outside 1.0 +/- 0.1 ns; slew 0.07 ns | [915563e](runs/route_915563e.rst) |
-| hold buffers | under 10% of cell area | 3.34% | [915563e](runs/route_915563e.rst) |
-| size | 64,000 cells at most | 40,998 cells, buffers and ties aside | sign-off size check, 915563e |
-| routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations; 1 antenna net (ratio 204 against 200); no routed signal wire above Metal5 | [915563e](runs/route_915563e.rst) |
-| power | BIST window at typical | 238.7 mW | [915563e](runs/route_915563e.rst) |
-| LVS | clean | passed, 28 of 28 items, on the GDS of 915563e (no seal ring or fill) | [915563e](runs/route_915563e.rst) |
-| static IR drop, DRC, density | 1.6%, clean | IR not measured (delay cells without supply, mended since); DRC and density not judged on a filled GDS | [915563e](runs/route_915563e.rst) |
+| core clock | 100 MHz at the slow corner with 5% OCV | routed, sign-off: setup -9.93 ns in func at the slow corner on 140 of 25,136 endpoints (queue manager address selects behind long routed nets), -1.66 ns typical; placed +0.13 ns, after the tree +0.34 ns (flow's view) | [ae6770e](runs/route_ae6770e.rst) |
+| global-route overflow | 0 | 0 at placement (30 rounds) and after the tree (19 extra rounds) | [ae6770e](runs/cts_ae6770e.rst) |
+| utilization | 53% within two points, placed | 53.45% | `make signoff`, 3e9d34e |
+| dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | sign-off bench check, 3e9d34e |
+| enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | sign-off bench check, 3e9d34e |
+| memory BIST | every macro passes, under 40,000 cycles | all 13 pass, 11,535 cycles, on the RTL, the synthesized and the final netlist | sign-off bench and gatesim checks, 3e9d34e |
+| coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches, in CI | sign-off coverage check |
+| mutants | 85% of all, 70% of control | 26 of 30, 17 of 20 in control | sign-off mutants check, 3e9d34e |
+| gate-level simulation | every run, synthesized and final netlists | all eleven runs pass on both netlists | sign-off gatesim check, 3e9d34e |
+| equivalence, structure, crossings | clean | equivalence and RTL comparison pass (scan_en 0), structure passes, every crossing listed (crossings passes at 14dda9a) | [ae6770e](runs/route_ae6770e.rst) |
+| scan | 8 chains within 2%, lockups, flush on the final netlist | 1,440 to 1,441 registers, 2 lockups, synchronizer pairs kept, flush passes on all eight chains of the final netlist | `make signoff`, 3e9d34e |
+| bus outputs | lag within 1.05 to 5.2 ns at both corners | routed: setup -0.24 to -2.75 ns at the slow corner on every bit, hold +0.31 ns or more at the fast corner | [ae6770e](runs/route_ae6770e.rst) |
+| macro clocks | about 1.0 ns ahead of the register leaves (slow) | after the tree 0.87 to 1.22 ns ahead; routed 0.95 to 2.08 ns against the repaired leaves; slew 0.09 ns | [ae6770e](runs/cts_ae6770e.rst) |
+| hold buffers | under 10% of cell area | 7.11% (6,043 delay cells: 2,926 from the tree step, 3,117 from the repair after routing) | `make signoff`, 3e9d34e |
+| routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations, antenna check passes, no routed signal wire above Metal5 | [ae6770e](runs/route_ae6770e.rst) |
+| power | BIST window at typical | power check passes | sign-off power check, 3e9d34e |
+| LVS, DRC, density, IR | clean, 1.6% | see the record: decks and IR ran on their own after the whole run was stopped | [ae6770e](runs/route_ae6770e.rst) |
 
-Closed: the specification, interface and review table (41 entries), both Murphi models, the reference model
-and its hash placement test, the RTL at full size with its timing fixes, the testbench (eleven runs, all
-passing, including the reply-splice case of review entry 40), coverage and mutants in CI, the floorplan,
-scan stitching with its chain check and shift simulation, the own checks (utilization, hold buffers, clock
-trees, four-state run, pad order, each failing on its bad input), and placement closure at a41f9b2.
+Closed: the specification, interface and review table (50 entries), both Murphi models, the reference model
+and its hash placement test, the RTL at full size, the testbench (eleven runs, all passing on the RTL and
+both netlists), coverage and mutants in CI, the floorplan, scan stitching with its chain check (now also
+for synchronizer pairs) and shift simulation, the own checks (utilization, hold buffers, clock trees,
+four-state run, pad order, signal layers, each failing on its bad input), the crossing list, and the memory
+clock offsets after the tree (finding 10).
 
-Open, each with its figure in the run records and in [signoff/pending](signoff/pending): the bus output
-window (finding 9), the macro clock offsets of the memories at the ends of channel Q (finding 10), the
-forwarded clocks' repeaters (fixed in the flow after 915563e, not yet judged), routed timing, the antenna
-net, and the sign-off checks that need a stitched, routed and filled layout: equivalence, structure and
-gate-level simulation of the final netlist, IR, DRC and density (LVS passed on the unfilled GDS of 915563e). No whole sign-off run of the
-current commit has been made, so RTL freeze is not yet declared.
+Open, each with its figure in the run records and in [signoff/pending](signoff/pending): routed setup
+(the repair on the routed database sizes but cannot buffer), the bus output window (finding 9), clock
+slew and port skew in the test modes, shift-mode hold, and a whole sign-off run that completes on this
+machine and records runs/signoff.csv.
 
 One pending row is the sign-off command's own: its routing check counts the bond pads' TopMetal2 pins over the
-signal pads as nets above Metal5. `make check-signal-layers` stands in; on the routed database of 915563e it
+signal pads as nets above Metal5. `make check-signal-layers` stands in; on the repaired database of ae6770e it
 finds no routed signal wire above Metal5, and it rejects its bad input (a TopMetal1 wire on `cb_data[0]`).
+
+The design is flat: the `levels` check has no hardened block to judge, and the flat timing is the level's own.
 
 ## Building and testing
 
@@ -71,8 +74,8 @@ which it must reject.
 
 Other targets: `make sim` (every bench run on the RTL, Verilator), `make model` (the two Murphi models, about
 eight minutes, outside CI), `make cases` (regenerates `tests/cases/` from the model), `make place`, `make cts`,
-`make route`, `make final`, `make finish` (seal ring and fill), `make signoff` (the whole flow, the sign-off
-command and the own checks on the final database, hours), `make pinout` (regenerates the pin order document).
+`make route`, `make final`, `make eco` (timing repair on the routed database, then the final report and GDS again), `make finish` (seal ring and fill), `make signoff` (the whole flow, the sign-off
+command with `--record` and the own checks on the repaired database, hours), `make pinout` (regenerates the pin order document).
 
 Tools the project needs, used where they are installed: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, KLayout with its
