@@ -80,14 +80,15 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_DIR)/connect.tcl
 
-# the estimate after the repair: routed nets from the extraction, the rerouted ones from their new wires
+# the database is written before the extraction, which drops the router's minimum-area patches (at
+# ae6770e the sign-off routing check found 19,668 minimum-area violations on Metal2 to Metal4)
+file mkdir [file dirname $::env(ECO_OUTPUT)]
+write_db $::env(ECO_OUTPUT)
+write_sdc $::env(ECO_SDC)
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "after the repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-file mkdir [file dirname $::env(ECO_OUTPUT)]
-write_db $::env(ECO_OUTPUT)
-write_sdc $::env(ECO_SDC)
