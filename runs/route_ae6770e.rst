@@ -97,3 +97,21 @@ repeaters for their tap (mended after the run: run again on the same database, b
 pass, tapping the root net ``boundary_capture[0]`` through three repeaters); the four-state run of the final netlist, no control output unknown and IDCODE read; signal
 layers, none above Metal5, with the bad input rejected; the eight chains and their flush on the final
 netlist; bus outputs pass at the fast corner and fail at the slow one.
+
+Checks run on their own
+-----------------------
+
+After the stop, ``routing``, ``ir``, ``goals``, ``levels`` and ``faults`` ran in one run of their own
+(``--only``, on the same build at 14dda9a)::
+
+   FAIL  routing   rules: Min_Area 16,461 on Metal2, 2,338 on Metal3, 869 on Metal4; one Metal3 spacing
+                   (_11619_ at 2390.1, 1929.5 um); top_layer: the bond pads' own TopMetal2 pins
+   OPEN  ir        drop on VDD 1.95% (23.4 mV) at clkbuf_7_109_0_boundary_capture[0]_regs
+                   (2515.9, 1470.9 um) against 1.6%; VSS passes
+   ERROR goals     the bench figures are measured by the bench check, which this run left out
+   N/A   levels    no hardened block
+
+The routing check notes that no wire has a patch: the repair script extracted parasitics before it wrote
+the database, and the extraction drops the router's minimum-area patches. The final report of the flow
+writes its database first, and the routing check of 915563e found no rule violation. The script writes
+the database first since 5140d39; the repaired database of this record still lacks the patches.
