@@ -115,3 +115,8 @@ The routing check notes that no wire has a patch: the repair script extracted pa
 the database, and the extraction drops the router's minimum-area patches. The final report of the flow
 writes its database first, and the routing check of 915563e found no rule violation. The script writes
 the database first since 5140d39; the repaired database of this record still lacks the patches.
+
+The decks ran in one more run of their own (``--only lvs,drc``, on the same build at 14dda9a), on the
+finished GDS with seal ring and fill::
+
+   PASS  lvs   27 of 27 items passed, 2,046 s (macros, pads and fillers as the kit's black boxes)
