@@ -39,9 +39,9 @@ the ae6770e build unless a row says otherwise.
 | bus outputs | lag within 1.05 to 5.2 ns at both corners | routed: setup -0.24 to -2.75 ns at the slow corner on every bit, hold +0.31 ns or more at the fast corner | [ae6770e](runs/route_ae6770e.rst) |
 | macro clocks | about 1.0 ns ahead of the register leaves (slow) | after the tree 0.87 to 1.22 ns ahead; routed 0.95 to 2.08 ns against the repaired leaves; slew 0.09 ns | [ae6770e](runs/cts_ae6770e.rst) |
 | hold buffers | under 10% of cell area | 7.11% (6,043 delay cells: 2,926 from the tree step, 3,117 from the repair after routing) | `make signoff`, 3e9d34e |
-| routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations, antenna check passes, no routed signal wire above Metal5 | [ae6770e](runs/route_ae6770e.rst) |
+| routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations in the flow, antenna check passes, no routed signal wire above Metal5; the sign-off routing check finds 19,668 minimum-area violations (patches dropped by the repair script, mended in the script, not yet rerun) | [ae6770e](runs/route_ae6770e.rst) |
 | power | BIST window at typical | power check passes | sign-off power check, 3e9d34e |
-| LVS, DRC, density, IR | clean, 1.6% | see the record: decks and IR ran on their own after the whole run was stopped | [ae6770e](runs/route_ae6770e.rst) |
+| LVS, DRC, density, IR | clean, 1.6% | LVS passes (27 of 27) on the finished GDS; static IR drop 1.95% on VDD; DRC and density see the record (runs of their own after the whole run was stopped) | [ae6770e](runs/route_ae6770e.rst) |
 
 Closed: the specification, interface and review table (50 entries), both Murphi models, the reference model
 and its hash placement test, the RTL at full size, the testbench (eleven runs, all passing on the RTL and
@@ -52,8 +52,9 @@ clock offsets after the tree (finding 10).
 
 Open, each with its figure in the run records and in [signoff/pending](signoff/pending): routed setup
 (the repair on the routed database sizes but cannot buffer), the bus output window (finding 9), clock
-slew and port skew in the test modes, shift-mode hold, and a whole sign-off run that completes on this
-machine and records runs/signoff.csv.
+slew and port skew in the test modes, shift-mode hold, the IR drop, the minimum-area violations of the
+repaired database, DRC, and a whole sign-off run that completes on this machine and records
+runs/signoff.csv.
 
 One pending row is the sign-off command's own: its routing check counts the bond pads' TopMetal2 pins over the
 signal pads as nets above Metal5. `make check-signal-layers` stands in; on the repaired database of ae6770e it
