@@ -120,3 +120,19 @@ The decks ran in one more run of their own (``--only lvs,drc``, on the same buil
 finished GDS with seal ring and fill::
 
    PASS  lvs   27 of 27 items passed, 2,046 s (macros, pads and fillers as the kit's black boxes)
+
+The DRC deck had not finished when this record was written (75 minutes into the run: the kit's main
+deck and two of the sign-off command's extra decks still running), so the drc check has no verdict. Read
+from the report databases that had been written by then:
+
+============================  =======  ===================================================================
+deck                          items    content
+============================  =======  ===================================================================
+density                       8        M1Fil.h (1), M3Fil.h (2), M4Fil.h (4), M5Fil.h (1): 800 um windows
+                                       under 25% coverage
+minimum area (extra5)         58,559   M2.d 47,720, M3.d 7,784, M4.d 3,055: the dropped patches
+extra1 to extra3              0
+============================  =======  ===================================================================
+
+The minimum-area counts agree with the routing check and have the same cause. Which windows fall short
+of the fill coverage was not read.
