@@ -31,7 +31,7 @@ the ae6770e build unless a row says otherwise.
 | dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | sign-off bench check, 3e9d34e |
 | enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | sign-off bench check, 3e9d34e |
 | memory BIST | every macro passes, under 40,000 cycles | all 13 pass, 11,535 cycles, on the RTL, the synthesized and the final netlist | sign-off bench and gatesim checks, 3e9d34e |
-| coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches, in CI | sign-off coverage check |
+| coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches (figures of 915563e; the check passes at 3e9d34e and in CI) | sign-off coverage check |
 | mutants | 85% of all, 70% of control | 26 of 30, 17 of 20 in control | sign-off mutants check, 3e9d34e |
 | gate-level simulation | every run, synthesized and final netlists | all eleven runs pass on both netlists | sign-off gatesim check, 3e9d34e |
 | equivalence, structure, crossings | clean | equivalence and RTL comparison pass (scan_en 0), structure passes, every crossing listed (crossings passes at 14dda9a) | [ae6770e](runs/route_ae6770e.rst) |
