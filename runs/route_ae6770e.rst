@@ -121,9 +121,9 @@ finished GDS with seal ring and fill::
 
    PASS  lvs   27 of 27 items passed, 2,046 s (macros, pads and fillers as the kit's black boxes)
 
-The DRC deck had not finished when this record was written (75 minutes into the run: the kit's main
-deck and two of the sign-off command's extra decks still running), so the drc check has no verdict. Read
-from the report databases that had been written by then:
+The DRC run had not finished when this record was written (two of the sign-off command's extra decks
+were still running after 95 minutes), so the drc check has no verdict. Read from the report databases
+that had been written by then (the kit's main deck among them):
 
 ============================  =======  ===================================================================
 deck                          items    content
@@ -132,7 +132,13 @@ density                       8        M1Fil.h (1), M3Fil.h (2), M4Fil.h (4), M5
                                        under 25% coverage
 minimum area (extra5)         58,559   M2.d 47,720, M3.d 7,784, M4.d 3,055: the dropped patches
 extra1 to extra3              0
+front end (kit's deck)        0
+back end (kit's deck)         960      Pad.fR on Metal2 to TopMetal2 (875, first at 3859, 1565 um beside
+                                       an east pad), TopVia1 TV1.a and TV1.b (78, near 3401, 1950 to
+                                       2041 um), M2.a and M2.b (6)
+wells (kit's deck)            6        NW.b1
 ============================  =======  ===================================================================
 
-The minimum-area counts agree with the routing check and have the same cause. Which windows fall short
-of the fill coverage was not read.
+The minimum-area counts agree with the routing check and have the same cause. The pad rules, the
+TopVia1 shapes, the Metal2 and well items and the windows short of fill coverage were counted, not
+diagnosed.
