@@ -71,9 +71,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_CONSTRAINTS = $(PROJECT_ROOT)/constraints/flow.sdc
 
-# global routing: the repair after global routing took about 4 minutes per 1,000 nets here (an
-# incremental route and a legalization every few buffers), so timing is closed at the tree instead
-export SKIP_INCREMENTAL_REPAIR = 1
+# global routing: the central channel's tracks, then repair on the routed lengths, since nets that
+# cross the macro rows are longer than placement estimates
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

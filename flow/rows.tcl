@@ -18,6 +18,8 @@ lassign [macro_box "*u_mem_desc\[./\]u_macro"] east_edge row_b_bottom
 lassign [macro_box "*u_mem_look0\[./\]u_macro"] - row_c_bottom - row_c_top
 create_blockage -region [list $west_edge $row_c_bottom $east_edge $row_b_top] -soft
 
-# the gap between rows b and c carries routing only
+# the gap between rows b and c carries routing only: a cell there reaches the logic only round a macro
+# row, as the tree builder's buffers placed there did; the central channel keeps its repeaters
 set core [[ord::get_db_block] getCoreArea]
-create_blockage -region [list [ord::dbu_to_microns [$core xMin]] $row_c_top [ord::dbu_to_microns [$core xMax]] $row_b_bottom] -soft
+create_blockage -region [list [ord::dbu_to_microns [$core xMin]] $row_c_top $west_edge $row_b_bottom]
+create_blockage -region [list $east_edge $row_c_top [ord::dbu_to_microns [$core xMax]] $row_b_bottom]

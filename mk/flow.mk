@@ -92,7 +92,7 @@ pinout:
 .PHONY: cts grt route final
 
 CTS_INPUTS := $(FLOW_STAMPS)/place flow/connect.tcl flow/pre_cts.tcl flow/macro_clock.tcl flow/post_cts.tcl constraints/flow.sdc constraints/common.sdc $(FLOW_SETTINGS)
-GRT_INPUTS := $(FLOW_STAMPS)/cts $(FLOW_SETTINGS)
+GRT_INPUTS := $(FLOW_STAMPS)/cts flow/grt.tcl $(FLOW_SETTINGS)
 ROUTE_INPUTS := $(FLOW_STAMPS)/grt $(FLOW_SETTINGS)
 FINAL_INPUTS := $(FLOW_STAMPS)/route $(FLOW_SETTINGS)
 
