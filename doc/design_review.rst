@@ -471,7 +471,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        routing, and the repair on the routed database can size cells but not buffer (RSZ-0075), since it
        has no estimate for the nets a buffer would make.
      - serious
-     - None yet: a buffering repair before detailed routing, or an ECO that places repeaters by hand.
+     - The flow's repair on global-route parasitics is back (59482af); at global routing setup then reads
+       -1.50 ns, a reset recovery path, instead of the routed -11.99 ns. Detailed routing and sign-off of
+       that run were not reached.
      - sign-off slack and electrical checks
      - open
    * - 50
@@ -484,3 +486,16 @@ These cases were found in the placement and clock-tree runs of the run table.
      - None yet: output registers clocked from the forwarded clock's repeaters is the next change to try.
      - ``scripts/bus_timing.tcl`` and sign-off slack (output setup and hold)
      - open
+   * - 51
+     - Rows B and C block the upright layers over 0.8 mm of the core's height, so every net between
+       channel Q and the south strip crosses in the central channel or round the rows' ends. At ae6770e
+       the routes of 150 signal nets and 29 clock nets went round the ends, up to 2.2 mm longer than
+       their placement estimate, and the tree builder put buffers in the gap between the rows whose sinks
+       lay south of row C.
+     - serious
+     - Hard blockages in the gap west and east of the central channel, Metal2 derated 0.35 instead of 0.5
+       for global routing, and the repair on global-route parasitics (59482af). The route guides of that
+       run send 118 nets round the ends (the routed ae6770e layout sent 179), with 408 crossing nets
+       against 356.
+     - route guides and sign-off slack
+     - open: the routed run of 59482af is not finished

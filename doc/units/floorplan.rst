@@ -112,9 +112,11 @@ Keep-outs
 ---------
 
 Rows are cut 4 um around every macro, so no cell stands within 4 um of a macro and its pins keep
-their access. Two soft placement blockages keep the placer out of the central channel (from the
-bottom of row C to the top of row B) and out of the gap between rows B and C. Repair may still put
-repeaters there, and the check allows buffers and inverters only. The legalizer can also move a few
+their access. A soft placement blockage keeps the placer out of the central channel (from the bottom
+of row C to the top of row B); repair may still put repeaters there, and the check allows buffers and
+inverters only. The gap between rows B and C, west and east of the central channel, has hard
+blockages: a cell there reaches the logic only round a macro row, and with a soft blockage the tree
+builder put clock buffers there whose sinks lay south of row C (59482af). The legalizer can also move a few
 logic cells in, so ``flow/keepout.tcl`` legalizes once more after detailed placement, with the
 blockages made hard and the repeaters in them held.
 
@@ -176,9 +178,12 @@ two pins is shared decode and stays. The forwarded clocks' muxes stand beside th
 global placer counts a fence as taken for every cell outside it. The delay cells look like buffers to
 the flow, so ``flow/keep.tcl`` sets them dont-touch before the flow removes the synthesis buffers.
 
-Global routing derates Metal2 by 0.5, Metal3 by 0.4 and Metal4 and Metal5 by 0.1
-(``flow/fastroute.tcl``). The crossing nets need most of the central channel's upright tracks, and the
-stock 0.65 on Metal2 left about 35 of them without a track.
+Placement derates Metal2 by 0.5, Metal3 by 0.4 and Metal4 and Metal5 by 0.1 (``flow/fastroute.tcl``).
+The crossing nets need most of the central channel's upright tracks, and the stock 0.65 on Metal2 left
+about 35 of them without a track. Global routing takes Metal2 down to 0.35 (``flow/grt.tcl``): at 0.5,
+about 150 crossing nets went round the ends of rows B and C, up to 2.2 mm longer. A region adjustment
+over the channel alone was tried and not used, since it underflows on the gcells at the macro edges
+(GRT-0114), after which the router counted three times the layers' own resources on Metal2 and Metal4.
 
 Clock trees
 -----------
@@ -216,8 +221,11 @@ with one corner loaded.
 Routing and timing repair
 -------------------------
 
-Global routing runs on the tree step's database without the flow's own repair after it, which took
-about 4 minutes per 1,000 nets here. Detailed routing repairs antennas, and filler cells go in before the
+Global routing runs on the tree step's database, and the flow's repair follows on the global routes'
+parasitics: ``repair_design`` for slew and capacitance, then ``repair_timing`` for setup and hold, each
+followed by legalization and an incremental route. Placement estimates cannot see a net that goes round
+a macro row, and without this repair such nets reached 0.5 pF behind single-strength gates (review entry
+49). Detailed routing repairs antennas, and filler cells go in before the
 final report. Timing is then repaired on the routed database as an engineering change (``make eco``,
 ``flow/eco.tcl``): with the final report's extracted parasitics loaded, ``repair_design`` mends slew and
 capacitance, ``repair_timing`` sizes cells for setup and inserts hold buffers, the cells that the repair
