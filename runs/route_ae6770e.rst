@@ -142,3 +142,27 @@ wells (kit's deck)            6        NW.b1
 The minimum-area counts agree with the routing check and have the same cause. The pad rules, the
 TopVia1 shapes, the Metal2 and well items and the windows short of fill coverage were counted, not
 diagnosed.
+
+Repair again at e614824
+-----------------------
+
+The repair stage ran again on the same routed database with the script that writes the database before
+extraction (``make eco`` and ``make finish`` at 26ad4dd; 2,173 s and 523 s, 8 threads). The flow's view
+is unchanged (setup -6.82 ns, hold +0.10 ns). The routing check, in a run of its own, now passes its
+rules (5 of 7 items; the two failing items are the stale minimum-area row, since removed, and the
+top-layer row that stays with the command)::
+
+   FAIL  routing      5 of 7 items passed, 364 s
+         fail top_layer: 48 nets above Metal5: cb_clk on TopMetal2 at 3566.000 105.000 um, ...
+
+``make signoff`` at e614824 on this build then ran the whole command again. The kernel's out-of-memory
+killer stopped it after 24 checks and 1,817 s, at 27.2 GB resident in the command's own process, while a
+detailed routing run (about 4 GB) and the project's own checks ran beside it; nothing was recorded. The
+24 checks it finished gave the same figures as above: setup -9.9315 ns, recovery -1.0953 ns, output
+setup -3.098 ns, fast hold -0.0719 ns, shift hold -3.8778 ns (slow) and -2.3644 ns (fast, 5,115
+endpoints), clock slew 1,107.1 ps, port skew 1.9859 ns in shift; design, size, structure, equiv,
+bench, placement, coverage, gatesim, mutants, antenna, grid, parasitics, power, macros, corners,
+crossings, exceptions, constrained and sdc pass. The own checks that followed pass as before
+(utilization 53.45%, hold buffers 7.11%, scan chains and flush, four-state run, signal layers), except
+the clock tree script's rx_clk insertion (1.202 ns against 1.0 ns) and memory clock offsets (0.953 to
+2.082 ns against 1.0 ns).
