@@ -15,18 +15,26 @@ review table, in `doc/`.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at ab084c2; a later RTL change needs a reason from a
-report, a review entry or a failing test. The first full pass of the frozen RTL
-(ae6770e) ran through scan, clock trees, routing, a timing repair on the routed database, seal ring and
-fill; `make signoff` at 3e9d34e ran on that build. The sign-off command was stopped by the kernel's
-out-of-memory killer after 23 of its checks, before the decks and the record, so those ran in runs of
-their own (see [runs/route_ae6770e.rst](runs/route_ae6770e.rst)). Routed setup, the bus output window and
-the clock tree's slew and port skew are open. Figures name their run; bench and layout figures are from
-the ae6770e build unless a row says otherwise.
+report, a review entry or a failing test. The first full pass of the frozen RTL (ae6770e) ran through
+scan, clock trees, routing, a timing repair on the routed database, seal ring and fill. Its repair ran
+again at 26ad4dd with the database written before extraction, and the routing rules now pass. The whole
+sign-off command was run on that build twice (3e9d34e, e614824) and was stopped both times by the
+kernel's out-of-memory killer (about 27 GB in the command itself), so runs/signoff.csv has no row; the
+checks it finished, and the decks in runs of their own, are in
+[runs/route_ae6770e.rst](runs/route_ae6770e.rst). Routed setup, the bus output window, the clock
+tree's slew and port skew, shift-mode hold and the IR drop are open.
+
+The flow at 59482af adds the repair on global-route parasitics, Metal2 at 0.35 for global routing and
+hard blockages in the gap between rows B and C (review entry 51). Its global routing reads setup -1.50
+ns in the flow's view, against -11.99 ns after routing at ae6770e; it has not been routed or signed off
+([runs/grt_59482af.rst](runs/grt_59482af.rst)). Figures name their run; bench and layout figures are from
+the ae6770e build unless a row says otherwise, so the layout figures below do not come from the flow
+at HEAD.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 100 MHz at the slow corner with 5% OCV | routed, sign-off: setup -9.93 ns in func at the slow corner on 140 of 25,136 endpoints (queue manager address selects behind long routed nets), -1.66 ns typical; placed +0.13 ns, after the tree +0.34 ns (flow's view) | [ae6770e](runs/route_ae6770e.rst) |
-| global-route overflow | 0 | 0 at placement (30 rounds) and after the tree (19 extra rounds) | [ae6770e](runs/cts_ae6770e.rst) |
+| global-route overflow | 0 | 0 at placement (30 rounds) and after the tree (19 extra rounds); 0 after 16 extra rounds at 59482af | [ae6770e](runs/cts_ae6770e.rst), [59482af](runs/grt_59482af.rst) |
 | utilization | 53% within two points, placed | 53.45% | `make signoff`, 3e9d34e |
 | dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | sign-off bench check, 3e9d34e |
 | enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | sign-off bench check, 3e9d34e |
@@ -39,11 +47,11 @@ the ae6770e build unless a row says otherwise.
 | bus outputs | lag within 1.05 to 5.2 ns at both corners | routed: setup -0.24 to -2.75 ns at the slow corner on every bit, hold +0.31 ns or more at the fast corner | [ae6770e](runs/route_ae6770e.rst) |
 | macro clocks | about 1.0 ns ahead of the register leaves (slow) | after the tree 0.87 to 1.22 ns ahead; routed 0.95 to 2.08 ns against the repaired leaves; slew 0.09 ns | [ae6770e](runs/cts_ae6770e.rst) |
 | hold buffers | under 10% of cell area | 7.11% (6,043 delay cells: 2,926 from the tree step, 3,117 from the repair after routing) | `make signoff`, 3e9d34e |
-| routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations in the flow, antenna check passes, no routed signal wire above Metal5; the sign-off routing check finds 19,668 minimum-area violations (patches dropped by the repair script, mended in the script, not yet rerun) | [ae6770e](runs/route_ae6770e.rst) |
+| routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations in the flow, antenna check passes, no routed signal wire above Metal5; the sign-off routing check's rules pass on the repair of 26ad4dd (the top-layer item stays with the command, see below) | [ae6770e](runs/route_ae6770e.rst) |
 | power | BIST window at typical | power check passes | sign-off power check, 3e9d34e |
 | LVS, DRC, density, IR | clean, 1.6% | LVS passes (27 of 27) on the finished GDS; static IR drop 1.95% on VDD; DRC and density see the record (runs of their own after the whole run was stopped) | [ae6770e](runs/route_ae6770e.rst) |
 
-Closed: the specification, interface and review table (50 entries), both Murphi models, the reference model
+Closed: the specification, interface and review table (51 entries), both Murphi models, the reference model
 and its hash placement test, the RTL at full size, the testbench (eleven runs, all passing on the RTL and
 both netlists), coverage and mutants in CI, the floorplan, scan stitching with its chain check (now also
 for synchronizer pairs) and shift simulation, the own checks (utilization, hold buffers, clock trees,
@@ -51,10 +59,10 @@ four-state run, pad order, signal layers, each failing on its bad input), the cr
 clock offsets after the tree (finding 10).
 
 Open, each with its figure in the run records and in [signoff/pending](signoff/pending): routed setup
-(the repair on the routed database sizes but cannot buffer), the bus output window (finding 9), clock
-slew and port skew in the test modes, shift-mode hold, the IR drop, the minimum-area violations of the
-repaired database, DRC, and a whole sign-off run that completes on this machine and records
-runs/signoff.csv.
+(the repair on the routed database sizes but cannot buffer; the flow at 59482af repairs before detailed
+routing, not yet routed), nets round the ends of rows B and C (entry 51), the bus output window (finding
+9), clock slew and port skew in the test modes, shift-mode hold, the IR drop, DRC, and a whole sign-off
+run that completes on this machine and records runs/signoff.csv.
 
 One pending row is the sign-off command's own: its routing check counts the bond pads' TopMetal2 pins over the
 signal pads as nets above Metal5. `make check-signal-layers` stands in; on the repaired database of ae6770e it
