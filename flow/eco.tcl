@@ -80,6 +80,10 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_DIR)/connect.tcl
 
+# supply grids built before the cut clean-up of the grid stage still hold overlapping TopVia1 arrays
+source $::env(FLOW_DIR)/supply_cuts.tcl
+remove_overlapping_top_cuts
+
 # the database is written before the extraction, which drops the router's minimum-area patches (at
 # ae6770e the sign-off routing check found 19,668 minimum-area violations on Metal2 to Metal4)
 file mkdir [file dirname $::env(ECO_OUTPUT)]

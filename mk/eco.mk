@@ -1,7 +1,7 @@
 # timing repair on the routed database, then the final report and GDS of the repaired database, which
 # is the one that the finish, sign-off and the own checks read
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/barnacle_qm/eco
-ECO_INPUTS = $(FLOW_STAMPS)/final flow/eco.tcl flow/connect.tcl mk/eco.mk
+ECO_INPUTS = $(FLOW_STAMPS)/final flow/eco.tcl flow/connect.tcl flow/supply_cuts.tcl mk/eco.mk
 
 .PHONY: eco
 
