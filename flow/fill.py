@@ -130,8 +130,10 @@ small = fill_cell("fill_activ", [((1, 22), (0.3, 0.5, 2.3, 2.5))])
 fill(fill(free, large, 5.0, 5.9), small, 2.6, 3.0)
 step(f"activ and gatpoly fill in {free.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
 
-# metals: squares at the pitch that brings each layer to about 45%, midway in the density rules' range;
-# smaller squares go into what the large ones leave wherever the layer is still short
+# metals: squares at the pitch that brings each tile of 200 um to about 45%, midway in the density
+# rules' range; smaller squares go into what the large ones leave. The kit's deck also reads every
+# window of 800 um (stepped by 400) against a floor of 25%: one pitch for the whole die, from the die's
+# own shortfall, left the south strip's windows at 24.1 to 25.2% on Metal3 to Metal5 at ae6770e
 squares = {name: [(3.0, 0.8), (1.2, 0.6)] for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]}
 squares["TopMetal1"] = [(8.0, 3.1), (5.0, 3.1)]
 squares["TopMetal2"] = [(8.0, 3.1), (5.0, 3.1)]
@@ -140,15 +142,24 @@ clearance = {name: 0.5 for name in squares}
 clearance["TopMetal1"] = 3.5
 clearance["TopMetal2"] = 3.5
 target = 0.45
+tile_um = 200.0
 die_area = die.area()
 
 
-class Total(db.TileOutputReceiver):
+class PerTile(db.TileOutputReceiver):
     def __init__(self):
-        self.area = 0
+        self.area = {}
 
     def put(self, ix, iy, tile, value, dbu, clip):
-        self.area += value
+        self.area[(ix, iy)] = self.area.get((ix, iy), 0) + value
+
+
+class FreePerTile(db.TileOutputReceiver):
+    def __init__(self):
+        self.region = {}
+
+    def put(self, ix, iy, tile, value, dbu, clip):
+        self.region.setdefault((ix, iy), db.Region()).insert(value)
 
 
 def placed(cell):
@@ -161,14 +172,22 @@ def pitch(size, space, coverage):
 
 
 trans = shapes(26, 0).sized(um(1.0)) + shapes(160, 0)
+columns = math.ceil(die.width() * layout.dbu / tile_um)
+rows = math.ceil(die.height() * layout.dbu / tile_um)
+tile_boxes = {(ix, iy): db.Box(die.left + ix * um(tile_um), die.bottom + iy * um(tile_um),
+                               min(die.right, die.left + (ix + 1) * um(tile_um)),
+                               min(die.top, die.bottom + (iy + 1) * um(tile_um)))
+              for ix in range(columns) for iy in range(rows)}
+fill_cells = {}
 for name, (number, datatype) in metals.items():
     kept = (blocked.get(name, db.Region()).sized(um(1.0)) + seal.sized(um(2.0)) + trans
             + shapes(number, 23) + shapes(number, 24))
-    free, drawn = db.Region(), Total()
+    free, drawn = FreePerTile(), PerTile()
     tiles = db.TilingProcessor()
     tiles.frame = die.to_dtype(layout.dbu)
     tiles.dbu = layout.dbu
-    tiles.tile_size(250.0, 250.0)
+    tiles.tile_size(tile_um, tile_um)
+    tiles.tile_origin(die.left * layout.dbu, die.bottom * layout.dbu)
     tiles.tile_border(6.0, 6.0)
     tiles.threads = arguments.threads
     tiles.input("metal", layout, top.cell_index(), layer(number, datatype))
@@ -182,22 +201,62 @@ for name, (number, datatype) in metals.items():
     tiles.queue("_output(free, (inside & _tile) - (metal + pin + filler).sized(clearance) - kept); "
                 "_output(drawn, (metal + filler).merged.area(_tile.bbox))")
     tiles.execute(f"free {name}")
-    free.merge()
-    density = drawn.area / die_area
-    figures = [f"{name} drawn {100 * density:.1f}%, free {100 * free.area() / die_area:.1f}%",
-               f"free area at {time.time() - started:.0f} s"]
-    left = free
-    for size, space in squares[name]:
-        if density >= target or left.is_empty():
-            break
-        step_um = pitch(size, space, (target - density) * die_area / left.area())
+    total_drawn = sum(drawn.area.values())
+    total_free = sum(region.area() for region in free.region.values())
+    figures = [f"{name} drawn {100 * total_drawn / die_area:.1f}%, free {100 * total_free / die_area:.1f}%"]
+    # tiles that share a pitch are filled together; the small squares' pitch follows from what the
+    # large ones leave short in each group
+    groups = {}
+    for key, box in tile_boxes.items():
+        local = free.region.get(key, db.Region()).merged()
+        local_free = local.area()
+        short = target * box.area() - drawn.area.get(key, 0)
+        if short <= 0 or local_free == 0:
+            continue
+        coverage = short / local_free
+        size, space = squares[name][0]
+        step_um = pitch(size, space, coverage)
+        groups.setdefault(step_um, []).append((key, box, local, short))
+    added = 0
+    for step_um, members in sorted(groups.items()):
+        region = db.Region()
+        for key, box, local, short in members:
+            region += local
+        size, space = squares[name][0]
         margin = (step_um - size) / 2
-        square = (margin, margin, margin + size, margin + size)
-        cell = fill_cell(f"fill_{name.lower()}_{size:g}", [((number, 22), square)])
-        left = fill(left, cell, step_um, step_um)
-        density += placed(cell) * um(size) ** 2 / die_area
-        figures.append(f"{size:g} um squares at {step_um:.2f} um")
-    step(f"{', '.join(figures)}, filled to {100 * density:.1f}%")
+        key_cell = (name, size, step_um)
+        if key_cell not in fill_cells:
+            fill_cells[key_cell] = fill_cell(f"fill_{name.lower()}_{size:g}_{step_um:.2f}".replace(".", "p"),
+                                             [((number, 22), (margin, margin, margin + size, margin + size))])
+        cell = fill_cells[key_cell]
+        before = placed(cell)
+        left = fill(region, cell, step_um, step_um)
+        filled = (placed(cell) - before) * um(size) ** 2
+        added += filled
+        # what the group still lacks goes into the leftover as small squares
+        still = sum(short for _, _, _, short in members) - filled
+        if still <= 0 or left.is_empty():
+            continue
+        size, space = squares[name][1]
+        small_um = pitch(size, space, still / left.area())
+        margin = (small_um - size) / 2
+        key_cell = (name, size, small_um)
+        if key_cell not in fill_cells:
+            fill_cells[key_cell] = fill_cell(f"fill_{name.lower()}_{size:g}_{small_um:.2f}".replace(".", "p"),
+                                             [((number, 22), (margin, margin, margin + size, margin + size))])
+        cell = fill_cells[key_cell]
+        before = placed(cell)
+        fill(left, cell, small_um, small_um)
+        added += (placed(cell) - before) * um(size) ** 2
+    figures.append(f"{len(tile_boxes)} tiles of {tile_um:g} um in {len(groups)} pitches")
+    step(f"{', '.join(figures)}, filled to {100 * (total_drawn + added) / die_area:.1f}%")
+
+# fill cells that no tile took would stand as top cells of their own
+for cell in list(fill_cells.values()):
+    if placed(cell) == 0:
+        layout.delete_cell(cell.cell_index())
+if [cell.name for cell in layout.top_cells()] != [arguments.top]:
+    sys.exit(f"fill: top cells after the fill: {[cell.name for cell in layout.top_cells()]}")
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
