@@ -237,6 +237,8 @@ proc attach_early_sinks {macro_lead output_lag} {
                 }
             }
             lassign [$buffer getLocation] x y
+            # a branch never crosses the macro rows (clock_regions.tcl)
+            if {[clock_region $y] ne [clock_region $pin_y]} continue
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$distance > $reach} continue
             set length [expr {[ord::dbu_to_microns $distance] / 1000.0}]

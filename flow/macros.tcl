@@ -7,7 +7,9 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 
 set channel_q 440.0
 set row_c_gap 60.0
-set pair_gap 2.0
+# the gap between the two macros of a pair, before snapping to 0.48 um: 2.0 left 1.76 um, under the
+# kit's 1.8 um between the macros' n-wells (NW.b1, six items at ae6770e)
+set pair_gap 2.4
 set link_gap_north 40.0
 
 proc memory {pattern master} {

@@ -10,6 +10,8 @@ attach_early_sinks 1.0e-9 0.6e-9
 # nets (13,800 overflowing gcells after five rounds, twice the count without them)
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+source $::env(FLOW_DIR)/reset_trees.tcl
+strengthen_reset_trees
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

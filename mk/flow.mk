@@ -13,7 +13,7 @@ RTL_FILES := $(if $(FLOW_VERILOG),$(FLOW_VERILOG),$(shell python3 -c 'import jso
 FLOW_SETTINGS := flow/config.mk mk/flow.mk
 SYNTH_INPUTS := $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sdc) $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth flow/keep.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
-	flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/connect.tcl $(FLOW_SETTINGS)
+	flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/post_pdn.tcl flow/supply_cuts.tcl flow/connect.tcl $(FLOW_SETTINGS)
 PLACE_INPUTS := $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl flow/output_cells.tcl flow/keepout.tcl flow/place_opt.tcl $(FLOW_SETTINGS)
 REPORT_INPUTS := $(FLOW_STAMPS)/place flow/channel.tcl flow/place_report.tcl flow/mode_report.tcl flow/picture.tcl flow/picture.py
 EARLY_INPUTS := $(FLOW_STAMPS)/place $(wildcard constraints/*.sdc) signoff/barnacle_qm.toml signoff/barnacle_qm.limits.toml
@@ -91,7 +91,7 @@ pinout:
 # clock trees, routing and the final database
 .PHONY: cts grt route final
 
-CTS_INPUTS := $(FLOW_STAMPS)/place flow/connect.tcl flow/pre_cts.tcl flow/macro_clock.tcl flow/post_cts.tcl constraints/flow.sdc constraints/common.sdc $(FLOW_SETTINGS)
+CTS_INPUTS := $(FLOW_STAMPS)/place flow/connect.tcl flow/pre_cts.tcl flow/macro_clock.tcl flow/clock_regions.tcl flow/reset_trees.tcl flow/post_cts.tcl constraints/flow.sdc constraints/common.sdc $(FLOW_SETTINGS)
 GRT_INPUTS := $(FLOW_STAMPS)/cts flow/grt.tcl $(FLOW_SETTINGS)
 ROUTE_INPUTS := $(FLOW_STAMPS)/grt $(FLOW_SETTINGS)
 FINAL_INPUTS := $(FLOW_STAMPS)/route $(FLOW_SETTINGS)
