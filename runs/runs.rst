@@ -28,6 +28,7 @@ cts_0aa65b1                0aa65b1   clock tree  +0.53 flow  0.00        +0.09 f
 cts_ae6770e                ae6770e   clock tree  +0.34 flow  0.00        +0.10 flow    --     --          0 (19 extra rounds)
 route_ae6770e              ae6770e   repaired    -9.93       -154.9      -0.07         0      --          0
 grt_59482af                59482af   global rt   -1.50 flow  -7.45       -0.53 flow    --     --          0 (16 extra rounds)
+signoff_e614824            e614824   sign-off    -9.93       -154.9      -0.07         --     --          --
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 =========================  ========  ==========  ==========  ==========  ============  =====  ==========  ===================================
 
