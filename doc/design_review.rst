@@ -499,3 +499,55 @@ These cases were found in the placement and clock-tree runs of the run table.
        against 356.
      - route guides and sign-off slack
      - open: the routed run of 59482af is not finished
+   * - 52
+     - The tree builder knows nothing of rows B and C. At 59482af its leaf nets ran from channel Q to the
+       south strip and back (a net of 12 sinks spanning 1,406 um, another of 4 sinks from 1,225 to 1,856
+       um), and clock pins saw up to 1.11 ns of slew after global routing, against 0.15 ns in the sign-off
+       clocks check. Before the tree only two clock nets have sinks on both sides of the rows: the clk
+       pad's net (3,010 sinks north, 3,950 south) and the bank-5 gate of the ingress (53 north, 11 south).
+     - serious
+     - Each such net is split before the tree: the driver's side keeps a root buffer of its own at its
+       mouth of the central channel, and the far side's sinks hang on a pair of buffers at the channel's
+       two mouths, fed by repeaters every 400 um (``flow/clock_regions.tcl``, 28a4b59). The memories'
+       early clock taps are taken on the macro's own side only. Row C's memories then took their clock
+       from the south tree, 0.04 to 0.93 ns ahead of the leaves (look3 and look0 the least, c1e7fdd), so
+       a trunk of repeaters from the channel's south mouth, fed ahead of the south root, offers them
+       earlier taps (``flow/macro_clock.tcl``): after the tree every memory is 0.88 to 1.44 ns ahead and
+       the tree's hold buffers fall from 3,638 to 3,319 (tree step of the same placement).
+     - sign-off clocks check (slew) and the tree report of ``scripts/check_clock_trees.tcl``
+     - PENDING52
+   * - 53
+     - The reset trees after each synchronizer's test mux were built by the repair of buf_1 and buf_2
+       cells, eight stages of about 1 ns on the worst path (recovery -1.10 ns in func at the slow corner,
+       ae6770e).
+     - minor
+     - Buffers and inverters downstream of the reset synchronizers' test muxes are sized to x8 after the
+       tree's repair (``flow/reset_trees.tcl``, 28a4b59; 278 cells on the global-routed database of
+       59482af).
+     - sign-off slack check (recovery)
+     - PENDING53
+   * - 54
+     - The DRC deck found 78 TV1.a and TV1.b items in the ae6770e GDS: the supply grid's rail stacks under
+       the TopMetal1 strap at x = 3,400 to 3,410 um put TopVia1 arrays over and beside the larger arrays of
+       the link memory's Metal5 straps.
+     - minor
+     - After the grid stage and again before the final database, TopVia1 arrays of a supply net that
+       overlap a larger one are removed (``flow/supply_cuts.tcl``, e98238e and 28a4b59; 11 arrays).
+     - sign-off drc check
+     - PENDING54
+   * - 55
+     - The two macros of each east pair stood 1.76 um apart, and the deck's NW.b1 wants 1.8 um between
+       their n-wells (6 items, ae6770e).
+     - minor
+     - A pair gap of 2.4 um in ``flow/macros.tcl``, 2.24 um on the placement grid (28a4b59).
+     - sign-off drc check
+     - PENDING55
+   * - 56
+     - One fill pitch over the whole die left the south strip's 800 um windows at 23.6 to 25.2% on Metal1
+       and Metal3 to Metal5 against the deck's 25% (8 windows, ae6770e): the strip has few wires and the
+       pitch was set by the die's mean.
+     - minor
+     - ``flow/fill.py`` sets the pitch of each tile of 200 um from that tile's own shortfall against 45%
+       (2350aa2); on the ae6770e GDS every window then reads 26.6% or more on Metal1 to Metal5.
+     - sign-off drc check (density)
+     - PENDING56

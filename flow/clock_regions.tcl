@@ -37,6 +37,7 @@ proc split_clock_regions {} {
         }
     }
     set split 0
+    set ::clock_region_splits {}
     dict for {name net} $nets {
         set sides [dict create north {} south {}]
         set driven 0
@@ -109,6 +110,7 @@ proc split_clock_regions {} {
         foreach term [dict get $sides $far] {
             $term connect $far_net
         }
+        lappend ::clock_region_splits [list $name $far $across_net $far_buffer]
         utl::info FLW 90 "clock net $name: [llength [dict get $sides $near]] loads $near of the rows on the driver's\
             side, [llength [dict get $sides $far]] $far through the central channel, $repeaters repeaters to the mouth"
         incr split

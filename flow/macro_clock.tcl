@@ -201,6 +201,62 @@ proc attach_early_sinks {macro_lead output_lag} {
         set arrival [expr {$root_arrival + 0.15e-9 + 0.45e-9 * $stage * [ord::dbu_to_microns $step] / 1000.0}]
         lappend trunk [list $repeater $net $arrival]
     }
+    # the memories across the macro rows from the clock pad take their clock after the central channel,
+    # and the far side's tree root arrives there too late for them (look0 and look3 at 3.31 and 3.46 ns
+    # against a target of 2.50 ns at c1e7fdd); a trunk of its own from the channel's far mouth, fed from
+    # the net that crosses the channel ahead of the far side's root buffer, runs west and east along the
+    # far mouth's row and offers them earlier taps, counted as the trunk above
+    set far_trunks {}
+    foreach split $::clock_region_splits {
+        lassign $split split_name far across_net far_buffer
+        if {$split_name ne [$root_net getName]} continue
+        lassign [$far_buffer getLocation] mouth_x mouth_y
+        set mouth_arrival [pin_arrival "[$far_buffer getName]/A"]
+        if {$mouth_arrival eq ""} continue
+        set west_x $mouth_x
+        set east_x $mouth_x
+        foreach entry $::early_sinks {
+            lassign $entry kind instance terminal
+            if {$kind ne "macro"} continue
+            set box [[$instance findITerm $terminal] getBBox]
+            if {[clock_region [expr {([$box yMin] + [$box yMax]) / 2}]] ne $far} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set west_x [expr {min($west_x, $x)}]
+            set east_x [expr {max($east_x, $x)}]
+        }
+        set head [odb::dbInst_create $block $buffer_master "trunk_far_clock_buffer_0"]
+        $head setLocation $mouth_x $mouth_y
+        $head setPlacementStatus PLACED
+        [$head findITerm A] connect $across_net
+        set head_net [odb::dbNet_create $block "trunk_far_clock_0"]
+        $head_net setSigType CLOCK
+        [$head findITerm X] connect $head_net
+        set head_arrival [expr {$mouth_arrival + 0.15e-9}]
+        lappend trunk [list $head $head_net $head_arrival]
+        foreach side {west east} end_x [list $west_x $east_x] {
+            set span [expr {abs($end_x - $mouth_x)}]
+            set chain {}
+            if {$span > 0} {
+                set stages [expr {max(1, int(ceil([ord::dbu_to_microns $span] / 1000.0)))}]
+                set step [expr {($end_x - $mouth_x) / $stages}]
+                set net $head_net
+                for {set stage 1} {$stage <= $stages} {incr stage} {
+                    set repeater [odb::dbInst_create $block $buffer_master "trunk_far_clock_buffer_${side}_$stage"]
+                    $repeater setLocation [expr {round($mouth_x + $stage * $step)}] $mouth_y
+                    $repeater setPlacementStatus PLACED
+                    [$repeater findITerm A] connect $net
+                    set net [odb::dbNet_create $block "trunk_far_clock_${side}_$stage"]
+                    $net setSigType CLOCK
+                    [$repeater findITerm X] connect $net
+                    set arrival [expr {$head_arrival + 0.45e-9 * $stage * [ord::dbu_to_microns [expr {abs($step)}]] / 1000.0}]
+                    lappend chain [list $repeater $net $arrival]
+                    lappend trunk [list $repeater $net $arrival]
+                }
+            }
+            lappend far_trunks $chain
+        }
+        lappend far_trunks [list [list $head $head_net $head_arrival]]
+    }
     foreach instance [lsort -unique [lmap entry $::early_sinks {lindex $entry 1}]] {
         set pins [lmap entry $::early_sinks {expr {[lindex $entry 1] eq $instance ? [lindex $entry 2] : [continue]}}]
         set kind [lindex [lsearch -exact -inline -index 1 $::early_sinks $instance] 0]
@@ -286,6 +342,22 @@ proc attach_early_sinks {macro_lead output_lag} {
         }
         utl::info FLW 62 "[$instance getName] ($kind) clocked from [$buffer getName] at [format %.3f [expr {$arrival * 1e9}]] ns"
     }
+    set trunk [lmap stage $trunk {expr {[string match trunk_clock_* [[lindex $stage 0] getName]] ? $stage : [continue]}}]
+    set far_kept 0
+    set far_made 0
+    foreach chain $far_trunks {
+        incr far_made [llength $chain]
+        foreach stage [lreverse $chain] {
+            lassign $stage repeater net arrival
+            if {[llength [$net getITerms]] > 1} {
+                incr far_kept
+                continue
+            }
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $net
+        }
+    }
+    utl::info FLW 67 "$far_kept of $far_made far-side trunk repeaters kept"
     foreach stage [lreverse $trunk] {
         lassign $stage repeater net arrival
         if {[llength [$net getITerms]] > 1} break
