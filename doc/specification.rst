@@ -357,9 +357,9 @@ vertical routing on Metal2 and Metal4 cannot cross them.
        over their pads, BIST sequencer in the centre, TAP and boundary register along the pad ring
 
 Rows B and C are each placed as two pairs flush with the east and west core edges, so that one aligned central
-channel of 143.4 um carries every net that crosses them. At the 0.48 um track pitch of Metal2 and Metal4 the
-channel holds 298 vertical tracks per layer, 596 in all, and 588 beside the supply vias, for about 430 crossing
-nets: one 64-bit receive word bus, lookup requests
+channel of about 143 um (142.9 um with the macros of a pair 2.24 um apart) carries every net that crosses them.
+At the 0.48 um track pitch of Metal2 and Metal4 the channel holds about 298 vertical tracks per layer, and 586
+beside the supply vias, for about 430 crossing nets: one 64-bit receive word bus, lookup requests
 and results, byte streams from the serializers to the bus output registers, the management port to the lookup
 tables, BIST, scan, resets and the clock trunks. The floorplan script counts these nets. Placement blockages keep
 cells out of the channel except for its repeaters. The placement of macros, pads and pins is described in

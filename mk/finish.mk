@@ -24,15 +24,24 @@ finish: eco
 
 # the whole sign-off: the command on the finished layout, which records its figures in runs/signoff.csv,
 # then the project's own checks of the final database and netlist; every check runs, and the target fails
-# if any of them fails
+# if any of them fails.
+# The command runs every check in two parts, one after the other: on a machine of 48 GB a single run was
+# stopped twice by the out-of-memory killer (about 27 GB in the command's own process once its
+# timing checks have run, with the DRC deck's 14 to 16 GB beside it). The first part holds every check but
+# the decks and records the figures; the second, after the own checks, holds drc and lvs (about two hours).
+# Each part writes its own folder.
 FINAL_DATABASE = $(ECO_RESULTS)/6_final.odb
 FINAL_CHAINS = $(FLOW_WORK)/scan_chains_final.txt
+SIGNOFF_CORES := 6
+SIGNOFF_DECKS := drc,lvs
+SIGNOFF_REST := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
 
 .PHONY: signoff
 
 signoff: finish
 	@status=0; \
-	signoff run signoff/barnacle_qm.toml --record || status=1; \
+	signoff run signoff/barnacle_qm.toml --record -j $(SIGNOFF_CORES) --only $(SIGNOFF_REST) \
+		--out build/signoff/barnacle_qm_checks || status=1; \
 	$(MAKE) --no-print-directory check-utilization || status=1; \
 	$(MAKE) --no-print-directory check-hold-buffers check-clock-trees CHECK_TREE_DATABASE=$(FINAL_DATABASE) || status=1; \
 	$(MAKE) --no-print-directory check-xcheck-final check-signal-layers check-signal-layers-bad || status=1; \
@@ -42,4 +51,6 @@ signoff: finish
 		$(ORFS) CORNERS=$$corner BUS_DATABASE=$(FINAL_DATABASE) BUS_SPEF=$(ECO_RESULTS)/6_final.spef \
 			run RUN_SCRIPT=$(CURDIR)/scripts/bus_timing.tcl RUN_LOG_NAME_STEM=bus_timing_$$corner || status=1; \
 	done; \
+	signoff run signoff/barnacle_qm.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_DECKS) \
+		--out build/signoff/barnacle_qm_decks || status=1; \
 	exit $$status

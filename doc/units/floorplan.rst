@@ -84,8 +84,10 @@ parallel to the Metal5 straps.
 
 The descriptor and reassembly memories form the east pair of row B, next to the link memory, so
 the queue manager's three single-port memories lie within about 300 um of each other. Payload
-banks 4 and 5 form the west pair. The pairs of row B and row C are 1.8 to 2.2 um apart inside a
-pair, and their centre gap is 143.4 um.
+banks 4 and 5 form the west pair. The two macros of each pair stand 2.24 um apart (``pair_gap`` of
+2.4 um, snapped to the placement grid): the n-well rule NW.b1 of the DRC deck wants 1.8 um between
+the macros' wells, and the east pairs at 1.76 um broke it at ae6770e. The centre gap is 142.88 um
+(x = 1931.20 to 2074.08 um, floorplan of c1e7fdd).
 
 Macros are found by their master and by the instance names ``*u_mem_<name>.u_macro`` in
 ``flow/macros.tcl``, which places them with ``place_macro -exact`` and fixes them. The flow's macro
@@ -101,12 +103,17 @@ north of row B and south of row C, and compares the count with the upright track
 channel (Metal2 and Metal4 at a pitch of 0.48 um) less the columns taken by supply vias. The count
 is written to ``3_place_floorplan.rpt`` at every placement.
 
-=========================================  =======
-channel width                              143.4 um
-Metal2 and Metal4 tracks, no supply vias   596
-tracks left beside the supply vias         588
-crossing nets, placement of the RTL        445
-=========================================  =======
+The first figures are those of the first placement of the RTL, with pairs 1.8 to 2.2 um apart; the
+second are those of the placement at c1e7fdd, with the pair gap of 2.4 um.
+
+=========================================  ============  =============
+figure                                     first         c1e7fdd
+=========================================  ============  =============
+channel width                              143.4 um      142.9 um
+Metal2 and Metal4 tracks, no supply vias   596           not printed
+tracks left beside the supply vias         588           586
+crossing nets at placement                 445           416
+=========================================  ============  =============
 
 Keep-outs
 ---------
