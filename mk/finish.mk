@@ -28,8 +28,8 @@ finish: eco
 # The command runs every check in two parts, one after the other: on a machine of 48 GB a single run was
 # stopped twice by the out-of-memory killer (about 27 GB in the command's own process once its
 # timing checks have run, with the DRC deck's 14 to 16 GB beside it). The first part holds every check but
-# the decks and records the figures; the second, after the own checks, holds drc and lvs (about two hours).
-# Each part writes its own folder.
+# the decks and records the figures; the second holds drc and lvs (about two hours) and runs while the own
+# checks run beside it (a few GB). Each part writes its own folder.
 FINAL_DATABASE = $(ECO_RESULTS)/6_final.odb
 FINAL_CHAINS = $(FLOW_WORK)/scan_chains_final.txt
 SIGNOFF_CORES := 6
@@ -42,6 +42,9 @@ signoff: finish
 	@status=0; \
 	signoff run signoff/barnacle_qm.toml --record -j $(SIGNOFF_CORES) --only $(SIGNOFF_REST) \
 		--out build/signoff/barnacle_qm_checks || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/barnacle_qm.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_DECKS) \
+		--out build/signoff/barnacle_qm_decks > build/signoff/barnacle_qm_decks.log 2>&1 & decks=$$!; \
 	$(MAKE) --no-print-directory check-utilization || status=1; \
 	$(MAKE) --no-print-directory check-hold-buffers check-clock-trees CHECK_TREE_DATABASE=$(FINAL_DATABASE) || status=1; \
 	$(MAKE) --no-print-directory check-xcheck-final check-signal-layers check-signal-layers-bad || status=1; \
@@ -51,6 +54,6 @@ signoff: finish
 		$(ORFS) CORNERS=$$corner BUS_DATABASE=$(FINAL_DATABASE) BUS_SPEF=$(ECO_RESULTS)/6_final.spef \
 			run RUN_SCRIPT=$(CURDIR)/scripts/bus_timing.tcl RUN_LOG_NAME_STEM=bus_timing_$$corner || status=1; \
 	done; \
-	signoff run signoff/barnacle_qm.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_DECKS) \
-		--out build/signoff/barnacle_qm_decks || status=1; \
+	wait $$decks || status=1; \
+	cat build/signoff/barnacle_qm_decks.log; \
 	exit $$status
