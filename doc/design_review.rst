@@ -475,7 +475,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        -1.50 ns, a reset recovery path, instead of the routed -11.99 ns. Detailed routing and sign-off of
        that run were not reached.
      - sign-off slack and electrical checks
-     - open
+     - open: routed setup -2.73 ns on 90 endpoints at the slow corner (build of 8638626, sign-off at
+       f9474ae), against -9.93 ns on 140 at ae6770e; the worst paths run through buffers of the repair on
+       the routed database (entry 58)
    * - 50
      - The plan sized the bus output delay from the pads alone. On the layout the delay cells grow from
        1.34 to 3.29 ns between the corners, the output registers' tree branch grows about twice as much as
@@ -485,7 +487,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - serious
      - None yet: output registers clocked from the forwarded clock's repeaters is the next change to try.
      - ``scripts/bus_timing.tcl`` and sign-off slack (output setup and hold)
-     - open
+     - open: at 8638626 output hold passes at every corner (+0.34 ns fast), output setup misses by 3.00 ns
+       at the slow corner on 23 of 25 bits (sign-off at f9474ae)
    * - 51
      - Rows B and C block the upright layers over 0.8 mm of the core's height, so every net between
        channel Q and the south strip crosses in the central channel or round the rows' ends. At ae6770e
@@ -498,7 +501,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        run send 118 nets round the ends (the routed ae6770e layout sent 179), with 408 crossing nets
        against 356.
      - route guides and sign-off slack
-     - open: the routed run of 59482af is not finished
+     - routed at 8638626 with 0 global-route overflow and 0 router violations; setup -2.73 ns against -9.93
+       ns (sign-off at f9474ae); the nets round the rows' ends were not counted on that build
    * - 52
      - The tree builder knows nothing of rows B and C. At 59482af its leaf nets ran from channel Q to the
        south strip and back (a net of 12 sinks spanning 1,406 um, another of 4 sinks from 1,225 to 1,856
@@ -515,7 +519,11 @@ These cases were found in the placement and clock-tree runs of the run table.
        earlier taps (``flow/macro_clock.tcl``): after the tree every memory is 0.88 to 1.44 ns ahead and
        the tree's hold buffers fall from 3,638 to 3,319 (tree step of the same placement).
      - sign-off clocks check (slew) and the tree report of ``scripts/check_clock_trees.tcl``
-     - PENDING52
+     - open: at 8638626 clock slew is 162 ps at typical on 6 of 11,676 pins (1,107 ps on 70 at ae6770e),
+       all on the bus output registers' branch, and port skew passes in every mode (sign-off at f9474ae);
+       after routing the register leaves average 3.17 ns, not the 3.50 ns estimated at the tree, so the
+       memories stand 0.96 to 1.81 ns ahead at the slow corner and 14 of 26 clock pins miss the own
+       check's 1.0 +/- 0.1 ns
    * - 53
      - The reset trees after each synchronizer's test mux were built by the repair of buf_1 and buf_2
        cells, eight stages of about 1 ns on the worst path (recovery -1.10 ns in func at the slow corner,
@@ -525,7 +533,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        tree's repair (``flow/reset_trees.tcl``, 28a4b59; 278 cells on the global-routed database of
        59482af).
      - sign-off slack check (recovery)
-     - PENDING53
+     - fixed at 28a4b59: recovery +4.65 ns in func at the slow corner (build of 8638626, sign-off at
+       f9474ae)
    * - 54
      - The DRC deck found 78 TV1.a and TV1.b items in the ae6770e GDS: the supply grid's rail stacks under
        the TopMetal1 strap at x = 3,400 to 3,410 um put TopVia1 arrays over and beside the larger arrays of
@@ -534,14 +543,14 @@ These cases were found in the placement and clock-tree runs of the run table.
      - After the grid stage and again before the final database, TopVia1 arrays of a supply net that
        overlap a larger one are removed (``flow/supply_cuts.tcl``, e98238e and 28a4b59; 11 arrays).
      - sign-off drc check
-     - PENDING54
+     - planned: the deck part of the sign-off of 8638626
    * - 55
      - The two macros of each east pair stood 1.76 um apart, and the deck's NW.b1 wants 1.8 um between
        their n-wells (6 items, ae6770e).
      - minor
      - A pair gap of 2.4 um in ``flow/macros.tcl``, 2.24 um on the placement grid (28a4b59).
      - sign-off drc check
-     - PENDING55
+     - planned: the deck part of the sign-off of 8638626
    * - 56
      - One fill pitch over the whole die left the south strip's 800 um windows at 23.6 to 25.2% on Metal1
        and Metal3 to Metal5 against the deck's 25% (8 windows, ae6770e): the strip has few wires and the
@@ -550,4 +559,27 @@ These cases were found in the placement and clock-tree runs of the run table.
      - ``flow/fill.py`` sets the pitch of each tile of 200 um from that tile's own shortfall against 45%
        (2350aa2); on the ae6770e GDS every window then reads 26.6% or more on Metal1 to Metal5.
      - sign-off drc check (density)
-     - PENDING56
+     - planned: the deck part of the sign-off of 8638626
+   * - 57
+     - In shift and capture the scan-in pads (rx_data) and scan_en have a tester budget of 0 ns minimum
+       input delay, and the first register of each chain is clocked 3 to 4 ns after the clk pin: hold
+       misses by 2.67 ns at the slow corner and 1.30 ns at the fast one (rx_data[4] to u_mem_look0
+       wdata_q[23]/SCD, 118 to 342 endpoints, build of 8638626). The flow repairs hold under func mode's
+       constraints, where these pads are line inputs against rx_clk and their paths to clk registers are
+       crossings with no hold check.
+     - serious
+     - None yet: hold repair with the shift constraints after the func repair, or delay cells after the
+       scan-in pads, is the next change to try.
+     - sign-off slack check (hold in shift and capture)
+     - open
+   * - 58
+     - The repair on the routed database reads the routed SPEF and estimates nothing, so the nets that its
+       repair_design makes carry no wire parasitics while it sizes their drivers (``flow/eco.tcl``). At
+       8638626 it put sg13g2_buf_1 buffers on nets of 632 and 823 fF: the worst setup path (-2.73 ns)
+       runs through one of them, and the slow corner's slew and capacitance items are its buffers.
+       Before the repair the routed design read -1.69 ns in the flow's view, after it -1.78 ns.
+     - serious
+     - None yet: estimating global-route parasitics after the incremental global route, before the repair,
+       is the next change to try.
+     - sign-off slack and electrical checks
+     - open

@@ -29,6 +29,7 @@ cts_ae6770e                ae6770e   clock tree  +0.34 flow  0.00        +0.10 f
 route_ae6770e              ae6770e   repaired    -9.93       -154.9      -0.07         0      --          0
 grt_59482af                59482af   global rt   -1.50 flow  -7.45       -0.53 flow    --     --          0 (16 extra rounds)
 signoff_e614824            e614824   sign-off    -9.93       -154.9      -0.07         --     --          --
+signoff_f9474ae            f9474ae   sign-off    -2.73       -149.4      +0.087        --     --          0
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 =========================  ========  ==========  ==========  ==========  ============  =====  ==========  ===================================
 
@@ -38,4 +39,5 @@ clocks mix corners; sign-off times one corner a session. Placement WNS from plac
 registers and macros; the bus outputs against ideal forwarded clocks are left to the tree. The DRC column of
 route_915563e and route_ae6770e is the router's count; the kit's deck is in the records. route_ae6770e gives sign-off's
 figures, one corner a session, after the repair on the routed database. place_e6a73fb and place_a41f9b2 have the
-scan chains stitched; place_a41f9b2 is the CI run on a clean clone.
+scan chains stitched; place_a41f9b2 is the CI run on a clean clone. signoff_f9474ae is the build of 8638626 (flow
+inputs unchanged at f9474ae) with sign-off's figures in func; its overflow is that of global routing.
