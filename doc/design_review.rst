@@ -520,7 +520,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        the tree's hold buffers fall from 3,638 to 3,319 (tree step of the same placement).
      - sign-off clocks check (slew) and the tree report of ``scripts/check_clock_trees.tcl``
      - open: at 8638626 clock slew is 162 ps at typical on 6 of 11,676 pins (1,107 ps on 70 at ae6770e),
-       all on the bus output registers' branch, and port skew passes in every mode (sign-off at f9474ae);
+       the worst at a bus output register (u_cell_tx.cb_data[6]), and port skew passes in every mode (sign-off at f9474ae);
        after routing the register leaves average 3.17 ns, not the 3.50 ns estimated at the tree, so the
        memories stand 0.96 to 1.81 ns ahead at the slow corner and 14 of 26 clock pins miss the own
        check's 1.0 +/- 0.1 ns
@@ -577,7 +577,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        repair_design makes carry no wire parasitics while it sizes their drivers (``flow/eco.tcl``). At
        8638626 it put sg13g2_buf_1 buffers on nets of 632 and 823 fF: the worst setup path (-2.73 ns)
        runs through one of them, and the slow corner's slew and capacitance items are its buffers.
-       Before the repair the routed design read -1.69 ns in the flow's view, after it -1.78 ns.
+       Before the repair the routed design read -1.69 ns in the flow's view, after it -1.78 ns. The
+       stage's own report after its extraction read +0.04 ns on the same layout, so its timing view is not
+       that of the repaired layout (the SPEF read at the start may still stand in it; not checked).
      - serious
      - None yet: estimating global-route parasitics after the incremental global route, before the repair,
        is the next change to try.

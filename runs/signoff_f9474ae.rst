@@ -66,7 +66,9 @@ and after extraction of the repaired layout: worst slack -1.78 ns, tns -76.86 ns
 design worse: ``flow/eco.tcl`` reads the routed SPEF and estimates nothing, so the nets its repair_design
 makes have no wire parasitics when their drivers are chosen. ``fanout20195`` (sg13g2_buf_1, on 632 fF after
 routing) and ``wire20156`` (823 fF) are its cells; neither is in the netlist before the repair (review
-entry 58).
+entry 58). The stage's own report after its extraction (``after the repair`` in ``6_eco.log``) read +0.04
+ns where the final report of the same database reads -1.78 ns, which suggests that the SPEF read at the
+start of the stage still stands in its timing view; that was not checked further.
 
 The command, every check but the decks
 --------------------------------------

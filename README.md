@@ -59,7 +59,7 @@ port skew, reset recovery, and a whole sign-off of a routed, filled GDS recorded
 Open, each with its figure in the record and in [signoff/pending](signoff/pending): routed setup and the
 slow-corner slew and capacitance items (review entries 49 and 58: the repair on the routed database sizes
 its new nets without parasitics), bus output setup at the slow corner (entry 50), scan-in hold in shift and
-capture and a jtag hold path (entry 57), clock slew on the bus output registers' branch and the memory clock
+capture and a jtag hold path (entry 57), clock slew on 6 clock pins (the worst a bus output register) and the memory clock
 offsets after routing (entry 52), the VDD drop, and DRC, LVS and density of this build, whose deck part had not ended.
 
 One pending row is the sign-off command's own: its routing check counts the bond pads' TopMetal2 pins over the
