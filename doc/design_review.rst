@@ -566,7 +566,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        misses by 2.67 ns at the slow corner and 1.30 ns at the fast one (rx_data[4] to u_mem_look0
        wdata_q[23]/SCD, 118 to 342 endpoints, build of 8638626). The flow repairs hold under func mode's
        constraints, where these pads are line inputs against rx_clk and their paths to clk registers are
-       crossings with no hold check.
+       crossings with no hold check. The jtag mode's boundary capture of rx_parity and nine more inputs
+       misses hold by 0.65 ns at the slow corner for the same reason: under func's constraints those paths
+       end at tck registers and carry no hold check.
      - serious
      - None yet: hold repair with the shift constraints after the func repair, or delay cells after the
        scan-in pads, is the next change to try.
@@ -581,7 +583,10 @@ These cases were found in the placement and clock-tree runs of the run table.
        stage's own report after its extraction read +0.04 ns on the same layout, so its timing view is not
        that of the repaired layout (the SPEF read at the start may still stand in it; not checked).
      - serious
-     - None yet: estimating global-route parasitics after the incremental global route, before the repair,
-       is the next change to try.
+     - None yet. Tried on a copy of the routed database of 8638626: setting the estimator's source to global
+       routing after the incremental global route, so that only the nets the repair touches would be
+       estimated, stops the repair at its first net (RSZ-0074: no tree from the global routes, which the
+       detailed routing left with one pin of two); the change was not kept. Sizing the drivers of the new
+       nets from the extracted layout in a second pass is the next change to try.
      - sign-off slack and electrical checks
      - open
