@@ -543,14 +543,15 @@ These cases were found in the placement and clock-tree runs of the run table.
      - After the grid stage and again before the final database, TopVia1 arrays of a supply net that
        overlap a larger one are removed (``flow/supply_cuts.tcl``, e98238e and 28a4b59; 11 arrays).
      - sign-off drc check
-     - planned: the deck part of the sign-off of 8638626
+     - planned: the kit's main deck in the sign-off of 8638626 had not ended
    * - 55
      - The two macros of each east pair stood 1.76 um apart, and the deck's NW.b1 wants 1.8 um between
        their n-wells (6 items, ae6770e).
      - minor
      - A pair gap of 2.4 um in ``flow/macros.tcl``, 2.24 um on the placement grid (28a4b59).
      - sign-off drc check
-     - planned: the deck part of the sign-off of 8638626
+     - fixed at 28a4b59: the well deck reads 0 items on the GDS of 8638626 (deck part of the sign-off at
+       f9474ae)
    * - 56
      - One fill pitch over the whole die left the south strip's 800 um windows at 23.6 to 25.2% on Metal1
        and Metal3 to Metal5 against the deck's 25% (8 windows, ae6770e): the strip has few wires and the
@@ -559,7 +560,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - ``flow/fill.py`` sets the pitch of each tile of 200 um from that tile's own shortfall against 45%
        (2350aa2); on the ae6770e GDS every window then reads 26.6% or more on Metal1 to Metal5.
      - sign-off drc check (density)
-     - planned: the deck part of the sign-off of 8638626
+     - fixed at 2350aa2: the density deck reads 0 items on the GDS of 8638626 (deck part of the sign-off
+       at f9474ae)
    * - 57
      - In shift and capture the scan-in pads (rx_data) and scan_en have a tester budget of 0 ns minimum
        input delay, and the first register of each chain is clocked 3 to 4 ns after the clk pin: hold

@@ -160,8 +160,17 @@ Review findings 9, 10 and 11 on the routed design
 Decks
 -----
 
-The deck part (``--only drc,lvs``, 6 cores, started at the end of the first part, beside the own checks)
-had not ended when this record was written; it has no verdict here.
+The deck part (``--only drc,lvs``, 6 cores) started at the end of the first part and ran beside the own
+checks. Its LVS verdict::
+
+    PASS  lvs          27 of 27 items passed, 2297 s
+        note: black boxes, not checked inside: the three SRAM macros, bond pads, corner, pad fillers and the
+        signal and supply pads (the kit's)
+
+The drc check had not ended when this record was written. Read from the report databases that its decks
+had written by then (``drc/*.lyrdb``): density 0 items (the kit's density deck, 1,861 s), wells 0, front
+end 0, extra1 0, extra2 0. The kit's main deck (``tiled.drc``) and the extra decks 0, 4 and 5 were
+still running.
 
 What was not done
 -----------------
