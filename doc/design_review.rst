@@ -543,7 +543,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - After the grid stage and again before the final database, TopVia1 arrays of a supply net that
        overlap a larger one are removed (``flow/supply_cuts.tcl``, e98238e and 28a4b59; 11 arrays).
      - sign-off drc check
-     - planned: the kit's main deck in the sign-off of 8638626 had not ended
+     - fixed at e98238e and 28a4b59: the kit's main deck reads no TopVia1 item on the GDS of 8638626 (deck
+       part of the sign-off at f9474ae)
    * - 55
      - The two macros of each east pair stood 1.76 um apart, and the deck's NW.b1 wants 1.8 um between
        their n-wells (6 items, ae6770e).

@@ -169,8 +169,10 @@ checks. Its LVS verdict::
 
 The drc check had not ended when this record was written. Read from the report databases that its decks
 had written by then (``drc/*.lyrdb``): density 0 items (the kit's density deck, 1,861 s), wells 0, front
-end 0, extra1 0, extra2 0. The kit's main deck (``tiled.drc``) and the extra decks 0, 4 and 5 were
-still running.
+end 0, extra1 0, extra2 0, extra3 0, extra5 (minimum area) 0; the kit's main deck (``tiled.drc``, run on
+tiles) 875 items, all Pad.fR beside the pads (Metal2 505, TopMetal2 98, Metal3, Metal4, Metal5 and TopMetal1
+68 each), which the command notes and does not count. The 78 TopVia1 items and the Metal2 and Metal3
+notches of ae6770e are gone. Extra decks 0 and 4 were still running.
 
 What was not done
 -----------------

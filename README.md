@@ -21,9 +21,10 @@ The latest full pass is the build of 8638626: synthesis to a routed, repaired, f
 then `make signoff` at f9474ae, which ran the sign-off command in two parts (every check but the decks with
 `--record`, then DRC and LVS) and the project's own checks. runs/signoff.csv holds its figures; the record
 is [runs/signoff_f9474ae.rst](runs/signoff_f9474ae.rst). Of the command's checks outside the decks, 22
-pass and five are open: slack, electrical, clocks, ir and the command's own routing row. Of its deck part, LVS passes (27 of 27) and the kit's density, well and front-end decks read no item;
-the kit's main deck and three of the command's extra decks were still running when this status was
-written, so the drc check has no verdict on this build yet.
+pass and five are open: slack, electrical, clocks, ir and the command's own routing row. Of its deck part, LVS passes (27 of 27); the kit's main deck reads only the 875 Pad.fR items beside the
+pads, which the command notes and does not count, and the density, well, front-end and four extra decks
+read no item. Two extra decks were still running when this status was written, so the drc check has no
+verdict on this build yet.
 
 Figures name their run. Bench figures are the sign-off command's at f9474ae, layout figures those of the
 build of 8638626 unless a row says otherwise.
@@ -48,7 +49,7 @@ build of 8638626 unless a row says otherwise.
 | routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations, antenna check passes, no routed signal wire above Metal5 (the top-layer item stays with the command, see below) | [f9474ae](runs/signoff_f9474ae.rst) |
 | power | BIST window at typical | 166.1 mW, power check passes | sign-off power check, f9474ae |
 | IR drop | 1.6% | VDD 1.62%, VSS 1.10% | sign-off ir check, f9474ae |
-| LVS, DRC, density | clean | LVS 27 of 27; density, well and front-end decks 0 items (8 windows and 6 NW.b1 items at ae6770e); kit's main deck still running, no drc verdict yet | [f9474ae](runs/signoff_f9474ae.rst) |
+| LVS, DRC, density | clean | LVS 27 of 27; main deck only the 875 Pad.fR items the command does not count (78 TopVia1 and 7 notch items at ae6770e gone); density, well, front-end decks 0 items (8 windows, 6 NW.b1 at ae6770e); two extra decks still running, no drc verdict yet | [f9474ae](runs/signoff_f9474ae.rst) |
 
 Closed: the specification, interface and review table (58 entries), both Murphi models, the reference model
 and its hash placement test, the RTL at full size, the testbench (eleven runs, all passing on the RTL and
@@ -61,7 +62,7 @@ Open, each with its figure in the record and in [signoff/pending](signoff/pendin
 slow-corner slew and capacitance items (review entries 49 and 58: the repair on the routed database sizes
 its new nets without parasitics), bus output setup at the slow corner (entry 50), scan-in hold in shift and
 capture and a jtag hold path (entry 57), clock slew on 6 clock pins (the worst a bus output register) and the memory clock
-offsets after routing (entry 52), the VDD drop, and the drc verdict of this build (kit's main deck still running).
+offsets after routing (entry 52), the VDD drop, and the drc verdict of this build (two extra decks still running).
 
 One pending row is the sign-off command's own: its routing check counts the bond pads' TopMetal2 pins over the
 signal pads as nets above Metal5; it was tried again at f9474ae and is unchanged. `make check-signal-layers`
