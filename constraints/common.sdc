@@ -21,9 +21,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# board
+# board; the tdo pad is tristate, and its tables end at 10 pF with its own 0.25 pF pin counted, so the
+# next device's tdi and the trace to it are taken as 9.5 pF (Interface, section Ports)
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+set_load 9.5 [get_ports tdo]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -79,8 +81,19 @@ set_input_delay -clock rx_clk -min 1.0 $line_inputs
 # crossing to one core period and leave out hold, since the clocks are asynchronous
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rx_clk]
-set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk]
+if {![info exists crossing_hold]} {
+    # the flow's own view (flow.sdc) sets crossing_hold and keeps hold on these paths, since shift and
+    # capture clock both trees in phase and time them as synchronous paths (review entry 60)
+    set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk]
+    # as above, the other direction
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk]
+}
+
+# the line inputs reach clk registers only at the scan chain ends' D (u_scan_end_*), whose one reader,
+# the scan-out mux, test_mode closes in these modes; that path keeps a bound of two core periods in
+# place of the fifo's one, since capture mode asks for hold delay on it (0 ns after clk, whose leaves lie
+# 3.5 ns down the tree), more than the fifo's bound leaves after the line's 5.5 ns (review entry 57)
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks rx_clk] -through $line_inputs -to [get_clocks clk]
 
 # frame and cell buses against their forwarded clocks
 set_output_delay -clock fb_clk -max 4.5 $frame_outputs

@@ -1,6 +1,8 @@
 set mode func
 set clk_period 10.0
 set rx_clk_period 12.86
+# hold stays on the rx_clk and clk crossings, which shift and capture time as synchronous paths
+set crossing_hold 1
 source [file join [file dirname [info script]] common.sdc]
 
 # the flow leaves test_mode and scan_en free, so that the shift paths get hold repair; the sign-off

@@ -11,7 +11,10 @@ set_case_analysis 0 [get_ports scan_en]
 set boundary_inputs [get_ports {rx_data[*] rx_valid rx_parity}]
 set_input_delay -clock tck -max 40.0 -add_delay $boundary_inputs
 set_input_delay -clock tck -min 0.0 -add_delay $boundary_inputs
+# the boundary outputs change on tck's falling edge (Update-DR), and no device reads them before the
+# rising edge in Capture-DR two and a half periods later; their 40 ns board budget is taken before the
+# next falling edge, as tdo's is before the next rising edge, at which it is read
 set boundary_outputs [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid cb_data[*] cb_soc cb_valid cb_parity lcd_alarm}]
-set_output_delay -clock tck -max 40.0 -add_delay $boundary_outputs
-set_output_delay -clock tck -min 0.0 -add_delay $boundary_outputs
+set_output_delay -clock tck -clock_fall -max 40.0 -add_delay $boundary_outputs
+set_output_delay -clock tck -clock_fall -min 0.0 -add_delay $boundary_outputs
 

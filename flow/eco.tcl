@@ -30,7 +30,9 @@ foreach instance [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 20 -cap_margin 20
+# the repair sizes its buffers on estimated wires, which the extraction of the 5f5acf5 layout read up to
+# 44% heavier (wire19247, 432 fF against 300 after three rounds at a margin of 20%)
+repair_design -slew_margin 40 -cap_margin 40
 repair_timing_helper -setup
 repair_timing_helper -hold
 

@@ -2,7 +2,7 @@
 # is the one that the finish, sign-off and the own checks read
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/barnacle_qm/eco
 # rounds of repair, each on the extraction of the one before (flow/eco.tcl)
-ECO_ROUNDS := 3
+ECO_ROUNDS := 2
 ECO_INPUTS = $(FLOW_STAMPS)/final flow/eco.tcl flow/connect.tcl flow/supply_cuts.tcl mk/eco.mk
 
 .PHONY: eco
