@@ -27,6 +27,22 @@ foreach instance [$block getInsts] {
     dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
 }
 
+# the bus outputs' delay stages that flow/bus_trim.tcl chose on this round's input, before the repair,
+# so that they move and are routed again with the cells that it changes
+if {[info exists ::env(ECO_CELLS)] && [file exists $::env(ECO_CELLS)]} {
+    set channel [open $::env(ECO_CELLS) r]
+    set count 0
+    while {[gets $channel line] >= 0} {
+        lassign $line name master
+        unset_dont_touch $name
+        replace_cell $name $master
+        set_dont_touch $name
+        incr count
+    }
+    close $channel
+    utl::info FLW 72 "round $round: $count bus output delay stages changed"
+}
+
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)

@@ -3,7 +3,7 @@
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/barnacle_qm/eco
 # rounds of repair, each on the extraction of the one before (flow/eco.tcl)
 ECO_ROUNDS := 2
-ECO_INPUTS = $(FLOW_STAMPS)/final flow/eco.tcl flow/connect.tcl flow/supply_cuts.tcl mk/eco.mk
+ECO_INPUTS = $(FLOW_STAMPS)/final flow/eco.tcl flow/bus_trim.tcl flow/connect.tcl flow/supply_cuts.tcl mk/eco.mk
 
 .PHONY: eco
 
@@ -15,7 +15,12 @@ eco: final
 			last=$$([ $$round -eq $(ECO_ROUNDS) ] && echo 1 || echo 0); \
 			output=$(ECO_RESULTS)/round_$$round.odb; \
 			[ $$last -eq 1 ] && output=$(ECO_RESULTS)/6_1_fill.odb; \
-			$(ORFS) ECO_INPUT=$$input ECO_SPEF=$$spef ECO_OUTPUT=$$output ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+			for corner in slow fast; do \
+				$(ORFS) CORNERS=$$corner TRIM_DATABASE=$$input TRIM_SPEF=$$spef \
+					TRIM_SETUP=$(ECO_RESULTS)/trim_$$round.setup TRIM_SWAPS=$(ECO_RESULTS)/trim_$$round.cells \
+					run RUN_SCRIPT=$(CURDIR)/flow/bus_trim.tcl RUN_LOG_NAME_STEM=6_trim_$${round}_$$corner || exit 1; \
+			done; \
+			$(ORFS) ECO_CELLS=$(ECO_RESULTS)/trim_$$round.cells ECO_INPUT=$$input ECO_SPEF=$$spef ECO_OUTPUT=$$output ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 				ECO_SPEF_OUTPUT=$(ECO_RESULTS)/round_$$round.spef ECO_ROUND=$$round ECO_LAST=$$last \
 				run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round || exit 1; \
 			input=$$output; spef=$(ECO_RESULTS)/round_$$round.spef; \
