@@ -51,6 +51,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing_helper -setup
 repair_timing_helper -hold
+# the nets that the repair made carry no wire (RSZ-0074 above), so their drivers were sized on pin loads
+# alone, and a last round leaves them for sign-off (wire19463 read 0.43 pF against 0.30 after a round on
+# the routed 5f5acf5 database); a second pass on placement estimates, the same margin, sizes them
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 40
 
 # new and resized cells move, the rest stay
 set changed {}
