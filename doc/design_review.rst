@@ -487,8 +487,14 @@ These cases were found in the placement and clock-tree runs of the run table.
      - serious
      - The flow times the bus outputs for setup against clk at the required time of sign-off's slow strobe,
        with the delay cells dont_touch (b3e58f2), so that repair shortens the wires and sizes the gates
-       between register and delay cells. Output registers clocked from the forwarded clock's repeaters is
-       the next change to try.
+       between register and delay cells. The window is wider than the sum of the two slacks suggests: a
+       delay cell's slow-corner delay is about 2.6 times its fast-corner delay under the derates, so
+       fast-corner delay taken out of an output's chain buys 2.6 times as much setup. Each round of the
+       repair on the routed database first steps every output's five delay stages within the delay cell
+       family while that raises the worse of the two slacks (``flow/bus_trim.tcl``, 2dc78eb). With the 28
+       chosen stages swapped in place on the routed 5f5acf5 database and its extraction, not routed again,
+       ``scripts/bus_timing.tcl`` read setup +0.066 ns (slow) and hold +0.006 ns (fast), from -0.845 and
+       +0.032 ns.
      - ``scripts/bus_timing.tcl`` and sign-off slack (output setup and hold)
      - open: at 5f5acf5 output setup misses by 0.93 ns at the slow corner on 19 of 25 bits (-3.00 ns on 23
        at 8638626) and hold passes at every corner (make signoff at 733d20a); the output registers'
@@ -521,7 +527,13 @@ These cases were found in the placement and clock-tree runs of the run table.
        from the south tree, 0.04 to 0.93 ns ahead of the leaves (look3 and look0 the least, c1e7fdd), so
        a trunk of repeaters from the channel's south mouth, fed ahead of the south root, offers them
        earlier taps (``flow/macro_clock.tcl``): after the tree every memory is 0.88 to 1.44 ns ahead and
-       the tree's hold buffers fall from 3,638 to 3,319 (tree step of the same placement).
+       the tree's hold buffers fall from 3,638 to 3,319 (tree step of the same placement). Tried on a copy of
+       the routed 5f5acf5 database and not kept: a chain of delay cells in front of each early memory's clock
+       pins, chosen on the timer, put every memory 0.94 to 1.07 ns ahead at the slow corner and 0.37 to 0.50
+       ns at the fast one, but left about 700 memory input pins under 0.1 ns of hold (worst -0.34 ns slow,
+       -0.18 ns fast; none before), since the registers that feed a memory are clocked earlier than the mean
+       leaf. The lead that the finding's hold needs is to those registers; the mean leaf is the own check's
+       measure.
      - sign-off clocks check (slew) and the tree report of ``scripts/check_clock_trees.tcl``
      - open: at 5f5acf5 clock slew passes (105.6 ps at typical, 162 ps at 8638626) and port skew passes in
        every mode (make signoff at 733d20a); the memories stand 0.94 to 1.85 ns ahead at the slow corner and
@@ -580,7 +592,13 @@ These cases were found in the placement and clock-tree runs of the run table.
        On the layout of 5f5acf5 that left the scan-in hold at -0.64 ns in the flow's view, since a chain head
        on the clk tree needs about 2.7 ns of delay after its pad at the slow corner while func's 10 ns bound
        from rx_clk leaves 2.6 ns. Every chain now starts on rx_clk registers, whose tree is 1.2 ns deep
-       (7f48dbb): at the tree step of a copy the flow then read no hold miss (+0.10 ns); not routed.
+       (7f48dbb): at the tree step of a copy the flow then read no hold miss (+0.10 ns); not routed. The
+       chain ends' D stays on its scan-in pad, and capture asks for hold delay there against clk, whose
+       leaves lie 3.5 ns down the tree; in func, bist and jtag that D feeds nothing (its one reader, the
+       scan-out mux, is closed by test_mode), so the path from the line inputs to clk registers keeps a bound
+       of 20 ns in place of the fifo's 10 ns (3de4416). On the 5f5acf5 layout the path then reads +9.36 ns in
+       func, and it is the only path from the line inputs to clk registers apart from the chain heads that
+       7f48dbb moves to rx_clk.
      - sign-off slack check (hold in shift and capture)
      - open: at 5f5acf5 the scan-in paths no longer lead the shift hold list (the worst, -1.86 ns, is a
        crossing, entry 60); the jtag hold misses are gone (func, bist and jtag hold pass); the capture
@@ -601,7 +619,11 @@ These cases were found in the placement and clock-tree runs of the run table.
        detailed routing left with one pin of two); the change was not kept. Sizing the drivers of the new
        nets from the extracted layout in a second pass is the next change to try. The repair now runs in
        three rounds, each in a session of its own on the extraction of the round before, and each reads its
-       own extraction back for its report (5f5acf5).
+       own extraction back for its report (5f5acf5). Its repair_design now works at a margin of 40% on
+       slew and capacitance, since after the third round at 20% the extraction still read a buffer's load
+       at 432 fF against 300 (wire19247), and runs in two rounds (3de4416). A second repair_design on
+       placement estimates follows the timing repair in each round, so that the nets that the first made
+       are sized on an estimate of their wire rather than on none (03b3fe2).
      - sign-off slack and electrical checks
      - open: at 5f5acf5 the rounds changed 265, 93 and 18 cells, the flow's view stayed at -0.88 ns (the bus
        outputs), and pins over their slew limit outside the pads fell from 125 after the first round to 13
@@ -631,7 +653,31 @@ These cases were found in the placement and clock-tree runs of the run table.
        capture, build of 5f5acf5). The flow repairs hold under func's constraints, where the crossings have
        no hold check. In shift the D paths are not loaded, but capture loads them.
      - serious
-     - None yet. Hold repair of the crossings under the test modes' clock relation, or a capture that pulses
-       one clock at a time, is the next change to try.
+     - The flow's own constraints keep hold on the rx_clk and clk crossings (``crossing_hold`` in
+       ``constraints/flow.sdc``; the sign-off modes still leave it out in func, bist and jtag), so that its
+       repair puts in the delay that shift and capture need (3de4416). At the tree step of the build of
+       3de4416 the repair found 2,297 hold endpoints (worst -1.64 ns, write_gray to its synchronizer) and
+       closed them with 2,503 hold buffers (+0.10 ns), against 1,619 buffers at 5f5acf5.
      - sign-off slack check (hold in shift and capture)
+     - open
+   * - 61
+     - The jtag mode timed the boundary outputs against tck's rising edge with the 40 ns board budget,
+       while the update stage launches them on the falling edge (Update-DR): 10 ns for a path through the
+       extest select's fanout, the delay cells and a 4.6 ns pad, which missed by 3.41 ns at the slow corner
+       (u_tap.extest to cb_data[2], build of 5f5acf5).
+     - serious
+     - The boundary outputs' budget counts from the falling edge that launches them, valid 40 ns before
+       the next falling edge (``constraints/jtag.sdc``, 3de4416): no device reads them before the rising
+       edge in Capture-DR, two and a half periods after Update-DR. tdo keeps its budget before the next
+       rising edge, at which the next device reads it. On the 5f5acf5 layout the path reads +46.9 ns.
+     - sign-off slack check (setup in jtag)
+     - open
+   * - 62
+     - The tdo pad (sg13g2_IOPadTriOut16mA, tristate as IEEE 1149.1 asks) has tables that end at 10 pF,
+       and its own pad pin adds 0.25 pF to the 10 pF board load, so the electrical check read 10.25 pF at
+       every corner (build of 5f5acf5).
+     - minor
+     - tdo drives the next device's tdi over at most 9.5 pF (``constraints/common.sdc``; Interface, section
+       Ports), 3de4416.
+     - sign-off electrical check
      - open

@@ -248,13 +248,19 @@ followed by legalization and an incremental route. Placement estimates cannot se
 a macro row, and without this repair such nets reached 0.5 pF behind single-strength gates (review entry
 49). Detailed routing repairs antennas, and filler cells go in before the
 final report. Timing is then repaired on the routed database as an engineering change (``make eco``,
-``flow/eco.tcl``), in three rounds. Each round loads the extraction of the layout before it:
-``repair_design`` mends slew and capacitance, ``repair_timing`` sizes cells for setup and inserts hold
-buffers, the cells that the repair left alone are locked while the new and resized ones are legalized,
+``flow/eco.tcl``), in two rounds. Each round loads the extraction of the layout before it. It first
+balances each bus output's window (``flow/bus_trim.tcl``): in a session for each corner it reads the slow
+corner's setup slack and the fast corner's hold slack at every bus pin, against the forwarded clock under
+the func mode's constraints, and steps the output's five delay stages within the family of delay cells
+(sg13g2_dlygate4sd3_1, sd2_1, sd1_1) while that raises the worse of the two, each step tried on the
+timer (review entry 50). Then ``repair_design`` mends slew and capacitance with a margin of 40%, since the
+extraction read its buffered nets up to 44% heavier than its estimate, ``repair_timing`` sizes cells for setup and inserts hold
+buffers, and a second ``repair_design`` on placement estimates sizes the drivers of the nets that the
+first made, which carry no wire until they are routed; the cells that the repair left alone are locked while the new and resized ones are legalized,
 and only the nets on a new, resized or moved cell lose their wires and are routed again, with up to three
 rounds of antenna repair. The round then extracts its own layout. The repair has no estimate for the nets
-that it makes on a routed database, so a round's new buffers are sized on zero wire; the next round sees
-them on their routed wires (review entry 58). Each round runs in a session of its own, so that a resized
+that it makes on a routed database, which is why the second pass reads placement estimates; the next
+round sees them on their routed wires (review entry 58). Each round runs in a session of its own, so that a resized
 cell's nets keep their extracted parasitics. The final report and the GDS are then made again from the
 last round's database, which the finish, sign-off and the project's own checks read.
 
