@@ -21,11 +21,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# board; the tdo pad is tristate, and its tables end at 10 pF with its own 0.25 pF pin counted, so the
-# next device's tdi and the trace to it are taken as 9.5 pF (Interface, section Ports)
+# board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
-set_load 9.5 [get_ports tdo]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -93,7 +91,7 @@ if {![info exists crossing_hold]} {
 # the scan-out mux, test_mode closes in these modes; that path keeps a bound of two core periods in
 # place of the fifo's one, since capture mode asks for hold delay on it (0 ns after clk, whose leaves lie
 # 3.5 ns down the tree), more than the fifo's bound leaves after the line's 5.5 ns (review entry 57)
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks rx_clk] -through $line_inputs -to [get_clocks clk]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins {u_scan_end_*/D}]
 
 # frame and cell buses against their forwarded clocks
 set_output_delay -clock fb_clk -max 4.5 $frame_outputs

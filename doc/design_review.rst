@@ -596,7 +596,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        chain ends' D stays on its scan-in pad, and capture asks for hold delay there against clk, whose
        leaves lie 3.5 ns down the tree; in func, bist and jtag that D feeds nothing (its one reader, the
        scan-out mux, is closed by test_mode), so the path from the line inputs to clk registers keeps a bound
-       of 20 ns in place of the fifo's 10 ns (3de4416). On the 5f5acf5 layout the path then reads +9.36 ns in
+       of 20 ns in place of the fifo's 10 ns (3de4416; written against the chain ends' D pins in the next change to the constraints,
+       since the command's exceptions check found no path for it in the form from rx_clk through the line
+       inputs to clk, although the timer applied it). On the 5f5acf5 layout the path then reads +9.36 ns in
        func, and it is the only path from the line inputs to clk registers apart from the chain heads that
        7f48dbb moves to rx_clk.
      - sign-off slack check (hold in shift and capture)
@@ -677,7 +679,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        and its own pad pin adds 0.25 pF to the 10 pF board load, so the electrical check read 10.25 pF at
        every corner (build of 5f5acf5).
      - minor
-     - tdo drives the next device's tdi over at most 9.5 pF (``constraints/common.sdc``; Interface, section
-       Ports), 3de4416.
+     - None. A board load of 9.5 pF on tdo (3de4416) was taken out again: the sign-off limits load every
+       output with at least 10 pF, where the requirements give 10 pF for the cell and frame buses, and the
+       kit's other tristate pad (sg13g2_IOPadTriOut30mA) has tables that end at 10 pF too. The item stays
+       open as a limit that the kit's tristate pads cannot meet.
      - sign-off electrical check
      - open

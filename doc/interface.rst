@@ -16,7 +16,7 @@ Ports
 
 Timing budgets are given at the pins. An input budget is the time after the clock edge at which the input settles
 (maximum) and the time to which it holds (minimum). An output budget is the window after the forwarded clock's rising
-edge in which the output may change. Every output drives a board load of 10 pF, except ``tdo``, which drives the next device's ``tdi`` over at most 9.5 pF: its tristate pad is characterized to 10 pF, its own 0.25 pF pin included. Reset values apply while ``rst_n``
+edge in which the output may change. Every output drives a board load of 10 pF. Reset values apply while ``rst_n``
 is low, and for the JTAG pads while ``trst_n`` is low.
 
 .. list-table::
