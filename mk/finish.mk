@@ -36,16 +36,21 @@ SIGNOFF_CORES := 6
 SIGNOFF_DECKS := drc,lvs
 SIGNOFF_REST := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 
 signoff: finish
+	@$(MAKE) --no-print-directory signoff-checks
+
+# the same on the build as it stands, with no stage rebuilt: for a build whose stages came from an
+# earlier commit
+signoff-checks:
 	@status=0; \
 	signoff run signoff/barnacle_qm.toml --record -j $(SIGNOFF_CORES) --only $(SIGNOFF_REST) \
 		--out build/signoff/barnacle_qm_checks || status=1; \
 	mkdir -p build/signoff; \
 	signoff run signoff/barnacle_qm.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_DECKS) \
 		--out build/signoff/barnacle_qm_decks > build/signoff/barnacle_qm_decks.log 2>&1 & decks=$$!; \
-	$(MAKE) --no-print-directory check-utilization || status=1; \
+	CHECK_DATABASE=$(CHECK_UTILIZATION_DATABASE) $(CHECK_OPENROAD) scripts/check_utilization.tcl || status=1; \
 	$(MAKE) --no-print-directory check-hold-buffers check-clock-trees CHECK_TREE_DATABASE=$(FINAL_DATABASE) || status=1; \
 	$(MAKE) --no-print-directory check-xcheck-final check-signal-layers check-signal-layers-bad || status=1; \
 	CHECK_DATABASE=$(FINAL_DATABASE) CHECK_REPORT=$(FINAL_CHAINS) $(CHECK_SCAN) || status=1; \
