@@ -27,11 +27,11 @@ set ports [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid cb_data[*] cb_soc
 # 2.64 measured on the routed 5f5acf5 layout (cb_data[7] and cb_data[3], three and two stages swapped),
 # where their Liberty tables at the chain's loads with the derates give about 2.4
 set ratio 2.6
-# sign-off's own extraction read the bus outputs' setup 0.04 to 0.08 ns worse than the flow's on that
-# layout, and hold within 0.005 ns; the balance aims at these margins, and raises the one further below
-# its aim
-set setup_aim 0.1
-set hold_aim 0.03
+# sign-off's own extraction (maximum RC at the slow corner) read the bus outputs' setup 0.04 to 0.08 ns
+# worse than the flow's on that layout, and hold within 0.005 ns; the balance raises the worse of setup
+# less that offset and hold, so that a step never trades a met hold for setup that only looks short
+set setup_aim 0.06
+set hold_aim 0.0
 # the delay cells of one family and footprint, longest first; a stage moves one step at a time
 set family {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 
@@ -109,7 +109,7 @@ foreach port $ports {
                 set trial [expr {$hold - [worst_slack $port min]}]
                 replace_cell [$instance getName] $current
                 set trial_score [expr {min($setup + $ratio * $trial - $setup_aim, $hold - $trial - $hold_aim)}]
-                if {$trial_score > $score + 0.005 && ($best eq "" || $trial_score > [lindex $best 3])} {
+                if {$trial_score > $score + 0.001 && ($best eq "" || $trial_score > [lindex $best 3])} {
                     set best [list $instance $next $trial $trial_score]
                 }
             }
