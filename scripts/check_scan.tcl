@@ -235,8 +235,10 @@ while {[llength $queue] > 0} {
     set fanout 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        incr fanout
         set instance [$iterm getInst]
+        # antenna diodes are no fanout, as in the sign-off electrical check
+        if {[[$instance getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        incr fanout
         foreach output [$instance getITerms] {
             if {[$output isOutputSignal] && [function_of $output] in {A (A)} && [$output getNet] ne "NULL"} {
                 incr tree_buffers
