@@ -496,9 +496,10 @@ These cases were found in the placement and clock-tree runs of the run table.
        ``scripts/bus_timing.tcl`` read setup +0.066 ns (slow) and hold +0.006 ns (fast), from -0.845 and
        +0.032 ns.
      - ``scripts/bus_timing.tcl`` and sign-off slack (output setup and hold)
-     - open: at 5f5acf5 output setup misses by 0.93 ns at the slow corner on 19 of 25 bits (-3.00 ns on 23
-       at 8638626) and hold passes at every corner (make signoff at 733d20a); the output registers'
-       clocks arrive at 2.1 to 3.1 ns at the tree step against the 2.0 ns target
+     - fixed at 2dc78eb and aa61a90: on the build of aa61a90 output setup and hold pass in every mode and
+       corner (make signoff-checks at 457dfce); ``scripts/bus_timing.tcl`` reads setup +0.106 ns (slow,
+       cb_data[0]) and hold +0.013 ns (fast). The margins are thin: the balance spends the window on both
+       sides (5f5acf5: -0.93 ns on 19 of 25 bits)
    * - 51
      - Rows B and C block the upright layers over 0.8 mm of the core's height, so every net between
        channel Q and the south strip crosses in the central channel or round the rows' ends. At ae6770e
@@ -538,7 +539,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - open: at 5f5acf5 clock slew passes (105.6 ps at typical, 162 ps at 8638626) and port skew passes in
        every mode (make signoff at 733d20a); the memories stand 0.94 to 1.85 ns ahead at the slow corner and
        18 of 26 clock pins miss the own check's 1.0 +/- 0.1 ns (14 of 26 at 8638626), although the tree's
-       estimate of the register leaves (3.08 ns) now lies within 0.15 ns of the routed mean (3.23 ns)
+       estimate of the register leaves (3.08 ns) now lies within 0.15 ns of the routed mean (3.23 ns); at
+       aa61a90 0.92 to 1.80 ns, 18 of 26, and hold into every memory passes (make signoff-checks at 457dfce)
    * - 53
      - The reset trees after each synchronizer's test mux were built by the repair of buf_1 and buf_2
        cells, eight stages of about 1 ns on the worst path (recovery -1.10 ns in func at the slow corner,
@@ -602,10 +604,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        func, and it is the only path from the line inputs to clk registers apart from the chain heads that
        7f48dbb moves to rx_clk.
      - sign-off slack check (hold in shift and capture)
-     - open: at 5f5acf5 the scan-in paths no longer lead the shift hold list (the worst, -1.86 ns, is a
-       crossing, entry 60); the jtag hold misses are gone (func, bist and jtag hold pass); the capture
-       mode's hold delay on rx_data to the chain ends' D breaks func's 10 ns bound by 0.83 ns, the worst
-       func setup path (make signoff at 733d20a)
+     - fixed at 7f48dbb and 3de4416: on the build of aa61a90 no scan-in path misses in shift or capture,
+       capture hold passes (+0.060 ns fast), and the chain ends' D paths meet their bound in func (make
+       signoff-checks at 457dfce); shift hold still misses on scan_en (entry 64)
    * - 58
      - The repair on the routed database reads the routed SPEF and estimates nothing, so the nets that its
        repair_design makes carry no wire parasitics while it sizes their drivers (``flow/eco.tcl``). At
@@ -629,8 +630,10 @@ These cases were found in the placement and clock-tree runs of the run table.
      - sign-off slack and electrical checks
      - open: at 5f5acf5 the rounds changed 265, 93 and 18 cells, the flow's view stayed at -0.88 ns (the bus
        outputs), and pins over their slew limit outside the pads fell from 125 after the first round to 13
-       after the third; sign-off reads 14 slew and 29 capacitance items at the slow corner (make signoff
-       at 733d20a)
+       after the third; sign-off read 14 slew and 29 capacitance items at the slow corner (make signoff
+       at 733d20a). At aa61a90 the two rounds changed 903 and 99 cells, and sign-off reads 2 slew items
+       (fanout19819/A 2.66 ns against 2.51, u_mem_pay4 A_BM[32] 0.64 against 0.60) and no capacitance item
+       outside the tdo pad (entry 62; make signoff-checks at 457dfce)
    * - 59
      - The platform's wire values (a correlation over five small designs) read Metal5 at 0.086 fF/um
        and the wire resistance at 0.63 to 2.5 ohm/um, where the extraction of the routed 8638626 layout
@@ -661,7 +664,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        3de4416 the repair found 2,297 hold endpoints (worst -1.64 ns, write_gray to its synchronizer) and
        closed them with 2,503 hold buffers (+0.10 ns), against 1,619 buffers at 5f5acf5.
      - sign-off slack check (hold in shift and capture)
-     - open
+     - fixed at 3de4416: on the build of aa61a90 capture hold passes (+0.060 ns fast, +0.218 ns slow) and no
+       crossing misses hold in shift (make signoff-checks at 457dfce); 3,000 hold cells in all, 3.64% of
+       the cell area
    * - 61
      - The jtag mode timed the boundary outputs against tck's rising edge with the 40 ns board budget,
        while the update stage launches them on the falling edge (Update-DR): 10 ns for a path through the
@@ -673,7 +678,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        edge in Capture-DR, two and a half periods after Update-DR. tdo keeps its budget before the next
        rising edge, at which the next device reads it. On the 5f5acf5 layout the path reads +46.9 ns.
      - sign-off slack check (setup in jtag)
-     - open
+     - fixed at 3de4416: on the build of aa61a90 setup in jtag passes but for the func path of entry 63
+       (make signoff-checks at 457dfce)
    * - 62
      - The tdo pad (sg13g2_IOPadTriOut16mA, tristate as IEEE 1149.1 asks) has tables that end at 10 pF,
        and its own pad pin adds 0.25 pF to the 10 pF board load, so the electrical check read 10.25 pF at
@@ -684,4 +690,28 @@ These cases were found in the placement and clock-tree runs of the run table.
        kit's other tristate pad (sg13g2_IOPadTriOut30mA) has tables that end at 10 pF too. The item stays
        open as a limit that the kit's tristate pads cannot meet.
      - sign-off electrical check
+     - open: 10.25 pF against the 10 pF table at every corner on the build of aa61a90 (make
+       signoff-checks at 457dfce)
+   * - 63
+     - The repair on the routed database times on the extraction rules' nominal values, while sign-off's
+       slow corner takes their capacitance times 1.12. On the build of aa61a90 the flow's view after the
+       repair met every path between registers, and sign-off read -0.45 ns on 9 endpoints in func at the
+       slow corner (u_qm.u_queue forward_queue to link_req, through a fanout tree of buf_1 cells from a
+       318 fF net and a chain of 15 gates).
+     - serious
+     - None yet. An extraction at the slow corner's maximum RC for the repair's setup view, and the
+       fast corner's minimum for hold, is the next change to try; the buf_1 fanout tree behind
+       forward_queue is a placement-stage repair's.
+     - sign-off slack check (setup in func, bist and jtag)
+     - open
+   * - 64
+     - The flow leaves scan_en free and gives it no input delay, so its repair never sees the hold of the
+       enable tree's paths, which shift times from the scan_en pad at 0 ns after clk: -0.95 ns at the slow
+       corner on 247 SCE pins (scan_en to u_qm.u_queue pay5_label[8], clocked 3.66 ns down the clk tree),
+       855 at typical and 2,009 at fast (build of aa61a90, make signoff-checks at 457dfce). At 5f5acf5 the
+       crossings of entry 60 led the list.
+     - serious
+     - None yet. The shift mode's minimum on scan_en in the flow's constraints, against clk and rx_clk,
+       so that the repair puts the delay near the enable tree's root, is the next change to try.
+     - sign-off slack check (hold in shift)
      - open

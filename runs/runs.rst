@@ -31,6 +31,7 @@ grt_59482af                59482af   global rt   -1.50 flow  -7.45       -0.53 f
 signoff_e614824            e614824   sign-off    -9.93       -154.9      -0.07         --     --          --
 signoff_f9474ae            f9474ae   sign-off    -2.73       -149.4      +0.087        --     --          0
 signoff_5f5acf5            5f5acf5   sign-off    -0.83       -3.96       +0.036        0      4,116,553   0
+signoff_aa61a90            aa61a90   sign-off    -0.45       -1.92       +0.013        0      4,138,703   0
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 =========================  ========  ==========  ==========  ==========  ============  =====  ==========  ===================================
 
@@ -43,4 +44,6 @@ figures, one corner a session, after the repair on the routed database. place_e6
 scan chains stitched; place_a41f9b2 is the CI run on a clean clone. signoff_f9474ae is the build of 8638626 (flow
 inputs unchanged at f9474ae) with sign-off's figures in func; its overflow is that of global routing. signoff_5f5acf5 is
 ``make signoff`` from an empty build folder (bench of 733d20a), with sign-off's figures in func; its area is cell
-and macro area.
+and macro area. signoff_aa61a90 is the build of aa61a90 from an empty build folder, its
+stages through the final report made at 3de4416, judged by ``make signoff-checks`` at 457dfce (sign-off's
+figures in func, cell and macro area); shift hold, which the table leaves out, is -0.95 ns there.
