@@ -76,8 +76,8 @@ First review
        2,000 label sets, into a CAM of at most 32.
      - serious
      - Each way has its own hash, so that the same label sets spill 2 entries on average and at most 9.
-     - hash placement test of the model (1,024 circuits from several seeds, four ways and 16 CAM entries); mgmt (a
-       circuit that needs the CAM)
+     - hash placement test of the model (1,024 circuits from several seeds, four ways and the chip's CAM entries,
+       16 until entry 65 and 8 since); mgmt (a circuit that needs the CAM)
      - model test passed with per-way steps of 1, 3, 5 and 7 (mean 2.45, at most 6 over 20 seeds); it failed with
        one step for all ways (26 to 48); lookup RTL on the new columns and mgmt planned
    * - 7
@@ -699,11 +699,15 @@ These cases were found in the placement and clock-tree runs of the run table.
        slow corner (u_qm.u_queue forward_queue to link_req, through a fanout tree of buf_1 cells from a
        318 fF net and a chain of 15 gates).
      - serious
-     - None yet. An extraction at the slow corner's maximum RC for the repair's setup view, and the
-       fast corner's minimum for hold, is the next change to try; the buf_1 fanout tree behind
-       forward_queue is a placement-stage repair's.
+     - Every stage of the flow now times each corner at sign-off's extraction factor: placement, the tree
+       and global route take the fitted layer values with their capacitance times 1.12 (slow) and 0.88
+       (fast), and the routed repair, the bus output balance and the own timing checks read each
+       extraction at each corner with the same factor, as sign-off writes its corner files
+       (flow/rc_corners.tcl). Read on the routed and repaired database of aa61a90, the flow's view with the
+       factors gives the slack that sign-off gave (see runs/). The path itself is restructured in the RTL
+       (entry 66), and a design maximum transition holds the slews behind it (entry 67).
      - sign-off slack check (setup in func, bist and jtag)
-     - open
+     - open until a build with the factors is signed off
    * - 64
      - The flow leaves scan_en free and gives it no input delay, so its repair never sees the hold of the
        enable tree's paths, which shift times from the scan_en pad at 0 ns after clk: -0.95 ns at the slow
@@ -711,7 +715,35 @@ These cases were found in the placement and clock-tree runs of the run table.
        855 at typical and 2,009 at fast (build of aa61a90, make signoff-checks at 457dfce). At 5f5acf5 the
        crossings of entry 60 led the list.
      - serious
-     - None yet. The shift mode's minimum on scan_en in the flow's constraints, against clk and rx_clk,
-       so that the repair puts the delay near the enable tree's root, is the next change to try.
-     - sign-off slack check (hold in shift)
-     - open
+     - The scan stitch puts five delay stages (sg13g2_dlygate4sd3_1) between the scan_en pad and the net
+       that every SCE pin takes, 3.0, 1.9 and 1.3 ns at the slow, typical and fast corners, sized from the
+       shortfall at each corner with at least 0.3 ns to spare (specification, section Scan test). The
+       flow's constraints give scan_en the shift mode's minimum, 0 ns after clk and rx_clk, without a
+       maximum, so that hold repair sees these paths and adds nothing where the root delay suffices.
+     - sign-off slack check (hold in shift); scan chain check (enable tree fanout); scan flush on the final
+       netlist
+     - open until a build with the root delay is signed off
+   * - 65
+     - The CAM size was left at 16 entries after the first synthesis, although the requirements ask for the
+       count from 8 to 32 that brings the logic nearest its planned 32,000 cells, and 16 entries gave 36,580
+       logic cells.
+     - minor
+     - 8 entries (about 1,000 cells fewer). The hash placement test now draws 2,000 label sets of 1,024
+       random labels and fails when any needs more entries than the chip has: 1.96 on average, at most 8.
+       A CAM write at or above entry 8 is refused with the failure bit, and the ID register reads 0x0B0C0108.
+     - hash placement test of the model; mgmt bench run (ID, the refused write to 0x0808, the read of
+       0x081F); exhaust bench run (ID under a full buffer)
+     - fixed: model test and all eleven bench runs pass on the RTL with 8 entries
+   * - 66
+     - The worst setup path of the build of aa61a90 started at u_qm.u_queue forward_queue, which selects
+       the forwarded write data over the descriptor read for all 31 queue bits: 318.6 fF through five
+       buf_1 fanout stages, then the count's zero test and 15 gate levels to link_req, with 1.0 to 1.3 ns
+       slews (-0.45 ns at the slow corner).
+     - serious
+     - The empty decision of a forwarded read is taken a cycle earlier: two flops of their own, forwarded
+       and empty, forwarded and not empty, are loaded from the write data as desc_wdata is, so that the
+       queue's empty test reads the descriptor read's zero test and two lightly loaded flops. An assertion
+       in the RTL (forward_decision) checks in every simulated cycle that they agree with forward_queue and
+       the forwarded count.
+     - every bench run on the RTL and both netlists (the assertion); sign-off slack check
+     - fixed in the RTL; the slack is open until a build with it is signed off

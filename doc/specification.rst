@@ -41,7 +41,7 @@ Data flow
        enqueue slot
    * - lookup
      - clk
-     - four 512-entry ways, each with its own hash of VPI/VCI and read in parallel, and an overflow CAM of 16
+     - four 512-entry ways, each with its own hash of VPI/VCI and read in parallel, and an overflow CAM of 8
        entries. Hit or miss comes exactly 6 cycles after the request, within the 7 allowed.
    * - queue manager
      - clk
@@ -424,8 +424,8 @@ index, defined in :doc:`units/lookup_hash`, and the host places each entry in a 
 overflow CAM. With one index shared by the four ways, 1,024 random labels leave 38 entries on average for the CAM,
 more than it can hold, so each way has a hash of its own. Way w takes its columns from the LFSR with a step of
 1, 3, 5 or 7, so the four hashes together have rank 28 and no two labels share their index in all four ways. The hash
-placement test of the model places 1,024 random labels for each of 20 seeds with 2.45 CAM entries on average and at
-most 6, and four runs of 1,024 consecutive VCIs with none.
+placement test of the model places 1,024 random labels for each of 2,000 seeds with 1.96 CAM entries on average and
+at most 8, and four runs of 1,024 consecutive VCIs with none (section Size).
 
 
 Queue manager round
@@ -753,7 +753,7 @@ Size
      - 1,500
    * - receive FIFO
      - 3,400
-   * - lookup with 16 CAM entries
+   * - lookup with 16 CAM entries (8 built, see below)
      - 3,500
    * - queue manager and initialization
      - 3,200
@@ -774,10 +774,20 @@ Size
    * - total logic
      - about 29,500, about 34,000 after scan, clock tree and repair
 
-Each CAM entry is about 130 cells. The number of entries (8 to 32, 16 planned) was to be set after the first
-synthesis so that the total came nearest 32,000 cells. The first synthesis of the whole RTL gave 36,580 logic cells
-(buffers, inverters, ties and delay cells aside) with 16 entries, and 11,403 flip-flops, so no legal entry count
-comes near 32,000: 8 entries would remove about 1,000 cells. The count stays at 16, which keeps the margin over the
-placement spill of the hash test (at most 6 entries over 20 label sets), and the planned size is corrected to about
-37,000 logic cells. The estimate above was low mainly in flip-flops: the pin registers of the 13 memory wrappers
-(about 2,900), the double-buffered bus serializers (about 1,600) and the command and result words of management.
+Each CAM entry is about 130 cells. The number of entries (8 to 32, 16 planned) is the one that brings the total
+nearest 32,000 cells. The first synthesis of the whole RTL gave 36,580 logic cells (buffers, inverters, ties and
+delay cells aside) with 16 entries, and 11,403 flip-flops, so no legal entry count reaches 32,000, and the fewest
+entries come nearest: the CAM has 8 entries, about 1,000 cells fewer (about 35,500 logic cells). The planned size
+is corrected to about 36,000 logic cells with 8 entries. The estimate above was low mainly in flip-flops: the pin
+registers of the 13 memory wrappers (about 2,900), the double-buffered bus serializers (about 1,600) and the
+command and result words of management.
+
+With 8 entries the CAM holds the spill of a full table in every label set that the hash placement test draws: it
+places 1,024 random labels for each of 2,000 seeds (label sets) and spills 1.96 entries on average, at most 8;
+three label sets need all eight entries and none needs more (``python3 model/test_hash_placement.py``, which fails
+when a set needs more entries than the CAM has). The host places every entry itself, so the chip never searches
+for a free slot: when a label's four way slots are taken and every CAM entry is valid, the host has no place for
+it. A write to a CAM address at or above the number of entries (0x0808 to 0x081F) is refused: its reply word has
+the failure bit set and nothing changes, as for any failed command (the ``mgmt`` bench run writes 0x0808 and reads
+0x081F). The ID register gives the number of entries in bits 7:0 (0x0B0C0108), so that the host knows the CAM's
+size.

@@ -21,6 +21,8 @@ MANAGEMENT_VCI = 31
 COMMANDS_PER_CELL = 5
 DATA_MASK = (1 << 44) - 1
 ENTRY_MASK = (1 << 39) - 1
+# overflow CAM entries of the chip (8 to 32 allowed); the count that brings the logic nearest its planned size
+CAM_ENTRIES = 8
 
 MODE_CLOSED = 0
 MODE_CELL = 1
@@ -298,7 +300,7 @@ class Circuit:
 
 
 class Chip:
-    def __init__(self, cam_entries=16):
+    def __init__(self, cam_entries=CAM_ENTRIES):
         if not 8 <= cam_entries <= 32:
             raise ValueError("cam entries must be 8 to 32")
         self.cam_entries = cam_entries
@@ -566,7 +568,7 @@ def format_field(field):
 def main():
     parser = argparse.ArgumentParser(description="run the reference model on a line byte stream")
     parser.add_argument("rx", help="NAME.rx.hex")
-    parser.add_argument("--cam-entries", type=int, default=16)
+    parser.add_argument("--cam-entries", type=int, default=CAM_ENTRIES)
     parser.add_argument("--cell-bus", help="write the cell bus bytes here")
     parser.add_argument("--frame-bus", help="write the frame bus bytes here")
     parser.add_argument("--log", action="store_true", help="print every decision with its rx line number")

@@ -6,6 +6,7 @@ import sys
 
 from aal5_crc import aal5_crc, build_trailer, split_cells
 from barnacle_qm_model import (
+    CAM_ENTRIES,
     COUNTER,
     COUNTER_NAMES,
     FIRST_CAM_ADDRESS,
@@ -58,7 +59,7 @@ class Retry(Exception):
 
 
 class Builder:
-    def __init__(self, name, seed, cam_entries=16):
+    def __init__(self, name, seed, cam_entries=CAM_ENTRIES):
         self.name = name
         self.seed = seed
         self.random = random.Random(seed)
@@ -429,7 +430,7 @@ def case_cells(builder):
     builder.place(*reserved, 18, 1)
     builder.configure(18, MODE_RESERVED, 0x018, 0x0018)
     last_cam = (0x777, 0x7777)
-    builder.place(*last_cam, 1023, ("cam", 15))
+    builder.place(*last_cam, 1023, ("cam", builder.chip.cam_entries - 1))
     builder.configure(1023, MODE_CELL, 0xFFF, 0xFFFF)
     builder.flush()
 
@@ -573,7 +574,7 @@ def case_frames(builder):
 
 def case_mgmt(builder):
     builder.start()
-    identity = (0x0B0C << 16) | (1 << 8) | 16
+    identity = (0x0B0C << 16) | (1 << 8) | builder.chip.cam_entries
     builder.management([
         command_word(OPCODE_READ, ID_ADDRESS),
         command_word(OPCODE_READ, FRAME_CAP_ADDRESS),
@@ -712,7 +713,7 @@ CASES = (
 )
 
 
-def build(name, seed, function, cam_entries=16):
+def build(name, seed, function, cam_entries=CAM_ENTRIES):
     last_error = None
     for attempt in range(ATTEMPTS):
         builder = Builder(name, seed * 1000 + attempt, cam_entries)

@@ -2,10 +2,10 @@ import argparse
 import random
 import sys
 
+from barnacle_qm_model import CAM_ENTRIES
 from lookup_hash import KEY_BITS, WAYS, key_index, lookup_key, stacked_rank
 
 WAY_ENTRIES = 512
-CAM_ENTRIES = 16
 CIRCUITS = 1024
 
 
@@ -34,7 +34,7 @@ def sequential_keys(vpi, first_vci, count=CIRCUITS):
 
 def main():
     parser = argparse.ArgumentParser(description="place 1,024 circuits into four ways of 512 and the cam")
-    parser.add_argument("--seeds", type=int, default=20)
+    parser.add_argument("--seeds", type=int, default=2000)
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--quiet", action="store_true")
     arguments = parser.parse_args()
@@ -52,6 +52,8 @@ def main():
         if spill > CAM_ENTRIES:
             failures.append("seed %d spills %d into a cam of %d" % (seed, spill, CAM_ENTRIES))
     mean = sum(spills) / len(spills)
+    histogram = ", ".join("%d: %d" % (spill, spills.count(spill)) for spill in range(max(spills) + 1))
+    print("random labels: label sets by spill (spill: sets) %s" % histogram)
     print("random labels: %d seeds, spill mean %.2f, max %d, min %d (cam %d)"
           % (len(spills), mean, max(spills), min(spills), CAM_ENTRIES))
 

@@ -66,7 +66,6 @@ input_ns = [1.0, 5.5]
 name = ["fb_data*", "fb_sop", "fb_eop", "fb_err", "fb_valid", "cb_data*", "cb_soc", "cb_valid", "cb_parity"]
 modes = ["func"]
 output_ns = [-1.0, 4.5]
-load_ff = 10000.0
 
 # jtag, 40% of the TCK period
 [[timing.port]]
@@ -79,10 +78,16 @@ name = ["tdo"]
 modes = ["func", "bist", "jtag"]
 output_ns = [0.0, 40.0]
 
-# board load on every output
+# board load of the cell and frame buses with their forwarded clocks, in every mode
+[[timing.port]]
+name = ["fb_data*", "fb_sop", "fb_eop", "fb_err", "fb_valid", "fb_clk", "cb_data*", "cb_soc", "cb_valid", "cb_parity", "cb_clk"]
+load_ff = 10000.0
+
+# every other output (tdo, lcd_alarm) drives one board input and its trace; the requirements give 10 pF
+# for the buses alone, and the kit's tristate pads are characterized only up to 10 pF at their pad pin
 [[timing.port]]
 name = ["*"]
-load_ff = 10000.0
+load_ff = 5000.0
 
 # queue manager capacity
 [[goal]]
@@ -92,3 +97,8 @@ max = 24.0
 [[goal]]
 figure = "bench_dequeue_cycles"
 max = 24.0
+
+# outline at RTL freeze: 4,006 um wide from the south pad row, core height for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11850000.0

@@ -3,7 +3,7 @@
 package barnacle_tb_pkg;
 
   localparam int circuits = 1024;
-  localparam int cam_entries = 16;
+  localparam int cam_entries = 8;
   localparam logic [11:0] management_vpi = 12'd0;
   localparam logic [15:0] management_vci = 16'd31;
   localparam logic [27:0] management_label = {management_vpi, management_vci};

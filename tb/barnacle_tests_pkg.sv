@@ -996,7 +996,7 @@ package barnacle_tests_pkg;
       host.send_cell(c1);
       wait_line_idle();
       mgmt_read(address_id, value);
-      if (value[31:0] != 32'h0B0C0110)
+      if (value[31:0] != {16'h0B0C, 8'd1, 8'(cam_entries)})
         fail($sformatf("exhaustion: ID read %08x while the buffer is full", value[31:0]));
 
       // the long frame finds no buffer and is freed; it discards up to its end
@@ -1113,7 +1113,7 @@ package barnacle_tests_pkg;
 
       // registers and tables while traffic flows
       note("registers and tables while traffic flows");
-      read_expect("id", address_id, 44'h0B0C0110);
+      read_expect("id", address_id, {12'd0, 16'h0B0C, 8'd1, 8'(cam_entries)});
       read_expect("status", address_status, 44'h2, 44'hF);
       do
         unused = $urandom_range(0, 2047);

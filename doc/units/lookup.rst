@@ -92,7 +92,7 @@ The management unit issues a table access only between two cells, so lookups and
 Ports
 -----
 
-.. table:: lookup (parameter CAM_ENTRIES, 8 to 32, default 16)
+.. table:: lookup (parameter CAM_ENTRIES, 8 to 32, default 8)
 
    ============  ====  =====  =================================================================================
    port          dir   width  function

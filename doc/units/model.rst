@@ -116,7 +116,7 @@ so the reply shows the opcode unchanged.
      - {queue count [40:30], configuration [29:0]}
    * - 0x2000, 0x2003-0x2005, 0x2100-0x2113
      - error
-     - ID (0x0B0C0110 with 16 CAM entries), free cells, frame cells, status, counters
+     - ID (0x0B0C0108 with 8 CAM entries), free cells, frame cells, status, counters
    * - 0x2001, 0x2002
      - frame cap [10:0], frame timeout [7:0]
      - the register
@@ -164,8 +164,9 @@ Lookup hash placement
 ---------------------
 
 The hash columns are listed in doc/units/lookup_hash.rst. The placement test draws 1,024 different random
-labels for each of 20 seeds, places each label in the first way whose index is free and otherwise in the CAM,
-and fails when any seed needs more than 16 CAM entries. It places 1,024 consecutive VCIs on each of four VPIs
+labels for each of 2,000 seeds, places each label in the first way whose index is free and otherwise in the CAM,
+prints how many seeds need each number of CAM entries, and fails when any seed needs more than the chip's
+``CAM_ENTRIES`` (8, in model/barnacle_qm_model.py). It places 1,024 consecutive VCIs on each of four VPIs
 under the same limit, and it fails when the four ways together have rank below 28 over the key bits.
 
 The first columns took every way's columns from one LFSR, way w starting 64w steps later. Every way's index was

@@ -1,5 +1,5 @@
 module lookup #(
-    parameter CAM_ENTRIES = 16
+    parameter CAM_ENTRIES = 8
 ) (
     input clk,
     input rst_n,

@@ -1,5 +1,5 @@
 module mgmt #(
-    parameter CAM_ENTRIES = 16
+    parameter CAM_ENTRIES = 8
 ) (
     input clk,
     input rst_n,

@@ -156,10 +156,16 @@ module qm_queue (
     reg forward_queue;
     wire [30:0] queue_fields = forward_queue ? desc_wdata[30:0] : desc_rdata[30:0];
 
+    // the empty decision of a forwarded read is taken a cycle earlier, from the write data as it is registered,
+    // in two flops of their own (forwarded and empty, forwarded and not empty), so that the descriptor read and
+    // two lightly loaded flops decide it, not the 31-bit select above; forward_queue equals their or
+    reg forward_empty;
+    reg forward_filled;
+
     wire [9:0] current_head = queue_fields[9:0];
     wire [9:0] current_tail = queue_fields[19:10];
     wire [10:0] current_count = queue_fields[30:20];
-    wire current_empty = (current_count == 11'd0);
+    wire current_empty = forward_empty || (!forward_filled && read_empty);
     wire [10:0] current_count_down = current_count - 11'd1;
 
     // enqueue registers
@@ -473,6 +479,8 @@ module qm_queue (
         end
     end
 
+    wire forward_next = (enqueue_modify && enqueue_write && enqueue_match) || (sweep_expire && sweep_match);
+
     // modify strobes in their own flops, and the forwarding compare, registered the cycle before
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -487,6 +495,8 @@ module qm_queue (
             enqueue_match <= 1'b0;
             sweep_match <= 1'b0;
             forward_queue <= 1'b0;
+            forward_empty <= 1'b0;
+            forward_filled <= 1'b0;
         end else begin
             enqueue_modify <= slot[2] && enqueue_go;
             // copies for the link port, which a cell without buffer never writes, for the reassembly port,
@@ -501,8 +511,9 @@ module qm_queue (
             management_desc_stage <= slot[13] && management_go && (management_op == 2'd1 || management_op == 2'd2);
             enqueue_match <= (enqueue_circuit == dequeue_circuit);
             sweep_match <= (sweep_circuit == management_circuit);
-            forward_queue <= (enqueue_modify && enqueue_write && enqueue_match)
-                          || (sweep_expire && sweep_match);
+            forward_queue <= forward_next;
+            forward_empty <= forward_next && (desc_wdata_next[30:20] == 11'd0);
+            forward_filled <= forward_next && (desc_wdata_next[30:20] != 11'd0);
         end
     end
 
@@ -813,6 +824,13 @@ module qm_queue (
                 end
             end
         end
+    end
+
+    // the two forwarding flops of the empty decision agree with forward_queue and the forwarded write data
+    always @(posedge clk) begin
+        if (rst_n)
+            forward_decision: assert ((forward_empty || forward_filled) == forward_queue
+                                      && (!forward_queue || forward_empty == (desc_wdata[30:20] == 11'd0)));
     end
 
 endmodule
