@@ -21,9 +21,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# board
+# board: the buses and their forwarded clocks drive 10 pF; tdo and lcd_alarm drive one board input and
+# its trace, 5 pF, inside the tables of their pads (specification, section Pads)
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load 10.0 [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid fb_clk cb_data[*] cb_soc cb_valid cb_parity cb_clk}]
+set_load 5.0 [get_ports {tdo lcd_alarm}]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -8,6 +8,11 @@ source [file join [file dirname [info script]] common.sdc]
 # the flow leaves test_mode and scan_en free, so that the shift paths get hold repair; the sign-off
 # modes hold them by case analysis
 
+# scan_en at shift's minimum, 0 ns after clk and rx_clk, so that hold repair sees the enable tree; it has
+# no maximum here, since its setup belongs to shift's 40 ns period (review entry 64)
+set_input_delay -clock clk -min 0.0 [get_ports scan_en]
+set_input_delay -clock rx_clk -min 0.0 -add_delay [get_ports scan_en]
+
 # with both corners loaded, the forwarded clocks take their latency from the other corner, so the flow
 # would repair the bus outputs against a wrong strobe (4.8 ns of false hold at the fast corner); the
 # flow times them against clk instead, for setup only: sign-off's slow-corner strobe, the forwarded

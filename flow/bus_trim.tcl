@@ -17,7 +17,7 @@ read_db $::env(TRIM_DATABASE)
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(LAYER_PARASITICS_FILE)
-read_spef $::env(TRIM_SPEF)
+read_corner_spef $::env(TRIM_SPEF)
 
 set corner $::env(CORNERS)
 set block [ord::get_db_block]
@@ -27,10 +27,10 @@ set ports [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid cb_data[*] cb_soc
 # 2.64 measured on the routed 5f5acf5 layout (cb_data[7] and cb_data[3], three and two stages swapped),
 # where their Liberty tables at the chain's loads with the derates give about 2.4
 set ratio 2.6
-# sign-off's own extraction (maximum RC at the slow corner) read the bus outputs' setup 0.04 to 0.08 ns
-# worse than the flow's on that layout, and hold within 0.005 ns; the balance raises the worse of setup
-# less that offset and hold, so that a step never trades a met hold for setup that only looks short
-set setup_aim 0.06
+# the extraction is read at sign-off's capacitance factor of each corner, which took the 0.04 to 0.08 ns
+# by which sign-off read setup worse than the nominal extraction on that layout; the balance raises the
+# worse of setup and hold
+set setup_aim 0.0
 set hold_aim 0.0
 # the delay cells of one family and footprint, longest first; a stage moves one step at a time
 set family {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}

@@ -26,8 +26,9 @@ export CORNERS = slow fast
 
 # wire resistance and capacitance per layer fitted to the extraction of a routed layout of this design
 # (scripts/rc_fit.py), in place of the platform's values, whose Metal5 capacitance is half the
-# extracted and whose wire resistance is five times it
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+# extracted and whose wire resistance is five times it; each corner takes sign-off's capacitance factor
+# of the extraction rules (1.12 slow, 0.88 fast)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_corners.tcl
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -63,13 +64,16 @@ export DONT_BUFFER_PORTS = 1
 # placement
 export PLACE_DENSITY = 0.55
 export PRE_RESIZE_TCL = $(FLOW_DIR)/output_cells.tcl
-export GPL_TIMING_DRIVEN = 0
+# timing-driven, so that the placer weights the nets of the worst paths (off until the aa61a90 build, which
+# left 318 fF nets on the worst path for the repair to buffer)
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_opt.tcl
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -11,7 +11,7 @@ read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
 source $::env(LAYER_PARASITICS_FILE)
-read_spef $::env(ECO_SPEF)
+read_corner_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 set last [expr {$::env(ECO_LAST) == 1}]
@@ -128,7 +128,7 @@ if {$last} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF_OUTPUT)
-read_spef $::env(ECO_SPEF_OUTPUT)
+read_corner_spef $::env(ECO_SPEF_OUTPUT)
 puts "round $round: after the repair, on [file tail $::env(ECO_SPEF_OUTPUT)]"
 report_worst_slack -max
 report_worst_slack -min

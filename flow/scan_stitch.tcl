@@ -91,6 +91,29 @@ dict set ::scan_pads [[scan_pad_net u_pad_clk] getName] clk
 dict set ::scan_pads [[scan_pad_net u_pad_rx_clk] getName] rx_clk
 dict set ::scan_pads [[scan_pad_net u_pad_tck] getName] tck
 set scan_enable [scan_pad_net u_pad_scan_en]
+
+# the scan enable tree's root delay (specification, section Scan test, scan enable timing): in shift the
+# tester drives scan_en with the clocks, and the enable tree reached the SCE pins up to 0.95 ns (slow)
+# and 0.69 ns (fast) before the clock tree reached their registers (review entry 64). Five delay stages
+# after the pad, on a net of their own that every SCE pin takes, delay the whole tree by 3.0, 1.9 and
+# 1.3 ns at the slow, typical and fast corners, which shift's 40 ns period leaves room for; no leaf gets
+# a hold buffer of its own. The pad's own net keeps its other readers.
+set scan_enable_stages 5
+set scan_enable_cell sg13g2_dlygate4sd3_1
+lassign [[[$::scan_block findInst u_pad_scan_en] findITerm p2c] getAvgXY] - pad_x pad_y
+set core [$::scan_block getCoreArea]
+set root_x [expr {min(max($pad_x, [$core xMin] + 2000), [$core xMax] - 2000)}]
+set root_y [expr {min(max($pad_y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+set net $scan_enable
+for {set stage 0} {$stage < $scan_enable_stages} {incr stage} {
+    set cell [scan_cell $scan_enable_cell scan_enable_delay_$stage $root_x $root_y]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $::scan_block scan_enable_delay_$stage]
+    [$cell findITerm X] connect $net
+    $cell setDoNotTouch 1
+}
+set scan_enable $net
+utl::info FLW 112 "scan stitch: $scan_enable_stages $scan_enable_cell stages at the scan_en pad's root ([format %.1f [ord::dbu_to_microns $root_x]], [format %.1f [ord::dbu_to_microns $root_y]] um)"
 set scan_in {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend scan_in [scan_pad_net u_pad_rx_data_$chain]

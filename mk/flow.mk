@@ -10,7 +10,7 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOM
 	$(if $(FLOW_VERILOG),VERILOG_FILES="$(abspath $(FLOW_VERILOG))")
 
 RTL_FILES := $(if $(FLOW_VERILOG),$(FLOW_VERILOG),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json 2>/dev/null))
-FLOW_SETTINGS := flow/config.mk flow/rc.tcl mk/flow.mk
+FLOW_SETTINGS := flow/config.mk flow/rc.tcl flow/rc_corners.tcl mk/flow.mk
 SYNTH_INPUTS := $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sdc) $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth flow/keep.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
 	flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/post_pdn.tcl flow/supply_cuts.tcl flow/connect.tcl $(FLOW_SETTINGS)

@@ -11,7 +11,7 @@ set rx_clk_period 12.86
 source $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(BUS_SPEF)] && $::env(BUS_SPEF) ne ""} {
-    read_spef $::env(BUS_SPEF)
+    read_corner_spef $::env(BUS_SPEF)
 } else {
     estimate_parasitics -placement
 }
