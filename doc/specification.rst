@@ -175,6 +175,13 @@ Clocks and modes
      - 300 / 50 ps
      - frame and cell bus outputs
 
+Every data pin inside the pad ring is held to a transition of at most 1.0 ns at every corner, a tenth of the clk
+period. At that slew a sg13g2 gate's delay grows by about 0.1 ns over its delay at 0.2 ns, so no stage of a 10 ns
+path loses much to a weak driver, and repair sizes drivers from placement on rather than leaving 1 to 2.7 ns slews
+to the routed database, as on the build of aa61a90. Clock pins keep the sign-off limit of 150 ps at the typical
+corner. The pads' own pins that face the board are held to their Liberty tables instead (section Pads), since 10 pF
+gives 3.7 to 3.9 ns there.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 38 50
@@ -279,6 +286,11 @@ root of the clk tree through the same pad type as the data, and each bus output 
 output register, about 1.1 to 1.5 ns at the fast corner. This keeps the lag between 1.05 ns at the fast corner and
 5.2 ns at the slow corner. The pads' output pins are listed as macro pins in the sign-off configuration, because
 their Liberty capacitance limits lie below the board load.
+
+The bus outputs and the forwarded clocks drive 10 pF. ``tdo`` and ``lcd_alarm`` each drive one board input and its
+trace, taken as 5 pF. The tristate pad of ``tdo`` (sg13g2_IOPadTriOut16mA) is characterized only up to 10 pF at its
+pad pin, and its own pin adds 0.25 pF, so 10 pF on ``tdo`` lay outside its tables. ``tdo`` changes on the falling
+edge of tck and is read at the next rising edge, 50 ns later, so the lower load is not needed for timing.
 
 
 Die size and floorplan
@@ -718,7 +730,17 @@ A pattern is applied in this order. With ``test_mode`` 1 and ``rst_n`` high, ``s
 are shifted, one bit per clock, for the length of the longest chain. ``scan_en`` is lowered and one capture clock is
 applied to clk and rx_clk together. ``scan_en`` is raised again and the captured state is shifted out on
 ``cb_data`` while the next pattern is shifted in. Each chain begins at its ``rx_data`` pad and ends at a chain end
-flop whose output drives the ``cb_data`` pad through the scan multiplexer. The scan shift simulation on the final
+flop whose output drives the ``cb_data`` pad through the scan multiplexer.
+
+In shift the tester drives ``scan_en`` with the clocks, so its tree must reach the SCE pins no earlier than the
+clock trees reach the registers. On the build of aa61a90 the enable tree alone arrived up to 0.95 ns too early at
+the slow corner, 0.77 ns at typical and 0.69 ns at fast (hold in shift, 247, 855 and 2,009 SCE pins). The scan
+stitch therefore puts five sg13g2_dlygate4sd3_1 stages between the ``scan_en`` pad and the net of every SCE pin,
+about 0.60, 0.38 and 0.25 ns a stage, which is 3.0, 1.9 and 1.3 ns at the slow, typical and fast corners. That
+leaves at least 0.56 ns of hold margin at every corner over the earlier tree, and the shift period of 40 ns, with
+``scan_en`` at 16 ns at most after the clock, leaves more than 15 ns for setup. The flow's hold repair sees these
+paths too and adds delay only where a leaf still falls short. A change of ``scan_en`` reaches the registers up to 3.0 ns
+after it reaches the pad, well inside the tester period. The scan shift simulation on the final
 netlist shifts a flush pattern through every chain, which shows each chain's length, and a pattern that shows
 every cell.
 
