@@ -27,10 +27,6 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [get_ports {fb_data[*] fb_sop fb_eop fb_err fb_valid fb_clk cb_data[*] cb_soc cb_valid cb_parity cb_clk}]
 set_load 5.0 [get_ports {tdo lcd_alarm}]
 
-# data transitions at a tenth of the clk period; the pads' board-facing pins are held to their tables
-# instead (sign-off configuration, macro pins)
-set_max_transition 1.0 [current_design]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

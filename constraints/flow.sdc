@@ -5,6 +5,11 @@ set rx_clk_period 12.86
 set crossing_hold 1
 source [file join [file dirname [info script]] common.sdc]
 
+# data transitions at a tenth of the clk period, in the flow's repairs only: in a sign-off mode the same
+# limit holds the board-facing ports too (2.8 ns at 10 pF), which no pad can meet; scripts/check_slew.tcl
+# holds the final database to it inside the pad ring
+set_max_transition 1.0 [current_design]
+
 # the flow leaves test_mode and scan_en free, so that the shift paths get hold repair; the sign-off
 # modes hold them by case analysis
 

@@ -175,12 +175,13 @@ Clocks and modes
      - 300 / 50 ps
      - frame and cell bus outputs
 
-Every data pin inside the pad ring is held to a transition of at most 1.0 ns at every corner, a tenth of the clk
+Every pin inside the pad ring is held to a transition of at most 1.0 ns at every corner, a tenth of the clk
 period. At that slew a sg13g2 gate's delay grows by about 0.1 ns over its delay at 0.2 ns, so no stage of a 10 ns
 path loses much to a weak driver, and repair sizes drivers from placement on rather than leaving 1 to 2.7 ns slews
 to the routed database, as on the build of aa61a90. Clock pins keep the sign-off limit of 150 ps at the typical
-corner. The pads' own pins that face the board are held to their Liberty tables instead (section Pads), since 10 pF
-gives 3.7 to 3.9 ns there.
+corner. The limit is set in the flow's constraints, and the slew check of the final database holds every pin inside
+the pad ring to it. The sign-off modes keep the Liberty limits, because a design limit there also holds the
+board-facing ports, which reach 2.8 ns at 10 pF (section Pads).
 
 .. list-table::
    :header-rows: 1

@@ -26,3 +26,11 @@ eco: final
 			input=$$output; spef=$(ECO_RESULTS)/round_$$round.spef; \
 		done && \
 		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds)
+
+# the flow's view of the final database in func at each corner, for the flow-to-sign-off difference
+.PHONY: flow-view
+flow-view:
+	@for corner in slow fast; do \
+		$(ORFS) CORNERS=$$corner VIEW_MODE=func VIEW_DATABASE=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
+			run RUN_SCRIPT=$(CURDIR)/scripts/flow_view.tcl RUN_LOG_NAME_STEM=flow_view_$$corner || exit 1; \
+	done
