@@ -98,3 +98,15 @@ check-signal-layers-bad:
 check-scan-synchronizer-bad: place
 	$(call expect_rejection,scan_synchronizer_bad,CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb \
 		CHECK_EDIT=tests/cases/scan_split_synchronizer.tcl $(CHECK_SCAN),^FAIL chain [0-9]: .*synchronizer first stage u_core.u_cell_tx.u_xoff_sync.stage1.* is followed by,the xoff synchronizer split by the chain)
+
+# the design's maximum transition inside the pad ring, on the final database (the flow's constraints set it,
+# sign-off's modes leave it out)
+.PHONY: check-slew check-slew-bad
+SLEW_CHECK = CHECK_WORK=$(CHECK_WORK) CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	$(CHECK_OPENROAD) scripts/check_slew.tcl
+
+check-slew:
+	$(SLEW_CHECK)
+
+check-slew-bad:
+	$(call expect_rejection,slew_bad,CHECK_EDIT=tests/cases/slew_heavy_net.tcl $(SLEW_CHECK),^FAIL slew: [0-9]+ pins inside the pad ring over their limit,3 pF on link_req)
