@@ -1,9 +1,10 @@
 Runs
 ====
 
-The RTL is frozen at ab084c2, after the changes that the first full pass called for (review entries 43
+The RTL was frozen at ab084c2, after the changes that the first full pass called for (review entries 43
 and 45); route_ae6770e is the first layout of the frozen RTL. A later RTL change needs a reason from a
-report, a review entry or a failing test.
+report, a review entry or a failing test: cf4dac7 changed the CAM size and the queue's forwarded empty decision
+(entries 65 and 66, rtl_cf4dac7).
 
 One line a run that decided something. Timing is setup at the slow corner and hold at the fast corner in func mode;
 "ideal" means before the clock tree. The records beside this table give the tool lines and the diagnosis.
@@ -33,6 +34,8 @@ signoff_f9474ae            f9474ae   sign-off    -2.73       -149.4      +0.087 
 signoff_5f5acf5            5f5acf5   sign-off    -0.83       -3.96       +0.036        0      4,116,553   0
 signoff_aa61a90            aa61a90   sign-off    -0.45       -1.92       +0.013        0      4,138,703   0
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
+rtl_cf4dac7                cf4dac7   RTL bench   --          --          --            --     --          --
+rc_factors_aa61a90         aa61a90   flow view   -0.45       --          --            --     --          --
 =========================  ========  ==========  ==========  ==========  ============  =====  ==========  ===================================
 
 The area of rtl_first_placement is standard cells alone; the others give the placer's or the final report's
