@@ -13,13 +13,13 @@ constraints of 457dfce, and compared with sign-off's report of the same layout::
     flow, factors:  -0.45  u_core.u_qm.u_queue.link_req$_DFF_PN1_/D   slow corner
     sign-off:       -0.4506 u_core.u_qm.u_queue.link_req$_DFF_PN1_/D  func, slow_1p08V_125C
 
-=====================================  =================  =================
-view (slow corner, worst register path)  setup (ns)       path
-=====================================  =================  =================
-flow, nominal extraction (eco round 2)  met               (worst -0.13 at cb_data, scan-out)
-flow, corner factors                    -0.45             forward_queue to link_req
-sign-off                                -0.4506           forward_queue to link_req
-=====================================  =================  =================
+========================================  ==========  ========================================
+view, slow corner                         setup (ns)  worst register path
+========================================  ==========  ========================================
+flow, nominal extraction (eco round 2)    met         (worst -0.13 at cb_data, scan-out)
+flow, corner factors                      -0.45       forward_queue to link_req
+sign-off                                  -0.4506     forward_queue to link_req
+========================================  ==========  ========================================
 
 With the factors the flow's slow-corner view equals sign-off's on this path to the 10 ps that the report prints, so
 the routed repair now aims at sign-off's figure, and its setup margin (0.1 ns, ``SETUP_SLACK_MARGIN``) is a margin
