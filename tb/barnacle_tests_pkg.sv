@@ -1405,6 +1405,7 @@ package barnacle_tests_pkg;
       int all[$];
       logic [63:0] command_word;
       logic [383:0] payload;
+      logic [43:0] entry_word;
       realtime offset;
 
       bring_up();
@@ -1446,6 +1447,11 @@ package barnacle_tests_pkg;
       expect_delta("cells during the sweep", sweep_drops, 4);
       expect_delta("cells during the sweep", lookup_misses, 0);
       expect_delta("cells during the sweep", mgmt_drops, 0);
+      for (int entry = 0; entry < cam_entries; entry++) begin
+        mgmt_read(address_cam + 16'(entry), entry_word);
+        if (entry_word[38])
+          fail($sformatf("resets: cam entry %0d valid after the sweep", entry));
+      end
       reload(all);
       for (int i = 0; i < 40; i++) begin
         line_pace(2);
