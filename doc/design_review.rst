@@ -685,13 +685,12 @@ These cases were found in the placement and clock-tree runs of the run table.
        and its own pad pin adds 0.25 pF to the 10 pF board load, so the electrical check read 10.25 pF at
        every corner (build of 5f5acf5).
      - minor
-     - None. A board load of 9.5 pF on tdo (3de4416) was taken out again: the sign-off limits load every
-       output with at least 10 pF, where the requirements give 10 pF for the cell and frame buses, and the
-       kit's other tristate pad (sg13g2_IOPadTriOut30mA) has tables that end at 10 pF too. The item stays
-       open as a limit that the kit's tristate pads cannot meet.
+     - The sign-off limits now hold the buses and forwarded clocks to 10 pF and every other output to at
+       least 5 pF. tdo and lcd_alarm drive one board input and its trace, 5 pF in the specification
+       (section Pads) and in the constraints, inside the tristate pad's tables with its own 0.25 pF.
      - sign-off electrical check
-     - open: 10.25 pF against the 10 pF table at every corner on the build of aa61a90 (make
-       signoff-checks at 457dfce)
+     - open until a build with the 5 pF load is signed off (10.25 pF against the 10 pF table at every
+       corner on the build of aa61a90)
    * - 63
      - The repair on the routed database times on the extraction rules' nominal values, while sign-off's
        slow corner takes their capacitance times 1.12. On the build of aa61a90 the flow's view after the
@@ -747,3 +746,16 @@ These cases were found in the placement and clock-tree runs of the run table.
        the forwarded count.
      - every bench run on the RTL and both netlists (the assertion); sign-off slack check
      - fixed in the RTL; the slack is open until a build with it is signed off
+   * - 67
+     - Data slews of 1.0 to 1.3 ns on the worst path of the aa61a90 build, and 2.66 ns into fanout19819/A,
+       in a 10 ns design: the flow repaired only to the Liberty limits (2.5 ns at the slow corner), and the
+       repair on the routed database left two pins over them (entry 58).
+     - serious
+     - A design maximum transition of 1.0 ns, a tenth of the clk period (specification, section Clocks
+       and modes), in the flow's constraints, so that repair meets it from placement on. In a sign-off mode
+       the same limit also holds the 29 board-facing ports (2.8 ns at 10 pF), which sign-off does not take
+       as pad pins, so the sign-off modes keep the Liberty limits and the own slew check
+       (scripts/check_slew.tcl) holds every pin inside the pad ring to 1.0 ns at the slow corner. It fails on
+       the aa61a90 layout with 3,268 pins over (worst fanout19819/A, 2.664 ns).
+     - own slew check on the final database; sign-off electrical check
+     - open until a build with the limit is checked

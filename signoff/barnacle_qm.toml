@@ -110,11 +110,11 @@ output_ns = [0.0, 40.0]
 name = ["u_core.u_frame_tx.fb_*", "u_core.u_cell_tx.cb_*", "u_scan_end_*"]
 reason = "bus output registers timed against forwarded clocks at the pins, clocked early on purpose"
 
-# the board loads the output pads with 10 pF, above their Liberty limits (0.7 to 2.6 pF); their tables
-# reach 10 to 30 pF
+# the board loads the output pads with 10 pF (5 pF on tdo and lcd_alarm), above their Liberty limits (0.7
+# to 2.6 pF); their tables reach 10 to 30 pF
 [[timing.macro_pin]]
 name = ["u_pad_fb_*/pad", "u_pad_cb_*/pad", "u_pad_lcd_alarm/pad", "u_pad_tdo/pad"]
-reason = "board load of 10 pF on the output pads, within their tables but above their Liberty limits"
+reason = "board load of 10 pF on the bus and forwarded clock pads and 5 pF on tdo and lcd_alarm, within their tables but above their Liberty limits"
 
 # lockup latches where a scan chain passes from the rx_clk tree to the clk tree
 [[allow]]
