@@ -36,7 +36,7 @@ UTILIZATION_BAD = CHECK_DATABASE=$(CHECK_PLACED) CHECK_EDIT=tests/cases/utilizat
 	$(CHECK_OPENROAD) scripts/check_utilization.tcl
 HOLD_BUFFERS_BAD = CHECK_DATABASE=$(CHECK_TREE_DATABASE) CHECK_EDIT=tests/cases/hold_buffers_macro_inputs.tcl \
 	$(CHECK_OPENROAD) scripts/check_hold_buffers.tcl
-CLOCK_TREES_BAD = CHECK_CORNER=slow CHECK_DATABASE=$(CHECK_TREE_DATABASE) CHECK_EDIT=tests/cases/clock_trees_macros_on_leaves.tcl \
+CLOCK_TREES_BAD = CORNERS=slow CHECK_DATABASE=$(CHECK_TREE_DATABASE) CHECK_EDIT=tests/cases/clock_trees_macros_on_leaves.tcl \
 	$(CHECK_OPENROAD) scripts/check_clock_trees.tcl
 XCHECK_BAD = scripts/xcheck/run $(CHECK_WORK)/xcheck_bad $(CHECK_WORK)/xcheck_bad/unreset_soc.v
 PADS_BAD = CHECK_DATABASE=$(CHECK_PLACED) CHECK_EDIT=tests/cases/floorplan_swapped_pads.tcl \
@@ -58,7 +58,7 @@ check-hold-buffers-bad:
 check-clock-trees:
 	@status=0; \
 	for corner in slow fast; do \
-		CHECK_CORNER=$$corner CHECK_DATABASE=$(CHECK_TREE_DATABASE) $(if $(CHECK_TREE_SPEF),CHECK_SPEF=$(CHECK_TREE_SPEF)) \
+		CORNERS=$$corner CHECK_DATABASE=$(CHECK_TREE_DATABASE) $(if $(CHECK_TREE_SPEF),CHECK_SPEF=$(CHECK_TREE_SPEF)) \
 			$(CHECK_OPENROAD) scripts/check_clock_trees.tcl || status=1; \
 	done; \
 	exit $$status

@@ -20,34 +20,37 @@ proc ns {value} {
 }
 
 # one corner a session: with both loaded, latencies of generated clocks mix the corners
-set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set corner [expr {[info exists ::env(CORNERS)] ? [string trim $::env(CORNERS)] : ""}]
 set views {
     slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
     fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 if {![dict exists $views $corner]} {
-    puts "FAIL corner: $corner is neither slow nor fast"
+    puts "FAIL corner: CORNERS is '$corner', not one corner of slow and fast"
     exit 1
 }
 lassign [dict get $views $corner] cells pads memory_corner
+define_corners $corner
 set library $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-read_liberty $library/$cells.lib
-read_liberty $library/$pads.lib
+read_liberty -corner $corner $library/$cells.lib
+read_liberty -corner $corner $library/$pads.lib
 foreach memory {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_liberty $library/${memory}_$memory_corner.lib
+    read_liberty -corner $corner $library/${memory}_$memory_corner.lib
 }
 
 # functional constraints with the tree built; tree figures are nominal, so the derates are taken off
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. constraints func.sdc]
 unset_timing_derate
+
+# wires at the corner's extraction factor, as sign-off reads them
+source [file join [file dirname [info script]] .. flow rc_corners.tcl]
 if {[info exists ::env(CHECK_SPEF)]} {
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "parasitics from $::env(CHECK_SPEF)"
+    read_corner_spef $::env(CHECK_SPEF)
+    set parasitics "parasitics from $::env(CHECK_SPEF), capacitance times [rc_corner_scale $corner]"
 } else {
-    source [file join [file dirname [info script]] .. flow rc.tcl]
     estimate_parasitics -placement
-    set parasitics "parasitics estimated from placement"
+    set parasitics "parasitics estimated from placement, capacitance times [rc_corner_scale $corner]"
 }
 # a first search builds the timing graph, which pin properties need
 find_timing_paths -path_delay max -group_path_count 1
