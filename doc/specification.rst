@@ -202,12 +202,161 @@ There is no clock multiplexer. In test mode the tester drives ``clk`` and ``rx_c
 pass between the two trees through lockup latches. The TCK domain is not scanned and is tested by its own JTAG test.
 Each mode has its own constraint file.
 
-The macros' clock pins are taken from the clk tree about 1.0 ns ahead of the register leaves at the slow corner
-(about 0.45 ns at the fast corner), with a macro clock slew of at most 0.2 ns. The macros' data and mask inputs need
-up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast corner, against a register clock-to-output of
-0.33 ns and 0.15 ns. The early clock meets that hold on about 3,500 macro inputs without delay cells, with about
-0.1 ns to spare at each corner after OCV, and gives the read path, whose slow-corner access time is 7.35 ns, the
-same time back. An offset of 0.7 ns would miss by about 0.1 ns and cost 4 to 8% of the cell area in hold buffers.
+Memory clock offset
+~~~~~~~~~~~~~~~~~~~
+
+The memories' clock pins are taken from the clk tree ahead of the register leaves, with a clock slew of at most
+0.2 ns. Every memory path runs between the macro and its own wrapper, whose registers drive the address, data, mask
+and enable pins (the BIST collar's registers drive the BIST pins) and take A_DOUT, with no logic between. The offset
+of a memory is the time by which the clock reaches its clock pins before the mean of the clk register leaves,
+without derates and at the corner's extraction factor. A larger offset gives hold into the macro and setup of the
+read path more time and takes it from setup into the macro and from hold of the read path. Since the 5% derate
+also applies to the memory's own clock path, each slack moves by 1.05 or 0.95 ns per ns of offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 22 10
+
+   * - path
+     - Liberty of the macros, slow / fast
+     - worst slack, slow
+     - worst slack, fast
+     - per ns of offset
+   * - into the macro, hold
+     - data and mask 0.86 to 0.98 / 0.32 to 0.37 ns, address 0.65 to 0.80 / 0.24 to 0.30 ns, enables 0.32 to
+       0.37 / 0.12 to 0.15 ns
+     - 0.218 ns, ``u_mem_desc`` A_BM[46]
+     - 0.109 ns, ``u_mem_desc`` A_DIN[6]
+     - +1.05 ns
+   * - into the macro, setup
+     - data and mask -0.87 to -0.76 / -0.26 to -0.22 ns, enables up to 0.49 / 0.24 ns
+     - 5.174 ns, ``u_mem_desc`` A_BIST_MEN
+     - 7.861 ns, ``u_mem_desc`` A_BIST_MEN
+     - -0.95 ns
+   * - out of the macro, setup
+     - clock to A_DOUT 7.20 to 7.31 / 2.65 to 2.69 ns (1024 words), 6.33 to 6.44 / 2.33 to 2.36 ns (512 words)
+     - 2.149 ns, ``u_mem_pay5`` A_DOUT[63]
+     - 6.988 ns, ``u_mem_pay5`` A_DOUT[63]
+     - +1.05 ns
+   * - out of the macro, hold
+     - as for setup
+     - 4.807 ns, ``u_mem_look1`` A_DOUT[63]
+     - 1.629 ns, ``u_mem_look1`` A_DOUT[59]
+     - -0.95 ns
+
+The Liberty figures are those of the 64-bit macros (the link memory's are lower), at a clock slew of 0.05 ns
+(slow) or 0.03 ns (fast), a data slew of 0.1 ns and a 5 fF load. The pin registers' clock-to-output is 0.31 to
+0.44 ns at the slow corner. The slacks are those of
+sign-off's func mode on the build of aa61a90 (make signoff-checks at 457dfce), which already count the 300 ps setup
+and 50 ps hold uncertainty, the derates and each path's wire. Each path bounds the offset of its own memory: hold
+into the macro and setup of the read path from below, at the memory's offset less the slack over 1.05, setup into
+the macro and hold of the read path from above, at the offset plus the slack over 0.95. The offsets below are those
+of the clock tree check on the final database of aa61a90, and each range is the overlap of its memory's bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - memory
+     - offset, slow
+     - closes, slow
+     - offset, fast
+     - closes, fast
+   * - ``u_mem_pay0``
+     - 1.84 ns
+     - 1.32 to 7.53 ns
+     - 0.76 ns
+     - 0.58 to 2.76 ns
+   * - ``u_mem_pay1``
+     - 1.46 ns
+     - 1.20 to 7.62 ns
+     - 0.65 ns
+     - 0.53 to 2.80 ns
+   * - ``u_mem_pay2``
+     - 1.21 ns
+     - 0.95 to 7.64 ns
+     - 0.54 ns
+     - 0.44 to 2.81 ns
+   * - ``u_mem_pay3``
+     - 1.80 ns
+     - 1.31 to 7.47 ns
+     - 0.77 ns
+     - 0.58 to 2.73 ns
+   * - ``u_mem_pay4``
+     - 1.81 ns
+     - 1.24 to 7.58 ns
+     - 0.78 ns
+     - 0.55 to 2.78 ns
+   * - ``u_mem_pay5``
+     - 1.29 ns
+     - 1.05 to 7.60 ns
+     - 0.58 ns
+     - 0.47 to 2.78 ns
+   * - ``u_mem_desc``
+     - 1.37 ns
+     - 1.16 to 6.82 ns
+     - 0.61 ns
+     - 0.50 to 2.80 ns
+   * - ``u_mem_reas``
+     - 1.80 ns
+     - 1.30 to 7.49 ns
+     - 0.77 ns
+     - 0.57 to 2.74 ns
+   * - ``u_mem_link``
+     - 1.67 ns
+     - 0.99 to 7.33 ns
+     - 0.71 ns
+     - 0.45 to 2.68 ns
+   * - ``u_mem_look0``
+     - 0.94 ns
+     - 0.64 to 6.05 ns
+     - 0.36 ns
+     - 0.23 to 2.11 ns
+   * - ``u_mem_look1``
+     - 0.98 ns
+     - 0.64 to 6.04 ns
+     - 0.40 ns
+     - 0.23 to 2.11 ns
+   * - ``u_mem_look2``
+     - 0.98 ns
+     - 0.61 to 6.04 ns
+     - 0.40 ns
+     - 0.23 to 2.12 ns
+   * - ``u_mem_look3``
+     - 0.93 ns
+     - 0.63 to 6.05 ns
+     - 0.36 ns
+     - 0.24 to 2.12 ns
+
+Every memory must close wherever its pin registers fall in the tree, so the window is the overlap of all 13
+ranges: 1.32 to 6.04 ns at the slow corner and 0.58 to 2.11 ns at the fast corner. Hold into the macros sets the
+lower edge and hold of the read path the upper one. The lower edge comes from the memories of rows A and B, whose
+pin registers are clocked 0.29 to 0.39 ns (slow) before the mean leaf, while those of the lookup ways lie 0.24 to
+0.26 ns after it. Measured from its own pin registers, every memory needs a lead of 0.60 to 0.92 ns at the slow
+corner and 0.27 to 0.39 ns at the fast corner, the spread coming from each path's clock-to-output, wire and common
+clock path. 0.1 ns is kept at each edge, so every memory clock pin must reach its memory 1.42 to 5.94 ns before the
+mean register leaf at the slow corner and 0.68 to 2.01 ns before it at the fast corner. The offsets at the fast
+corner are 0.38 to 0.45 of those at the slow corner, so the fast corner's lower edge asks for 1.5 to 1.8 ns at the
+slow corner. The upper edges lie beyond the earliest tap of the tree, the clk pad's output, which led the mean leaf
+by 2.80 ns (slow) and 1.23 ns (fast) at aa61a90.
+
+Line clock insertion
+~~~~~~~~~~~~~~~~~~~~
+
+``rx_data``, ``rx_valid`` and ``rx_parity`` change between 1.0 and 5.5 ns after rx_clk at the pins and pass the same
+pad type as rx_clk (sg13g2_IOPadIn) into rx_clk registers. The insertion of the rx_clk tree, from the rx_clk pad's
+output to a register's clock pin, delays the capture, so hold bounds it from above and setup from below. With no
+delay between pad and register the two pads cancel, and hold (register hold time -0.43 ns slow and -0.14 ns fast,
+50 ps uncertainty, 5% derates) allows about 1.1 ns at the slow corner and 1.0 ns at the fast corner. The line inputs
+are timed at 0 ns after rx_clk in shift and capture, however, so hold repair places two to four delay cells
+(sg13g2_dlygate4sd3_1) in front of their registers at any real insertion, 1.68 ns (slow) and 0.65 ns (fast) on the
+shortest line input path of aa61a90. With these cells the worst line input hold slack of aa61a90 in func is
+1.974 ns (slow) and 1.262 ns (fast), both ``rx_parity``, at a register insertion of 0.86 and 0.41 ns, and the worst
+setup slack is 2.742 ns (slow) and 5.429 ns (fast), both ``rx_data[7]``. Hold therefore allows an insertion of
+2.74 ns at the slow corner and 1.61 ns at the fast corner, and setup sets no lower bound. With 0.1 ns kept, the
+latest rx_clk leaf must lie within 2.64 ns of the pad output at the slow corner and 1.51 ns at the fast corner.
+The bound holds as long as the delay cells stay. At aa61a90 the latest leaf lay 1.23 ns (slow) and 0.55 ns (fast)
+from the pad output.
 
 
 Pads

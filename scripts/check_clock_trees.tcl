@@ -152,15 +152,17 @@ if {![info exists average(clk)]} {
     exit 1
 }
 
-# the rx_clk tree is kept compact, since rx input hold needs delay cells once it reaches 1 ns
-if {[info exists high(rx_clk)] && $corner eq "slow"} {
+# rx_clk insertion that the line inputs' window leaves for hold, counting the delay cells that shift's 0 ns
+# minimum puts on every line input
+if {[info exists high(rx_clk)]} {
+    set insertion_limit [dict get {slow 2.64 fast 1.51} $corner]
     set depth [expr {$high(rx_clk) - $root(rx_clk)}]
-    verdict "rx_clk insertion" [expr {$depth < 1.0}] "[ns $depth] ns from the pad output to the latest leaf, limit under 1.0 ns"
+    verdict "rx_clk insertion" [expr {$depth <= $insertion_limit}] "[ns $depth] ns from the pad output to the latest leaf, limit $insertion_limit ns"
 }
 
-# macro clock pins ahead of the register leaves, with a sharp edge
-set offset_target [dict get {slow 1.0 fast 0.45} $corner]
-set offset_tolerance 0.1
+# macro clock pins ahead of the mean register leaf, inside the window where every memory path closes, with a
+# sharp edge
+lassign [dict get {slow {1.42 5.94} fast {0.68 2.01}} $corner] offset_low offset_high
 set slew_limit 0.2
 set offsets {}
 set slews {}
@@ -175,7 +177,7 @@ foreach pin $macro_pins {
     set offset [expr {$average(clk) - $value}]
     lappend offsets $offset
     lappend slews $slew
-    if {abs($offset - $offset_target) > $offset_tolerance} {
+    if {$offset < $offset_low || $offset > $offset_high} {
         lappend offset_misses "$name [ns $offset]"
     }
     if {$slew > $slew_limit} {
@@ -187,7 +189,7 @@ if {[llength $offsets] != 26} {
 }
 if {[llength $offsets]} {
     verdict "macro clock offset" [expr {![info exists offset_misses]}] \
-        "macro clock pins [ns [tcl::mathfunc::min {*}$offsets]] to [ns [tcl::mathfunc::max {*}$offsets]] ns ahead of the mean clk leaf, target [ns $offset_target] within $offset_tolerance ns[expr {[info exists offset_misses] ? "; [llength $offset_misses] of [llength $offsets] pins miss: [join [lrange $offset_misses 0 5] {, }]" : ""}]"
+        "macro clock pins [ns [tcl::mathfunc::min {*}$offsets]] to [ns [tcl::mathfunc::max {*}$offsets]] ns ahead of the mean clk leaf, window $offset_low to $offset_high ns[expr {[info exists offset_misses] ? "; [llength $offset_misses] of [llength $offsets] pins miss: [join $offset_misses {, }]" : ", every pin inside"}]"
     verdict "macro clock slew" [expr {![info exists slew_misses]}] \
         "largest [ns [tcl::mathfunc::max {*}$slews]] ns, limit $slew_limit ns[expr {[info exists slew_misses] ? "; [llength $slew_misses] pins over: [join [lrange $slew_misses 0 5] {, }]" : ""}]"
 }
