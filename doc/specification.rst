@@ -436,12 +436,20 @@ Die size and floorplan
 The south row holds 42 pads of 80 um, 3,360 um. The kit's supply pads break its layout rules where they abut
 another pad, so each of the four supply pads in the row has a 1 um filler gap on both sides, six gaps in all, and
 the row is 3,366 um long. Two corner cells of 180 um and two bond pad and seal ring margins of 140 um make the die
-3,366 + 2 x 180 + 2 x 140 = 4,006 um wide. The pad ring is 180 um deep and the core ring with its gap takes 40 um
-on each side, so the core is 4,006 - 2 x (140 + 180 + 40) = 3,286 um wide.
+3,366 + 2 x 180 + 2 x 140 = 4,006 um wide. The pad ring is 180 um deep, and the core is set 40 um inside it, which
+holds the core ring (two 14 um straps 2 um apart and 4.5 um from the core, 34.5 um) and the pad connections. The
+core is therefore 4,006 - 2 x (140 + 180 + 40) = 3,286 um wide, or 3,285.6 um on the 0.48 um site grid
+(6,845 sites) from x = 360 um.
 
-The core height follows from the 53% utilization. The 13 macros cover 2.792 mm2 and the standard cells about
-0.66 mm2 after scan replacement (an estimate), which needs 3.45 / 0.53 = 6.51 mm2 of core, or 1.98 mm at 3.286 mm
-wide, 524 cell rows of 3.78 um. The die is then 1.98 + 2 x 0.36 = 2.70 mm high, 4.006 x 2.700 mm in all.
+The core height follows from the 53% utilization. The 13 macros cover 2.792 mm2. The standard cells of the first
+placement of the RTL (4bce9ea) took 1.104 mm2 after scan replacement and repair, more than the 0.66 mm2 first
+estimated, since the 11,385 scan flip-flops alone take 0.73 mm2. Together they need 3.896 / 0.53 = 7.35 mm2 of
+core, or 2.237 mm at 3.2856 mm wide, which is 592 cell rows of 3.78 um (2,237.76 um). The core starts at
+y = 362.88 um, the first row boundary beyond the 360 um of margin, pad ring and core ring gap, and the die is
+2,237.76 + 2 x 360 = 2,957.8 um high, taken as 2,957 um, so the core ends 36.4 um below the north pads, more than
+the 34.5 um that the core ring needs. The die is 4,006 x 2,957 um in all (``DIE_AREA`` 0 0 4006 2957, ``CORE_AREA``
+360 362.88 3645.6 2600.64), and the height above the first estimate of 2.70 mm goes to the south strip. The
+placed design of aa61a90 fills 53.43% of the core.
 
 .. list-table::
    :header-rows: 1

@@ -11,34 +11,10 @@ to these targets by ``scripts/check_floorplan.tcl`` (``make check-floorplan``).
 Die
 ---
 
-The south edge carries the three buses in the previous part's order, so its pad row fixes the die
-width. The row holds 42 pads of 80 um: 11 for line receive, 14 for the frame bus, 13 for the cell
-bus and two IOVDD/IOVSS pairs between the groups. The kit's supply pads break its spacing rules
-where they abut another pad, so each of the four supply pads has a 1 um I/O filler on both sides,
-six fillers in all. Each end adds a 180 um corner cell and the 70 um bond pad with the 70 um seal
-ring offset.
-
-.. math::
-
-   W_{die} = 42 \cdot 80 + 6 \cdot 1 + 2 \cdot 180 + 2 \cdot (70 + 70) = 4006\ \mu m
-
-The pad cells end 320 um inside the die edge. The core ring (two 14 um TopMetal1 and TopMetal2
-straps, 2 um apart, 4.5 um from the core) needs 34.5 um, and the core is set 40 um inside the pads,
-which leaves room for the pad connections. The core is therefore 3285.6 um wide (6,845 sites of
-0.48 um), from x = 360 um.
-
-The core height follows from the utilization target of 53%. The macros take 2.792 mm2. The
-standard cells of the first placement of the RTL took 1.104 mm2 after scan replacement and repair,
-more than the 0.7 mm2 first estimated, since 11,385 scan flip-flops alone take 0.73 mm2. The height is
-chosen so that macros and cells together fill 53% of the core:
-
-.. math::
-
-   H_{core} = \frac{2.792 + 1.104}{0.53 \cdot 3.2856} \approx 2.237\ mm
-
-This gives 592 rows of 3.78 um (2237.8 um) from y = 362.9 um, and a die 2957 um high, where the first
-estimate had 2.70 mm. The extra height goes to the south strip. The utilization is measured on the
-placed design and must lie within two points of 53%.
+The die is 4006 x 2957 um and the core 3285.6 x 2237.76 um from (360, 362.88) um, 6,845 sites by 592 rows
+of 3.78 um. The south pad row sets the width and the utilization target of 53% the height, as derived in
+the specification, section Die size and floorplan. ``flow/config.mk`` gives them as ``DIE_AREA`` and
+``CORE_AREA``. The utilization is measured on the placed design and must lie within two points of 53%.
 
 Macro rows
 ----------
