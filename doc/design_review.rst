@@ -747,3 +747,22 @@ These cases were found in the placement and clock-tree runs of the run table.
        the forwarded count.
      - every bench run on the RTL and both netlists (the assertion); sign-off slack check
      - fixed in the RTL; the slack is open until a build with it is signed off
+   * - 68
+     - The clock-tree check's bands for the memory clock offset (1.0 ns ahead of the mean register leaf at the
+       slow corner and 0.45 ns at the fast corner, each within 0.1 ns) and its 1.0 ns limit on the rx_clk
+       insertion were first estimates, not requirements. On the build of aa61a90 the check failed 18 of 26
+       memory clock pins (0.921 to 1.801 ns at slow, 0.356 to 0.800 ns at fast) and rx_clk at 1.204 ns from its
+       pad, while sign-off passed setup and hold into and out of every memory and hold on every line input. The
+       check also read the extraction at its nominal capacitance, which sign-off's corners scale by 1.12 and 0.88.
+     - minor
+     - The specification derives the window from the macros' Liberty, the wrapper's pin registers, the derates
+       and the worst memory path slacks of that sign-off: every memory closes from 1.32 to 6.04 ns ahead at the
+       slow corner and from 0.58 to 2.11 ns at the fast corner, and the check holds each memory clock pin to
+       1.42 to 5.94 ns and 0.68 to 2.01 ns, keeping 0.1 ns. rx_clk may reach 2.64 ns (slow) and 1.51 ns (fast)
+       from its pad, which the line inputs' hold allows with the delay cells that shift's 0 ns minimum puts on
+       them. The check reads each corner at sign-off's extraction factor (``flow/rc_corners.tcl``).
+     - clock tree check at both corners and its bad case (memory clock pins on register leaves, 26 of 26
+       outside the window)
+     - open: on the final database of aa61a90, 12 of 26 memory clock pins lie inside the window at slow and 10
+       at fast. The lookup ways, the descriptor, payload banks 2 and 5 and, at fast, bank 1 lead their own pin
+       registers by enough, but not the mean leaf. rx_clk passes at 1.231 and 0.549 ns.
