@@ -245,10 +245,10 @@ also applies to the memory's own clock path, each slack moves by 1.05 or 0.95 ns
      - -0.95 ns
 
 The Liberty figures are those of the 64-bit macros (the link memory's are lower), at a clock slew of 0.05 ns
-(slow) or 0.03 ns (fast), a data slew of 0.1 ns and a 5 fF load. The pin registers' clock-to-output is 0.31 to
-0.44 ns at the slow corner. The slacks are those of
-sign-off's func mode on the build of aa61a90 (make signoff-checks at 457dfce), which already count the 300 ps setup
-and 50 ps hold uncertainty, the derates and each path's wire. Each path bounds the offset of its own memory: hold
+(slow) or 0.03 ns (fast), a data slew of 0.1 ns and a 5 fF load. On the worst hold paths the pin registers'
+clock-to-output is 0.31 to 0.44 ns at the slow corner. The slacks are those of sign-off's func mode on the build of
+aa61a90 (make signoff-checks at 457dfce), which already count the 300 ps setup and 50 ps hold uncertainty, the
+derates and each path's wire. Each path bounds the offset of its own memory: hold
 into the macro and setup of the read path from below, at the memory's offset less the slack over 1.05, setup into
 the macro and hold of the read path from above, at the offset plus the slack over 0.95. The offsets below are those
 of the clock tree check on the final database of aa61a90, and each range is the overlap of its memory's bounds.
@@ -330,12 +330,12 @@ of the clock tree check on the final database of aa61a90, and each range is the 
 
 Every memory must close wherever its pin registers fall in the tree, so the window is the overlap of all 13
 ranges: 1.32 to 6.04 ns at the slow corner and 0.58 to 2.11 ns at the fast corner. Hold into the macros sets the
-lower edge and hold of the read path the upper one. The lower edge comes from the memories of rows A and B, whose
-pin registers are clocked 0.29 to 0.39 ns (slow) before the mean leaf, while those of the lookup ways lie 0.24 to
+lower edge and hold of the read path the upper one. The lower edge comes from the memories of rows A and B and the
+link memory, whose pin registers are clocked 0.29 to 0.39 ns (slow) before the mean leaf, while those of the lookup ways lie 0.24 to
 0.26 ns after it. Measured from its own pin registers, every memory needs a lead of 0.60 to 0.92 ns at the slow
 corner and 0.27 to 0.39 ns at the fast corner, the spread coming from each path's clock-to-output, wire and common
-clock path. 0.1 ns is kept at each edge, so every memory clock pin must reach its memory 1.42 to 5.94 ns before the
-mean register leaf at the slow corner and 0.68 to 2.01 ns before it at the fast corner. The offsets at the fast
+clock path. 0.1 ns is kept at each edge, so every memory clock pin must lead the mean register leaf by 1.42 to
+5.94 ns at the slow corner and by 0.68 to 2.01 ns at the fast corner. The offsets at the fast
 corner are 0.38 to 0.45 of those at the slow corner, so the fast corner's lower edge asks for 1.5 to 1.8 ns at the
 slow corner. The upper edges lie beyond the earliest tap of the tree, the clk pad's output, which led the mean leaf
 by 2.80 ns (slow) and 1.23 ns (fast) at aa61a90.
@@ -352,8 +352,9 @@ are timed at 0 ns after rx_clk in shift and capture, however, so hold repair pla
 (sg13g2_dlygate4sd3_1) in front of their registers at any real insertion, 1.68 ns (slow) and 0.65 ns (fast) on the
 shortest line input path of aa61a90. With these cells the worst line input hold slack of aa61a90 in func is
 1.974 ns (slow) and 1.262 ns (fast), both ``rx_parity``, at a register insertion of 0.86 and 0.41 ns, and the worst
-setup slack is 2.742 ns (slow) and 5.429 ns (fast), both ``rx_data[7]``. Hold therefore allows an insertion of
-2.74 ns at the slow corner and 1.61 ns at the fast corner, and setup sets no lower bound. With 0.1 ns kept, the
+setup slack is 2.742 ns (slow) and 5.429 ns (fast), both ``rx_data[7]``. Hold slack falls by 1.05 ns and setup
+slack rises by 0.95 ns per ns of insertion, so hold allows an insertion of 2.74 ns at the slow corner and 1.61 ns at
+the fast corner, and setup sets no lower bound. With 0.1 ns kept, the
 latest rx_clk leaf must lie within 2.64 ns of the pad output at the slow corner and 1.51 ns at the fast corner.
 The bound holds as long as the delay cells stay. At aa61a90 the latest leaf lay 1.23 ns (slow) and 0.55 ns (fast)
 from the pad output.
