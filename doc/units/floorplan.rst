@@ -215,6 +215,17 @@ Every estimate of wire parasitics in the flow uses ``flow/rc.tcl`` in place of t
 wire resistance at 0.63 to 2.5 ohm/um against 0.44 ohm/um. Nets that go round the macro rows run long on
 Metal5, so global routing read +0.02 ns where the routed layout read -1.69 ns (review entry 59).
 
+The fit is of the rules' nominal values, which sign-off scales per corner: its slow corner takes the
+capacitance times 1.12 and its fast corner times 0.88. ``flow/rc_corners.tcl`` gives each of the flow's
+corners rc.tcl's values with that factor, and reads every extraction of the routed repair, the bus output
+balance and the own timing checks with it (``read_corner_spef``). On the aa61a90 layout the flow's slow
+corner then read the worst path at -0.45 ns, as sign-off did, where the nominal view had met it (review
+entry 63, record rc_factors_aa61a90).
+
+The flow's constraints add a maximum transition of 1.0 ns to the sign-off modes' (specification, section
+Clocks and modes), and global placement is timing driven, so that repair sizes the drivers of long nets
+from placement on.
+
 Routing and timing repair
 -------------------------
 
