@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help ci check-design signoff-ci
+.PHONY: help ci ci-flow check-design signoff-ci
 
 help:
 	@echo "make ci         the landing test: sign-off function checks, flow to global placement, early sign-off"
@@ -17,6 +17,15 @@ help:
 signoff-ci:
 	signoff run signoff/barnacle_qm.toml --only lock,design,bench,mutants,coverage
 
-ci: signoff-ci model-test place early check-floorplan check-floorplan-bad check-floorplan-pads-bad \
+# the sign-off function checks run beside the flow, which takes FLOW_CORES threads
+ci:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory signoff-ci > build/signoff_ci.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-flow; status=$$?; \
+	wait $$checks || status=1; \
+	cat build/signoff_ci.log; \
+	exit $$status
+
+ci-flow: model-test place early check-floorplan check-floorplan-bad check-floorplan-pads-bad \
 	check-utilization check-utilization-bad check-xcheck check-xcheck-rtl check-xcheck-bad \
 	check-scan check-scan-bad check-scan-synchronizer-bad scan-flush scan-flush-bad
