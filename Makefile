@@ -13,6 +13,7 @@ help:
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make place      synthesis, floorplan and global placement"
 	@echo "make signoff    the whole flow, seal ring and fill, the sign-off command and the own checks (hours)"
+	@echo "make views      the hand-off views of the finished build, in build/views"
 
 signoff-ci:
 	signoff run signoff/barnacle_qm.toml --only lock,design,bench,mutants,coverage

@@ -38,7 +38,7 @@ SIGNOFF_REST := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,struct
 
 .PHONY: signoff signoff-checks
 
-signoff: finish
+signoff: finish views
 	@$(MAKE) --no-print-directory signoff-checks
 
 # the same on the build as it stands, with no stage rebuilt: for a build whose stages came from an

@@ -33,7 +33,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad pinout
+.PHONY: synth floorplan place early check-floorplan check-floorplan-bad
 
 MEMORIES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -84,9 +84,6 @@ check-floorplan-bad: place
 		exit 1; \
 	fi; \
 	echo "the floorplan check rejected the unmirrored bank, as it must"
-
-pinout:
-	python3 scripts/pinout.py flow/pads.tcl > doc/pinout.rst
 
 # clock trees, routing and the final database
 .PHONY: cts grt route final
