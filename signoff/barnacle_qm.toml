@@ -52,6 +52,15 @@ sdc = ["constraints/bist.sdc"]
 name = "jtag"
 sdc = ["constraints/jtag.sdc"]
 
+# generated views kept in the checkout (make bsdl pinout, then make update-views)
+[[rebuilt]]
+committed = "views/barnacle_qm.bsd"
+built = "build/views/barnacle_qm.bsd"
+
+[[rebuilt]]
+committed = "doc/pinout.rst"
+built = "build/views/pinout.rst"
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
