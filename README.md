@@ -106,6 +106,27 @@ PASS counts), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read
 Python module (`$PYTHON_EXE`), rumur (for `make model`), Python 3 and the IHP SG13G2 kit at `$PDK_ROOT`.
 `build/` holds every generated file and is never committed.
 
+## Hand-off views
+
+`make views` builds the views of the finished layout in `build/views/` (never committed), and `make signoff`
+builds them after the seal ring and fill. `VIEWS_BUILD=folder` takes them from another build folder. Each step
+stops if its input is missing. `make check-views` reads the LEF with OpenROAD and the Liberty with OpenSTA against
+the netlist's ports, and `make check-views-bad` shows it rejecting a damaged copy of each.
+
+| view | file in build/views |
+|---|---|
+| GDS with seal ring and fill, the one sign-off judges | barnacle_qm.gds |
+| LEF abstract: outline, bond pad pins, obstructions | barnacle_qm.lef |
+| Liberty timing models, slow, typical and fast | lib/barnacle_qm_{slow,typ,fast}.lib |
+| netlist without and with physical-only cells | netlist/barnacle_qm.v, netlist/barnacle_qm_physical.v |
+| SPEF at each corner's capacitance factor | spef/barnacle_qm_{slow,typ,fast}.spef |
+| SDC of each sign-off mode, with the shared file | sdc/*.sdc |
+| BSDL and pin order | barnacle_qm.bsd, pinout.rst |
+
+`make bsdl` and `make pinout` write the last two, and `make update-views` copies them to `views/barnacle_qm.bsd`
+and `doc/pinout.rst`, which the sign-off rebuilt check compares with the built ones. `make views` at 62e1e55
+built every view from the layout of aa61a90 in 2 min 42 s (4 threads). The integration notes give their limits.
+
 ## Layout of the repository
 
 | folder | content |
