@@ -38,12 +38,12 @@ SIGNOFF_REST := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,struct
 
 .PHONY: signoff signoff-checks
 
-signoff: finish
+signoff: finish views
 	@$(MAKE) --no-print-directory signoff-checks
 
 # the same on the build as it stands, with no stage rebuilt: for a build whose stages came from an
 # earlier commit
-signoff-checks:
+signoff-checks: bsdl pinout-view
 	@status=0; \
 	signoff run signoff/barnacle_qm.toml --record -j $(SIGNOFF_CORES) --only $(SIGNOFF_REST) \
 		--out build/signoff/barnacle_qm_checks || status=1; \
