@@ -73,6 +73,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_opt.tcl
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1

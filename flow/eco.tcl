@@ -49,11 +49,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the repair sizes its buffers on estimated wires, which the extraction of the 5f5acf5 layout read up to
 # 44% heavier (wire19247, 432 fF against 300 after three rounds at a margin of 20%)
 repair_design -slew_margin 40 -cap_margin 40
-# setup to 0.1 ns over sign-off's figure, which the extraction at its corner factors reproduces (review
-# entry 63); the hold pass keeps no setup margin, since at the tree step a 0.1 ns margin stopped hold
-# repair on 2,400 endpoints whose flow-only minimum (the scan-in pads at 0 ns) leaves less
-repair_timing_helper -setup -setup_margin 0.1
-repair_timing_helper -hold
+# the hold pass keeps no setup margin: at the tree step of the 314930f build the flow's 0.1 ns left hold
+# at -0.16 ns on a few bus serializer inputs whose setup had less to give
+repair_timing_helper -setup
+repair_timing_helper -hold -setup_margin 0.0
 # the nets that the repair made carry no wire (RSZ-0074 above), so their drivers were sized on pin loads
 # alone, and a last round leaves them for sign-off (wire19463 read 0.43 pF against 0.30 after a round on
 # the routed 5f5acf5 database); a second pass on placement estimates, the same margin, sizes them
