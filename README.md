@@ -123,7 +123,7 @@ the netlist's ports, and `make check-views-bad` shows it rejecting a damaged cop
 | SDC of each sign-off mode, with the shared file | sdc/*.sdc |
 | BSDL and pin order | barnacle_qm.bsd, pinout.rst |
 
-`make bsdl` and `make pinout` write the last two, and `make update-views` copies them to `views/barnacle_qm.bsd`
+`make bsdl` and `make pinout-view` write the last two, and `make update-views` copies them to `views/barnacle_qm.bsd`
 and `doc/pinout.rst`, which the sign-off rebuilt check compares with the built ones. `make views` at 62e1e55
 built every view from the layout of aa61a90 in 2 min 42 s (4 threads). The integration notes give their limits.
 
