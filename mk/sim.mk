@@ -1,8 +1,10 @@
-# testbench on the rtl: one build, then every run that design.json lists
+# testbench on the rtl: one build, then every run that design.json and the sign-off configuration's extra
+# bench list
 
 SIM_DIR := build/sim
 SIM_PYTHON ?= python3
 SIM_DESIGN := design.json
+SIM_SIGNOFF := signoff/barnacle_qm.toml
 SIM_PERIOD_NS := 10
 SIM_THREADS ?= 4
 
@@ -23,6 +25,7 @@ SIM_BENCH := tb/barnacle_tb_pkg.sv \
              tb/barnacle_cell_monitor.sv \
              tb/barnacle_frame_monitor.sv \
              tb/barnacle_jtag_driver.sv \
+             tb/barnacle_macro_fault.sv \
              tb/barnacle_qm_tb.sv
 
 SIM_RTL = $(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
@@ -44,7 +47,9 @@ $(SIM_BINARY): $(SIM_DESIGN) $(SIM_BENCH) $(shell test -f $(SIM_DESIGN) && $(SIM
 
 # a run passes when its last bench line is BENCH PASS and nothing failed
 sim: $(SIM_BINARY)
-	@$(SIM_PYTHON) -c 'import json; [print(p) for p in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]' \
+	@$(SIM_PYTHON) -c 'import json, tomllib; \
+	  [print(p) for p in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]; \
+	  [print(p) for b in tomllib.load(open("$(SIM_SIGNOFF)", "rb")).get("extra_bench", []) for p in b["plusargs"]]' \
 	  > $(SIM_DIR)/runs.txt
 	@failed=0; start=$$(date +%s.%N); \
 	while IFS= read -r plusargs; do \

@@ -13,6 +13,14 @@ synth = "build/flow/results/ihp-sg13g2/barnacle_qm/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/barnacle_qm/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/barnacle_qm/eco/6_2_finished.gds"
 
+# the bist fail run plants a stuck read data bit in chosen macros, which reaches inside the design
+[[extra_bench]]
+top = "barnacle_qm_tb"
+files = ["tb/barnacle_tb_pkg.sv", "tb/barnacle_scoreboard_pkg.sv", "tb/barnacle_host_pkg.sv", "tb/barnacle_tests_pkg.sv",
+         "tb/barnacle_line_driver.sv", "tb/barnacle_cell_monitor.sv", "tb/barnacle_frame_monitor.sv",
+         "tb/barnacle_jtag_driver.sv", "tb/barnacle_macro_fault.sv", "tb/barnacle_qm_tb.sv"]
+plusargs = ["+test=bist_fail"]
+
 # the pad ring's own views
 [[corner]]
 name = "slow_1p08V_125C"

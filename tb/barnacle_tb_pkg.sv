@@ -122,6 +122,23 @@ package barnacle_tb_pkg;
   event jtag_start;
   event jtag_done;
 
+  // stuck read data bit at the macros named here (pay0, reas, look2, ...), planted by barnacle_macro_fault
+  string fault_macros[$];
+  logic fault_value = 1'b0;
+  int fault_planted = 0;
+  event fault_changed;
+
+  function automatic bit fault_wanted(string where);
+    string part;
+    foreach (fault_macros[i]) begin
+      part = {"u_mem_", fault_macros[i], "."};
+      for (int k = 0; k + part.len() <= where.len(); k++)
+        if (where.substr(k, k + part.len() - 1) == part)
+          return 1;
+    end
+    return 0;
+  endfunction
+
   // errors
   int error_count = 0;
   int error_limit = 30;

@@ -408,13 +408,14 @@ package barnacle_tests_pkg;
     realtime bist_start_time = 0;
     realtime bist_end_time = 0;
 
-    task run_bist(input bit wait_sweep = 1);
+    string macro_names[13] = '{"pay0", "pay1", "pay2", "pay3", "pay4", "pay5", "desc", "reas", "link", "look0",
+                               "look1", "look2", "look3"};
+
+    task run_bist(input bit wait_sweep = 1, input logic [12:0] failing = 13'd0);
       logic [127:0] status;
       realtime scan_time;
       longint deadline;
       real bist_cycles;
-      string macro_names[13] = '{"pay0", "pay1", "pay2", "pay3", "pay4", "pay5", "desc", "reas", "link", "look0",
-                                 "look1", "look2", "look3"};
       jtag_load(instruction_mbist_run);
       bist_start_time = jtag_last_update_time;
       jtag_load(instruction_mbist_status);
@@ -431,8 +432,12 @@ package barnacle_tests_pkg;
         return;
       end
       for (int m = 0; m < 13; m++)
-        if (status[m])
+        if (status[m] && !failing[m])
           fail($sformatf("bist: macro %s failed", macro_names[m]));
+        else if (!status[m] && failing[m])
+          fail($sformatf("bist: macro %s passed with a stuck read data bit", macro_names[m]));
+      if (failing != 13'd0)
+        note($sformatf("bist: MBIST_STATUS %014b", status[13:0]));
       bist_cycles = (bist_end_time - bist_start_time) / clk_period;
       note($sformatf("bist: done within %0.0f clk cycles of MBIST_RUN", bist_cycles));
       if (bist_cycles >= 12000.0)
@@ -1703,6 +1708,64 @@ package barnacle_tests_pkg;
       check_free_cells("after bist during traffic");
     endtask
 
+    // bist fail: one stuck read data bit at a time, then two at once, then none
+    task plant_fault(input string macros[$], input logic value, output logic [12:0] failing);
+      failing = 13'd0;
+      foreach (macros[i])
+        for (int m = 0; m < 13; m++)
+          if (macro_names[m] == macros[i])
+            failing[m] = 1'b1;
+      fault_macros = macros;
+      fault_value = value;
+      fault_planted = 0;
+      ->fault_changed;
+      #(1);
+      if (fault_planted != macros.size())
+        fail($sformatf("bist fail: %0d macros found for %0d named", fault_planted, macros.size()));
+    endtask
+
+    task clear_fault();
+      fault_macros.delete();
+      ->fault_changed;
+      #(1);
+    endtask
+
+    task test_bist_fail();
+      int cell_circuits[$];
+      int frame_circuits[$];
+      logic [12:0] failing;
+
+      bring_up();
+
+      note("reassembly memory, read data bit stuck at 0");
+      plant_fault('{"reas"}, 1'b0, failing);
+      run_bist(1, failing);
+      clear_fault();
+
+      note("link memory, read data bit stuck at 1");
+      plant_fault('{"link"}, 1'b1, failing);
+      run_bist(1, failing);
+      clear_fault();
+
+      note("lookup way 2 and payload bank 4 together, read data bits stuck at 1");
+      plant_fault('{"look2", "pay4"}, 1'b1, failing);
+      run_bist(1, failing);
+      clear_fault();
+
+      note("faults released: every macro passes, and traffic runs");
+      run_bist();
+      configure(3, 2, 30, 1, cell_circuits, frame_circuits);
+      for (int i = 0; i < 20; i++) begin
+        line_pace(2);
+        if (i % 4 == 3)
+          host.send_frame(frame_circuits[0], $urandom_range(1, 100));
+        else
+          host.send_cell(cell_circuits[i % 2]);
+      end
+      drain("traffic after the faulty runs");
+      check_free_cells("traffic after the faulty runs");
+    endtask
+
     // jtag: idcode, bypass, trst_n with tck stopped, the boundary register
     string input_names[17] = '{"clk", "rst_n", "rx_clk", "rx_data[0]", "rx_data[1]", "rx_data[2]", "rx_data[3]",
                                "rx_data[4]", "rx_data[5]", "rx_data[6]", "rx_data[7]", "rx_valid", "rx_parity",
@@ -2076,6 +2139,7 @@ package barnacle_tests_pkg;
         "workload": watchdog_ns = 3.0e6;
         "exhaust": watchdog_ns = 3.0e6;
         "bist": watchdog_ns = 2.0e6;
+        "bist_fail": watchdog_ns = 2.0e6;
         "resets": watchdog_ns = 2.0e6;
         "mgmt": watchdog_ns = 3.0e6;
         default: watchdog_ns = 1.5e6;
@@ -2092,6 +2156,7 @@ package barnacle_tests_pkg;
         "resets": test_resets();
         "rxclk": test_rxclk();
         "bist": test_bist();
+        "bist_fail": test_bist_fail();
         "jtag": test_jtag();
         "replay": begin
           if (!$value$plusargs("case=%s", case_name))
