@@ -19,4 +19,4 @@ signoff-ci:
 
 ci: signoff-ci model-test place early check-floorplan check-floorplan-bad check-floorplan-pads-bad \
 	check-utilization check-utilization-bad check-xcheck check-xcheck-rtl check-xcheck-bad \
-	check-scan check-scan-bad check-scan-synchronizer-bad scan-flush scan-flush-bad
+	check-scan check-scan-bad check-scan-synchronizer-bad scan-flush scan-flush-bad jtag-bsdl-bad

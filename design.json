@@ -85,7 +85,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "views"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

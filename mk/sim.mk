@@ -70,3 +70,22 @@ sim: $(SIM_BINARY)
 	total=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	printf 'all runs: %.1f s\n' "$$total"; \
 	exit $$failed
+
+# the jtag run against copies of the BSDL file that disagree with the chip; each must fail for its own reason
+# $(1) case in tests/cases, $(2) line that the run must print, $(3) what the copy gets wrong
+define expect_bsdl_rejection
+	@$(SIM_BINARY) +test=jtag +bsdl=tests/cases/$(1).bsd +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$(1).log 2>&1; \
+	grep -E "ERROR" $(SIM_DIR)/$(1).log; \
+	if grep -q "^BENCH PASS" $(SIM_DIR)/$(1).log || ! grep -qE "$(strip $(2))" $(SIM_DIR)/$(1).log; then \
+		echo "the jtag run did not reject $(strip $(3))"; \
+		exit 1; \
+	fi; \
+	echo "the jtag run rejected $(strip $(3)), as it must"
+endef
+
+.PHONY: jtag-bsdl-bad
+
+jtag-bsdl-bad: $(SIM_BINARY)
+	$(call expect_bsdl_rejection,jtag_swapped_cells,ERROR BSDL: boundary cell 35 is cb_data\[7\],cb_data(6) and cb_data(7) exchanged)
+	$(call expect_bsdl_rejection,jtag_wrong_idcode,ERROR IDCODE instruction reads 10b0c001. expected 20b0c001,an IDCODE of version 2)
+	$(call expect_bsdl_rejection,jtag_short_boundary,ERROR boundary register has 43 cells. the BSDL gives 42,a boundary register of 42 cells)

@@ -759,7 +759,7 @@ def write_readme(path, summaries):
         "",
         "Every hex file in this directory, and this file, is written by ``python3 model/make_cases.py``",
         "(``make cases``) from the reference model in model/barnacle_qm_model.py. Do not edit them by hand. The",
-        "Tcl and Python files beside them are the bad inputs of the project's own checks, written by hand.",
+        "Tcl, Python and BSDL files beside them are the bad inputs of the project's own checks, written by hand.",
         "",
         "Each case has three files in the format of the interface specification: NAME.rx.hex (one line per rx_clk",
         "cycle, {2'b00, rx_valid, rx_parity, rx_data}), NAME.cb.hex (expected cell bus bytes, {3'b000, cb_soc,",

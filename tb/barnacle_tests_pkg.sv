@@ -1375,6 +1375,9 @@ package barnacle_tests_pkg;
       check_free_cells("xoff");
     endtask
 
+    // the interface's value; the jtag run takes it from the BSDL file instead
+    logic [31:0] idcode_expected = 32'h10B0C001;
+
     // resets: each alone and together, in mid-traffic, at the minimum length
     task check_idcode_after_trst(input string where);
       logic [127:0] captured;
@@ -1385,8 +1388,9 @@ package barnacle_tests_pkg;
       #(20);
       jtag_step(1'b0);
       jtag_dr_scan(32, 128'd0, captured);
-      if (captured[31:0] != 32'h10B0C001)
-        fail($sformatf("%s: IDCODE reads %08x from the first tck edge after trst_n", where, captured[31:0]));
+      if (captured[31:0] != idcode_expected)
+        fail($sformatf("%s: IDCODE reads %08x from the first tck edge after trst_n, expected %08x", where,
+                       captured[31:0], idcode_expected));
     endtask
 
     task reload(input int numbers[$]);
@@ -1886,6 +1890,160 @@ package barnacle_tests_pkg;
       ->pins_changed;
     endtask
 
+    // boundary scan description: the run takes the boundary length, the cell order and the IDCODE from the
+    // BSDL file (+bsdl=PATH, views/barnacle_qm.bsd by default) and holds the chip to them
+    string bsdl_path = "views/barnacle_qm.bsd";
+    int bsdl_length = -1;
+    logic [31:0] bsdl_idcode = 32'd0;
+    string bsdl_cell[$];
+    string bsdl_port[$];
+    string bsdl_function[$];
+
+    function automatic int find_text(string text, string part, int from);
+      for (int k = from; k + part.len() <= text.len(); k++)
+        if (text.substr(k, k + part.len() - 1) == part)
+          return k;
+      return -1;
+    endfunction
+
+    function automatic string trimmed(string text);
+      int first;
+      int last;
+      first = 0;
+      last = text.len() - 1;
+      while (first <= last && (text[first] == " " || text[first] == "\t" || text[first] == "\n"))
+        first++;
+      while (last >= first && (text[last] == " " || text[last] == "\t" || text[last] == "\n"))
+        last--;
+      return text.substr(first, last);
+    endfunction
+
+    // an attribute's value up to its semicolon, the quoted parts joined
+    function automatic string bsdl_attribute(string text, string name, output bit quoted);
+      int start;
+      bit in_quotes;
+      string value;
+      quoted = 0;
+      start = find_text(text, {"attribute ", name, " of "}, 0);
+      if (start < 0)
+        return "";
+      start = find_text(text, " is ", start);
+      if (start < 0)
+        return "";
+      in_quotes = 0;
+      value = "";
+      for (int k = start + 4; k < text.len(); k++) begin
+        if (text[k] == "\"") begin
+          in_quotes = !in_quotes;
+          quoted = 1;
+        end
+        else if (in_quotes || (!quoted && text[k] != ";"))
+          value = {value, string'(text[k])};
+        if (!in_quotes && text[k] == ";")
+          break;
+      end
+      return trimmed(value);
+    endfunction
+
+    // parts of a list separated by commas outside parentheses
+    function automatic void split_list(string text, ref string parts[$]);
+      int depth;
+      string part;
+      depth = 0;
+      part = "";
+      parts.delete();
+      for (int k = 0; k < text.len(); k++) begin
+        if (text[k] == "," && depth == 0) begin
+          parts.push_back(trimmed(part));
+          part = "";
+          continue;
+        end
+        if (text[k] == "(")
+          depth++;
+        else if (text[k] == ")")
+          depth--;
+        part = {part, string'(text[k])};
+      end
+      if (trimmed(part) != "")
+        parts.push_back(trimmed(part));
+    endfunction
+
+    task read_bsdl();
+      int handle;
+      int comment;
+      int number;
+      int open;
+      bit quoted;
+      string line;
+      string text;
+      string value;
+      string entries[$];
+      string fields[$];
+      string port;
+      if ($value$plusargs("bsdl=%s", bsdl_path))
+        ;
+      handle = $fopen(bsdl_path, "r");
+      if (handle == 0) begin
+        fail($sformatf("BSDL: %s is missing", bsdl_path));
+        return;
+      end
+      text = "";
+      while ($fgets(line, handle) > 0) begin
+        comment = find_text(line, "--", 0);
+        if (comment >= 0)
+          line = line.substr(0, comment - 1);
+        for (int k = 0; k < line.len(); k++)
+          if (line[k] == "\n" || line[k] == "\r" || line[k] == "\t")
+            line.putc(k, " ");
+        text = {text, line, " "};
+      end
+      $fclose(handle);
+
+      value = bsdl_attribute(text, "BOUNDARY_LENGTH", quoted);
+      if ($sscanf(value, "%d", bsdl_length) != 1)
+        fail($sformatf("BSDL: %s has no BOUNDARY_LENGTH", bsdl_path));
+
+      value = bsdl_attribute(text, "IDCODE_REGISTER", quoted);
+      if (value.len() != 32)
+        fail($sformatf("BSDL: IDCODE_REGISTER has %0d bits", value.len()));
+      for (int i = 0; i < 32 && i < value.len(); i++)
+        bsdl_idcode[31 - i] = value[i] == "1";
+
+      // cells by number: (cell type, port, function, safe value)
+      value = bsdl_attribute(text, "BOUNDARY_REGISTER", quoted);
+      split_list(value, entries);
+      foreach (entries[e]) begin
+        open = find_text(entries[e], "(", 0);
+        if (open < 0 || $sscanf(entries[e], "%d", number) != 1 || number < 0 || number > 127) begin
+          fail($sformatf("BSDL: boundary register entry '%s' not read", entries[e]));
+          continue;
+        end
+        split_list(entries[e].substr(open + 1, entries[e].len() - 2), fields);
+        if (fields.size() < 3) begin
+          fail($sformatf("BSDL: boundary register entry '%s' not read", entries[e]));
+          continue;
+        end
+        port = fields[1];
+        for (int k = 0; k < port.len(); k++)
+          if (port[k] == "(")
+            port.putc(k, "[");
+          else if (port[k] == ")")
+            port.putc(k, "]");
+        while (bsdl_port.size() <= number) begin
+          bsdl_cell.push_back("");
+          bsdl_port.push_back("");
+          bsdl_function.push_back("");
+        end
+        bsdl_cell[number] = fields[0];
+        bsdl_port[number] = port;
+        bsdl_function[number] = fields[2];
+      end
+      note($sformatf("BSDL %s: %0d boundary cells, IDCODE %08x", bsdl_path, bsdl_length, bsdl_idcode));
+      if (bsdl_idcode != idcode_expected)
+        fail($sformatf("BSDL: IDCODE %08x, the interface gives %08x", bsdl_idcode, idcode_expected));
+      idcode_expected = bsdl_idcode;
+    endtask
+
     task test_jtag();
       logic [127:0] captured;
       logic [127:0] first;
@@ -1902,6 +2060,8 @@ package barnacle_tests_pkg;
       int cell_circuits[$];
       int frame_circuits[$];
 
+      read_bsdl();
+
       // idcode from the first tck edge after trst_n rises with tms high
       note("idcode from the first tck edge after trst_n rises with tms high");
       pin_trst_n = 1'b0;
@@ -1916,8 +2076,8 @@ package barnacle_tests_pkg;
       note("ir capture, idcode selected again, bypass for every other code");
       jtag_load(instruction_idcode);
       jtag_dr_scan(32, 128'd0, captured);
-      if (captured[31:0] != 32'h10B0C001)
-        fail($sformatf("IDCODE instruction reads %08x", captured[31:0]));
+      if (captured[31:0] != idcode_expected)
+        fail($sformatf("IDCODE instruction reads %08x, expected %08x", captured[31:0], idcode_expected));
       foreach (codes[i]) begin
         jtag_load(codes[i]);
         // two scans in a row: the second must capture 0 although the first left a 1 in the register
@@ -1960,6 +2120,8 @@ package barnacle_tests_pkg;
           length = i;
       jtag_dr_scan(128, 128'd0, first);
       note($sformatf("boundary register: %0d cells", length));
+      if (length != bsdl_length)
+        fail($sformatf("boundary register has %0d cells, the BSDL gives %0d", length, bsdl_length));
       if (length != 43) begin
         fail($sformatf("boundary register has %0d cells, expected one on each of the 43 signal pads", length));
         length = 43;
@@ -2038,6 +2200,26 @@ package barnacle_tests_pkg;
                          pin_value[i]));
       for (int p = 42; p >= 0; p--)
         note($sformatf("boundary cell %0d from tdo: %s", p, kind[p] == "" ? "unknown" : kind[p]));
+
+      // each cell as the BSDL describes it
+      for (int p = 0; p < 43; p++) begin
+        string cell_type;
+        string function_name;
+        if (kind[p] == "")
+          continue;
+        cell_type = "BC_4";
+        function_name = kind[p] == "clk" || kind[p] == "rx_clk" ? "clock" : "input";
+        for (int o = 0; o < 26; o++)
+          if (cell_of_output[o] == p) begin
+            cell_type = "BC_1";
+            function_name = "output2";
+          end
+        if (p >= bsdl_port.size() || bsdl_port[p] == "")
+          fail($sformatf("BSDL: no boundary cell %0d, the chip has %s there", p, kind[p]));
+        else if (bsdl_port[p] != kind[p] || bsdl_cell[p] != cell_type || bsdl_function[p] != function_name)
+          fail($sformatf("BSDL: boundary cell %0d is %s (%s, %s), the chip has %s (%s, %s)", p, bsdl_port[p],
+                         bsdl_cell[p], bsdl_function[p], kind[p], cell_type, function_name));
+      end
 
       // scan path: a 0 and a 1 from every scan-in reach its scan-out after the same number of shifts
       note("scan path: a 0 and a 1 from every scan-in reach its scan-out after the same number of shifts");
