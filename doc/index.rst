@@ -9,6 +9,7 @@ barnacle-qm is an OC-12 ATM cell demultiplexer and per-circuit queue manager in 
    specification
    interface
    integration
+   test_procedures
    pinout
    design_review
    verification

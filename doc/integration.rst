@@ -120,8 +120,8 @@ at Update-IR. Wait at least 12,000 clk cycles (120 us), then load MBIST_STATUS (
 14 bits, fail bit of payload bank 0 first. The macros passed when bit 13 (done) is 1 and bits 12 to 0 are 0.
 
 BIST stops traffic, aborts bus transfers that xoff holds, and erases every table and queue. It keeps the counters,
-the frame cap and the frame timeout. The host reloads the configuration afterwards. The full procedure and timing are
-given in the memory BIST section of :doc:`specification`.
+the frame cap and the frame timeout. The host reloads the configuration afterwards. The procedure at the pads is
+given in :doc:`test_procedures`, and the BIST itself in the memory BIST section of :doc:`specification`.
 
 
 Scan
@@ -131,8 +131,8 @@ Scan uses 8 chains over every flop of the clk and rx_clk domains, balanced withi
 order, with lockup latches where a chain passes between the two clock trees. With ``test_mode`` high and ``rst_n``
 held high, ``rx_data[k]`` is the scan-in and ``cb_data[k]`` the scan-out of chain k, ``scan_en`` selects shift, and
 the tester drives ``clk`` and ``rx_clk`` in phase at 25 MHz. The TAP is not scanned and is tested through JTAG. The
-chain lengths are given in the scan report of the flow. The procedure is given in the scan section of
-:doc:`specification`.
+chain lengths are given in the scan report of the flow. The pin settings, timing and chains are given in
+:doc:`test_procedures`.
 
 
 Known limits

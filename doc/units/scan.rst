@@ -126,25 +126,10 @@ two trees. The current order needs eight, one in each chain, all from rx_clk to 
 Shift
 -----
 
-.. list-table::
-   :header-rows: 1
-
-   * - signal
-     - during shift
-   * - ``test_mode``
-     - 1
-   * - ``scan_en``
-     - 1
-   * - ``trst_n``
-     - 0, so that the TAP stays in Test-Logic-Reset and EXTEST cannot take the ``cb_data`` pads
-   * - ``rst_n``
-     - low for a few cycles before the first shift, then 1
-   * - ``clk``, ``rx_clk``
-     - in phase, 40 ns
-   * - ``rx_data[k]``
-     - changed at the falling clock edge
-   * - ``cb_data[k]``
-     - sampled at the falling clock edge
+The pin settings and their timing at the pads in shift and capture are given in :doc:`../test_procedures`. The
+scan inputs change within 16 ns after a rising clock edge and the scan-out is strobed in the last 16 ns before the
+next one, as the shift and capture constraints time them. The flush simulation below, which has no delays, changes
+``rx_data[k]`` and samples ``cb_data[k]`` at the falling edge.
 
 A bit applied at ``rx_data[k]`` before rising edge n is seen at ``cb_data[k]`` after rising edge
 n + L - 1, where L is the chain's length. The lockup latches add no cycle.
