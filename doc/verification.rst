@@ -2,11 +2,12 @@ Verification
 ============
 
 The top-level testbench drives barnacle_qm only through its pins and checks everything that leaves the
-cell bus, the frame bus, ``lcd_alarm`` and ``tdo``. It is written from the specification and reaches no signal
-inside the design. A scoreboard predicts every cell, frame and management reply from what the bench sends
-and from the configuration it has written through command cells. The bench runs under Verilator with
-``--binary --timing`` and is built and run by ``make sim`` (mk/sim.mk), once for each plusargs entry of
-design.json, with ``+period_ns=10`` appended.
+cell bus, the frame bus, ``lcd_alarm`` and ``tdo``. It is written from the specification, and only its BIST fail
+run reaches inside the design, to hold a macro's read data bit. A scoreboard predicts every cell, frame and
+management reply from what the bench sends and from the configuration it has written through command cells. The
+bench runs under Verilator with ``--binary --timing`` and is built and run by ``make sim`` (mk/sim.mk), once for
+each plusargs entry of design.json and of the extra bench in signoff/barnacle_qm.toml, with ``+period_ns=10``
+appended.
 
 Structure
 ---------
@@ -33,12 +34,14 @@ Structure
      - bus receivers: parity, start and end marks, bytes after xoff, cut cells, abort bytes
    * - tb/barnacle_jtag_driver.sv
      - TAP sequences at 10 MHz
+   * - tb/barnacle_macro_fault.sv
+     - a stuck read data bit at chosen macros, bound to the kit's macro models (BIST fail run only)
    * - tb/barnacle_qm_tb.sv
      - the top module ``barnacle_qm_tb``: clocks, pins, the design as ``dut``, watchdog
 
 The buses are sampled in the middle of the clk period. A run passes when its last line is ``BENCH PASS``. Every
 check that fails prints a line with ``ERROR`` and the run ends with ``BENCH FAIL``. Each run has a watchdog
-on simulated time (1.5 ms, 2 ms for bist and resets, 3 ms for workload, exhaust and mgmt).
+on simulated time (1.5 ms, 2 ms for bist, bist_fail and resets, 3 ms for workload, exhaust and mgmt).
 
 Scoreboard
 ----------
@@ -156,11 +159,48 @@ Runs
        code that has no register; trst_n with tck stopped in Shift-DR; boundary register length 43; SAMPLE/PRELOAD
        leaves the pins alone; EXTEST drives each output pin from exactly one cell and each input pin is captured
        by exactly one cell; the order found is printed from tdo; three updates in a row, each output pin held
-       through the next capture and shift and checked after each Update-DR. Then a scan shift in test mode, clk and
+       through the next capture and shift and checked after each Update-DR. The boundary length, each cell's
+       port, type (BC_1 for a cell that drives a pin, else BC_4) and function, and the IDCODE are read from
+       ``views/barnacle_qm.bsd`` (``+bsdl=PATH`` for another file), and the chip must agree with them; the BSDL's
+       IDCODE must also be the interface's 0x10B0C001. Then a scan shift in test mode, clk and
        rx_clk in phase from the pins at 40 ns: 2,048 shifts of 0, then a 1 and a 0 from every ``rx_data`` pad must
        reach its ``cb_data`` pad after the same number of shifts, at most 2,048. The count is printed as the chain
        length (1 in the RTL, whose chain ends are single flops, and 1,440 or 1,441 on the final netlist).
      - 16 (and the second review's case on trst_n release)
+
+The BIST fail run is an extra bench of the sign-off configuration (``[[extra_bench]]`` in
+signoff/barnacle_qm.toml), with the files of the main bench and tb/barnacle_macro_fault.sv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it checks
+     - design-review finding
+   * - ``+test=bist_fail``
+     - A_DOUT bit 37 of the reassembly memory held at 0 through a BIST, then bit 13 of the link memory held at 1,
+       then bit 50 of lookup way 2 and bit 37 of payload bank 4 held at 1 together. After each run MBIST_STATUS
+       must show done with exactly the faulty macros failing (bit 7, then bit 8, then bits 4 and 11), so each
+       fail bit is cleared by the next run and no fault shows at another macro. With the faults released a fourth
+       BIST must pass on every macro, and cells and frames on three circuits must then come out intact with the
+       free cells back to their value.
+     - (BIST fail detection)
+
+tb/barnacle_macro_fault.sv binds a small module to each of the three macro models by module name. The instance
+whose path names a macro in the run's list forces one bit of its own A_DOUT, so the read data register in the
+wrapper and the collar see a stuck bit and the macro's contents stay as written. A plain hierarchical ``force``
+cannot serve, because the macro instance is ``u_core.u_mem_reas.u_macro`` in the RTL, but
+``\u_core.u_mem_reas.u_macro`` in the mutants check's flattened design and ``\u_u_core.u_mem_reas.u_macro`` in the
+netlists as gatesim flattens them, and all three builds define the same macros, so no conditional compilation can
+tell them apart. The sign-off command's design check rejects a bench of design.json that reaches inside the design
+(``bench/inside``), which is why the run stands in the extra bench. The command's help gives an extra bench to
+coverage and mutants, and not at a release, and names none for gatesim, so the BIST fail run is not expected in the
+gatesim figures below and has not been seen in a gatesim run. It was run once by hand on the final netlist of the
+build of aa61a90 as gatesim flattens it, with the bench of f31ac6a, and passed (34 s).
+
+``make jtag-bsdl-bad`` runs the jtag run on three wrong copies of the BSDL file in tests/cases: cells 35 and 36
+(``cb_data(6)`` and ``cb_data(7)``) exchanged, IDCODE version 2, and a boundary register of 42 cells. Each must
+fail with its own error line. ``make ci`` runs it.
 
 A replay run, ``+test=replay +case=NAME``, plays tests/cases/NAME.rx.hex on the line 1,200 clk cycles after
 rst_n is released and compares both buses byte by byte with NAME.cb.hex and NAME.fb.hex. A missing file fails
@@ -195,22 +235,27 @@ The bench holds the design to these readings where the interface leaves room:
 Coverage
 --------
 
-The sign-off command's coverage check (``--only coverage``) measures 98.8% of the RTL's lines and 96.7% of its
-branches over the eleven runs at commits 94212d3 and 4c9d92d (98.8% and 96.3% at ddddb4a), against the bar of 90%.
-The uncovered items are listed in the check's ``coverage/uncovered.txt``. The largest group is the TAP's pause
-and exit-2 states, which no run enters; the rest are single branches such as a cell waiting for a buffer under
-``bist_hold``, a line-counter read while the line clock is lost, and the collar's mismatch branch, which needs a
-faulty macro. CI runs the check with the bench and mutants.
+The sign-off command's coverage check (``--only coverage``) measures 98.9% of the RTL's lines (1,868 of 1,889) and
+96.9% of its branches (770 of 795) over the eleven runs and the BIST fail run at commit b70b77b, and 98.8% and 96.7%
+over the eleven runs alone, which is the figure that binds at a release (98.8% and 96.7% at 94212d3 and 4c9d92d,
+98.8% and 96.3% at ddddb4a), against the bar of 90%. The uncovered items are listed in the check's
+``coverage/uncovered.txt``. The largest group is the TAP's pause and exit-2 states, which no run enters; the rest are
+single branches such as a cell waiting for a buffer under ``bist_hold`` and a line-counter read while the line clock
+is lost. The collar's mismatch branch is reached by the BIST fail run only. CI runs the check with the bench and
+mutants.
 
 Mutants
 -------
 
 The sign-off command's mutants check (``--only mutants``) catches 28 of 30 mutants drawn over all modules and 18
-of 20 in control logic at commit 4c9d92d, against bars of 26 and 14. It caught 26 of 30 at fe8368f, and 26 of 30
-and 16 of 20 at 94212d3, after the timing changes to the queue manager, ingress, management and serializers. A
-first draw left the TAP's bypass capture (``state == CAPTURE_DR`` read as Capture-IR) alive, because every bypass
-scan followed an instruction scan, which had already cleared the register. The jtag run now makes two data scans
-in a row, the first ending with a 1.
+of 20 in control logic at commits f31ac6a and b70b77b, against bars of 26 and 14. The design's own bench alone, which
+is what binds at a release, catches 27 of 30 and 18 of 20. The BIST fail run catches the reassembly collar's fail bit
+held at 0, which no other run can. The figures were the same at 4c9d92d, with the collar mutant among the survivors
+and the CAM mutant below not among them. The check caught 26 of 30 at fe8368f, and 26 of 30 and 16 of 20 at 94212d3,
+after the timing changes to the queue manager, ingress, management and serializers. A first draw left the TAP's
+bypass capture (``state == CAPTURE_DR`` read as Capture-IR) alive, because every bypass scan followed an instruction
+scan, which had already cleared the register. The jtag run now makes two data scans in a row, the first ending with
+a 1.
 
 Four survivors of the 94212d3 draw are caught by the checks added since to the rxclk, resets and jtag runs:
 
@@ -236,7 +281,7 @@ Four survivors of the 94212d3 draw are caught by the checks added since to the r
      - resets
      - With rx_clk stopped, rst_n leaves line receive in SYNC, so ``lcd_alarm`` falls after the release.
 
-The mutants that survive at 4c9d92d, with the reason no run catches them:
+The mutants that survive at f31ac6a and b70b77b, with the reason no run catches them:
 
 .. list-table::
    :header-rows: 1
@@ -244,13 +289,15 @@ The mutants that survive at 4c9d92d, with the reason no run catches them:
 
    * - mutant
      - why it survives
-   * - BIST collar of the reassembly memory, fail bit stuck at 0
-     - The bench cannot plant a fault in a macro, so every collar reports pass in every run.
    * - lookup ``table_read_stage`` without its reset
      - The register marks management reads of the lookup ways in flight. Its input is 0 while the queue reset is
        asserted, because the pending table request is on that reset, so the clock edges within the reset clear
        its four stages. A 40 ns ``rst_n`` gives at least five such edges with the two of the synchronizer. The
        queue reset after BIST gives two, but no management access has run since BIST started.
+   * - lookup CAM ``entry_valid``, the value before the sweep's clear held at 1
+     - Every CAM entry is then valid outside the sweep, written or not. No run writes an entry invalid and then
+       sends a cell on its label or reads the entry back, and the entries that no run writes hold labels that no
+       run sends. A run that removes a CAM entry and expects a lookup miss on its label would catch it.
    * - ingress ``reads_left`` bit 2 inverted (control)
      - The counter is used only for ``fifo_read``. With bit 2 inverted it runs 6, 1, 4, 7, 2, 5, 0 after a start
        and 4, 7, 2, 5, 0 while idle, so ``fifo_read`` is still high for seven cycles per cell. A k-induction run
@@ -260,5 +307,5 @@ The mutants that survive at 4c9d92d, with the reason no run catches them:
      - Its input, slot 13 of the round and ``management_go``, is cleared by the queue reset, so the first clock
        edge within any reset clears it. Every reset of the queue manager lasts at least two edges.
 
-The check's own proof replaces a mutant only when it ends within about a minute, which these three do not on the
-whole design.
+The check's own proof replaces a mutant only when it ends within about a minute, which it does not for the first,
+third and fourth on the whole design. The CAM mutant changes what the chip does and needs the run named above.
