@@ -225,17 +225,20 @@ when bit 13 (done) is 1 and bits 12 to 0 are 0. If done is 0, the status is read
 
 BIST stops traffic, aborts a bus transfer that xoff holds, and erases every table and queue. It keeps the
 counters, the frame cap and the frame timeout. Cells received while it runs are dropped at the receive FIFO, and
-the host reloads the configuration afterwards. The full procedure is given in the memory BIST section of
-:doc:`specification`.
+the host reloads the configuration afterwards. The procedure at the pads is given in
+:doc:`test_procedures`, and the BIST itself in the memory BIST section of :doc:`specification`.
 
 
-Scan test
----------
+Scan
+----
 
-Scan uses 8 chains over every flop of the clk and rx_clk domains. With ``test_mode`` high and ``rst_n`` held high,
-``rx_data[k]`` is the scan-in and ``cb_data[k]`` the scan-out of chain k, ``scan_en`` selects shift, and the tester
-drives ``clk`` and ``rx_clk`` in phase at 25 MHz. The TAP is not scanned and is tested through JTAG, and the macros
-are tested by BIST. The procedure is given in the scan section of :doc:`specification`.
+Scan uses 8 chains over every flop of the clk and rx_clk domains, balanced within 2% and stitched in placement
+order, with lockup latches where a chain passes between the two clock trees. With ``test_mode`` high and ``rst_n``
+held high, ``rx_data[k]`` is the scan-in and ``cb_data[k]`` the scan-out of chain k, ``scan_en`` selects shift, and
+the tester drives ``clk`` and ``rx_clk`` in phase at 25 MHz. The TAP is not scanned and is tested through JTAG. The
+chain lengths are given in the scan report of the flow. The pin settings, timing and chains are given in
+:doc:`test_procedures`.
+
 
 
 Hand-off views

@@ -1,8 +1,10 @@
-# testbench on the rtl: one build, then every run that design.json lists
+# testbench on the rtl: one build, then every run that design.json and the sign-off configuration's extra
+# bench list
 
 SIM_DIR := build/sim
 SIM_PYTHON ?= python3
 SIM_DESIGN := design.json
+SIM_SIGNOFF := signoff/barnacle_qm.toml
 SIM_PERIOD_NS := 10
 SIM_THREADS ?= 4
 
@@ -23,6 +25,7 @@ SIM_BENCH := tb/barnacle_tb_pkg.sv \
              tb/barnacle_cell_monitor.sv \
              tb/barnacle_frame_monitor.sv \
              tb/barnacle_jtag_driver.sv \
+             tb/barnacle_macro_fault.sv \
              tb/barnacle_qm_tb.sv
 
 SIM_RTL = $(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
@@ -44,7 +47,9 @@ $(SIM_BINARY): $(SIM_DESIGN) $(SIM_BENCH) $(shell test -f $(SIM_DESIGN) && $(SIM
 
 # a run passes when its last bench line is BENCH PASS and nothing failed
 sim: $(SIM_BINARY)
-	@$(SIM_PYTHON) -c 'import json; [print(p) for p in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]' \
+	@$(SIM_PYTHON) -c 'import json, tomllib; \
+	  [print(p) for p in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]; \
+	  [print(p) for b in tomllib.load(open("$(SIM_SIGNOFF)", "rb")).get("extra_bench", []) for p in b["plusargs"]]' \
 	  > $(SIM_DIR)/runs.txt
 	@failed=0; start=$$(date +%s.%N); \
 	while IFS= read -r plusargs; do \
@@ -65,3 +70,22 @@ sim: $(SIM_BINARY)
 	total=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	printf 'all runs: %.1f s\n' "$$total"; \
 	exit $$failed
+
+# the jtag run against copies of the BSDL file that disagree with the chip; each must fail for its own reason
+# $(1) case in tests/cases, $(2) line that the run must print, $(3) what the copy gets wrong
+define expect_bsdl_rejection
+	@$(SIM_BINARY) +test=jtag +bsdl=tests/cases/$(1).bsd +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$(1).log 2>&1; \
+	grep -E "ERROR" $(SIM_DIR)/$(1).log; \
+	if grep -q "^BENCH PASS" $(SIM_DIR)/$(1).log || ! grep -qE "$(strip $(2))" $(SIM_DIR)/$(1).log; then \
+		echo "the jtag run did not reject $(strip $(3))"; \
+		exit 1; \
+	fi; \
+	echo "the jtag run rejected $(strip $(3)), as it must"
+endef
+
+.PHONY: jtag-bsdl-bad
+
+jtag-bsdl-bad: $(SIM_BINARY)
+	$(call expect_bsdl_rejection,jtag_swapped_cells,ERROR BSDL: boundary cell 35 is cb_data\[7\],cb_data(6) and cb_data(7) exchanged)
+	$(call expect_bsdl_rejection,jtag_wrong_idcode,ERROR IDCODE instruction reads 10b0c001. expected 20b0c001,an IDCODE of version 2)
+	$(call expect_bsdl_rejection,jtag_short_boundary,ERROR boundary register has 43 cells. the BSDL gives 42,a boundary register of 42 cells)
