@@ -160,21 +160,55 @@ if {[info exists high(rx_clk)]} {
     verdict "rx_clk insertion" [expr {$depth <= $insertion_limit}] "[ns $depth] ns from the pad output to the latest leaf, limit $insertion_limit ns"
 }
 
-# macro clock pins ahead of the mean register leaf, inside the window where every memory path closes, with a
-# sharp edge
-lassign [dict get {slow {1.42 5.94} fast {0.68 2.01}} $corner] offset_low offset_high
+# each memory's pin registers: those that drive its inputs and those that take A_DOUT
+proc pin_registers {macro} {
+    global leaf
+    set inputs {}
+    foreach pin [get_pins $macro/A_* -filter "direction == input"] {
+        if {![string match *CLK [get_full_name $pin]]} {
+            lappend inputs $pin
+        }
+    }
+    set pins [get_fanin -to $inputs -startpoints_only -flat]
+    foreach end [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat] {
+        lappend pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "direction == input"]
+    }
+    set found {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[dict exists $leaf(clk) $name]} {
+            dict set found $name [dict get $leaf(clk) $name]
+        }
+    }
+    return $found
+}
+
+# macro clock pins ahead of the mean of their own memory's pin registers, inside the window where every
+# memory path closes, with a sharp edge
+lassign [dict get {slow {1.11 5.45} fast {0.54 1.97}} $corner] offset_low offset_high
 set slew_limit 0.2
 set offsets {}
 set slews {}
 foreach pin $macro_pins {
     set name [get_full_name $pin]
+    set macro [file dirname $name]
+    if {![info exists own_mean($macro)]} {
+        set registers [pin_registers $macro]
+        if {[dict size $registers] == 0} {
+            verdict "pin registers $macro" 0 "no clk register drives or takes a pin of the memory"
+            set own_mean($macro) ""
+        } else {
+            set own_mean($macro) [mean [dict values $registers]]
+            set own_count($macro) [dict size $registers]
+        }
+    }
     set value [latency $pin clk]
     set slew [get_property $pin slew_max]
-    if {$value eq "" || $slew eq ""} {
-        verdict "macro clock $name" 0 "no clk arrival or slew"
+    if {$value eq "" || $slew eq "" || $own_mean($macro) eq ""} {
+        verdict "macro clock $name" 0 "no clk arrival, slew or pin registers"
         continue
     }
-    set offset [expr {$average(clk) - $value}]
+    set offset [expr {$own_mean($macro) - $value}]
     lappend offsets $offset
     lappend slews $slew
     if {$offset < $offset_low || $offset > $offset_high} {
@@ -188,8 +222,9 @@ if {[llength $offsets] != 26} {
     verdict "macro clock pins" 0 "[llength $offsets] of the 26 macro clock pins timed"
 }
 if {[llength $offsets]} {
+    set counts [lmap macro [array names own_count] {set own_count($macro)}]
     verdict "macro clock offset" [expr {![info exists offset_misses]}] \
-        "macro clock pins [ns [tcl::mathfunc::min {*}$offsets]] to [ns [tcl::mathfunc::max {*}$offsets]] ns ahead of the mean clk leaf, window $offset_low to $offset_high ns[expr {[info exists offset_misses] ? "; [llength $offset_misses] of [llength $offsets] pins miss: [join $offset_misses {, }]" : ", every pin inside"}]"
+        "macro clock pins [ns [tcl::mathfunc::min {*}$offsets]] to [ns [tcl::mathfunc::max {*}$offsets]] ns ahead of the mean of their memory's [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts] pin registers, window $offset_low to $offset_high ns[expr {[info exists offset_misses] ? "; [llength $offset_misses] of [llength $offsets] pins miss: [join $offset_misses {, }]" : ", every pin inside"}]"
     verdict "macro clock slew" [expr {![info exists slew_misses]}] \
         "largest [ns [tcl::mathfunc::max {*}$slews]] ns, limit $slew_limit ns[expr {[info exists slew_misses] ? "; [llength $slew_misses] pins over: [join [lrange $slew_misses 0 5] {, }]" : ""}]"
 }
