@@ -214,52 +214,146 @@ Memory clock offset
 ~~~~~~~~~~~~~~~~~~~
 
 The memories' clock pins are taken from the clk tree ahead of the register leaves, with a clock slew of at most
-0.2 ns. Every memory path runs between the macro and its own wrapper, whose registers drive the address, data, mask
-and enable pins (the BIST collar's registers drive the BIST pins) and take A_DOUT, with no logic between. The offset
-of a memory is the time by which the clock reaches its clock pins before the mean of the clk register leaves,
-without derates and at the corner's extraction factor. A larger offset gives hold into the macro and setup of the
-read path more time and takes it from setup into the macro and from hold of the read path. Since the 5% derate
-also applies to the memory's own clock path, each slack moves by 1.05 or 0.95 ns per ns of offset.
+0.2 ns. Every memory path runs between the macro and its own pin registers, with no logic between them in the RTL.
+These are the registers that drive the macro's inputs and those that capture its outputs:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 22 22 10
+   :widths: 34 44 22
 
-   * - path
-     - Liberty of the macros, slow / fast
-     - worst slack, slow
-     - worst slack, fast
-     - per ns of offset
-   * - into the macro, hold
-     - data and mask 0.86 to 0.98 / 0.32 to 0.37 ns, address 0.65 to 0.80 / 0.24 to 0.30 ns, enables 0.32 to
-       0.37 / 0.12 to 0.15 ns
-     - 0.218 ns, ``u_mem_desc`` A_BM[46]
-     - 0.109 ns, ``u_mem_desc`` A_DIN[6]
-     - +1.05 ns
-   * - into the macro, setup
-     - data and mask -0.87 to -0.76 / -0.26 to -0.22 ns, enables up to 0.49 / 0.24 ns
-     - 5.174 ns, ``u_mem_desc`` A_BIST_MEN
-     - 7.861 ns, ``u_mem_desc`` A_BIST_MEN
-     - -0.95 ns
-   * - out of the macro, setup
-     - clock to A_DOUT 7.20 to 7.31 / 2.65 to 2.69 ns (1024 words), 6.33 to 6.44 / 2.33 to 2.36 ns (512 words)
-     - 2.149 ns, ``u_mem_pay5`` A_DOUT[63]
-     - 6.988 ns, ``u_mem_pay5`` A_DOUT[63]
-     - +1.05 ns
-   * - out of the macro, hold
-     - as for setup
-     - 4.807 ns, ``u_mem_look1`` A_DOUT[63]
-     - 1.629 ns, ``u_mem_look1`` A_DOUT[59]
-     - -0.95 ns
+   * - macro pins
+     - registers
+     - count
+   * - A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM
+     - ``request_q``, ``write_enable_q``, ``read_enable_q``, ``address_q``, ``wdata_q``, ``wmask_q`` of the
+       wrapper (``rtl/lib/sram_*.v``)
+     - 141, 140 (512 words), 45 (link)
+   * - A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN
+     - ``enable_q``, ``request_q``, ``write_enable_q``, ``read_enable_q``, ``address_q``, ``data_q`` of the BIST
+       collar (``rtl/lib/bist_collar.v``)
+     - 15, 14 (512 words)
+   * - A_DOUT, captured
+     - ``rdata_q`` of the wrapper
+     - 64, 16 (link)
 
-The Liberty figures are those of the 64-bit macros (the link memory's are lower), at a clock slew of 0.05 ns
-(slow) or 0.03 ns (fast), a data slew of 0.1 ns and a 5 fF load. On the worst hold paths the pin registers'
-clock-to-output is 0.31 to 0.44 ns at the slow corner. The slacks are those of sign-off's func mode on the build of
-aa61a90 (make signoff-checks at 457dfce), which already count the 300 ps setup and 50 ps hold uncertainty, the
-derates and each path's wire. Each path bounds the offset of its own memory: hold
-into the macro and setup of the read path from below, at the memory's offset less the slack over 1.05, setup into
-the macro and hold of the read path from above, at the offset plus the slack over 0.95. The offsets below are those
-of the clock tree check on the final database of aa61a90, and each range is the overlap of its memory's bounds.
+The offset of a memory is the time by which the clock reaches its clock pins (A_CLK and A_BIST_CLK, on one net)
+before the mean clock arrival of all of its pin registers, drivers and captures alike (220, 218 or 76 registers),
+without derates and at the corner's extraction factor. A larger offset gives hold into the macro and setup of the
+read path more time and takes it from setup into the macro and from hold of the read path.
+
+The constraints derate early paths by 0.95 and late paths by 1.05, so that for hold the launch clock and data count
+0.95 times and the capture clock 1.05 times their delay beyond the point where the two clocks part, and for setup
+the reverse. A slack therefore moves by 1.05 ns (hold into the macro, setup of the read path) or 0.95 ns (the
+other two) per ns of offset, and the part of the memory's clock path that its pin registers do not share, of
+length b, costs 0.10 b. With the terms below, each check bounds the offset D:
+
+* hold into the macro: D >= (h + 0.05 + 0.10 b) / 0.95 - E
+* setup into the macro: D <= (10 - s - 0.3 - 0.10 b) / 1.05 - F
+* setup of the read path: D >= (1.05 A2 + 0.10 b + r + 0.3 - 10) / 0.95 + c2
+* hold of the read path: D <= (0.95 A1 - g - 0.05 - 0.10 b) / 1.05 - c1
+
+The 0.3 and 0.05 ns are the clk setup and hold uncertainties. Each term is taken at its worst over the 13 memories
+of the build of aa61a90, the Liberty figures at the slews of that build, so that no memory can fail inside the
+window. The measured terms come from the final database of aa61a90 and its extraction at the corner's factor, as
+the clock tree check reads them. On the earliest data paths the register drives the macro pin directly, with less
+than 1 ps of wire, as sign-off's hold report of aa61a90 shows (0.4 ps from ``wmask_q[46]`` to A_BM[46] of
+``u_mem_desc``, make signoff-checks at 457dfce).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 10 10 26
+
+   * - term
+     - meaning
+     - slow
+     - fast
+     - where
+   * - h
+     - largest hold of a macro input (Liberty, data and mask of the 64-bit macros)
+     - 1.015 ns
+     - 0.397 ns
+     - ``u_mem_pay4`` A_BM[11]
+   * - E
+     - earliest data change at a macro input after the mean clock of the memory's pin registers: the register's
+       own clock offset from that mean, its clock-to-output (sg13g2_sdfrbpq_1, 0.32 and 0.135 ns in its Liberty
+       at about 6 fF) and the wire
+     - 0.232 ns
+     - 0.085 ns
+     - ``u_mem_reas`` ``wdata_q[14]``, clocked 0.09 and 0.05 ns before the mean
+   * - b
+     - longest memory clock branch that its pin registers do not share
+     - 1.130 ns
+     - 0.521 ns
+     - ``u_mem_link``, whose clock parts from its registers' at the clk pad output
+   * - s
+     - largest setup of a macro input (Liberty, at a data slew of 0.43 ns)
+     - 0.714 ns
+     - 0.292 ns
+     - ``u_mem_link`` A_BIST_WEN
+   * - F
+     - latest data change at a macro input after the mean clock of the memory's pin registers
+     - 2.894 ns
+     - 1.185 ns
+     - ``u_mem_desc`` ``wdata_q[51]``, clocked 0.69 and 0.33 ns after the mean and placed far from the macro,
+       2.21 and 0.86 ns through two buffers to A_DIN[51]
+   * - A1
+     - earliest A_DOUT change at its register after the memory clock (Liberty 6.33 and 2.33 ns for 512 words)
+     - 6.331 ns
+     - 2.328 ns
+     - ``u_mem_look2``
+   * - A2
+     - latest A_DOUT change at its register after the memory clock
+     - 7.697 ns
+     - 2.821 ns
+     - ``u_mem_pay3`` A_DOUT[62]
+   * - g, r
+     - hold and setup of the capturing register (sg13g2_sdfrbpq, Liberty)
+     - -0.231, 0.433 ns
+     - -0.095, 0.150 ns
+     - ``rdata_q``
+   * - c1, c2
+     - latest capturing register after the mean, earliest before it
+     - 0.036, 0.095 ns
+     - 0.028, 0.058 ns
+     - ``u_mem_pay3``, ``u_mem_reas`` and ``u_mem_pay5``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - check
+     - edge
+     - slow
+     - fast
+   * - hold into the macro
+     - lower
+     - 1.008 ns
+     - 0.440 ns
+   * - setup of the read path
+     - lower
+     - -1.034 ns
+     - -6.822 ns
+   * - setup into the macro
+     - upper
+     - 5.556 ns
+     - 7.725 ns
+   * - hold of the read path
+     - upper
+     - 5.757 ns
+     - 2.072 ns
+
+0.1 ns is kept at each edge, so every memory clock pin must lead the mean clock of its memory's pin registers by
+1.11 to 5.45 ns at the slow corner and by 0.54 to 1.97 ns at the fast corner. Hold into the macro sets both lower
+edges, setup into the macro the upper edge at the slow corner and hold of the read path that at the fast corner.
+The Liberty holds are those at the measured memory clock slews of 0.06 ns (slow) and 0.03 ns (fast). At the
+0.2 ns limit the data and mask hold is 0.045 ns (slow) and 0.034 ns (fast) higher, which the 0.1 ns at the lower
+edge covers. Both upper edges lie beyond the clk pad's output, which precedes the mean clock of every memory's
+pin registers by at most 3.06 ns (slow) and 1.38 ns (fast) on aa61a90, so a tree can only miss the lower edge.
+
+Taken for each path of one memory with that path's own terms, the same four checks give the range in which every
+path of that memory closes. At the offsets of aa61a90 they reproduce sign-off's worst hold slack into every
+memory, in func mode at both corners, within 1 ps. The offsets below are those of the clock tree check on the final
+database of aa61a90.
 
 .. list-table::
    :header-rows: 1
@@ -271,82 +365,75 @@ of the clock tree check on the final database of aa61a90, and each range is the 
      - offset, fast
      - closes, fast
    * - ``u_mem_pay0``
-     - 1.84 ns
-     - 1.32 to 7.53 ns
-     - 0.76 ns
-     - 0.58 to 2.76 ns
+     - 1.45 ns
+     - 0.87 to 6.59 ns
+     - 0.57 ns
+     - 0.38 to 2.38 ns
    * - ``u_mem_pay1``
-     - 1.46 ns
-     - 1.20 to 7.62 ns
-     - 0.65 ns
-     - 0.53 to 2.80 ns
+     - 1.08 ns
+     - 0.80 to 6.65 ns
+     - 0.47 ns
+     - 0.34 to 2.41 ns
    * - ``u_mem_pay2``
-     - 1.21 ns
-     - 0.95 to 7.64 ns
-     - 0.54 ns
-     - 0.44 to 2.81 ns
+     - 0.84 ns
+     - 0.55 to 6.65 ns
+     - 0.37 ns
+     - 0.26 to 2.41 ns
    * - ``u_mem_pay3``
-     - 1.80 ns
-     - 1.31 to 7.47 ns
-     - 0.77 ns
-     - 0.58 to 2.73 ns
+     - 1.42 ns
+     - 0.89 to 6.55 ns
+     - 0.60 ns
+     - 0.39 to 2.37 ns
    * - ``u_mem_pay4``
-     - 1.81 ns
-     - 1.24 to 7.58 ns
-     - 0.78 ns
-     - 0.55 to 2.78 ns
-   * - ``u_mem_pay5``
-     - 1.29 ns
-     - 1.05 to 7.60 ns
-     - 0.58 ns
-     - 0.47 to 2.78 ns
-   * - ``u_mem_desc``
-     - 1.37 ns
-     - 1.16 to 6.82 ns
+     - 1.45 ns
+     - 0.82 to 6.66 ns
      - 0.61 ns
-     - 0.50 to 2.80 ns
+     - 0.36 to 2.41 ns
+   * - ``u_mem_pay5``
+     - 0.98 ns
+     - 0.72 to 6.68 ns
+     - 0.44 ns
+     - 0.32 to 2.43 ns
+   * - ``u_mem_desc``
+     - 1.07 ns
+     - 0.84 to 5.99 ns
+     - 0.47 ns
+     - 0.36 to 2.45 ns
    * - ``u_mem_reas``
-     - 1.80 ns
-     - 1.30 to 7.49 ns
-     - 0.77 ns
-     - 0.57 to 2.74 ns
+     - 1.50 ns
+     - 0.95 to 6.65 ns
+     - 0.64 ns
+     - 0.42 to 2.42 ns
    * - ``u_mem_link``
-     - 1.67 ns
-     - 0.99 to 7.33 ns
-     - 0.71 ns
-     - 0.45 to 2.68 ns
+     - 1.30 ns
+     - 0.55 to 6.42 ns
+     - 0.55 ns
+     - 0.26 to 2.32 ns
    * - ``u_mem_look0``
-     - 0.94 ns
-     - 0.64 to 6.05 ns
-     - 0.36 ns
-     - 0.23 to 2.11 ns
+     - 1.18 ns
+     - 0.85 to 5.80 ns
+     - 0.52 ns
+     - 0.37 to 2.09 ns
    * - ``u_mem_look1``
-     - 0.98 ns
-     - 0.64 to 6.04 ns
-     - 0.40 ns
-     - 0.23 to 2.11 ns
+     - 1.22 ns
+     - 0.85 to 5.79 ns
+     - 0.55 ns
+     - 0.37 to 2.09 ns
    * - ``u_mem_look2``
-     - 0.98 ns
-     - 0.61 to 6.04 ns
-     - 0.40 ns
-     - 0.23 to 2.12 ns
+     - 1.24 ns
+     - 0.84 to 5.82 ns
+     - 0.55 ns
+     - 0.37 to 2.10 ns
    * - ``u_mem_look3``
-     - 0.93 ns
-     - 0.63 to 6.05 ns
-     - 0.36 ns
-     - 0.24 to 2.12 ns
+     - 1.18 ns
+     - 0.85 to 5.81 ns
+     - 0.50 ns
+     - 0.37 to 2.09 ns
 
-Every memory must close wherever its pin registers fall in the tree, so the window is the overlap of all 13
-ranges: 1.32 to 6.04 ns at the slow corner and 0.58 to 2.11 ns at the fast corner. Hold into the macros sets the
-lower edge and hold of the read path the upper one. The lower edge comes from the memories of rows A and B and the
-link memory, whose pin registers are clocked 0.29 to 0.39 ns (slow) before the mean leaf, while those of the lookup ways lie 0.24 to
-0.26 ns after it. Measured from its own pin registers, every memory needs a lead of 0.60 to 0.92 ns at the slow
-corner and 0.27 to 0.39 ns at the fast corner, the spread coming from each path's clock-to-output, wire and common
-clock path. 0.1 ns is kept at each edge, so every memory clock pin must lead the mean register leaf by 1.42 to
-5.94 ns at the slow corner and by 0.68 to 2.01 ns at the fast corner. The offsets at the fast
-corner are 0.38 to 0.45 of those at the slow corner, so the fast corner's lower edge asks for 1.5 to 1.8 ns at the
-slow corner. The upper edges lie beyond the earliest tap of the tree, the clk pad's output, which led the mean leaf
-by 2.80 ns (slow) and 1.23 ns (fast) at aa61a90.
+Every memory closes across the whole window. The lower edges lie above each memory's own need, because they
+combine the largest hold (payload bank 4), the earliest data (the reassembly memory) and the longest own clock
+branch (the link memory). A memory whose own terms are better can close below the window, as payload banks 1, 2
+and 5 and the descriptor memory do on aa61a90, but the window does not count on it.
 
 Line clock insertion
 ~~~~~~~~~~~~~~~~~~~~
