@@ -766,15 +766,20 @@ These cases were found in the placement and clock-tree runs of the run table.
        memory clock pins (0.921 to 1.801 ns at slow, 0.356 to 0.800 ns at fast) and rx_clk at 1.204 ns from its
        pad, while sign-off passed setup and hold into and out of every memory and hold on every line input. The
        check also read the extraction at its nominal capacitance, which sign-off's corners scale by 1.12 and 0.88.
+       A window derived against the mean register leaf still failed 14 (slow) and 16 (fast) of 26 pins, because
+       a memory's paths follow its own pin registers, which lay up to 0.39 ns from that mean.
      - minor
-     - The specification derives the window from the macros' Liberty, the wrapper's pin registers, the derates
-       and the worst memory path slacks of that sign-off: every memory closes from 1.32 to 6.04 ns ahead at the
-       slow corner and from 0.58 to 2.11 ns at the fast corner, and the check holds each memory clock pin to
-       1.42 to 5.94 ns and 0.68 to 2.01 ns, keeping 0.1 ns. rx_clk may reach 2.64 ns (slow) and 1.51 ns (fast)
-       from its pad, which the line inputs' hold allows with the delay cells that shift's 0 ns minimum puts on
-       them. The check reads each corner at sign-off's extraction factor (``flow/rc_corners.tcl``).
+     - The offset is taken from the mean clock of the memory's own pin registers, those that drive its inputs
+       and those that capture A_DOUT. The specification derives its window from the macros' and registers'
+       Liberty, the derates, the clk uncertainties and the measured data and clock terms of aa61a90, each at its
+       worst over the 13 memories, and the check holds each memory clock pin to 1.11 to 5.45 ns at the slow
+       corner and 0.54 to 1.97 ns at the fast corner, keeping 0.1 ns. rx_clk may reach 2.64 ns (slow) and
+       1.51 ns (fast) from its pad, which the line inputs' hold allows with the delay cells that shift's 0 ns
+       minimum puts on them. The check reads each corner at sign-off's extraction factor
+       (``flow/rc_corners.tcl``).
      - clock tree check at both corners and its bad case (memory clock pins on register leaves, 26 of 26
-       outside the window)
-     - open: on the final database of aa61a90, 12 of 26 memory clock pins lie inside the window at slow and 10
-       at fast. The lookup ways, the descriptor, payload banks 2 and 5 and, at fast, bank 1 lead their own pin
-       registers by enough, but not the mean leaf. rx_clk passes at 1.231 and 0.549 ns.
+       below the window)
+     - open: on the final database of aa61a90, 18 of 26 memory clock pins lie inside the window at slow and 14
+       at fast. The descriptor memory and payload banks 1, 2 and 5, and at fast also lookup ways 0 and 3, lead
+       their own registers by 0.84 to 1.08 ns (slow) and 0.37 to 0.52 ns (fast), below the window, though
+       sign-off passed hold into them with 0.11 to 0.28 ns. rx_clk passes at 1.231 and 0.549 ns.
