@@ -185,15 +185,22 @@ itself by 1.1 ns.
 
 Two kinds of sinks are left out of the tree and joined to it afterwards by ``flow/macro_clock.tcl``:
 
-==========================  =============================================  =====================================
-sinks                       joined at                                      reason
-==========================  =============================================  =====================================
-memory clock pins           a buffer of their own beside the pin, fed from  input hold of the SRAMs and their read
-                            a branch about 1.0 ns ahead of the leaves, or   paths (design-review finding 10)
-                            from a repeater trunk from the clock pad
-bus output registers        a branch about 0.6 ns after the forwarded       lag of the bus data at the pins
-                            clocks reach their muxes                        (design-review finding 9)
-==========================  =============================================  =====================================
+==========================  ===================================================  ======================================
+sinks                       joined at                                            reason
+==========================  ===================================================  ======================================
+memory clock pins           a buffer of their own beside the pin, fed from a     input hold of the SRAMs and their
+                            branch that the flow aims 1.0 ns (slow corner)       read paths (design-review finding 10)
+                            ahead of the mean register leaf, or from a
+                            repeater trunk from the clock pad
+bus output registers        a branch about 0.6 ns after the forwarded clocks     lag of the bus data at the pins
+                            reach their muxes                                    (design-review finding 9)
+==========================  ===================================================  ======================================
+
+The clock tree check measures each memory's offset from the mean clock of that memory's own pin registers and
+holds it to the window derived in the specification, section Memory clock offset. The flow's aim predates that
+window. On the build of aa61a90 the pin registers of rows A and B and of the link memory were clocked 0.3 to
+0.4 ns before the mean leaf, so the aim leads them by only 0.6 to 0.7 ns, below the window at the slow corner
+(review entry 68).
 
 Each memory takes a branch of its own, since three memories on one branch at 915563e arrived 0.8 ns
 later than counted. The trunk runs from beside the clock pad along its row with a repeater about every
