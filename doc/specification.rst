@@ -253,11 +253,12 @@ length b, costs 0.10 b. With the terms below, each check bounds the offset D:
 * hold of the read path: D <= (0.95 A1 - g - 0.05 - 0.10 b) / 1.05 - c1
 
 The 0.3 and 0.05 ns are the clk setup and hold uncertainties. Each term is taken at its worst over the 13 memories
-of the build of aa61a90, the Liberty figures at the slews of that build, so that no memory can fail inside the
-window. The measured terms come from the final database of aa61a90 and its extraction at the corner's factor, as
-the clock tree check reads them. On the earliest data paths the register drives the macro pin directly, with less
-than 1 ps of wire, as sign-off's hold report of aa61a90 shows (0.4 ps from ``wmask_q[46]`` to A_BM[46] of
-``u_mem_desc``, make signoff-checks at 457dfce).
+of the build of aa61a90, the Liberty figures at the slews of that build, so that no memory of that build fails
+inside the window. A later build keeps to it only while its own terms stay within these. The measured terms come
+from the final database of aa61a90 and its extraction at the corner's factor, as the clock tree check reads them.
+On the earliest data paths the register drives the macro pin directly, with less than 1 ps of wire, as sign-off's
+hold report of aa61a90 shows (0.4 ps from ``wmask_q[46]`` to A_BM[46] of ``u_mem_desc``, make signoff-checks at
+457dfce).
 
 .. list-table::
    :header-rows: 1
