@@ -1,7 +1,7 @@
 # early sinks: the memories' clock pins (design-review finding 10), the bus output registers (finding
 # 9) and the forwarded clocks' muxes leave the tree builder's sinks and join the tree afterwards; the
-# muxes rejoin the root net, the memories a branch about 1.0 ns (slow corner) ahead of the register
-# leaves, so that hold into them is met without delay cells, and the output registers a branch about
+# muxes rejoin the root net, the memories a branch about 1.8 ns (slow corner) ahead of the mean register
+# leaf, so that hold into them is met without delay cells, and the output registers a branch about
 # 0.6 ns after the forwarded clocks reach their muxes, so that the bus data lag at the pins lies inside
 # its window
 proc macro_clock_pins {} {

@@ -2,7 +2,10 @@
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
 
-attach_early_sinks 1.0e-9 0.6e-9
+# memories 1.8 ns ahead of the mean leaf at the slow corner: rows A and B and the link memory have their pin
+# registers about 0.3 ns before it, and their lead over those registers must reach the specification's 1.11 ns
+# (0.54 ns at the fast corner), which 1.0 ns missed on four memories of the aa61a90 build
+attach_early_sinks 1.8e-9 0.6e-9
 
 # slew and capacitance with margin, since the wires of the router run longer than the placement
 # estimate; a maximum wire length of 500 um here put repeaters of long nets on the far side of the macro

@@ -70,7 +70,7 @@ proc ::read_corner_spef {spef} {
     }
     foreach corner $corners {
         set scale [::rc_corner_scale $corner]
-        set copy [file rootname $spef].$corner.spef
+        set copy [file rootname $spef].$corner.[pid].spef
         set in [open $spef r]
         set out [open $copy w]
         set replaced 0
@@ -87,6 +87,7 @@ proc ::read_corner_spef {spef} {
             error "read_corner_spef: no C_UNIT line in $spef"
         }
         read_spef -corner $corner $copy
+        file delete $copy
         utl::info FLW 81 "read_corner_spef: [file tail $spef] at $corner, capacitance times $scale"
     }
 }
