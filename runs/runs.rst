@@ -36,6 +36,7 @@ signoff_aa61a90            aa61a90   sign-off    -0.45       -1.92       +0.013 
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 rtl_cf4dac7                cf4dac7   RTL bench   --          --          --            --     --          --
 rc_factors_aa61a90         aa61a90   flow view   -0.45       --          --            --     --          --
+cts_lead_ac7bedd           ac7bedd   clock tree  -0.87 flow  --          -0.26 flow    --     --          --
 =========================  ========  ==========  ==========  ==========  ============  =====  ==========  ===================================
 
 The area of rtl_first_placement is standard cells alone; the others give the placer's or the final report's
