@@ -11,13 +11,13 @@ the rest of the flow unchanged, and each database was read by the check (placeme
     FAIL macro clock offset: macro clock pins 1.079 to 1.948 ns ahead of the mean of their memory's 76 to 220
     pin registers, window 1.11 to 5.45 ns; 2 of 26 pins miss: u_core.u_mem_link/u_macro/A_CLK 1.079, ...
 
-=========  ================  ===========  ================  ===========  ==============  =============
+=========  ================  ===========  ================  ===========  ===============  ==============
 aim (ns)   slow lead (ns)    slow misses  fast lead (ns)    fast misses  flow setup (ns)  flow hold (ns)
-=========  ================  ===========  ================  ===========  ==============  =============
-1.0        0.724 to 1.583    8 of 26      0.309 to 0.633    16 of 26     -0.98           -0.16
-1.8        1.079 to 1.948    2 of 26      0.434 to 0.833    6 of 26      -0.87           -0.26
-2.4        1.076 to 1.966    2 of 26      0.420 to 0.836    6 of 26      -0.82           -0.26
-=========  ================  ===========  ================  ===========  ==============  =============
+=========  ================  ===========  ================  ===========  ===============  ==============
+1.0        0.724 to 1.583    8 of 26      0.309 to 0.633    16 of 26     -0.98            -0.16
+1.8        1.079 to 1.948    2 of 26      0.434 to 0.833    6 of 26      -0.87            -0.26
+2.4        1.076 to 1.966    2 of 26      0.420 to 0.836    6 of 26      -0.82            -0.26
+=========  ================  ===========  ================  ===========  ===============  ==============
 
 The setup and hold columns are the flow's own two-corner view after the tree step's repair, with the forwarded
 clocks mixing corners; the routed repair and sign-off judge them later. An aim beyond 1.8 ns gains nothing: the
