@@ -59,13 +59,13 @@ seal ring and fill        748
 
 Repair on the routed database (``6_trim_*.log``, ``6_eco_1.log`` and ``6_eco_2.log``, flow's view):
 
-=====  ============  ===================================  ===========  ============  ===================
-round  bus stages    repair_design, first and second      cells, nets  after: setup  after: hold
+=====  ============  ===================================  ===========  ==============  ===================
+round  bus stages    repair_design, first and second      cells, nets  after: setup    after: hold
        changed       pass (slew, capacitance found)                    (tns)
-=====  ============  ===================================  ===========  ============  ===================
-1      31            376, 266 / 134, 83                   903, 2,056   -0.14 (-0.25) -0.14 ns
-2      8             71, 88 / 34, 4                       99, 196      -0.13 (-0.26) +0.10 ns
-=====  ============  ===================================  ===========  ============  ===================
+=====  ============  ===================================  ===========  ==============  ===================
+1      31            376, 266 / 134, 83                   903, 2,056   -0.14 (-0.25)   -0.14 ns
+2      8             71, 88 / 34, 4                       99, 196      -0.13 (-0.26)   +0.10 ns
+=====  ============  ===================================  ===========  ==============  ===================
 
 Round 1 took 39 minutes and round 2 16 minutes (8 threads). After round 1 one pin outside the pads stood
 over its capacitance (wire19937, 0.30 pF), after round 2 none, in the flow's view. The flow's worst
