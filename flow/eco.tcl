@@ -14,6 +14,16 @@ source $::env(LAYER_PARASITICS_FILE)
 read_corner_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
+
+# a net named like an instance stops Verilator on the written netlist (the scan enable's delay stages of
+# e9a34b4 and earlier); such nets take a suffix
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        utl::info FLW 73 "round $round: net $name renamed ${name}_net, the name of an instance"
+    }
+}
 set last [expr {$::env(ECO_LAST) == 1}]
 
 puts "round $round: before the repair, on [file tail $::env(ECO_SPEF)]"
