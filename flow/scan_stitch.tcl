@@ -108,7 +108,7 @@ set net $scan_enable
 for {set stage 0} {$stage < $scan_enable_stages} {incr stage} {
     set cell [scan_cell $scan_enable_cell scan_enable_delay_$stage $root_x $root_y]
     [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $::scan_block scan_enable_delay_$stage]
+    set net [odb::dbNet_create $::scan_block scan_enable_stage_$stage]
     [$cell findITerm X] connect $net
     $cell setDoNotTouch 1
 }
