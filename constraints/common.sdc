@@ -101,9 +101,9 @@ set_output_delay -clock fb_clk -min -1.0 $frame_outputs
 set_output_delay -clock cb_clk -max 4.5 $cell_outputs
 set_output_delay -clock cb_clk -min -1.0 $cell_outputs
 
-# lcd_alarm is a level that changes at most once per microsecond and is read as status; its 4 mA pad
-# at the board load takes more than a core period, so the board samples it four cycles after launch;
-# the bench asserts at the pin that it holds at least four cycles after every change
+# lcd_alarm is a level that changes at most once per microsecond and is read as status, so the board
+# samples it four cycles after launch; the bench asserts at the pin that it holds at least four cycles
+# after every change
 set_output_delay -clock clk -max 0.0 [get_ports lcd_alarm]
 set_output_delay -clock clk -min 0.0 [get_ports lcd_alarm]
 set_multicycle_path 4 -setup -to [get_ports lcd_alarm]

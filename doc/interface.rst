@@ -16,7 +16,8 @@ Ports
 
 Timing budgets are given at the pins. An input budget is the time after the clock edge at which the input settles
 (maximum) and the time to which it holds (minimum). An output budget is the window after the forwarded clock's rising
-edge in which the output may change. Every output drives a board load of 10 pF. Reset values apply while ``rst_n``
+edge in which the output may change. The bus outputs and their forwarded clocks drive a board
+load of 10 pF, and ``tdo`` and ``lcd_alarm`` 5 pF. Reset values apply while ``rst_n``
 is low, and for the JTAG pads while ``trst_n`` is low.
 
 .. list-table::
