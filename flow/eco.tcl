@@ -62,9 +62,9 @@ repair_design -slew_margin 40 -cap_margin 40
 # the hold pass keeps no setup margin: at the tree step of the 314930f build the flow's 0.1 ns left hold
 # at -0.16 ns on a few bus serializer inputs whose setup had less to give
 repair_timing_helper -setup
-# the scan_en pad's net feeds the held root delay of the enable tree: the hold pass chose it for a buffer
-# with no load to take (RSZ-3009) and stopped the round on the e9a34b4 layout
-set_dont_touch [get_nets -of_objects [get_pins u_pad_scan_en/p2c]]
+# the scan_en pad's net and the nets of the enable tree's held root delay: the hold pass chose them for a
+# buffer with no load to take (RSZ-3009) and stopped the round on the e9a34b4 layout
+set_dont_touch [get_nets -of_objects [get_pins {u_pad_scan_en/p2c scan_enable_delay_*/X}]]
 repair_timing_helper -hold -setup_margin 0.0
 # the nets that the repair made carry no wire (RSZ-0074 above), so their drivers were sized on pin loads
 # alone, and a last round leaves them for sign-off (wire19463 read 0.43 pF against 0.30 after a round on
