@@ -247,10 +247,13 @@ mutants.
 Mutants
 -------
 
-The sign-off command's mutants check (``--only mutants``) catches 28 of 30 mutants drawn over all modules and 18
-of 20 in control logic at commits f31ac6a and b70b77b, against bars of 26 and 14. The design's own bench alone, which
-is what binds at a release, catches 27 of 30 and 18 of 20. The BIST fail run catches the reassembly collar's fail bit
-held at 0, which no other run can. The figures were the same at 4c9d92d, with the collar mutant among the survivors
+The sign-off command's mutants check (``--only mutants``) catches 29 of 30 mutants drawn over all modules and 18
+of 20 in control logic in CI at 05a750e, against bars of 26 and 14. The design's own bench alone, which is what binds
+at a release, catches 28 of 30 and 18 of 20. The BIST fail run catches the reassembly collar's fail bit held at 0,
+which no other run can, and the resets run catches the CAM mutant below since 97dd79e: it reads every CAM entry
+after the sweep that follows ``rst_n`` and fails on a valid bit (with the mutant planted by hand it reports all
+eight entries valid). At f31ac6a and b70b77b the check caught 28 of 30 and 18 of 20, with the CAM mutant a
+survivor. The figures were the same at 4c9d92d, with the collar mutant among the survivors
 and the CAM mutant below not among them. The check caught 26 of 30 at fe8368f, and 26 of 30 and 16 of 20 at 94212d3,
 after the timing changes to the queue manager, ingress, management and serializers. A first draw left the TAP's
 bypass capture (``state == CAPTURE_DR`` read as Capture-IR) alive, because every bypass scan followed an instruction
@@ -281,7 +284,8 @@ Four survivors of the 94212d3 draw are caught by the checks added since to the r
      - resets
      - With rx_clk stopped, rst_n leaves line receive in SYNC, so ``lcd_alarm`` falls after the release.
 
-The mutants that survive at f31ac6a and b70b77b, with the reason no run catches them:
+The mutants that survived at f31ac6a and b70b77b, with the reason no run caught them; all but the CAM mutant still
+survive at 05a750e:
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +299,8 @@ The mutants that survive at f31ac6a and b70b77b, with the reason no run catches 
        its four stages. A 40 ns ``rst_n`` gives at least five such edges with the two of the synchronizer. The
        queue reset after BIST gives two, but no management access has run since BIST started.
    * - lookup CAM ``entry_valid``, the value before the sweep's clear held at 1
-     - Every CAM entry is then valid outside the sweep, written or not. No run writes an entry invalid and then
-       sends a cell on its label or reads the entry back, and the entries that no run writes hold labels that no
-       run sends. A run that removes a CAM entry and expects a lookup miss on its label would catch it.
+     - Every CAM entry is then valid outside the sweep, written or not, and the entries that no run writes hold
+       labels that no run sends. Caught since 97dd79e by the resets run, which reads the entries after the sweep.
    * - ingress ``reads_left`` bit 2 inverted (control)
      - The counter is used only for ``fifo_read``. With bit 2 inverted it runs 6, 1, 4, 7, 2, 5, 0 after a start
        and 4, 7, 2, 5, 0 while idle, so ``fifo_read`` is still high for seven cycles per cell. A k-induction run
@@ -308,4 +311,4 @@ The mutants that survive at f31ac6a and b70b77b, with the reason no run catches 
        edge within any reset clears it. Every reset of the queue manager lasts at least two edges.
 
 The check's own proof replaces a mutant only when it ends within about a minute, which it does not for the first,
-third and fourth on the whole design. The CAM mutant changes what the chip does and needs the run named above.
+third and fourth on the whole design. The CAM mutant changed what the chip does and is caught by the resets run.
