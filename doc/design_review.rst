@@ -633,7 +633,11 @@ These cases were found in the placement and clock-tree runs of the run table.
        after the third; sign-off read 14 slew and 29 capacitance items at the slow corner (make signoff
        at 733d20a). At aa61a90 the two rounds changed 903 and 99 cells, and sign-off reads 2 slew items
        (fanout19819/A 2.66 ns against 2.51, u_mem_pay4 A_BM[32] 0.64 against 0.60) and no capacitance item
-       outside the tdo pad (entry 62; make signoff-checks at 457dfce)
+       outside the tdo pad (entry 62; make signoff-checks at 457dfce). At 11699ca, with the flow's 1.0 ns
+       limit (entry 67), the rounds changed 1,502 and 214 cells; round 1 left new nets at 5.2 ns, round 2
+       brought them to 2.6 ns, and sign-off reads 13 memory mask pins over their 0.595 ns limit at the slow
+       corner (u_mem_reas A_BM[19] 0.805 ns); the own slew check reads 97 pins over 1.0 ns (make signoff at
+       11699ca)
    * - 59
      - The platform's wire values (a correlation over five small designs) read Metal5 at 0.086 fF/um
        and the wire resistance at 0.63 to 2.5 ohm/um, where the extraction of the routed 8638626 layout
@@ -689,8 +693,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        least 5 pF. tdo and lcd_alarm drive one board input and its trace, 5 pF in the specification
        (section Pads) and in the constraints, inside the tristate pad's tables with its own 0.25 pF.
      - sign-off electrical check
-     - open until a build with the 5 pF load is signed off (10.25 pF against the 10 pF table at every
-       corner on the build of aa61a90)
+     - fixed: every capacitance item passes at every corner on the build of 11699ca (make signoff at
+       11699ca); 10.25 pF at aa61a90
    * - 63
      - The repair on the routed database times on the extraction rules' nominal values, while sign-off's
        slow corner takes their capacitance times 1.12. On the build of aa61a90 the flow's view after the
@@ -706,7 +710,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        factors gives the slack that sign-off gave (see runs/). The path itself is restructured in the RTL
        (entry 66), and a design maximum transition holds the slews behind it (entry 67).
      - sign-off slack check (setup in func, bist and jtag)
-     - open until a build with the factors is signed off
+     - fixed: on the routed database of 11699ca before its repair the flow's func view at slow read the
+       register paths at +0.84 ns, and sign-off reads them at +0.83 ns after the repair (make signoff at
+       11699ca); the bus outputs are entry 69
    * - 64
      - The flow leaves scan_en free and gives it no input delay, so its repair never sees the hold of the
        enable tree's paths, which shift times from the scan_en pad at 0 ns after clk: -0.95 ns at the slow
@@ -721,7 +727,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        maximum, so that hold repair sees these paths and adds nothing where the root delay suffices.
      - sign-off slack check (hold in shift); scan chain check (enable tree fanout); scan flush on the final
        netlist
-     - open until a build with the root delay is signed off
+     - fixed: hold in shift passes at every corner on the build of 11699ca, +0.077 ns at fast and +0.229 ns at
+       slow, and the scan flush of the final netlist passes (make signoff at 11699ca); the repair holds the
+       root delay's nets (RSZ-3009 on them otherwise, flow/eco.tcl)
    * - 65
      - The CAM size was left at 16 entries after the first synthesis, although the requirements ask for the
        count from 8 to 32 that brings the logic nearest its planned 32,000 cells, and 16 entries gave 36,580
@@ -745,7 +753,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        in the RTL (forward_decision) checks in every simulated cycle that they agree with forward_queue and
        the forwarded count.
      - every bench run on the RTL and both netlists (the assertion); sign-off slack check
-     - fixed in the RTL; the slack is open until a build with it is signed off
+     - fixed: setup between registers at the slow corner is +0.83 ns on the build of 11699ca (u_rx_fifo
+       read_data), and link_req is off the list of worst paths (make signoff at 11699ca)
    * - 67
      - Data slews of 1.0 to 1.3 ns on the worst path of the aa61a90 build, and 2.66 ns into fanout19819/A,
        in a 10 ns design: the flow repaired only to the Liberty limits (2.5 ns at the slow corner), and the
@@ -758,7 +767,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        (scripts/check_slew.tcl) holds every pin inside the pad ring to 1.0 ns at the slow corner. It fails on
        the aa61a90 layout with 3,268 pins over (worst fanout19819/A, 2.664 ns).
      - own slew check on the final database; sign-off electrical check
-     - open until a build with the limit is checked
+     - open: on the build of 11699ca the check reads 97 pins over 1.0 ns, worst _63054_/A 2.592 ns, all on
+       nets that the routed repair made or rerouted (entry 58)
    * - 68
      - The clock-tree check's bands for the memory clock offset (1.0 ns ahead of the mean register leaf at the
        slow corner and 0.45 ns at the fast corner, each within 0.1 ns) and its 1.0 ns limit on the rx_clk
@@ -783,3 +793,32 @@ These cases were found in the placement and clock-tree runs of the run table.
        at fast. The descriptor memory and payload banks 1, 2 and 5, and at fast also lookup ways 0 and 3, lead
        their own registers by 0.84 to 1.08 ns (slow) and 0.37 to 0.52 ns (fast), below the window, though
        sign-off passed hold into them with 0.11 to 0.28 ns. rx_clk passes at 1.231 and 0.549 ns.
+   * - 69
+     - The bus output balance (flow/bus_trim.tcl) reads the extraction at sign-off's corner factors since
+       314930f, so its setup aim of 0.06 ns was taken out, and it balances setup against hold with no margin.
+       A delay stage step is 0.1 to 0.35 ns, so the balance can end a few picoseconds short on either side.
+     - minor
+     - None yet. An aim of a few tens of picoseconds on both setup and hold, within the window that the
+       balance leaves (setup +0.04 to +0.2 ns at slow on most outputs), is the next change to try.
+     - sign-off slack check (output setup and hold); own bus timing check
+     - open: fb_eop setup -0.0095 ns at slow, cb_soc hold -0.0048 ns and fb_valid -0.0042 ns at fast on the
+       build of 11699ca (make signoff at 11699ca)
+   * - 70
+     - The tree builder gave the first buffer of four ingress bank clocks and five management word clocks a
+       fanout of 16 against the kit's limit of 8, on the build of 11699ca (already at its tree step); at
+       aa61a90 the same buffers drove 8.
+     - minor
+     - None yet. The tree step's root buffer distance (CTS_BUF_DISTANCE, 250 um here) lies above the range
+       that served on this kit (50 to 200 um), and a split of any clock net over 8 loads after the tree is
+       the fallback.
+     - sign-off electrical check (fanout)
+     - open
+   * - 71
+     - In shift, scan_en reaches the SCE pin of every register, so the sign-off clock check takes every clk
+       register as a port register and holds it within 3% of the 40 ns period (1.2 ns) of their mean
+       arrival. On the build of 11699ca the clk tree spreads from 1.6 to 4.0 ns from its pad at the slow
+       corner, and 49 of 9,517 registers lie over (u_cell_tx shift[310] at 4.494 ns against 3.267).
+     - minor
+     - None yet. The tree's spread against that of aa61a90, which passed, was not compared.
+     - sign-off clocks check (port skew in shift)
+     - open

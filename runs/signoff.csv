@@ -6,17 +6,17 @@ barnacle_qm,bench_cycles,93421
 barnacle_qm,bench_dequeue_cycles,23.82
 barnacle_qm,bench_enqueue_cycles,23.95
 barnacle_qm,bench_frame_bus_cycles_per_cell,47.38
-barnacle_qm,cell_area_um2,1.34705e+06
+barnacle_qm,cell_area_um2,1.33282e+06
 barnacle_qm,core_area_um2,7.35238e+06
 barnacle_qm,die_area_um2,1.18457e+07
-barnacle_qm,excepted_endpoints,20928
+barnacle_qm,excepted_endpoints,20904
 barnacle_qm,exceptions,22
-barnacle_qm,hold_slack_ns,-0.952548
+barnacle_qm,hold_slack_ns,-0.004801
 barnacle_qm,max_delays_ns,90
 barnacle_qm,multicycles,7
 barnacle_qm,period_ns,10
-barnacle_qm,power_mw,165.835
-barnacle_qm,setup_slack_ns,-0.4506
-barnacle_qm,synth_cells,49927
-barnacle_qm,timed_endpoints,160579
-barnacle_qm,wire_length_um,5.64244e+06
+barnacle_qm,power_mw,165.129
+barnacle_qm,setup_slack_ns,-0.00948
+barnacle_qm,synth_cells,48187
+barnacle_qm,timed_endpoints,157003
+barnacle_qm,wire_length_um,5.31032e+06
