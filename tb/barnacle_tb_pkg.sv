@@ -128,12 +128,13 @@ package barnacle_tb_pkg;
   int fault_planted = 0;
   event fault_changed;
 
+  // the routed netlist keeps a slash before the macro (u_core.u_mem_reas/u_macro), the others a dot
   function automatic bit fault_wanted(string where);
     string part;
     foreach (fault_macros[i]) begin
-      part = {"u_mem_", fault_macros[i], "."};
-      for (int k = 0; k + part.len() <= where.len(); k++)
-        if (where.substr(k, k + part.len() - 1) == part)
+      part = {"u_mem_", fault_macros[i]};
+      for (int k = 0; k + part.len() < where.len(); k++)
+        if (where.substr(k, k + part.len() - 1) == part && where[k + part.len()] inside {".", "/"})
           return 1;
     end
     return 0;

@@ -1719,19 +1719,23 @@ package barnacle_tests_pkg;
     endtask
 
     // bist fail: one stuck read data bit at a time, then two at once, then none
+    // +unexpected_fault=NAME plants the fault at one more macro that the run does not expect to fail
     task plant_fault(input string macros[$], input logic value, output logic [12:0] failing);
+      string unexpected;
       failing = 13'd0;
       foreach (macros[i])
         for (int m = 0; m < 13; m++)
           if (macro_names[m] == macros[i])
             failing[m] = 1'b1;
       fault_macros = macros;
+      if ($value$plusargs("unexpected_fault=%s", unexpected))
+        fault_macros.push_back(unexpected);
       fault_value = value;
       fault_planted = 0;
       ->fault_changed;
       #(1);
-      if (fault_planted != macros.size())
-        fail($sformatf("bist fail: %0d macros found for %0d named", fault_planted, macros.size()));
+      if (fault_planted != fault_macros.size())
+        fail($sformatf("bist fail: %0d macros found for %0d named", fault_planted, fault_macros.size()));
     endtask
 
     task clear_fault();
