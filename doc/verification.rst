@@ -190,13 +190,49 @@ tb/barnacle_macro_fault.sv binds a small module to each of the three macro model
 whose path names a macro in the run's list forces one bit of its own A_DOUT, so the read data register in the
 wrapper and the collar see a stuck bit and the macro's contents stay as written. A plain hierarchical ``force``
 cannot serve, because the macro instance is ``u_core.u_mem_reas.u_macro`` in the RTL, but
-``\u_core.u_mem_reas.u_macro`` in the mutants check's flattened design and ``\u_u_core.u_mem_reas.u_macro`` in the
-netlists as gatesim flattens them, and all three builds define the same macros, so no conditional compilation can
-tell them apart. The sign-off command's design check rejects a bench of design.json that reaches inside the design
-(``bench/inside``), which is why the run stands in the extra bench. The command's help gives an extra bench to
-coverage and mutants, and not at a release, and names none for gatesim, so the BIST fail run is not expected in the
-gatesim figures below and has not been seen in a gatesim run. It was run once by hand on the final netlist of the
-build of aa61a90 as gatesim flattens it, with the bench of f31ac6a, and passed (34 s).
+``\u_core.u_mem_reas.u_macro`` in the mutants check's flattened design, ``\u_u_core.u_mem_reas.u_macro`` in the
+netlists as gatesim flattens them and ``\u_core.u_mem_reas/u_macro`` in the routed netlist as the flow writes it,
+and all these builds define the same macros, so no conditional compilation can tell them apart. The bench
+therefore accepts a dot or a slash after the macro's name. The sign-off command's design check rejects a bench of
+design.json that reaches inside the design (``bench/inside``), which is why the run stands in the extra bench. The
+command's help gives an extra bench to coverage and mutants, and not at a release, and names none for gatesim, so
+the BIST fail run is not in the gatesim figures below.
+
+``make bist-fail-final`` runs it on the final netlist instead (``6_final.v`` of the routed database, or the file
+that ``BIST_FAIL_NETLIST`` names), built by Verilator with the kit's cell, pad and macro models, ``FUNCTIONAL``
+and ``UNIT_DELAY`` defined, from a random start (``+verilator+rand+reset+2``). Its copy of the cell models names
+the recovery checks as setup and hold checks, because Verilator drives the delayed signals of ``$setuphold`` only,
+and delays every flip-flop and latch output by 100 ps, because in zero delay every macro failed BIST when a macro or
+register on another clock leaf sampled a value that changed at the same edge. ``make bist-fail-final-bad`` adds
+``+unexpected_fault=desc``, which also plants the stuck bit at the descriptor memory without expecting it, and
+passes only when the run fails with ``bist: macro desc failed`` after each of its three faulty BIST runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - commit
+     - run
+     - result
+   * - final netlist of the build of aa61a90, as gatesim flattens it
+     - f31ac6a
+     - by hand
+     - pass, 34 s
+   * - final netlist of the build of aa61a90 (an RTL of 16 CAM entries)
+     - c666fab
+     - ``make bist-fail-final``
+     - pass, 349 s after a build of 24 min
+   * - final netlist of the build of aa61a90
+     - c666fab
+     - ``make bist-fail-final-bad``
+     - fails as it must, desc failing in each faulty BIST, 368 s
+   * - final netlist of the build of e9a34b4
+     - c666fab
+     - ``make bist-fail-final``
+     - pass, 367 s after a build of 24 min
+
+The run on the kit's models takes ten times as long as the hand run, and the build took 24 min with three threads
+on a loaded machine.
 
 ``make jtag-bsdl-bad`` runs the jtag run on three wrong copies of the BSDL file in tests/cases: cells 35 and 36
 (``cb_data(6)`` and ``cb_data(7)``) exchanged, IDCODE version 2, and a boundary register of 42 cells. Each must

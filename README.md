@@ -96,7 +96,7 @@ lock,design,bench,mutants,coverage`), the model's own tests, synthesis, floorpla
 run on the placed database, the floorplan, utilization, scan and four-state checks, and each check's bad input,
 which it must reject.
 
-Other targets: `make sim` (every bench run on the RTL, Verilator), `make model` (the two Murphi models, about
+Other targets: `make sim` (every bench run on the RTL, Verilator), `make bist-fail-final` (the BIST fail run on the final netlist, about half an hour with its build), `make model` (the two Murphi models, about
 eight minutes, outside CI), `make cases` (regenerates `tests/cases/` from the model), `make place`, `make cts`,
 `make route`, `make final`, `make eco` (timing repair on the routed database, then the final report and GDS again), `make finish` (seal ring and fill), `make signoff` (the whole flow, the sign-off
 command in two parts, every check but the decks with `--record` and then DRC and LVS beside the own checks on the repaired database, hours; on a machine of 48 GB a single run of the command was stopped by the out-of-memory killer), `make signoff-checks` (the same command and checks on the build as it stands, no stage rebuilt), `make pinout` (regenerates the pin order document).
