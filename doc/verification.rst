@@ -226,13 +226,14 @@ passes only when the run fails with ``bist: macro desc failed`` after each of it
      - c666fab
      - ``make bist-fail-final-bad``
      - fails as it must, desc failing in each faulty BIST, 368 s
-   * - final netlist of the build of e9a34b4
+   * - final netlist of the build of 11699ca (its routed repair's 6_final.v)
      - c666fab
      - ``make bist-fail-final``
      - pass, 367 s after a build of 24 min
 
 The run on the kit's models takes ten times as long as the hand run, and the build took 24 min with three threads
-on a loaded machine.
+on a loaded machine. ``make signoff-checks`` runs the target and its bad case beside the decks, after 6bdf953 and
+later; the build of 11699ca was judged before that, so its row above is the hand-started target.
 
 ``make jtag-bsdl-bad`` runs the jtag run on three wrong copies of the BSDL file in tests/cases: cells 35 and 36
 (``cb_data(6)`` and ``cb_data(7)``) exchanged, IDCODE version 2, and a boundary register of 42 cells. Each must

@@ -54,6 +54,7 @@ signoff-checks: bsdl pinout-view
 	$(MAKE) --no-print-directory check-hold-buffers check-clock-trees CHECK_TREE_DATABASE=$(FINAL_DATABASE) || status=1; \
 	$(MAKE) --no-print-directory check-xcheck-final check-signal-layers check-signal-layers-bad || status=1; \
 	$(MAKE) --no-print-directory check-slew check-slew-bad || status=1; \
+	$(MAKE) --no-print-directory bist-fail-final bist-fail-final-bad || status=1; \
 	CHECK_DATABASE=$(FINAL_DATABASE) CHECK_REPORT=$(FINAL_CHAINS) $(CHECK_SCAN) || status=1; \
 	python3 scripts/scan_flush.py $(FINAL_DATABASE) $(FINAL_CHAINS) $(FLOW_WORK)/scan_flush_final --threads $(FLOW_CORES) || status=1; \
 	for corner in slow fast; do \
