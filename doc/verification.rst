@@ -232,8 +232,8 @@ passes only when the run fails with ``bist: macro desc failed`` after each of it
      - pass, 367 s after a build of 24 min
 
 The run on the kit's models takes ten times as long as the hand run, and the build took 24 min with three threads
-on a loaded machine. ``make signoff-checks`` runs the target and its bad case beside the decks, after 6bdf953 and
-later; the build of 11699ca was judged before that, so its row above is the hand-started target.
+on a loaded machine. ``make signoff-checks`` runs the target and its bad case beside the decks from 7db4cf9 on; the build of 11699ca was
+judged before that, so its row above is the target started by hand.
 
 ``make jtag-bsdl-bad`` runs the jtag run on three wrong copies of the BSDL file in tests/cases: cells 35 and 36
 (``cb_data(6)`` and ``cb_data(7)``) exchanged, IDCODE version 2, and a boundary register of 42 cells. Each must
