@@ -41,7 +41,7 @@ unless a row says otherwise.
 | utilization | 53% within two points, placed | 53.17% | `make signoff`, 11699ca |
 | dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | sign-off bench check, 11699ca |
 | enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | sign-off bench check, 11699ca |
-| memory BIST | every macro passes, under 40,000 cycles | all 13 pass on the RTL, the synthesized and the final netlist; a planted stuck bit is reported for its macro alone (bist_fail run, RTL) | sign-off bench and gatesim checks, 11699ca; CI at 05a750e |
+| memory BIST | every macro passes, under 40,000 cycles | all 13 pass on the RTL, the synthesized and the final netlist; a planted stuck bit is reported for its macro alone on the RTL and on the final netlist (bist_fail run, `make bist-fail-final`) | sign-off bench and gatesim checks, 11699ca; CI at 05a750e |
 | coverage | 90% of lines and branches | 98.9% of lines, 96.9% of branches (98.8% and 96.7% by the design's own bench) | CI at 05a750e |
 | mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 in control (90%); the survivors are listed in the verification plan | CI at 05a750e |
 | gate-level simulation | every run, synthesized and final netlists | 22 of 22 items pass | sign-off gatesim check, 11699ca |
@@ -72,8 +72,9 @@ Open, each with its figure in the record and in [signoff/pending](signoff/pendin
 picoseconds (entry 69); 13 memory mask pins over their slew and nine gated clock roots over the fanout limit
 (entries 58 and 70); port skew in shift (entry 71); the memory clock leads against the window of the
 specification (entry 68; the aim of ac7bedd, tried at the tree step, takes the misses at slow from 8 to 2 and at
-fast from 16 to 6); 97 pins over the design's 1.0 ns transition after the routed repair (entry 67); the BIST
-fail-detection run on the final netlist.
+fast from 16 to 6); 97 pins over the design's 1.0 ns transition after the routed repair (entry 67). The BIST
+fail-detection run passes on the final netlist of 11699ca (`make bist-fail-final`, started by hand; sign-off's
+gatesim does not run an extra bench).
 
 The kit's extra DRC rules are left out of the sign-off runs (`[decks] extra_rules = false`, as a release
 of over 10,000 cells does; the command prints it on every run): on the 8638626 GDS two of their six decks,
