@@ -983,8 +983,9 @@ In shift the tester drives ``scan_en`` with the clocks, so its tree must reach t
 clock trees reach the registers. On the build of aa61a90 the enable tree alone arrived up to 0.95 ns too early at
 the slow corner, 0.77 ns at typical and 0.69 ns at fast (hold in shift, 247, 855 and 2,009 SCE pins). The scan
 stitch therefore puts five sg13g2_dlygate4sd3_1 stages between the ``scan_en`` pad and the net of every SCE pin,
-about 0.60, 0.38 and 0.25 ns a stage, which is 3.0, 1.9 and 1.3 ns at the slow, typical and fast corners. That
-leaves at least 0.56 ns of hold margin at every corner over the earlier tree, and the shift period of 40 ns, with
+about 0.60, 0.38 and 0.25 ns a stage, which is 3.0, 1.9 and 1.3 ns at the slow, typical and fast corners. On the
+build of 11699ca the SCE pins hold by 0.29 ns at the fast corner and 1.09 ns at the slow corner (u_mem_pay4
+wmask_q[20], the flow's extraction at sign-off's factors in shift), and the shift period of 40 ns, with
 ``scan_en`` at 16 ns at most after the clock, leaves more than 15 ns for setup. The flow's hold repair sees these
 paths too and adds delay only where a leaf still falls short. A change of ``scan_en`` reaches the registers up to 3.0 ns
 after it reaches the pad, well inside the tester period. The scan shift simulation on the final
