@@ -72,6 +72,10 @@ routing top_layer                      48 nets      the bond pads' own TopMetal2
 IR drop, power                         1.42%, 165.1 mW
 =====================================  ===========  ===================================================================
 
+The SCE pins behind the scan enable's root delay are not among the 15 worst hold paths that sign-off reports in
+shift. The flow's extraction at sign-off's factors, read with shift.sdc one corner a session on the final
+database, gives them +0.291 ns at the fast corner and +1.086 ns at the slow corner (u_mem_pay4 wmask_q[20]).
+
 Worst output setup, from ``timing/func/slow_1p08V_125C/setup.rpt``::
 
      2.1844 ^ u_core.u_frame_tx.fb_eop$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
