@@ -86,6 +86,21 @@ The bus output balance (flow/bus_trim.tcl) now aims setup and hold evenly, since
 sign-off's factors. It left fb_eop 9.5 ps short of setup at slow and cb_soc 4.8 ps short of hold at fast: a
 delay stage step is 0.1 to 0.35 ns, and the balance has no margin of its own.
 
+Decks
+-----
+
+``SIGNOFF FAIL barnacle_qm (not signed off): 1 passed; failed: drc`` (``--only drc,lvs``). LVS passes, 27 of 27
+items (2,731 s). drc fails one item of four (2,880 s)::
+
+    fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]:
+    25.00.' at (800.00, 800.00) in barnacle_qm
+
+The window from (800, 800) to (1,600, 1,600) um lies south of the macro rows, where timing-driven placement left the
+cells in clusters and filler cells cover the rest (the layout picture's white area at the west). The fill script
+keeps Activ fill off every cell outline, filler cells included, so that window stayed under 25%. At aa61a90, with
+the cells spread evenly, every drc item passed. The 875 Pad.fR markers inside the black boxes are noted and not
+counted, as before; the extra rules were not run.
+
 The project's own checks
 ------------------------
 
@@ -134,3 +149,4 @@ Not done, and why
 - The port skew in shift counts every clk register, since scan_en reaches them all; the clk tree's spread (1.6 to
   4.0 ns from the pad) was not compared with aa61a90's in this session.
 - The memory clock aim of 1.8 ns (ac7bedd), tried at the tree step (record cts_lead_ac7bedd), is not in this build.
+- Activ fill over filler cells, or placement that spreads the cells again, was not tried for AFil.g2.

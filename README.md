@@ -22,8 +22,9 @@ The latest full pass is `make signoff` at 11699ca, 8 threads, in a build folder 
 the tree step were made at 314930f and global route to the final report at e9a34b4, whose inputs to those stages
 hash the same as 11699ca's, and the routed repair, seal ring and fill, views, the sign-off command and the own
 checks at 11699ca. The record is [runs/signoff_11699ca.rst](runs/signoff_11699ca.rst); runs/signoff.csv holds
-its figures. The command passed 23 checks and failed one: it reads `SIGNOFF FAIL` on the clocks check (port skew
-in shift), with slack, electrical and its own routing row open on their pending rows. Every path between registers
+its figures. The command passed 23 checks outside the decks and failed one: it reads `SIGNOFF FAIL` on the clocks
+check (port skew in shift), with slack, electrical and its own routing row open on their pending rows. In the
+deck part LVS passes (27 of 27) and drc fails one Activ density window (AFil.g2). Every path between registers
 passes at every corner and in every mode; what is left of the slack check is three bus outputs by 4 to 10 ps.
 
 Main's head differs from 11699ca in flow inputs (the memory clock aim of ac7bedd, the scan enable's net names of
@@ -57,7 +58,7 @@ unless a row says otherwise.
 | electrical | Liberty and SDC slew, capacitance, fanout | every capacitance item passes (tdo and lcd_alarm at 5 pF); 13 memory mask pins over their slew at the slow corner and nine gated clock roots with fanout 16 (entries 58, 70) | [11699ca](runs/signoff_11699ca.rst) |
 | power | BIST window at typical | 165.1 mW, power check passes | sign-off power check, 11699ca |
 | IR drop | 1.6% | VDD 1.42% | sign-off ir check, 11699ca |
-| LVS, DRC, density | clean | see the record: the deck part of this run is recorded there | [11699ca](runs/signoff_11699ca.rst) |
+| LVS, DRC, density | clean | LVS 27 of 27; DRC fails AFil.g2 in one 800 um window of low Activ coverage (clustered placement, fill kept off filler cells), every other item passes; the extra rules left out as at a release | [11699ca](runs/signoff_11699ca.rst) |
 
 Closed: the specification, interface and review table (71 entries), both Murphi models, the reference model
 and its hash placement test, the RTL at full size, the testbench (twelve runs, all passing on the RTL; eleven on
@@ -72,7 +73,8 @@ Open, each with its figure in the record and in [signoff/pending](signoff/pendin
 picoseconds (entry 69); 13 memory mask pins over their slew and nine gated clock roots over the fanout limit
 (entries 58 and 70); port skew in shift (entry 71); the memory clock leads against the window of the
 specification (entry 68; the aim of ac7bedd, tried at the tree step, takes the misses at slow from 8 to 2 and at
-fast from 16 to 6); 97 pins over the design's 1.0 ns transition after the routed repair (entry 67). The BIST
+fast from 16 to 6); 97 pins over the design's 1.0 ns transition after the routed repair (entry 67); one Activ
+density window in drc. The BIST
 fail-detection run passes on the final netlist of 11699ca (`make bist-fail-final`, started by hand; sign-off's
 gatesim does not run an extra bench).
 
