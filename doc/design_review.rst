@@ -822,3 +822,12 @@ These cases were found in the placement and clock-tree runs of the run table.
      - None yet. The tree's spread against that of aa61a90, which passed, was not compared.
      - sign-off clocks check (port skew in shift)
      - open
+   * - 72
+     - The fill script keeps Activ fill off every cell outline, filler cells included. On the build of 11699ca
+       timing-driven placement clustered the logic south of the macro rows, filler cells covered the rest, and
+       one 800 um window at (800, 800) um stayed under the 25% Activ coverage of AFil.g2.
+     - minor
+     - None yet. Activ fill over the filler cells within the kit's spacing to cell Activ, or a placement
+       density that spreads the cells again, is the next change to try.
+     - sign-off drc check (AFil.g2)
+     - open

@@ -33,7 +33,7 @@ signoff_e614824            e614824   sign-off    -9.93       -154.9      -0.07  
 signoff_f9474ae            f9474ae   sign-off    -2.73       -149.4      +0.087        --     --          0
 signoff_5f5acf5            5f5acf5   sign-off    -0.83       -3.96       +0.036        0      4,116,553   0
 signoff_aa61a90            aa61a90   sign-off    -0.45       -1.92       +0.013        0      4,138,703   0
-signoff_11699ca            11699ca   sign-off    -0.0095     -0.0095     -0.0048       --     4,124,476   0
+signoff_11699ca            11699ca   sign-off    -0.0095     -0.0095     -0.0048       1      4,124,476   0
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 rtl_cf4dac7                cf4dac7   RTL bench   --          --          --            --     --          --
 rc_factors_aa61a90         aa61a90   flow view   -0.45       --          --            --     --          --

@@ -60,7 +60,7 @@ unless a row says otherwise.
 | IR drop | 1.6% | VDD 1.42% | sign-off ir check, 11699ca |
 | LVS, DRC, density | clean | LVS 27 of 27; DRC fails AFil.g2 in one 800 um window of low Activ coverage (clustered placement, fill kept off filler cells), every other item passes; the extra rules left out as at a release | [11699ca](runs/signoff_11699ca.rst) |
 
-Closed: the specification, interface and review table (71 entries), both Murphi models, the reference model
+Closed: the specification, interface and review table (72 entries), both Murphi models, the reference model
 and its hash placement test, the RTL at full size, the testbench (twelve runs, all passing on the RTL; eleven on
 both netlists), coverage and mutants in CI, the floorplan, scan stitching with its chain check and shift
 simulation, the own checks (utilization, hold buffers, clock trees, four-state run, pad order, signal layers,
