@@ -798,8 +798,10 @@ These cases were found in the placement and clock-tree runs of the run table.
        314930f, so its setup aim of 0.06 ns was taken out, and it balances setup against hold with no margin.
        A delay stage step is 0.1 to 0.35 ns, so the balance can end a few picoseconds short on either side.
      - minor
-     - None yet. An aim of a few tens of picoseconds on both setup and hold, within the window that the
-       balance leaves (setup +0.04 to +0.2 ns at slow on most outputs), is the next change to try.
+     - None yet. The balance run again on the final database of 11699ca with aims of 0.03 ns on setup and hold
+       (a copy of flow/bus_trim.tcl, not kept) moved fb_eop to hold +0.001 ns and setup +0.285 ns, and left
+       cb_soc and fb_valid 4 to 5 ps short of hold, although their first stage (sg13g2_dlygate4sd2_1) has a
+       longer cell left and their setup is +0.28 ns; why it took no step there was not found.
      - sign-off slack check (output setup and hold); own bus timing check
      - open: fb_eop setup -0.0095 ns at slow, cb_soc hold -0.0048 ns and fb_valid -0.0042 ns at fast on the
        build of 11699ca (make signoff at 11699ca)
