@@ -9,6 +9,9 @@ source [file join [file dirname [info script]] common.sdc]
 # limit holds the board-facing ports too (2.8 ns at 10 pF), which no pad can meet; scripts/check_slew.tcl
 # holds the final database to it inside the pad ring
 set_max_transition 1.0 [current_design]
+# the cells' Liberty fanout limit, which the repairs read only from the constraints: two data nets of 9
+# loads (place21525, fanout27423) were left on the build of 11699ca
+set_max_fanout 8 [current_design]
 
 # the flow leaves test_mode and scan_en free, so that the shift paths get hold repair; the sign-off
 # modes hold them by case analysis

@@ -7,6 +7,10 @@ source $::env(FLOW_CONSTRAINTS)
 # (0.54 ns at the fast corner), which 1.0 ns missed on four memories of the aa61a90 build
 attach_early_sinks 1.8e-9 0.6e-9
 
+# no clock net over the cells' fanout limit of 8 (flow/clock_fanout.tcl)
+source $::env(FLOW_DIR)/clock_fanout.tcl
+split_wide_clock_nets
+
 # slew and capacitance with margin, since the wires of the router run longer than the placement
 # estimate; a maximum wire length of 500 um here put repeaters of long nets on the far side of the macro
 # rows, and global routing at 0aa65b1 and 2bf2db2 found no way over the macros for about 440 of their
