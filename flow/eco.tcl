@@ -122,7 +122,10 @@ for {set repeat 0} {$repeat < 3 && [check_antennas]} {incr repeat} {
 check_antennas -report_file $::env(REPORTS_DIR)/eco_${round}_antennas.log
 
 if {$last} {
-    filler_placement $::env(FILL_CELLS)
+    # the final fillers, widest first (mk/eco.mk): fill_8 and fill_4 carry 29% and 26% Activ against 21% and
+    # 16% for fill_2 and fill_1, and the south-west window of the 11699ca layout, 89% filler cells, read
+    # 24.07% Activ against the 25% floor of AFil.g2
+    filler_placement $::env(ECO_FILL_CELLS)
     source $::env(FLOW_DIR)/connect.tcl
 
     # supply grids built before the cut clean-up of the grid stage still hold overlapping TopVia1 arrays

@@ -3,6 +3,9 @@
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/barnacle_qm/eco
 # rounds of repair, each on the extraction of the one before (flow/eco.tcl)
 ECO_ROUNDS := 2
+# fillers of the final database; the route stage's fillers (FILL_CELLS) are removed by the first round.
+# Decap cells stay out: placed into a routed layout they can break Metal1 spacing
+ECO_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ECO_INPUTS = $(FLOW_STAMPS)/final flow/eco.tcl flow/bus_trim.tcl flow/connect.tcl flow/supply_cuts.tcl mk/eco.mk
 
 .PHONY: eco
@@ -21,7 +24,7 @@ eco: final
 					run RUN_SCRIPT=$(CURDIR)/flow/bus_trim.tcl RUN_LOG_NAME_STEM=6_trim_$${round}_$$corner || exit 1; \
 			done; \
 			$(ORFS) ECO_CELLS=$(ECO_RESULTS)/trim_$$round.cells ECO_INPUT=$$input ECO_SPEF=$$spef ECO_OUTPUT=$$output ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-				ECO_SPEF_OUTPUT=$(ECO_RESULTS)/round_$$round.spef ECO_ROUND=$$round ECO_LAST=$$last \
+				ECO_SPEF_OUTPUT=$(ECO_RESULTS)/round_$$round.spef ECO_ROUND=$$round ECO_LAST=$$last ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 				run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round || exit 1; \
 			input=$$output; spef=$(ECO_RESULTS)/round_$$round.spef; \
 		done && \
