@@ -30,10 +30,18 @@ set ratio 2.6
 # the extraction is read at sign-off's capacitance factor of each corner, which took the 0.04 to 0.08 ns
 # by which sign-off read setup worse than the nominal extraction on that layout; the balance raises the
 # worse of setup and hold
-set setup_aim 0.0
-set hold_aim 0.0
+# raises the worse of setup and hold above an aim of 0.03 ns at each corner: with aims of 0.0 the build of
+# 11699ca left fb_eop 9.5 ps short of setup at sign-off where the flow read +8 ps (a trial on its final
+# database with 0.03 ns aims closed it)
+set setup_aim 0.03
+set hold_aim 0.03
 # the delay cells of one family and footprint, longest first; a stage moves one step at a time
 set family {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+# the family's steps at the fast corner are 0.039 ns (sd1 to sd2) and 0.113 ns (sd2 to sd3), so the totals
+# of five stages near the top of the range lie 0.113 ns apart; where an output needs more delay and the
+# window (slow setup / ratio + fast hold) is narrower than that, as for cb_soc and fb_valid on the build
+# of 11699ca (0.101 ns), a small buffer after the first stage adds a finer step
+set inserts {sg13g2_buf_1 sg13g2_buf_2}
 
 proc worst_slack {port kind} {
     set worst 1e9
@@ -119,13 +127,46 @@ foreach port $ports {
         replace_cell [$instance getName] $next
         dict set chosen [$instance getName] $next
     }
+    # a buffer after the first stage where the swaps leave the output short of its aims and it needs more
+    # delay; tried on the timer and taken out again, the round of repair inserts it
+    set inserted ""
+    if {$score < 0.0} {
+        set first [lindex $stages 0]
+        set trial_name "[$first getName]_trial"
+        foreach master $inserts {
+            # insert_buffer appends a number to the name that it is given
+            insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins "[$first getName]/X"]] \
+                -buffer_name $trial_name
+            set created [lmap instance [[[$first findITerm X] getNet] getITerms] {
+                expr {[string match ${trial_name}* [[$instance getInst] getName]] ? [[$instance getInst] getName] : [continue]}
+            }]
+            set trial [expr {$hold - [worst_slack $port min]}]
+            # remove_buffers with no matching name would take out every buffer
+            if {[llength $created] != 1} {
+                utl::error FLW 135 "bus trim: the trial buffer $trial_name was not found after the first stage"
+            }
+            remove_buffers [lindex $created 0]
+            set trial_score [expr {min($setup + $ratio * $trial - $setup_aim, $hold - $trial - $hold_aim)}]
+            if {$trial_score > $score + 0.001} {
+                set score $trial_score
+                set taken $trial
+                set inserted $master
+            }
+        }
+    }
     dict for {instance master} $chosen {
         lappend swaps "$instance $master"
         incr changed
     }
-    set new_hold [worst_slack $port min]
-    puts [format "fast %-12s setup(slow) %7.3f hold %7.3f taken %6.3f -> hold %7.3f, setup(slow) about %7.3f, %d stages changed" \
-        $name $setup $hold $taken $new_hold [expr {$setup + $ratio * $taken}] [dict size $chosen]]
+    if {$inserted ne ""} {
+        lappend swaps "[[lindex $stages 0] getName] $inserted insert"
+        incr changed
+    }
+    # with a buffer taken, its trial's figure (the buffer is out of the timer again)
+    set new_hold [expr {$inserted ne "" ? $hold - $taken : [worst_slack $port min]}]
+    puts [format "fast %-12s setup(slow) %7.3f hold %7.3f taken %6.3f -> hold %7.3f, setup(slow) about %7.3f, %d stages changed%s" \
+        $name $setup $hold $taken $new_hold [expr {$setup + $ratio * $taken}] [dict size $chosen] \
+        [expr {$inserted ne "" ? ", $inserted after the first" : ""}]]
 }
 set channel [open $::env(TRIM_SWAPS) w]
 foreach swap $swaps {

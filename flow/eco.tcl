@@ -43,10 +43,33 @@ if {[info exists ::env(ECO_CELLS)] && [file exists $::env(ECO_CELLS)]} {
     set channel [open $::env(ECO_CELLS) r]
     set count 0
     while {[gets $channel line] >= 0} {
-        lassign $line name master
-        unset_dont_touch $name
-        replace_cell $name $master
-        set_dont_touch $name
+        lassign $line name master action
+        if {$action eq "insert"} {
+            # a buffer after the stage, beside it (flow/bus_trim.tcl)
+            lassign [[$block findInst $name] getLocation] x y
+            # the delay cells are held (flow/output_cells.tcl); the repair cannot insert beside a held cell
+            set held [lmap term [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+                expr {[[$term getInst] isDoNotTouch] ? [$term getInst] : [continue]}
+            }]
+            foreach instance $held {
+                $instance setDoNotTouch 0
+            }
+            insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins $name/X]] -buffer_name ${name}_trim \
+                -net_name ${name}_trim_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            # insert_buffer appends a number to the name that it is given
+            foreach term [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+                if {[string match ${name}_trim* [[$term getInst] getName]]} {
+                    [$term getInst] setDoNotTouch 1
+                }
+            }
+            foreach instance $held {
+                $instance setDoNotTouch 1
+            }
+        } else {
+            unset_dont_touch $name
+            replace_cell $name $master
+            set_dont_touch $name
+        }
         incr count
     }
     close $channel
@@ -56,6 +79,10 @@ if {[info exists ::env(ECO_CELLS)] && [file exists $::env(ECO_CELLS)]} {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# pins over their slew limit on this round's extraction, on nets that run round a macro row
+# (flow/routed_slew.tcl)
+source $::env(FLOW_DIR)/routed_slew.tcl
+mend_routed_slews $round
 # the repair sizes its buffers on estimated wires, which the extraction of the 5f5acf5 layout read up to
 # 44% heavier (wire19247, 432 fF against 300 after three rounds at a margin of 20%)
 repair_design -slew_margin 40 -cap_margin 40

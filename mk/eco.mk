@@ -1,12 +1,13 @@
 # timing repair on the routed database, then the final report and GDS of the repaired database, which
 # is the one that the finish, sign-off and the own checks read
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/barnacle_qm/eco
-# rounds of repair, each on the extraction of the one before (flow/eco.tcl)
-ECO_ROUNDS := 2
+# rounds of repair, each on the extraction of the one before (flow/eco.tcl); the third mends the slew of
+# the nets that the second made, which carry no wire while it sizes them
+ECO_ROUNDS := 3
 # fillers of the final database; the route stage's fillers (FILL_CELLS) are removed by the first round.
 # Decap cells stay out: placed into a routed layout they can break Metal1 spacing
 ECO_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-ECO_INPUTS = $(FLOW_STAMPS)/final flow/eco.tcl flow/bus_trim.tcl flow/connect.tcl flow/supply_cuts.tcl mk/eco.mk
+ECO_INPUTS = $(FLOW_STAMPS)/final flow/eco.tcl flow/routed_slew.tcl flow/bus_trim.tcl flow/connect.tcl flow/supply_cuts.tcl mk/eco.mk
 
 .PHONY: eco
 
