@@ -792,16 +792,24 @@ These cases were found in the placement and clock-tree runs of the run table.
      - open: on the final database of aa61a90, 18 of 26 memory clock pins lie inside the window at slow and 14
        at fast. The descriptor memory and payload banks 1, 2 and 5, and at fast also lookup ways 0 and 3, lead
        their own registers by 0.84 to 1.08 ns (slow) and 0.37 to 0.52 ns (fast), below the window, though
-       sign-off passed hold into them with 0.11 to 0.28 ns. rx_clk passes at 1.231 and 0.549 ns.
+       sign-off passed hold into them with 0.11 to 0.28 ns. rx_clk passes at 1.231 and 0.549 ns. On the tree
+       of 379ee41 (the aim of ac7bedd) the check reads 2 of 26 pins outside at slow (the link memory, 0.993
+       ns) and 10 at fast (link 0.383, lookup ways 0 and 1, payload bank 3 and reassembly 0.438 to 0.537 ns).
+       An aim counted from each memory's own pin registers, tried on that tree's placement, gave every memory
+       the same tap (the candidates within reach bind, not the aim) and was not kept.
    * - 69
      - The bus output balance (flow/bus_trim.tcl) reads the extraction at sign-off's corner factors since
        314930f, so its setup aim of 0.06 ns was taken out, and it balances setup against hold with no margin.
        A delay stage step is 0.1 to 0.35 ns, so the balance can end a few picoseconds short on either side.
      - minor
-     - None yet. The balance run again on the final database of 11699ca with aims of 0.03 ns on setup and hold
-       (a copy of flow/bus_trim.tcl, not kept) moved fb_eop to hold +0.001 ns and setup +0.285 ns, and left
-       cb_soc and fb_valid 4 to 5 ps short of hold, although their first stage (sg13g2_dlygate4sd2_1) has a
-       longer cell left and their setup is +0.28 ns; why it took no step there was not found.
+     - The balance aims at 0.03 ns on both sides (adbb899). A trial on the final database of 11699ca showed
+       why cb_soc and fb_valid took no step: the longer first stage adds 0.113 ns at the fast corner and
+       takes 0.29 ns of setup at the slow corner, which their setup (+0.275 and +0.282 ns) cannot give, and
+       five stages of the family near the top of its range lie 0.113 ns apart while those outputs' window
+       (slow setup / 2.6 + fast hold) is 0.101 ns wide. Where the swaps leave an output short of its aims and
+       it needs more delay, the balance now tries a small buffer after the first stage (sg13g2_buf_1 or
+       sg13g2_buf_2, 0.04 ns at the fast corner), which the round of repair inserts and holds; on that
+       database it took cb_soc and fb_valid to hold +0.036 ns with setup about +0.17 ns.
      - sign-off slack check (output setup and hold); own bus timing check
      - open: fb_eop setup -0.0095 ns at slow, cb_soc hold -0.0048 ns and fb_valid -0.0042 ns at fast on the
        build of 11699ca (make signoff at 11699ca)
@@ -810,9 +818,11 @@ These cases were found in the placement and clock-tree runs of the run table.
        fanout of 16 against the kit's limit of 8, on the build of 11699ca (already at its tree step); at
        aa61a90 the same buffers drove 8.
      - minor
-     - None yet. The tree step's root buffer distance (CTS_BUF_DISTANCE, 250 um here) lies above the range
-       that served on this kit (50 to 200 um), and a split of any clock net over 8 loads after the tree is
-       the fallback.
+     - After the tree, every clock net whose driver is a buffer and that has more than 8 loads gets copies
+       of that buffer on the same input net, with the loads dealt out in bands of at most 8, so that the
+       tree keeps its depth (flow/clock_fanout.tcl, 379ee41); on the tree of 379ee41 it split the same nine
+       nets, 16 loads into two buffers each. The flow's constraints give the repairs the cells' fanout limit
+       of 8 (set_max_fanout), which two data nets of 9 loads on 11699ca show they did not read from Liberty.
      - sign-off electrical check (fanout)
      - open
    * - 71
@@ -821,15 +831,42 @@ These cases were found in the placement and clock-tree runs of the run table.
        arrival. On the build of 11699ca the clk tree spreads from 1.6 to 4.0 ns from its pad at the slow
        corner, and 49 of 9,517 registers lie over (u_cell_tx shift[310] at 4.494 ns against 3.267).
      - minor
-     - None yet. The tree's spread against that of aa61a90, which passed, was not compared.
+     - None yet. The late registers of 11699ca are clocked through the south region's tree: four feed
+       repeaters to the central channel's mouth, the root across the rows and ten buffer levels below it
+       (u_cell_tx shift[310]: 3.61 ns to its launching register's clock pin at the slow corner, read on the
+       final database). The early end is the bus output registers, which the flow clocks about 0.6 ns after
+       the forwarded clocks leave the root. The tree's spread against that of aa61a90, which passed, was not
+       compared.
      - sign-off clocks check (port skew in shift)
      - open
    * - 72
      - The fill script keeps Activ fill off every cell outline, filler cells included. On the build of 11699ca
-       timing-driven placement clustered the logic south of the macro rows, filler cells covered the rest, and
-       one 800 um window at (800, 800) um stayed under the 25% Activ coverage of AFil.g2.
+       timing-driven placement clustered the logic south of the macro rows, and the 800 um window from (400,
+       400) to (1,200, 1,200) um, 89% filler cells and 11% logic, read 24.07% Activ against the 25% floor of
+       AFil.g2. The final fillers were sg13g2_fill_2 and sg13g2_fill_1, whose Activ covers 21% and 16% of
+       their area.
      - minor
-     - None yet. Activ fill over the filler cells within the kit's spacing to cell Activ, or a placement
-       density that spreads the cells again, is the next change to try.
+     - The final fillers are placed widest first, sg13g2_fill_8 and sg13g2_fill_4 (29% and 26% Activ) before
+       fill_2 and fill_1 (mk/eco.mk, bf302dc). Placed again on the database of 11699ca, the window's fillers
+       give it 25.3% Activ of their own where they gave 19.0%. Activ fill over filler cells does not fit:
+       each filler holds a GatPoly bar and an Activ patch of its own.
      - sign-off drc check (AFil.g2)
+     - open
+   * - 73
+     - The repairs buffer and size nets on straight (Steiner) estimates, but a net whose ends lie on opposite
+       sides of macro rows B and C can cross them only through the central channel or round a row's end,
+       since the macros close Metal2 to Metal4 and Metal5 runs east and west. On the final database of
+       11699ca net24287 ran about 4.3 mm round the west end of row B between ends 700 um apart (the channel
+       had no vertical track left), and u_mem_reas A_BM[19] was driven from south of row B to a pin that
+       faces channel q: the extraction read 2.59 and 0.80 ns where the estimate read 0.17 and 0.16 ns, so no
+       repair_design round could see them.
+     - serious
+     - Each round of the routed repair first reads its own extraction and mends every pin over its slew limit
+       (flow/routed_slew.tcl): a macro pin gets a buffer at the macro's edge beside it, a buffer or inverter
+       driver takes the largest size (adbb899), and a net routed over 600 um to the pin gets a buffer at the
+       place on its wire nearest the halfway point where a cell can stand (f70f580). One round of each on
+       repaired databases of 11699ca took the pins inside the pad ring over 1.0 ns from 97 to 38 and then to
+       10. The cause, more vertical crossings of the rows than the central channel holds, stays: a wider
+       channel or placement that keeps a net's ends on one side is the fix at the cause and was not tried.
+     - own slew check and sign-off electrical check on the final database
      - open
