@@ -64,8 +64,8 @@ proc split_wide_clock_nets {{limit 8}} {
         set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $band {lindex $point 1}]]] / [llength $band])}]
         set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $band {lindex $point 2}]]] / [llength $band])}]
         $source_instance setLocation $x $y
-        utl::info FLW 95 "clock net $name: [llength $loads] loads shared by $groups buffers"
+        utl::info FLW 97 "clock net $name: [llength $loads] loads shared by $groups buffers"
         incr split
     }
-    utl::info FLW 96 "$split clock nets over $limit loads split"
+    utl::info FLW 98 "$split clock nets over $limit loads split"
 }
