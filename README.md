@@ -7,7 +7,7 @@ Cell-mode circuits leave on the cell bus with a translated header; AAL5 circuits
 whole on the frame bus. The host configures the chip in band through command cells. The chip has 68 pads, 13 SRAM
 macros and about 37,000 logic cells at 100 MHz, with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![routed and repaired design of aa61a90, filler cells left out: pad ring, the three macro rows, the logic between and south of them](runs/route_aa61a90.png)
+![routed and repaired design of adbb899, filler cells left out: pad ring, the three macro rows, the logic between and south of them](runs/route_adbb899.png)
 
 The reference documents are the specification, the interface (ports, commands and registers) and the design
 review table, in `doc/`.
@@ -18,65 +18,65 @@ The design is **not signed off**. The RTL was frozen at ab084c2 and changed at c
 CAM has 8 entries, the count nearest the planned size (entry 65), and the queue manager takes its forwarded empty
 decision from two flops of its own, which took the worst setup path of the last build off the list (entry 66).
 
-The latest full pass is `make signoff` at 11699ca, 8 threads, in a build folder emptied at 314930f: synthesis to
-the tree step were made at 314930f and global route to the final report at e9a34b4, whose inputs to those stages
-hash the same as 11699ca's, and the routed repair, seal ring and fill, views, the sign-off command and the own
-checks at 11699ca. The record is [runs/signoff_11699ca.rst](runs/signoff_11699ca.rst); runs/signoff.csv holds
-its figures. The command passed 23 checks outside the decks and failed one: it reads `SIGNOFF FAIL` on the clocks
-check (port skew in shift), with slack, electrical and its own routing row open on their pending rows. In the
-deck part LVS passes (27 of 27) and drc fails one Activ density window (AFil.g2). Every path between registers
-passes at every corner and in every mode; what is left of the slack check is three bus outputs by 4 to 10 ps.
+The latest full pass is the build of adbb899: `make final` at 379ee41 from an empty build folder, the routed
+repair and the seal ring and fill at adbb899 (379ee41 differs only in the repair's inputs), and `make signoff` at
+76a5fe3 (adbb899 with the timing views mended), 8 threads. The record is
+[runs/signoff_adbb899.rst](runs/signoff_adbb899.rst); runs/signoff.csv holds its figures. Every timing path
+passes at every corner and in every mode, the bus outputs included (setup +0.047 ns slow, hold +0.055 ns fast),
+every electrical item passes, and drc and LVS pass; the command read `SIGNOFF FAIL` only because the slack,
+electrical and drc rows were still pending (it asked for them to be removed; they are, at d836964), and on the
+clocks check's port skew in shift, 1.263 ns against 1.2 ns (entry 71). The routing row stays the command's own
+('tool:'). Of the own checks, the memory clock leads (2 of 26 pins outside the window at slow, 10 at fast) and the
+design's 1.0 ns transition (90 pins over, every pin within its Liberty limit) fail.
 
-Main's head differs from 11699ca in flow inputs (the memory clock aim of ac7bedd, the scan enable's net names of
-05a750e, a comment in the constraints and the bench's data folders), so `make signoff` at main's head rebuilds
-every stage. It also has the BIST fail-detection run, the BSDL-driven jtag run and the test procedures, which the
-layout of 11699ca was not judged with.
+Main's head differs from that build in the routed repair (the halfway buffer of f70f580, tried on the build's final
+database: 90 pins over 1.0 ns down to 30) and in the tree step's message numbers (1429eb4), so `make signoff` at
+main's head rebuilds from the tree step.
 
-Figures name their run. Bench figures are those of CI at 05a750e, layout figures those of the build of 11699ca
-unless a row says otherwise.
+Figures name their run. Bench figures are those of CI at 05a750e and the sign-off bench check of the build of
+adbb899, layout figures those of the build of adbb899 unless a row says otherwise. Local CI (`.ci/run`, clean
+clone, empty HOME) passed at adbb899 in 21.5 minutes.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at the slow corner with 5% OCV | routed, sign-off: every register path meets, +0.83 ns at the slow corner (-0.45 ns at aa61a90); the bus outputs miss setup by 9.5 ps on fb_eop (review entry 69) | [11699ca](runs/signoff_11699ca.rst) |
-| global-route overflow | 0 | 0 on every layer | [11699ca](runs/signoff_11699ca.rst) |
-| utilization | 53% within two points, placed | 53.17% | `make signoff`, 11699ca |
-| dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | sign-off bench check, 11699ca |
-| enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | sign-off bench check, 11699ca |
-| memory BIST | every macro passes, under 40,000 cycles | all 13 pass on the RTL, the synthesized and the final netlist; a planted stuck bit is reported for its macro alone on the RTL and on the final netlist (bist_fail run, `make bist-fail-final`) | sign-off bench and gatesim checks, 11699ca; CI at 05a750e |
-| coverage | 90% of lines and branches | 98.9% of lines, 96.9% of branches (98.8% and 96.7% by the design's own bench) | CI at 05a750e |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 in control (90%); the survivors are listed in the verification plan | CI at 05a750e |
-| gate-level simulation | every run, synthesized and final netlists | 22 of 22 items pass | sign-off gatesim check, 11699ca |
-| equivalence, structure, crossings | clean | equiv, rtl, structure and crossings pass | sign-off, 11699ca |
-| scan | 8 chains within 2%, lockups, flush on the final netlist | 1,400 to 1,402 registers, 8 lockups, every register on a chain, enable fanout 8; the flush passes on all eight chains of the final netlist | `make signoff`, 11699ca |
-| bus outputs | lag within 1.05 to 5.2 ns at both corners | setup -0.0095 ns on fb_eop at the slow corner, hold -0.0048 ns on cb_soc and -0.0042 ns on fb_valid at the fast corner; the other 22 pass | [11699ca](runs/signoff_11699ca.rst) |
-| macro clocks | lead over the memory's own pin registers within 1.11 to 5.45 ns (slow) and 0.54 to 1.97 ns (fast), specification section Clocks and modes | 0.736 to 1.643 ns (8 of 26 pins outside) and 0.324 to 0.686 ns (18 outside), by the check of main's head; every memory path passes sign-off; slew 0.061 ns | own check at main, on 11699ca |
-| clock trees | slew 150 ps, port skew | slew 149.6 ps (typical); port skew fails in shift at the slow corner, 1.226 ns against 1.2 (entry 71); rx_clk 1.255 ns from its pad against 2.64 | [11699ca](runs/signoff_11699ca.rst) |
-| hold buffers | under 10% of cell area | 4.84% (3,954 delay cells) | `make signoff`, 11699ca |
-| test-mode hold | every mode | every mode passes between registers: func +0.077 ns, shift and capture +0.077 ns at the fast corner (shift -0.95 ns at aa61a90, entry 64) | [11699ca](runs/signoff_11699ca.rst) |
-| transitions | 1.0 ns inside the pad ring (specification, section Clocks and modes) | 97 pins over, worst 2.59 ns, on nets of the routed repair (own slew check, entry 67) | `make signoff`, 11699ca |
-| routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations, antenna check passes, no routed signal wire above Metal5 (the top-layer item stays with the command, see below) | [11699ca](runs/signoff_11699ca.rst) |
-| electrical | Liberty and SDC slew, capacitance, fanout | every capacitance item passes (tdo and lcd_alarm at 5 pF); 13 memory mask pins over their slew at the slow corner and nine gated clock roots with fanout 16 (entries 58, 70) | [11699ca](runs/signoff_11699ca.rst) |
-| power | BIST window at typical | 165.1 mW, power check passes | sign-off power check, 11699ca |
-| IR drop | 1.6% | VDD 1.42% | sign-off ir check, 11699ca |
-| LVS, DRC, density | clean | LVS 27 of 27; DRC fails AFil.g2 in one 800 um window of low Activ coverage (clustered placement, fill kept off filler cells), every other item passes; the extra rules left out as at a release | [11699ca](runs/signoff_11699ca.rst) |
+| core clock | 100 MHz at the slow corner with 5% OCV | routed, sign-off: every register path meets, +0.807 ns at the slow corner; the bus outputs +0.047 ns | [adbb899](runs/signoff_adbb899.rst) |
+| global-route overflow | 0 | 0 on every layer | [adbb899](runs/signoff_adbb899.rst) |
+| utilization | 53% within two points, placed | 53.17% | `make signoff`, adbb899 |
+| dequeue capacity | `FIGURE dequeue_cycles` at most 24 | 23.82 | sign-off bench check, adbb899 |
+| enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.95 | sign-off bench check, adbb899 |
+| memory BIST | every macro passes, under 40,000 cycles | all 13 pass on the RTL, the synthesized and the final netlist; a planted stuck bit is reported for its macro alone on the RTL and on the final netlist (bist_fail run, `make bist-fail-final`) | sign-off bench and gatesim checks and `make signoff`, adbb899; CI at 05a750e |
+| coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches by the design's own bench | sign-off coverage check, adbb899 |
+| mutants | 85% of all, 70% of control | 93.3% of all, 90.0% of control by the design's own bench; the survivors are listed in the verification plan | sign-off mutants check, adbb899 |
+| gate-level simulation | every run, synthesized and final netlists | 22 of 22 items pass | sign-off gatesim check, adbb899 |
+| equivalence, structure, crossings | clean | equiv, rtl, structure and crossings pass | sign-off, adbb899 |
+| scan | 8 chains within 2%, lockups, flush on the final netlist | 1,400 to 1,402 registers, 8 lockups, every register on a chain, enable fanout 8; the flush passes on all eight chains of the final netlist | `make signoff`, adbb899 |
+| bus outputs | lag within 1.05 to 5.2 ns at both corners | all 25 pass: setup +0.047 ns (fb_data[5]) at the slow corner, hold +0.055 ns (fb_data[4]) at the fast corner | [adbb899](runs/signoff_adbb899.rst) |
+| macro clocks | lead over the memory's own pin registers within 1.11 to 5.45 ns (slow) and 0.54 to 1.97 ns (fast), specification section Clocks and modes | 1.107 to 2.015 ns (the link memory's 2 pins outside, by 3 ps) and 0.437 to 0.893 ns (10 of 26 outside); every memory path passes sign-off; slew 0.046 ns | own check, adbb899 |
+| clock trees | slew 150 ps, port skew | slew 139.7 ps (typical); port skew fails in shift at the slow corner, 1.263 ns against 1.2 (entry 71); rx_clk 1.254 ns from its pad against 2.64 | [adbb899](runs/signoff_adbb899.rst) |
+| hold buffers | under 10% of cell area | 4.64% (3,796 cells) | `make signoff`, adbb899 |
+| test-mode hold | every mode | every mode passes: func and bist +0.096 ns between registers, shift and capture +0.096 ns at the fast corner | [adbb899](runs/signoff_adbb899.rst) |
+| transitions | 1.0 ns inside the pad ring (specification, section Clocks and modes) | 90 pins over, worst 1.899 ns, on nets routed round the macro rows (own slew check, entries 67 and 73); every pin within its Liberty limit | `make signoff`, adbb899 |
+| routing | no router violation, no antenna, signals on Metal1 to Metal5 | 0 router violations, antenna check passes, no routed signal wire above Metal5 (the top-layer item stays with the command, see below) | [adbb899](runs/signoff_adbb899.rst) |
+| electrical | Liberty and SDC slew, capacitance, fanout | all 47 items pass at every corner (tdo and lcd_alarm at 5 pF) | [adbb899](runs/signoff_adbb899.rst) |
+| power | BIST window at typical | 165.0 mW, power check passes | sign-off power check, adbb899 |
+| IR drop | 1.6% | VDD 1.42% | sign-off ir check, adbb899 |
+| LVS, DRC, density | clean | LVS 27 of 27; every DRC item passes, AFil.g2 included (entry 72); the extra rules left out as at a release | [adbb899](runs/signoff_adbb899.rst) |
 
-Closed: the specification, interface and review table (72 entries), both Murphi models, the reference model
+Closed: the specification, interface and review table (73 entries), both Murphi models, the reference model
 and its hash placement test, the RTL at full size, the testbench (twelve runs, all passing on the RTL; eleven on
-both netlists), coverage and mutants in CI, the floorplan, scan stitching with its chain check and shift
-simulation, the own checks (utilization, hold buffers, clock trees, four-state run, pad order, signal layers,
-transitions, each failing on its bad input), the crossing list, setup between registers at every corner (entries
-63 and 66), hold in every mode (entries 60 and 64), the board loads of tdo and lcd_alarm (entry 62), jtag output
-timing, memory clock slew, clock slew, reset recovery, the IR drop, the hand-off views (`make views`), and whole
-sign-off runs of a routed, filled GDS, recorded in runs/signoff.csv.
+both netlists), coverage and mutants, the floorplan, scan stitching with its chain check and shift simulation,
+the own checks' bad inputs (utilization, hold buffers, clock trees, four-state run, pad order, signal layers,
+transitions), the crossing list, setup and hold in every mode and at every corner, the bus outputs (entry 69),
+the electrical items (entries 58, 62 and 70), the Activ density (entry 72), jtag output timing, memory clock
+slew, clock slew, reset recovery, the IR drop, LVS and DRC, the hand-off views (`make views`), and whole sign-off
+runs of a routed, filled GDS, recorded in runs/signoff.csv.
 
-Open, each with its figure in the record and in [signoff/pending](signoff/pending): the bus outputs by a few
-picoseconds (entry 69); 13 memory mask pins over their slew and nine gated clock roots over the fanout limit
-(entries 58 and 70); port skew in shift (entry 71); the memory clock leads against the window of the
-specification (entry 68; the aim of ac7bedd, tried at the tree step, takes the misses at slow from 8 to 2 and at
-fast from 16 to 6); 97 pins over the design's 1.0 ns transition after the routed repair (entry 67); one Activ
-density window in drc. The BIST
-fail-detection run passes on the final netlist of 11699ca (`make bist-fail-final`, started by hand; sign-off's
-gatesim does not run an extra bench).
+Open, each with its figure in the record and in [signoff/pending](signoff/pending) where the command judges it:
+port skew in shift (entry 71); the memory clock leads against the window of the specification (entry 68; the link
+memory by 3 ps at slow, five memories by up to 0.10 ns at fast); 90 pins over the design's 1.0 ns transition on
+nets routed round the macro rows (entries 67 and 73; the halfway buffer on main takes them to 30 in one round,
+not yet in a build). The BIST fail-detection run passes on the final netlist of adbb899 (`make signoff` runs it;
+sign-off's gatesim does not run an extra bench). Release 1.0 is not made: nothing is signed off yet.
 
 The kit's extra DRC rules are left out of the sign-off runs (`[decks] extra_rules = false`, as a release
 of over 10,000 cells does; the command prints it on every run): on the 8638626 GDS two of their six decks,
@@ -84,8 +84,8 @@ run flat on one thread, had not ended after 4 h 11 min and were stopped. Their o
 item on that GDS.
 
 One pending row is the sign-off command's own: its routing check counts the bond pads' TopMetal2 pins over the
-signal pads as nets above Metal5; it was tried again at 11699ca and is unchanged. `make check-signal-layers`
-stands in; on the final database of 11699ca it finds no routed signal wire above Metal5, and it rejects its
+signal pads as nets above Metal5; it was tried again at 76a5fe3 (signoff 1.6d) and is unchanged. `make check-signal-layers`
+stands in; on the final database of adbb899 it finds no routed signal wire above Metal5, and it rejects its
 bad input (a TopMetal1 wire on `cb_data[0]`).
 
 The design is flat: the `levels` check has no hardened block to judge, and the flat timing is the level's own.
@@ -100,7 +100,7 @@ It runs the sign-off command's function checks (`signoff run signoff/barnacle_qm
 lock,design,bench,mutants,coverage`) beside the rest: the model's own tests, synthesis, floorplan and global
 placement, the early sign-off run on the placed database, the floorplan, utilization, scan and four-state checks,
 the jtag run on wrong BSDL copies, and each check's bad input, which it must reject. A clean clone with an empty
-HOME passed it at 05a750e in 22.6 minutes.
+HOME passed it at adbb899 in 21.5 minutes.
 
 Other targets: `make sim` (every bench run on the RTL, Verilator), `make bist-fail-final` (the BIST fail run on the final netlist, about half an hour with its build), `make model` (the two Murphi models, about
 eight minutes, outside CI), `make cases` (regenerates `tests/cases/` from the model), `make place`, `make cts`,
