@@ -637,7 +637,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        limit (entry 67), the rounds changed 1,502 and 214 cells; round 1 left new nets at 5.2 ns, round 2
        brought them to 2.6 ns, and sign-off reads 13 memory mask pins over their 0.595 ns limit at the slow
        corner (u_mem_reas A_BM[19] 0.805 ns); the own slew check reads 97 pins over 1.0 ns (make signoff at
-       11699ca)
+       11699ca). At adbb899, with each round's slew mending (entry 73) and a third round, the rounds changed
+       1,672, 214 and 55 cells and sign-off reads no electrical item; the own slew check reads 90 pins over
+       1.0 ns, worst 1.899 ns, every pin within its Liberty limit (make signoff at 76a5fe3)
    * - 59
      - The platform's wire values (a correlation over five small designs) read Metal5 at 0.086 fF/um
        and the wire resistance at 0.63 to 2.5 ohm/um, where the extraction of the routed 8638626 layout
@@ -768,7 +770,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        the aa61a90 layout with 3,268 pins over (worst fanout19819/A, 2.664 ns).
      - own slew check on the final database; sign-off electrical check
      - open: on the build of 11699ca the check reads 97 pins over 1.0 ns, worst _63054_/A 2.592 ns, all on
-       nets that the routed repair made or rerouted (entry 58)
+       nets that the routed repair made or rerouted (entry 58); on the build of adbb899 90 pins, worst
+       place19667/A 1.899 ns, on nets routed round the macro rows (entry 73)
    * - 68
      - The clock-tree check's bands for the memory clock offset (1.0 ns ahead of the mean register leaf at the
        slow corner and 0.45 ns at the fast corner, each within 0.1 ns) and its 1.0 ns limit on the rx_clk
@@ -811,8 +814,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        sg13g2_buf_2, 0.04 ns at the fast corner), which the round of repair inserts and holds; on that
        database it took cb_soc and fb_valid to hold +0.036 ns with setup about +0.17 ns.
      - sign-off slack check (output setup and hold); own bus timing check
-     - open: fb_eop setup -0.0095 ns at slow, cb_soc hold -0.0048 ns and fb_valid -0.0042 ns at fast on the
-       build of 11699ca (make signoff at 11699ca)
+     - passed: on the build of adbb899 every bus output passes, setup +0.047 ns (fb_data[5]) at slow and hold
+       +0.055 ns (fb_data[4]) at fast (make signoff at 76a5fe3; fb_eop -0.0095 ns and cb_soc -0.0048 ns at
+       11699ca)
    * - 70
      - The tree builder gave the first buffer of four ingress bank clocks and five management word clocks a
        fanout of 16 against the kit's limit of 8, on the build of 11699ca (already at its tree step); at
@@ -824,7 +828,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        nets, 16 loads into two buffers each. The flow's constraints give the repairs the cells' fanout limit
        of 8 (set_max_fanout), which two data nets of 9 loads on 11699ca show they did not read from Liberty.
      - sign-off electrical check (fanout)
-     - open
+     - passed: no fanout item on the build of adbb899; every electrical item passes (make signoff at 76a5fe3)
    * - 71
      - In shift, scan_en reaches the SCE pin of every register, so the sign-off clock check takes every clk
        register as a port register and holds it within 3% of the 40 ns period (1.2 ns) of their mean
@@ -838,7 +842,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        the forwarded clocks leave the root. The tree's spread against that of aa61a90, which passed, was not
        compared.
      - sign-off clocks check (port skew in shift)
-     - open
+     - open: 1.263 ns against 1.2 ns on the build of adbb899, u_cell_tx shift[310] at 4.439 ns against a mean of
+       3.176 ns; the own check reads the clk tree from 1.965 to 4.465 ns from the port (make signoff at 76a5fe3)
    * - 72
      - The fill script keeps Activ fill off every cell outline, filler cells included. On the build of 11699ca
        timing-driven placement clustered the logic south of the macro rows, and the 800 um window from (400,
@@ -851,7 +856,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        give it 25.3% Activ of their own where they gave 19.0%. Activ fill over filler cells does not fit:
        each filler holds a GatPoly bar and an Activ patch of its own.
      - sign-off drc check (AFil.g2)
-     - open
+     - passed: every drc item passes on the build of adbb899 (make signoff at 76a5fe3)
    * - 73
      - The repairs buffer and size nets on straight (Steiner) estimates, but a net whose ends lie on opposite
        sides of macro rows B and C can cross them only through the central channel or round a row's end,
@@ -869,4 +874,6 @@ These cases were found in the placement and clock-tree runs of the run table.
        10. The cause, more vertical crossings of the rows than the central channel holds, stays: a wider
        channel or placement that keeps a net's ends on one side is the fix at the cause and was not tried.
      - own slew check and sign-off electrical check on the final database
-     - open
+     - open: on the build of adbb899 (the mending of adbb899, three rounds) sign-off's electrical check passes;
+       the own check reads 90 pins over 1.0 ns, worst place19667/A 1.899 ns. One round with the halfway buffer
+       on that database took them to 30 (record of adbb899); not yet in a build
