@@ -90,6 +90,9 @@ items (1,778 s). drc fails only on its pending row (1,995 s): "nothing fails und
 remove the row"; every rule item passes, AFil.g2 included. The 875 Pad.fR markers inside the black boxes are noted
 and not counted, as before; the extra rules were not run.
 
+Run again with the row removed (``signoff run --only drc`` at d836964 on the same GDS, 1,602 s): ``PASS drc 3 of 3
+items passed``, verdict ``SIGNOFF PARTIAL barnacle_qm (not signed off): 1 passed``.
+
 The project's own checks
 ------------------------
 
