@@ -91,7 +91,7 @@ pinout:
 # clock trees, routing and the final database
 .PHONY: cts grt route final
 
-CTS_INPUTS := $(FLOW_STAMPS)/place flow/connect.tcl flow/clock_fanout.tcl flow/pre_cts.tcl flow/macro_clock.tcl flow/clock_regions.tcl flow/reset_trees.tcl flow/post_cts.tcl constraints/flow.sdc constraints/common.sdc $(FLOW_SETTINGS)
+CTS_INPUTS := $(FLOW_STAMPS)/place flow/connect.tcl flow/clock_fanout.tcl flow/clock_gates.tcl flow/pre_cts.tcl flow/macro_clock.tcl flow/clock_regions.tcl flow/reset_trees.tcl flow/post_cts.tcl constraints/flow.sdc constraints/common.sdc $(FLOW_SETTINGS)
 GRT_INPUTS := $(FLOW_STAMPS)/cts flow/grt.tcl $(FLOW_SETTINGS)
 ROUTE_INPUTS := $(FLOW_STAMPS)/grt $(FLOW_SETTINGS)
 FINAL_INPUTS := $(FLOW_STAMPS)/route $(FLOW_SETTINGS)
