@@ -835,15 +835,21 @@ These cases were found in the placement and clock-tree runs of the run table.
        arrival. On the build of 11699ca the clk tree spreads from 1.6 to 4.0 ns from its pad at the slow
        corner, and 49 of 9,517 registers lie over (u_cell_tx shift[310] at 4.494 ns against 3.267).
      - minor
-     - None yet. The late registers of 11699ca are clocked through the south region's tree: four feed
-       repeaters to the central channel's mouth, the root across the rows and ten buffer levels below it
-       (u_cell_tx shift[310]: 3.61 ns to its launching register's clock pin at the slow corner, read on the
-       final database). The early end is the bus output registers, which the flow clocks about 0.6 ns after
-       the forwarded clocks leave the root. The tree's spread against that of aa61a90, which passed, was not
-       compared.
+     - Read on the final database of adbb899, one corner, shift constraints: every register later than the
+       mean by more than 1.15 ns is on u_cell_tx shift_clk, whose gate stood south of the rows with 416 of its
+       424 registers north of them, so their clock crossed the rows below the gate; the early end is six bus
+       output registers on the south root (about 1.24 ns before the mean). Before the tree is built, a clock
+       gate whose registers lie mostly across the rows now moves to them (flow/clock_gates.tcl, 40045cb): on
+       the placement of 379ee41 the tree step then read the clk leaves from 1.978 to 3.849 ns, mean 3.207 (the
+       late end 0.642 ns after the mean where it was 1.071; 1.263 ns routed at adbb899). The early end was
+       not moved: an output lag of 0.75 ns in place of 0.6 ns, tried at the tree step, left the six registers
+       on the south root, the only branch with room in reach, since the flow counts 0.3 ns of wire to them
+       where about 0.08 ns is read; buffering the output registers whose measured clock comes early, after
+       they are attached, is the next change to try. Neither change was kept beyond the gate move.
      - sign-off clocks check (port skew in shift)
      - open: 1.263 ns against 1.2 ns on the build of adbb899, u_cell_tx shift[310] at 4.439 ns against a mean of
-       3.176 ns; the own check reads the clk tree from 1.965 to 4.465 ns from the port (make signoff at 76a5fe3)
+       3.176 ns; the own check reads the clk tree from 1.965 to 4.465 ns from the port (make signoff at 76a5fe3).
+       The gate move of 40045cb is not yet in a build
    * - 72
      - The fill script keeps Activ fill off every cell outline, filler cells included. On the build of 11699ca
        timing-driven placement clustered the logic south of the macro rows, and the 800 um window from (400,

@@ -10,8 +10,9 @@ unchanged and built the views, ran the sign-off command and the own checks. The 
 the clock fanout split and the repairs' fanout limit (379ee41), the memory clock aim of ac7bedd, the final fillers
 widest first (bf302dc) and the routed repair's slew mending, bus balance aims and third round (adbb899).
 
-Main's head differs from this build in the routed repair (the halfway buffer of f70f580) and in the tree step
-(message numbers of 1429eb4), so ``make signoff`` there rebuilds from the tree step.
+Main's head differs from this build in the routed repair (the halfway buffer of f70f580), in the tree step (message
+numbers of 1429eb4, the clock gate move of 40045cb) and in mk/flow.mk, which every stage hashes, so ``make signoff``
+there rebuilds every stage.
 
 .. image:: route_adbb899.png
 
@@ -136,6 +137,12 @@ Trials beside the build
   routed 2.9 to 4.4 mm round the ends of rows B and C split halfway along their wire; pins inside the pad ring over
   1.0 ns in the flow's view went from 90 to 30, setup and hold unchanged (-0.14 / +0.10 ns), 0 router violations.
   It is on main and not in this build.
+- Clock gate beside its registers (40045cb), at the tree step on this build's placement: the cell serializer's
+  shift gate moved from south of the rows to the middle of its 416 northern registers; the clk leaves read 1.978 to
+  3.849 ns, mean 3.207, where the same step read 1.955 to 4.290 ns, mean 3.219 (skew 2.336 to 1.871 ns), flow view
+  -0.85 / -0.26 ns setup / hold as before. It is on main and not in this build.
+- Output lag of 0.75 ns in place of 0.6 ns, with the gate move, at the tree step: the earliest output register
+  stayed at 1.948 ns (six on the south root, the only branch with room in reach); not kept (review entry 71).
 - Memory clock aim counted from each memory's own pin registers (2.0 ns), tried at the tree step on this build's
   placement: every memory took the same tap as with the aim of ac7bedd, since the taps within reach bind; not kept
   (review entry 68).
@@ -162,8 +169,8 @@ Not done, and why
 
 - Port skew in shift: the clk tree spreads 2.5 ns (1.97 to 4.47 ns from the port at slow); the early end is the bus
   output registers, placed on purpose about 0.6 ns after the forwarded clocks, and the late end the south region
-  behind the row crossing. Closing it needs the tree step changed (the output registers' lag or the south region's
-  depth); neither was tried (review entry 71).
+  behind the row crossing, on the shift gate's registers. The gate move of 40045cb takes the late end in at the tree
+  step; the early end (six output registers on the south root) was not moved (review entry 71).
 - Memory clock leads: the link memory misses the slow window by 3 ps and five memories the fast window by up to
   0.10 ns; the taps that the trunk offers bind (review entry 68).
 - The own slew check: the halfway buffer of f70f580 is the next build's.

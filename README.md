@@ -30,8 +30,9 @@ clocks check's port skew in shift, 1.263 ns against 1.2 ns (entry 71). The routi
 design's 1.0 ns transition (90 pins over, every pin within its Liberty limit) fail.
 
 Main's head differs from that build in the routed repair (the halfway buffer of f70f580, tried on the build's final
-database: 90 pins over 1.0 ns down to 30) and in the tree step's message numbers (1429eb4), so `make signoff` at
-main's head rebuilds from the tree step.
+database: 90 pins over 1.0 ns down to 30), in the tree step (the clock gate move of 40045cb, tried at the tree step
+on the build's placement: the clk tree's late end 0.642 ns after its mean where it was 1.071 ns) and in
+mk/flow.mk, so `make signoff` at main's head rebuilds every stage.
 
 Figures name their run. Bench figures are those of CI at 05a750e and the sign-off bench check of the build of
 adbb899, layout figures those of the build of adbb899 unless a row says otherwise. Local CI (`.ci/run`, clean
@@ -72,7 +73,8 @@ slew, clock slew, reset recovery, the IR drop, LVS and DRC, the hand-off views (
 runs of a routed, filled GDS, recorded in runs/signoff.csv.
 
 Open, each with its figure in the record and in [signoff/pending](signoff/pending) where the command judges it:
-port skew in shift (entry 71); the memory clock leads against the window of the specification (entry 68; the link
+port skew in shift (entry 71; the gate move on main takes in the late end, the early end of six bus output
+registers stays); the memory clock leads against the window of the specification (entry 68; the link
 memory by 3 ps at slow, five memories by up to 0.10 ns at fast); 90 pins over the design's 1.0 ns transition on
 nets routed round the macro rows (entries 67 and 73; the halfway buffer on main takes them to 30 in one round,
 not yet in a build). The BIST fail-detection run passes on the final netlist of adbb899 (`make signoff` runs it;
