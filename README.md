@@ -68,7 +68,7 @@ and its hash placement test, the RTL at full size, the testbench (twelve runs, a
 both netlists), coverage and mutants, the floorplan, scan stitching with its chain check and shift simulation,
 the own checks' bad inputs (utilization, hold buffers, clock trees, four-state run, pad order, signal layers,
 transitions), the crossing list, setup and hold in every mode and at every corner, the bus outputs (entry 69),
-the electrical items (entries 58, 62 and 70), the Activ density (entry 72), jtag output timing, memory clock
+every sign-off electrical item (entries 62 and 70), the Activ density (entry 72), jtag output timing, memory clock
 slew, clock slew, reset recovery, the IR drop, LVS and DRC, the hand-off views (`make views`), and whole sign-off
 runs of a routed, filled GDS, recorded in runs/signoff.csv.
 
