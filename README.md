@@ -36,7 +36,7 @@ mk/flow.mk, so `make signoff` at main's head rebuilds every stage.
 
 Figures name their run. Bench figures are those of CI at 05a750e and the sign-off bench check of the build of
 adbb899, layout figures those of the build of adbb899 unless a row says otherwise. Local CI (`.ci/run`, clean
-clone, empty HOME) passed at adbb899 in 21.5 minutes and at 08d64d7 in 20.0 minutes.
+clone, empty HOME) passed at adbb899 in 21.5 minutes and at b5af30b in 19.2 minutes.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -102,7 +102,7 @@ It runs the sign-off command's function checks (`signoff run signoff/barnacle_qm
 lock,design,bench,mutants,coverage`) beside the rest: the model's own tests, synthesis, floorplan and global
 placement, the early sign-off run on the placed database, the floorplan, utilization, scan and four-state checks,
 the jtag run on wrong BSDL copies, and each check's bad input, which it must reject. A clean clone with an empty
-HOME passed it at 08d64d7 in 20.0 minutes.
+HOME passed it at b5af30b in 19.2 minutes.
 
 Other targets: `make sim` (every bench run on the RTL, Verilator), `make bist-fail-final` (the BIST fail run on the final netlist, about half an hour with its build), `make model` (the two Murphi models, about
 eight minutes, outside CI), `make cases` (regenerates `tests/cases/` from the model), `make place`, `make cts`,
