@@ -80,7 +80,7 @@ proc pin_arrival {name} {
     return [$path arrival]
 }
 
-proc attach_early_sinks {macro_lead output_lag} {
+proc attach_early_sinks {macro_lead output_lag output_floor} {
     set block [ord::get_db_block]
 
     # the forwarded clocks leave from the root net, ahead of the tree's first buffer, through three
@@ -376,4 +376,190 @@ proc attach_early_sinks {macro_lead output_lag} {
         set arrival [pin_arrival "[$instance getName]/$terminal"]
         utl::info FLW 63 "[$instance getName]/$terminal ($kind) arrives at [format %.3f [expr {$arrival * 1e9}]] ns"
     }
+    delay_early_outputs [expr {$leaf_arrival - $output_floor}]
+}
+
+# the output registers are the early end of the clk tree, and in shift scan_en makes every clk register a
+# port register, whose arrivals sign-off holds within 1.2 ns of their mean (port skew, review entry 71): an
+# output register whose branch arrives before the floor takes its clock through a buffer of its own beside
+# its clock pin (one buffer at the centroid of six output registers on one branch of the 40045cb placement
+# drove their spread wires and added 0.7 ns); the bus outputs' balance in the routed repair
+# (flow/bus_trim.tcl) then shortens their fixed delays by as much, since every bus output lags the
+# forwarded clock by its own balanced delay
+proc delay_early_outputs {floor {rounds 3}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_1]
+    set index 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set early {}
+        foreach entry $::early_sinks {
+            lassign $entry kind instance terminal
+            if {$kind ne "output"} continue
+            set arrival [pin_arrival "[$instance getName]/$terminal"]
+            if {$arrival eq "" || $arrival >= $floor} continue
+            lappend early [$instance findITerm $terminal]
+        }
+        utl::info FLW 68 "round $round: [llength $early] output registers whose clock arrives before [format %.3f [expr {$floor * 1e9}]] ns take a buffer"
+        if {[llength $early] == 0} break
+        foreach term $early {
+            set net [$term getNet]
+            set box [$term getBBox]
+            set buffer [odb::dbInst_create $block $master "output_clock_buffer_$index"]
+            set sink_net [odb::dbNet_create $block "output_clock_$index"]
+            incr index
+            $sink_net setSigType CLOCK
+            $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $sink_net
+            $term disconnect
+            $term connect $sink_net
+        }
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+        # the search that updates arrivals after the edits
+        report_wns
+    }
+    foreach entry $::early_sinks {
+        lassign $entry kind instance terminal
+        if {$kind ne "output"} continue
+        set term [$instance findITerm $terminal]
+        if {![string match output_clock_* [[$term getNet] getName]]} continue
+        set arrival [pin_arrival "[$instance getName]/$terminal"]
+        utl::info FLW 69 "[$instance getName]/$terminal (output) arrives at [format %.3f [expr {$arrival * 1e9}]] ns through [[$term getNet] getName]"
+    }
+}
+
+# each memory's pin registers on the clk tree: those that drive its inputs and those that take A_DOUT, as
+# the clock tree check counts them (scripts/check_clock_trees.tcl)
+proc memory_pin_registers {macro clock_pins} {
+    set inputs {}
+    foreach pin [get_pins $macro/A_* -filter "direction == input"] {
+        if {![string match *CLK [get_full_name $pin]]} {
+            lappend inputs $pin
+        }
+    }
+    set pins [get_fanin -to $inputs -startpoints_only -flat]
+    foreach end [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat] {
+        lappend pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "direction == input"]
+    }
+    set found {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[dict exists $clock_pins $name]} {
+            dict set found $name 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# the memories at the trunks' far ends (the link memory, payload bank 3, reassembly, lookup ways 0 and 3 on
+# the build of adbb899) take their clock as early as the trunk from the clk pad can bring it, and still led
+# their own pin registers by 0.44 to 0.53 ns at the fast corner against the specification's 0.54 ns (review
+# entry 68), while those registers lay 0.3 ns before the mean leaf. Their pin registers' leaves are delayed
+# instead, a buffer at a time for the pins of each leaf net, until the memory leads them by the aim at the
+# slow corner; the repair that follows restores setup on the paths that they launch. The aim of 1.40 ns
+# at the slow corner keeps the fast corner's lead above 0.54 ns at the routed ratio of fast to slow lead
+# of these memories (0.40 to 0.46 on adbb899).
+proc delay_memory_registers {aim {rounds 3}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        dict set clock_pins [get_full_name $pin] 1
+    }
+    set macros {}
+    foreach instance [$block getInsts] {
+        if {[[$instance getMaster] isBlock]} {
+            lappend macros [$instance getName]
+        }
+    }
+    set registers [dict create]
+    foreach macro $macros {
+        dict set registers $macro [memory_pin_registers $macro $clock_pins]
+    }
+    set index 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set delayed [dict create]
+        set groups [dict create]
+        foreach macro $macros {
+            set sum 0.0
+            set count 0
+            foreach name [dict get $registers $macro] {
+                set arrival [pin_arrival $name]
+                if {$arrival ne ""} {
+                    set sum [expr {$sum + $arrival}]
+                    incr count
+                }
+            }
+            set clock [pin_arrival $macro/A_CLK]
+            if {$count == 0 || $clock eq ""} continue
+            set lead [expr {$sum / $count - $clock}]
+            if {$lead >= $aim} continue
+            utl::info FLW 114 "round $round: $macro leads its $count pin registers by [format %.3f [expr {$lead * 1e9}]] ns, aim [format %.3f [expr {$aim * 1e9}]] ns"
+            foreach name [dict get $registers $macro] {
+                if {[dict exists $delayed $name]} continue
+                set pin [get_pins $name]
+                set term [sta::sta_to_db_pin $pin]
+                set net [$term getNet]
+                if {$net eq "NULL"} continue
+                # only the tree's own leaves and the delays made here: no early sink's branch
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [[$other getInst] getName]
+                    }
+                }
+                if {![string match clkbuf* $driver] && ![string match memory_register_buffer_* $driver]} continue
+                dict set delayed $name 1
+                dict lappend groups [$net getName] $term
+            }
+        }
+        if {[dict size $groups] == 0} break
+        foreach net_name [lsort [dict keys $groups]] {
+            set terms [dict get $groups $net_name]
+            set net [$block findNet $net_name]
+            set sum_x 0
+            set sum_y 0
+            foreach term $terms {
+                set box [$term getBBox]
+                incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set buffer [odb::dbInst_create $block $master "memory_register_buffer_$index"]
+            set sink_net [odb::dbNet_create $block "memory_register_clock_$index"]
+            incr index
+            $sink_net setSigType CLOCK
+            $buffer setLocation [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $sink_net
+            foreach term $terms {
+                $term disconnect
+                $term connect $sink_net
+            }
+        }
+        utl::info FLW 115 "round $round: [dict size $delayed] pin registers on [dict size $groups] leaf nets delayed by a buffer"
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+        report_wns
+    }
+    foreach macro $macros {
+        set sum 0.0
+        set count 0
+        foreach name [dict get $registers $macro] {
+            set arrival [pin_arrival $name]
+            if {$arrival ne ""} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+        }
+        set clock [pin_arrival $macro/A_CLK]
+        if {$count == 0 || $clock eq ""} continue
+        utl::info FLW 116 "$macro leads its $count pin registers by [format %.3f [expr {($sum / $count - $clock) * 1e9}]] ns"
+    }
+    utl::info FLW 117 "$index buffers delay memory pin registers"
 }

@@ -5,7 +5,15 @@ source $::env(FLOW_CONSTRAINTS)
 # memories 1.8 ns ahead of the mean leaf at the slow corner: rows A and B and the link memory have their pin
 # registers about 0.3 ns before it, and their lead over those registers must reach the specification's 1.11 ns
 # (0.54 ns at the fast corner), which 1.0 ns missed on four memories of the aa61a90 build
-attach_early_sinks 1.8e-9 0.6e-9
+# output registers no more than 0.9 ns before the mean leaf in the flow's estimate, which read the early
+# end of the adbb899 tree 0.11 ns later than its routed extraction (-1.128 against -1.238 ns from the
+# mean for cb_data[7] and five more on one branch, -1.034 against -1.141 for the next six), so that they
+# lie within about 1.05 ns of it after routing, inside sign-off's port skew bar of 1.2 ns in shift
+attach_early_sinks 1.8e-9 0.6e-9 0.9e-9
+
+# every memory leads its own pin registers by 1.40 ns at the slow corner, the far ones through delayed
+# pin register leaves (flow/macro_clock.tcl)
+delay_memory_registers 1.40e-9
 
 # no clock net over the cells' fanout limit of 8 (flow/clock_fanout.tcl)
 source $::env(FLOW_DIR)/clock_fanout.tcl
