@@ -789,7 +789,13 @@ These cases were found in the placement and clock-tree runs of the run table.
        corner and 0.54 to 1.97 ns at the fast corner, keeping 0.1 ns. rx_clk may reach 2.64 ns (slow) and
        1.51 ns (fast) from its pad, which the line inputs' hold allows with the delay cells that shift's 0 ns
        minimum puts on them. The check reads each corner at sign-off's extraction factor
-       (``flow/rc_corners.tcl``).
+       (``flow/rc_corners.tcl``). On the final database of adbb899 the trunk from the clk pad brought the
+       far memories their clock through five buf_16 repeaters at 0.15 to 0.23 ns each (slow), with 0.04 to
+       0.07 ns of wire between them, so no tap reaches them earlier. Since 67436db the tree step delays the
+       pin registers instead: where a memory leads the mean of its own pin registers by less than 1.40 ns at
+       the slow corner (flow estimate), each leaf net's share of those registers takes an sg13g2_buf_2, up to
+       three rounds (``flow/macro_clock.tcl``); 1.40 ns at slow keeps the fast lead above 0.54 ns at the
+       ratio of fast to slow lead that the far memories showed routed on adbb899 (0.40 to 0.46).
      - clock tree check at both corners and its bad case (memory clock pins on register leaves, 26 of 26
        below the window)
      - open: on the final database of aa61a90, 18 of 26 memory clock pins lie inside the window at slow and 14
@@ -799,7 +805,11 @@ These cases were found in the placement and clock-tree runs of the run table.
        of 379ee41 (the aim of ac7bedd) the check reads 2 of 26 pins outside at slow (the link memory, 0.993
        ns) and 10 at fast (link 0.383, lookup ways 0 and 1, payload bank 3 and reassembly 0.438 to 0.537 ns).
        An aim counted from each memory's own pin registers, tried on that tree's placement, gave every memory
-       the same tap (the candidates within reach bind, not the aim) and was not kept.
+       the same tap (the candidates within reach bind, not the aim) and was not kept. The build of adbb899
+       read 2 of 26 outside at slow (link 1.107 ns) and 10 at fast (link 0.437 ns; payload bank 3, reassembly
+       and lookup ways 0 and 3, 0.492 to 0.531 ns). At the tree step of 67436db (placement of 40045cb) the
+       pin register delays took 182 buffers and the check reads every pin inside: 1.358 to 1.948 ns at slow
+       and 0.559 to 0.834 ns at fast, with setup and hold in the flow as before (-0.85 / -0.26 ns).
    * - 69
      - The bus output balance (flow/bus_trim.tcl) reads the extraction at sign-off's corner factors since
        314930f, so its setup aim of 0.06 ns was taken out, and it balances setup against hold with no margin.
@@ -844,12 +854,17 @@ These cases were found in the placement and clock-tree runs of the run table.
        late end 0.642 ns after the mean where it was 1.071; 1.263 ns routed at adbb899). The early end was
        not moved: an output lag of 0.75 ns in place of 0.6 ns, tried at the tree step, left the six registers
        on the south root, the only branch with room in reach, since the flow counts 0.3 ns of wire to them
-       where about 0.08 ns is read; buffering the output registers whose measured clock comes early, after
-       they are attached, is the next change to try. Neither change was kept beyond the gate move.
+       where about 0.08 ns is read. Since 67436db an output register whose clock arrives more than 0.9 ns
+       before the mean leaf after the early sinks join the tree takes an sg13g2_buf_1 beside its clock pin,
+       up to three rounds (``flow/macro_clock.tcl``); the flow's estimate read the early end of adbb899 0.11
+       ns later than its routed extraction, so 0.9 ns leaves about 0.15 ns to the bar after routing. The
+       bus outputs' balance then shortens their fixed delays by the added clock delay.
      - sign-off clocks check (port skew in shift)
      - open: 1.263 ns against 1.2 ns on the build of adbb899, u_cell_tx shift[310] at 4.439 ns against a mean of
        3.176 ns; the own check reads the clk tree from 1.965 to 4.465 ns from the port (make signoff at 76a5fe3).
-       The gate move of 40045cb is not yet in a build
+       At the tree step of 67436db (gate move and output buffers, 13 of them, on the placement of 40045cb) the
+       clock tree check reads the clk leaves from 2.172 to 3.849 ns, mean 3.245: the early end 1.073 ns before
+       the mean and the late end 0.604 ns after it (1.259 and 0.642 ns with the gate move alone)
    * - 72
      - The fill script keeps Activ fill off every cell outline, filler cells included. On the build of 11699ca
        timing-driven placement clustered the logic south of the macro rows, and the 800 um window from (400,
