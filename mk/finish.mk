@@ -51,10 +51,10 @@ signoff-checks: bsdl pinout-view
 	signoff run signoff/barnacle_qm.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_DECKS) \
 		--out build/signoff/barnacle_qm_decks > build/signoff/barnacle_qm_decks.log 2>&1 & decks=$$!; \
 	CHECK_DATABASE=$(CHECK_UTILIZATION_DATABASE) $(CHECK_OPENROAD) scripts/check_utilization.tcl || status=1; \
-	$(MAKE) --no-print-directory check-hold-buffers check-clock-trees CHECK_TREE_DATABASE=$(FINAL_DATABASE) || status=1; \
-	$(MAKE) --no-print-directory check-xcheck-final check-signal-layers check-signal-layers-bad || status=1; \
-	$(MAKE) --no-print-directory check-slew check-slew-bad || status=1; \
-	$(MAKE) --no-print-directory bist-fail-final bist-fail-final-bad || status=1; \
+	for target in check-hold-buffers check-clock-trees check-xcheck-final check-signal-layers check-signal-layers-bad \
+		check-slew check-slew-bad bist-fail-final bist-fail-final-bad; do \
+		$(MAKE) --no-print-directory $$target CHECK_TREE_DATABASE=$(FINAL_DATABASE) || status=1; \
+	done; \
 	CHECK_DATABASE=$(FINAL_DATABASE) CHECK_REPORT=$(FINAL_CHAINS) $(CHECK_SCAN) || status=1; \
 	python3 scripts/scan_flush.py $(FINAL_DATABASE) $(FINAL_CHAINS) $(FLOW_WORK)/scan_flush_final --threads $(FLOW_CORES) || status=1; \
 	for corner in slow fast; do \
