@@ -11,7 +11,7 @@ DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
 .PHONY: finish
 
 # the kit's seal ring script takes width as the ring's extent in y and height as its extent in x
-finish: eco
+finish: mend
 	$(call run_stage,finish,$(FINISH_INPUTS), \
 		mkdir -p $(FINISH_WORK) && \
 		if [ "$(word 1,$(DIE_AREA)) $(word 2,$(DIE_AREA))" != "0 0" ]; then echo "the die must start at 0 0"; exit 1; fi && \
