@@ -459,9 +459,10 @@ proc memory_pin_registers {macro clock_pins} {
 # their own pin registers by 0.44 to 0.53 ns at the fast corner against the specification's 0.54 ns (review
 # entry 68), while those registers lay 0.3 ns before the mean leaf. Their pin registers' leaves are delayed
 # instead, a buffer at a time for the pins of each leaf net, until the memory leads them by the aim at the
-# slow corner; the repair that follows restores setup on the paths that they launch. The aim of 1.40 ns
-# at the slow corner keeps the fast corner's lead above 0.54 ns at the routed ratio of fast to slow lead
-# of these memories (0.40 to 0.46 on adbb899).
+# slow corner; the repair that follows restores setup on the paths that they launch. The aim is set in
+# flow/post_cts.tcl: the fast corner's lead of these memories was 0.40 to 0.46 of their slow lead routed
+# on adbb899, and the flow's estimate read lookup way 3's slow lead about 0.2 ns above its routed one on
+# 67436db.
 proc delay_memory_registers {aim {rounds 3}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_2]

@@ -11,9 +11,11 @@ source $::env(FLOW_CONSTRAINTS)
 # lie within about 1.05 ns of it after routing, inside sign-off's port skew bar of 1.2 ns in shift
 attach_early_sinks 1.8e-9 0.6e-9 0.9e-9
 
-# every memory leads its own pin registers by 1.40 ns at the slow corner, the far ones through delayed
-# pin register leaves (flow/macro_clock.tcl)
-delay_memory_registers 1.40e-9
+# every memory leads its own pin registers by 1.55 ns at the slow corner in the flow's estimate, the far
+# ones through delayed pin register leaves (flow/macro_clock.tcl). With 1.40 ns the build of 67436db read
+# lookup way 3 at 1.435 ns here and 0.524 ns routed at the fast corner, under the specification's 0.54 ns;
+# 1.55 ns on the same placement gave 0.601 ns at the tree step where 1.40 ns gave 0.532 ns
+delay_memory_registers 1.55e-9
 
 # no clock net over the cells' fanout limit of 8 (flow/clock_fanout.tcl)
 source $::env(FLOW_DIR)/clock_fanout.tcl
