@@ -771,7 +771,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - own slew check on the final database; sign-off electrical check
      - open: on the build of 11699ca the check reads 97 pins over 1.0 ns, worst _63054_/A 2.592 ns, all on
        nets that the routed repair made or rerouted (entry 58); on the build of adbb899 90 pins, worst
-       place19667/A 1.899 ns, on nets routed round the macro rows (entry 73)
+       place19667/A 1.899 ns, on nets routed round the macro rows (entry 73); on the build of b354eac 27
+       pins, worst slew_split_3_1832349/A 2.492 ns, every pin within its Liberty limit
    * - 68
      - The clock-tree check's bands for the memory clock offset (1.0 ns ahead of the mean register leaf at the
        slow corner and 0.45 ns at the fast corner, each within 0.1 ns) and its 1.0 ns limit on the rx_clk
@@ -809,7 +810,11 @@ These cases were found in the placement and clock-tree runs of the run table.
        read 2 of 26 outside at slow (link 1.107 ns) and 10 at fast (link 0.437 ns; payload bank 3, reassembly
        and lookup ways 0 and 3, 0.492 to 0.531 ns). At the tree step of 67436db (placement of 40045cb) the
        pin register delays took 182 buffers and the check reads every pin inside: 1.358 to 1.948 ns at slow
-       and 0.559 to 0.834 ns at fast, with setup and hold in the flow as before (-0.85 / -0.26 ns).
+       and 0.559 to 0.834 ns at fast, with setup and hold in the flow as before (-0.85 / -0.26 ns). The build
+       of 67436db (242 buffers at 8 threads) reads every pin inside at slow (1.223 to 2.000 ns) and 24 of 26
+       at fast (0.524 to 0.883 ns): lookup way 3 at 0.524 ns, 16 ps under, which the flow had estimated at
+       1.435 ns slow lead. The aim is 1.55 ns since 510dc41: at the tree step on the same placement the
+       check reads 0.601 to 0.834 ns at fast (430 buffers); not yet in a routed build.
    * - 69
      - The bus output balance (flow/bus_trim.tcl) reads the extraction at sign-off's corner factors since
        314930f, so its setup aim of 0.06 ns was taken out, and it balances setup against hold with no margin.
@@ -860,7 +865,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        ns later than its routed extraction, so 0.9 ns leaves about 0.15 ns to the bar after routing. The
        bus outputs' balance then shortens their fixed delays by the added clock delay.
      - sign-off clocks check (port skew in shift)
-     - open: 1.263 ns against 1.2 ns on the build of adbb899, u_cell_tx shift[310] at 4.439 ns against a mean of
+     - passes: on the build of 67436db sign-off reads port skew in shift 0.751 ns at the slow corner against
+       1.2 ns (u_cell_tx shift[285] at 3.896 ns, mean 3.145; no register over), every clocks item passing
+       (record of b354eac). Before: 1.263 ns against 1.2 ns on the build of adbb899, u_cell_tx shift[310] at 4.439 ns against a mean of
        3.176 ns; the own check reads the clk tree from 1.965 to 4.465 ns from the port (make signoff at 76a5fe3).
        At the tree step of 67436db (gate move and output buffers, 13 of them, on the placement of 40045cb) the
        clock tree check reads the clk leaves from 2.172 to 3.849 ns, mean 3.245: the early end 1.073 ns before
@@ -897,4 +904,9 @@ These cases were found in the placement and clock-tree runs of the run table.
      - own slew check and sign-off electrical check on the final database
      - open: on the build of adbb899 (the mending of adbb899, three rounds) sign-off's electrical check passes;
        the own check reads 90 pins over 1.0 ns, worst place19667/A 1.899 ns. One round with the halfway buffer
-       on that database took them to 30 (record of adbb899); not yet in a build
+       on that database took them to 30 (record of adbb899). On the build of 67436db (halfway buffer in all
+       three rounds) the third round's repair left one memory pin over its Liberty limit (u_mem_desc
+       A_ADDR[5], 0.5968 ns against 0.5952 ns in sign-off) and 40 pins over 1.0 ns; the slew mending stage
+       after the repair (flow/mend.tcl, 0431e5b) buffered that pin and split five more nets: on the build of
+       b354eac sign-off's electrical check passes, 46 of 46 items, and the own check reads 27 pins over
+       1.0 ns, worst slew_split_3_1832349/A 2.492 ns, drivers south of rows B and C with loads north of them

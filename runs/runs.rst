@@ -35,6 +35,7 @@ signoff_5f5acf5            5f5acf5   sign-off    -0.83       -3.96       +0.036 
 signoff_aa61a90            aa61a90   sign-off    -0.45       -1.92       +0.013        0      4,138,703   0
 signoff_11699ca            11699ca   sign-off    -0.0095     -0.0095     -0.0048       1      4,124,476   0
 signoff_adbb899            adbb899   sign-off    +0.047      0.00        +0.055        0      4,125,247   0
+signoff_b354eac            b354eac   sign-off    +0.0066     0.00        +0.043        0      4,118,806   0
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 rtl_cf4dac7                cf4dac7   RTL bench   --          --          --            --     --          --
 rc_factors_aa61a90         aa61a90   flow view   -0.45       --          --            --     --          --
@@ -57,3 +58,6 @@ signoff_11699ca is ``make signoff`` at 11699ca (stages before the routed repair 
 the same inputs); its setup and hold figures are bus outputs, and between registers it reads +0.83 and +0.077 ns.
 signoff_adbb899 is ``make signoff`` at 76a5fe3 on stages made at 379ee41 and adbb899 with the same inputs; its
 setup and hold figures are bus outputs, and between registers it reads +0.807 and +0.096 ns.
+signoff_b354eac is ``make signoff`` at 67436db on stages up to the placement report made at dc10fc6 with the same
+inputs, then ``make signoff`` at b354eac on the same folder (slew mending stage, seal ring and fill, sign-off); its
+setup and hold figures are bus outputs, and between registers it reads +0.815 and +0.090 ns.
