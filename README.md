@@ -36,8 +36,8 @@ from the tree step on (about four hours with the sign-off).
 
 Figures name their run. Bench figures are those of CI at 05a750e and the sign-off bench check of the build of
 b354eac, layout figures those of the build of b354eac unless a row says otherwise. Local CI (`.ci/run`, clean
-clone, empty HOME) passed at 510dc41 in 21.6 minutes, beside a sign-off run; later commits change records, docs
-and pending rows only.
+clone, empty HOME) passed at 510dc41 in 21.6 minutes, beside a sign-off run, and at 59cb0a2 in 20.8 minutes; later
+commits change the README only.
 
 | target | specification | measured | run |
 |---|---|---|---|
