@@ -1,11 +1,14 @@
-# the routed repair's slew mending alone (flow/routed_slew.tcl), once more on the repaired database and its
-# extraction, with no repair after it. Each round of the routed repair (flow/eco.tcl) mends the pins over
-# their slew limit on the round's input and then repairs, and the repair's own buffers and sizes are
-# judged on estimated wires: on the build of 67436db the third round's repair left one memory pin over its
-# Liberty limit (u_mem_desc A_ADDR[5], 0.5968 ns against 0.5952 ns at the slow corner in sign-off) that no
-# round after it mended. Here the pins over their limit on the repaired database's extraction are mended
-# as in a round, the new and resized cells legalized with the rest locked, their nets routed again, and
-# the final fillers placed again; nothing else changes.
+# the slew mending stage on the repaired database and its extraction, with no repair after it. Each round of
+# the routed repair (flow/eco.tcl) mends the pins over their slew limit on the round's input and then
+# repairs, and the repair's own buffers and sizes are judged on estimated wires: on the build of 67436db the
+# third round's repair left one memory pin over its Liberty limit (u_mem_desc A_ADDR[5], 0.5968 ns against
+# 0.5952 ns at the slow corner in sign-off) that no round after it mended, and on the build of b354eac 27 pins
+# stayed over the design's 1.0 ns on 12 long nets after the round's halfway split had been run once more.
+# Here, in up to MEND_PASSES passes, the pins over their limit on the latest extraction are mended by
+# flow/routed_chain.tcl (repeaters every MEND_SPACING um along each such net's routed tree, a buffer at the
+# macro edge for a macro pin, the largest size for a buffer driving one), the new and resized cells
+# legalized with the rest locked, their nets routed again and the layout extracted again; then the final
+# fillers are placed again. Nothing else changes.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
@@ -21,63 +24,78 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-set before [dict create]
-foreach instance [$block getInsts] {
-    dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
-}
-
+source $::env(FLOW_DIR)/routed_chain.tcl
+define_process_corner -ext_model_index 0 X
 remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FLOW_DIR)/routed_slew.tcl
-mend_routed_slews $round
+file mkdir [file dirname $::env(ECO_OUTPUT)]
 
-# new and resized cells move, the rest stay
-set changed {}
-foreach instance [$block getInsts] {
-    if {[$instance isFixed] || [[$instance getMaster] isBlock] || [[$instance getMaster] isPad]} continue
-    set name [$instance getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$instance getMaster] getName]} {
-        $instance setPlacementStatus LOCKED
-    } else {
-        lappend changed $instance
+for {set pass 1} {$pass <= $::env(MEND_PASSES)} {incr pass} {
+    if {$pass > 1} {
+        # the previous pass's layout, extracted as sign-off's corners read it
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(ECO_SPEF_OUTPUT)
+        read_corner_spef $::env(ECO_SPEF_OUTPUT)
+        if {[dict size [inside_slew_violators]] == 0} {
+            utl::info FLW 146 "mend: pass $pass: no pin over its slew limit"
+            break
+        }
     }
-}
-detailed_placement
-foreach instance [$block getInsts] {
-    if {[$instance getPlacementStatus] eq "LOCKED"} {
-        $instance setPlacementStatus PLACED
+    set before [dict create]
+    foreach instance [$block getInsts] {
+        dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
     }
-}
-utl::info FLW 142 "mend: [llength $changed] cells added or resized"
+    global_route -start_incremental
+    set_dont_use $::env(DONT_USE_CELLS)
+    set edits [mend_routed_chains [expr {$round + $pass - 1}] $::env(MEND_SPACING)]
 
-# every net on a new, resized or moved cell is routed again
-set rerouted {}
-foreach instance [$block getInsts] {
-    set name [$instance getName]
-    set moved [expr {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$instance getLocation]}]
-    if {!$moved && [lsearch -exact $changed $instance] < 0} continue
-    foreach term [$instance getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set rerouted [$net getName] $net
+    # new and resized cells move, the rest stay
+    set changed {}
+    foreach instance [$block getInsts] {
+        if {[$instance isFixed] || [[$instance getMaster] isBlock] || [[$instance getMaster] isPad]} continue
+        set name [$instance getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$instance getMaster] getName]} {
+            $instance setPlacementStatus LOCKED
+        } else {
+            lappend changed $instance
+        }
     }
-}
-dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    detailed_placement
+    foreach instance [$block getInsts] {
+        if {[$instance getPlacementStatus] eq "LOCKED"} {
+            $instance setPlacementStatus PLACED
+        }
     }
-}
-utl::info FLW 143 "mend: [dict size $rerouted] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_mend_route_drc.rpt -verbose 1
-for {set repeat 0} {$repeat < 3 && [check_antennas]} {incr repeat} {
-    repair_antennas
+    utl::info FLW 142 "mend: pass $pass: [llength $changed] cells added or resized"
+
+    # every net on a new, resized or moved cell is routed again
+    set rerouted {}
+    foreach instance [$block getInsts] {
+        set name [$instance getName]
+        set moved [expr {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$instance getLocation]}]
+        if {!$moved && [lsearch -exact $changed $instance] < 0} continue
+        foreach term [$instance getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getSigType] in {POWER GROUND}} continue
+            dict set rerouted [$net getName] $net
+        }
+    }
+    dict for {name net} $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 143 "mend: pass $pass: [dict size $rerouted] nets routed again"
+    global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_mend_route_drc.rpt -verbose 1
+    for {set repeat 0} {$repeat < 3 && [check_antennas]} {incr repeat} {
+        repair_antennas
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_mend_route_drc.rpt -verbose 1
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_mend_antennas.log
+    if {$edits == 0} break
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_mend_antennas.log
 
 # the final fillers, widest first, as the routed repair's last round places them (mk/eco.mk)
 filler_placement $::env(ECO_FILL_CELLS)
@@ -85,10 +103,8 @@ source $::env(FLOW_DIR)/connect.tcl
 source $::env(FLOW_DIR)/supply_cuts.tcl
 remove_overlapping_top_cuts
 
-file mkdir [file dirname $::env(ECO_OUTPUT)]
 write_db $::env(ECO_OUTPUT)
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF_OUTPUT)
 read_corner_spef $::env(ECO_SPEF_OUTPUT)
