@@ -6,9 +6,11 @@
 # stayed over the design's 1.0 ns on 12 long nets after the round's halfway split had been run once more.
 # Here, in up to MEND_PASSES passes, the pins over their limit on the latest extraction are mended by
 # flow/routed_chain.tcl (repeaters every MEND_SPACING um along each such net's routed tree, a buffer at the
-# macro edge for a macro pin, the largest size for a buffer driving one), the new and resized cells
-# legalized with the rest locked, their nets routed again and the layout extracted again; then the final
-# fillers are placed again. Nothing else changes.
+# macro edge for a macro pin, the largest size for a buffer driving one; in the first pass, a buffer beside
+# each clock pin that flow/clock_slew.tcl read over the clock slew aim), the new and resized cells
+# legalized with the rest locked, their nets routed again and the layout extracted again; a signal net that
+# the repair left without a wire is handed to the router in the first pass, and the stage stops if any is
+# left after the last; then the final fillers are placed again. Nothing else changes.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
@@ -29,6 +31,22 @@ define_process_corner -ext_model_index 0 X
 remove_fillers
 file mkdir [file dirname $::env(ECO_OUTPUT)]
 
+# signal nets of two or more pins that carry no wire. A net that a round of the routed repair made before
+# its incremental global route started, and whose cells did not move after it, is never routed: on the
+# build of 0f1ec50 the third round's bus output trim buffer (u_delay_cb_data_7.u_stage1_trim_net32392,
+# flow/eco.tcl) was left so, sign-off's parasitics check read it as open, and the router reported nothing.
+proc unrouted_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 for {set pass 1} {$pass <= $::env(MEND_PASSES)} {incr pass} {
     if {$pass > 1} {
         # the previous pass's layout, extracted as sign-off's corners read it
@@ -46,7 +64,51 @@ for {set pass 1} {$pass <= $::env(MEND_PASSES)} {incr pass} {
     }
     global_route -start_incremental
     set_dont_use $::env(DONT_USE_CELLS)
+    # an unrouted net is made anew once the incremental route has started, which hands it to the router
+    # (connecting its pins again did not: the net got no guide); its cells' dont-touch flags are kept
+    set unrouted {}
+    foreach net [unrouted_nets] {
+        set name [$net getName]
+        lappend unrouted $name
+        set terms {}
+        foreach term [$net getITerms] {
+            set instance [$term getInst]
+            lappend terms [list $term [$instance isDoNotTouch]]
+            $instance setDoNotTouch 0
+            $term disconnect
+        }
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        foreach item $terms {
+            lassign $item term flag
+            $term connect $net
+            [$term getInst] setDoNotTouch $flag
+        }
+        $net setDoNotTouch $held
+    }
+    utl::info FLW 147 "mend: pass $pass: [llength $unrouted] signal nets without a wire made anew for the\
+        router [join $unrouted {, }]"
     set edits [mend_routed_chains [expr {$round + $pass - 1}] $::env(MEND_SPACING)]
+    # clock pins over the clock slew aim at the typical corner (flow/clock_slew.tcl): an sg13g2_buf_2 beside
+    # each pin's cell drives that pin alone, so that the long or heavy clock net ends on the buffer
+    if {$pass == 1} {
+        set channel [open $::env(CLOCK_SLEW_PINS) r]
+        set clock_pins [lsearch -all -inline -not -exact [split [read $channel] \n] ""]
+        close $channel
+        set count 0
+        foreach name $clock_pins {
+            set pin [get_pins $name]
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_slew_$count -net_name clock_slew_${count}_net
+            incr count
+        }
+        utl::info FLW 151 "mend: $count clock pins over the clock slew aim buffered beside their cells"
+        incr edits $count
+    }
 
     # new and resized cells move, the rest stay
     set changed {}
@@ -95,6 +157,12 @@ for {set pass 1} {$pass <= $::env(MEND_PASSES)} {incr pass} {
     }
     check_antennas -report_file $::env(REPORTS_DIR)/eco_mend_antennas.log
     if {$edits == 0} break
+}
+
+set unrouted [unrouted_nets]
+if {[llength $unrouted] > 0} {
+    utl::error FLW 148 "mend: [llength $unrouted] signal nets still without a wire:\
+        [join [lmap net $unrouted {$net getName}] {, }]"
 }
 
 # the final fillers, widest first, as the routed repair's last round places them (mk/eco.mk)

@@ -1,14 +1,18 @@
 # the slew mending stage on the repaired database, with no repair after it (flow/mend.tcl, repeaters along
-# the routed wires by flow/routed_chain.tcl), then the final report and GDS again. The repaired database
+# the routed wires by flow/routed_chain.tcl, a buffer at each clock pin over the clock slew aim by
+# flow/clock_slew.tcl), then the final report and GDS again. The repaired database
 # and its extraction are kept beside the results, with the hash of the repair stage that made them, so
 # that a change here mends the repair's own output again and never a database that was mended before.
-MEND_INPUTS = $(FLOW_STAMPS)/eco flow/mend.tcl flow/routed_chain.tcl flow/routed_slew.tcl flow/connect.tcl flow/supply_cuts.tcl mk/mend.mk
+MEND_INPUTS = $(FLOW_STAMPS)/eco flow/mend.tcl flow/routed_chain.tcl flow/routed_slew.tcl flow/clock_slew.tcl \
+	flow/rc_corners.tcl constraints/func.sdc constraints/common.sdc flow/connect.tcl flow/supply_cuts.tcl mk/mend.mk
 
 # a repeater every 600 um of routed wire at most: on the repaired database of 67436db a buf_16 drove
 # 3.2 mm of routed wire to a 2.49 ns slew at the slow corner, and the wire's share grows with the square of
 # its length; two passes, since a net routed again after the first may take another way
 MEND_SPACING := 600
 MEND_PASSES := 2
+# sign-off holds clock slew to 150 ps at the typical corner; the stage buffers clock pins over 145 ps there
+CLOCK_SLEW_AIM := 0.145
 
 .PHONY: mend
 
@@ -20,6 +24,10 @@ mend: eco
 			cp $(FLOW_STAMPS)/eco $(ECO_RESULTS)/repaired.source; \
 		fi && \
 		$(ORFS) ECO_INPUT=$(ECO_RESULTS)/repaired.odb ECO_SPEF=$(ECO_RESULTS)/repaired.spef \
+			CLOCK_SLEW_AIM=$(CLOCK_SLEW_AIM) CLOCK_SLEW_PINS=$(ECO_RESULTS)/clock_slew.pins \
+			run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=6_clock_slew && \
+		$(ORFS) ECO_INPUT=$(ECO_RESULTS)/repaired.odb ECO_SPEF=$(ECO_RESULTS)/repaired.spef \
+			CLOCK_SLEW_PINS=$(ECO_RESULTS)/clock_slew.pins \
 			ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF_OUTPUT=$(ECO_RESULTS)/mend.spef \
 			ECO_ROUND=$$(( $(ECO_ROUNDS) + 1 )) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 			MEND_SPACING=$(MEND_SPACING) MEND_PASSES=$(MEND_PASSES) \
