@@ -769,10 +769,13 @@ These cases were found in the placement and clock-tree runs of the run table.
        (scripts/check_slew.tcl) holds every pin inside the pad ring to 1.0 ns at the slow corner. It fails on
        the aa61a90 layout with 3,268 pins over (worst fanout19819/A, 2.664 ns).
      - own slew check on the final database; sign-off electrical check
-     - open: on the build of 11699ca the check reads 97 pins over 1.0 ns, worst _63054_/A 2.592 ns, all on
+     - passed on the build of 5a68751 (at the end). Before: on the build of 11699ca the check reads 97 pins over
+       1.0 ns, worst _63054_/A 2.592 ns, all on
        nets that the routed repair made or rerouted (entry 58); on the build of adbb899 90 pins, worst
        place19667/A 1.899 ns, on nets routed round the macro rows (entry 73); on the build of b354eac 27
-       pins, worst slew_split_3_1832349/A 2.492 ns, every pin within its Liberty limit
+       pins, worst slew_split_3_1832349/A 2.492 ns, every pin within its Liberty limit. Passed on the build of
+       5a68751 (make signoff): 0 pins inside the pad ring over 1.0 ns, the bad input rejected; sign-off's
+       electrical check passes, 46 of 46 items
    * - 68
      - The clock-tree check's bands for the memory clock offset (1.0 ns ahead of the mean register leaf at the
        slow corner and 0.45 ns at the fast corner, each within 0.1 ns) and its 1.0 ns limit on the rx_clk
@@ -799,7 +802,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        ratio of fast to slow lead that the far memories showed routed on adbb899 (0.40 to 0.46).
      - clock tree check at both corners and its bad case (memory clock pins on register leaves, 26 of 26
        below the window)
-     - open: on the final database of aa61a90, 18 of 26 memory clock pins lie inside the window at slow and 14
+     - passed on the build of 5a68751 (at the end). Before: on the final database of aa61a90, 18 of 26 memory
+       clock pins lie inside the window at slow and 14
        at fast. The descriptor memory and payload banks 1, 2 and 5, and at fast also lookup ways 0 and 3, lead
        their own registers by 0.84 to 1.08 ns (slow) and 0.37 to 0.52 ns (fast), below the window, though
        sign-off passed hold into them with 0.11 to 0.28 ns. rx_clk passes at 1.231 and 0.549 ns. On the tree
@@ -814,7 +818,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        of 67436db (242 buffers at 8 threads) reads every pin inside at slow (1.223 to 2.000 ns) and 24 of 26
        at fast (0.524 to 0.883 ns): lookup way 3 at 0.524 ns, 16 ps under, which the flow had estimated at
        1.435 ns slow lead. The aim is 1.55 ns since 510dc41: at the tree step on the same placement the
-       check reads 0.601 to 0.834 ns at fast (430 buffers); not yet in a routed build.
+       check reads 0.601 to 0.834 ns at fast (430 buffers). Passed on the build of 5a68751 (aim 1.55 ns, 501
+       buffers at 8 threads): every memory clock pin inside at both corners, 1.348 to 1.999 ns at slow and
+       0.576 to 0.883 ns at fast; rx_clk 1.257 and 0.555 ns from its pad.
    * - 69
      - The bus output balance (flow/bus_trim.tcl) reads the extraction at sign-off's corner factors since
        314930f, so its setup aim of 0.06 ns was taken out, and it balances setup against hold with no margin.
@@ -899,14 +905,54 @@ These cases were found in the placement and clock-tree runs of the run table.
        driver takes the largest size (adbb899), and a net routed over 600 um to the pin gets a buffer at the
        place on its wire nearest the halfway point where a cell can stand (f70f580). One round of each on
        repaired databases of 11699ca took the pins inside the pad ring over 1.0 ns from 97 to 38 and then to
-       10. The cause, more vertical crossings of the rows than the central channel holds, stays: a wider
-       channel or placement that keeps a net's ends on one side is the fix at the cause and was not tried.
+       10. Since d598946 the slew mending stage after the repair (flow/mend.tcl) puts a repeater every 600 um
+       along the routed tree of each net over its limit, in up to two passes, on a routed graph that joins
+       wires at T-junctions, at overlapping shapes and anywhere on a long pin (flow/routed_chain.tcl): the
+       halfway split had found no way to most loads of the worst nets, whose wires join in those places, and
+       left them unmended. On the repaired database of 67436db the stage took the pins inside the pad ring
+       over their limit from 40 to 1 in its first pass and to 0 in its second. The cause, more vertical
+       crossings of the rows than the central channel holds, stays: a wider channel or placement that keeps a
+       net's ends on one side is the fix at the cause and was not tried.
      - own slew check and sign-off electrical check on the final database
-     - open: on the build of adbb899 (the mending of adbb899, three rounds) sign-off's electrical check passes;
+     - passed on the build of 5a68751 (at the end). Before: on the build of adbb899 (the mending of adbb899,
+       three rounds) sign-off's electrical check passes;
        the own check reads 90 pins over 1.0 ns, worst place19667/A 1.899 ns. One round with the halfway buffer
        on that database took them to 30 (record of adbb899). On the build of 67436db (halfway buffer in all
        three rounds) the third round's repair left one memory pin over its Liberty limit (u_mem_desc
        A_ADDR[5], 0.5968 ns against 0.5952 ns in sign-off) and 40 pins over 1.0 ns; the slew mending stage
        after the repair (flow/mend.tcl, 0431e5b) buffered that pin and split five more nets: on the build of
        b354eac sign-off's electrical check passes, 46 of 46 items, and the own check reads 27 pins over
-       1.0 ns, worst slew_split_3_1832349/A 2.492 ns, drivers south of rows B and C with loads north of them
+       1.0 ns, worst slew_split_3_1832349/A 2.492 ns, drivers south of rows B and C with loads north of them.
+       Passed on the build of 5a68751 (repeaters, d598946): the repaired database read 30 pins over their
+       limit on 10 nets routed 1.8 to 4.2 mm; the first pass put 40 repeaters on them and the second 3 on the
+       one net left; the own check reads 0 pins over 1.0 ns, and sign-off's electrical check passes. The cause
+       named above stays, and the routed repair's rounds still split halfway on the graph without those joins
+   * - 74
+     - A net that a round of the routed repair makes before its incremental global route starts, and whose
+       cells do not move after it, is never routed, and the router reports nothing. On the build of 0f1ec50
+       the third round's bus output trim buffer (flow/eco.tcl) left u_delay_cb_data_7.u_stage1_trim_net32392
+       without a wire; sign-off's routing check (opens) and parasitics check failed on it at every corner.
+     - serious
+     - The slew mending stage makes every signal net of two or more pins that has no wire anew once its
+       incremental route has started, which hands it to the router (connecting its pins again gave it no
+       guide), and stops if any such net is left after its last pass (flow/mend.tcl, 5a68751). The cause in
+       the routed repair, whose trim buffers go in before ``global_route -start_incremental``, is not changed
+       here: it changes the repair's inputs and every stage after it.
+     - sign-off routing (opens) and parasitics checks on the final database
+     - passed: on the build of 5a68751 the stage made that net anew and routed it in its first pass, none was
+       left, and sign-off reads 0 of 64,389 signal nets open and parasitics on every loaded net at each corner
+   * - 75
+     - Sign-off holds clock slew to 150 ps at the typical corner, which no step of the flow times (the flow
+       runs the slow and fast corners). On the build of 0f1ec50 the clock pin of u_core.u_frame_tx.staged_sop
+       read 151.94 ps: the tree builder hung the register on the trunk net clknet_3_4_0, about 570 um from
+       its buf_16 and beside six leaf buffers 800 um away. The slow corner does not rank clock pins alike:
+       its 16 worst were memory pin registers' delay nets (0.22 to 0.24 ns).
+     - minor
+     - The slew mending stage reads the repaired database at the typical corner (flow/clock_slew.tcl) and puts
+       an sg13g2_buf_2 beside each clock pin over 145 ps, which then drives that pin alone (5a68751). On the
+       repaired database of 0f1ec50 it read five pins: staged_sop (151.9 ps) and four memory pin registers on
+       delay buffer nets of u_mem_link and u_mem_reas (151.8 to 152.3 ps).
+     - sign-off clocks check (slew)
+     - passed: on the build of 5a68751 sign-off reads 139.0 ps at worst (u_mem_pay2 rdata[8]), 0 of 11,364 pins
+       over, in every mode. The buffer on u_mem_link wdata_q[10] took hold into it from about +0.10 to +0.058 ns
+       at the fast corner, now the design's worst register hold
