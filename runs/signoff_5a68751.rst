@@ -107,6 +107,12 @@ die area                               11,845,742   goal at most 11,850,000 um2
                                        um2
 =====================================  ===========  ===================================================================
 
+Hand-off views: ``make signoff`` at 5a68751 built every view into build/views from this build's final database
+(GDS with seal ring and fill, LEF abstract, Liberty at slow, typical and fast, the two netlists, SPEF at each corner,
+the modes' SDC, BSDL and pin order) in about 1.5 minutes, and ``make check-views`` read the LEF and the three
+Liberty files against the netlist's ports: pass. Sign-off's rebuilt check found the committed BSDL and pin order
+equal to the built ones.
+
 Own checks at 5a68751 (``make signoff``, each check and its bad case in a make call of its own):
 
 ================================  =======  ================================================================

@@ -71,7 +71,11 @@ recovery, the IR drop, LVS and DRC, the hand-off views (`make views`), the BIST 
 netlist (`make signoff` runs it; sign-off's gatesim does not run an extra bench), and whole sign-off runs of a
 routed, filled GDS, recorded in runs/signoff.csv.
 
-Open: the command's routing row ('tool:', below), so no run of the command gives SIGNOFF PASS.
+Open: the command's routing row ('tool:', below), so no run of the command gives SIGNOFF PASS. Release 1.0 was
+run on this build at caab2e2 (flow inputs those of 5a68751): `signoff run signoff/barnacle_qm.toml --release`
+printed `SIGNOFF FAIL barnacle_qm (not signed off): 30 passed; failed: routing; not applicable: frozen, levels,
+faults`, the routing row being the only failure ([runs/release_1.0.rst](runs/release_1.0.rst)). Release 1.0 is
+therefore recorded and not signed off.
 Weaknesses that the build passes with and that are listed, not fixed: the routed repair inserts its bus output
 trim buffers before its incremental route starts (entry 74; the slew mending stage routes what it leaves); its
 halfway split still reads the routed graph without the T-junction joins of the slew mending stage (entry 73); the
