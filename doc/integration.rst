@@ -9,9 +9,9 @@ the frame bus. The part is a pin-compatible successor to the previous part, so t
 formats are specified in :doc:`interface`, the chip in :doc:`specification` and every pad's position in
 :doc:`pinout`.
 
-The design is not signed off. Layout figures below come from the build of aa61a90, judged by the sign-off command
-at 457dfce, whose record is in ``runs/``. That build has the RTL before the overflow CAM was cut from 16 to 8
-entries (cf4dac7). No build of the current RTL has been signed off.
+The design is not signed off. Layout figures below come from the build of 5a68751, the current RTL, on which
+every check of the sign-off command passes but its own routing row (a 'tool:' row, see the README) and the release
+run ended SIGNOFF FAIL on that row alone; its records are runs/signoff_5a68751.rst and runs/release_1.0.rst.
 
 
 Supplies
@@ -106,8 +106,9 @@ no later than 5.5 ns after that edge at the pins and hold until 1.0 ns after it.
 
 Bus data changes between 1.0 and 5.5 ns after the rising edge of the bus's forwarded clock at the pins, at a board
 load of 10 pF, so the receiver has 4.5 ns of setup and 1.0 ns of hold, less the board's own skew between the
-clock and data traces. On the build of aa61a90 the project's bus output check read a worst setup margin of
-+0.106 ns at the slow corner and a worst hold margin of +0.013 ns at the fast corner against that window. The
+clock and data traces. On the build of 5a68751 the project's bus output check read a worst setup margin of
++0.047 ns at the slow corner (cb_parity) and a worst hold margin of +0.053 ns at the fast corner (cb_data[3])
+against that window. The
 margins are thin by design, so the clock and data traces of one bus should be matched in length.
 
 JTAG inputs settle within 40 ns of the rising edge of ``tck`` and are sampled at the next rising edge. ``tdo``
@@ -193,20 +194,20 @@ Power and IR drop
      - value
      - run
    * - power, BIST window of the workload, typical corner
-     - 165.8 mW
-     - sign-off power check, build of aa61a90 at 457dfce
+     - 166.3 mW
+     - sign-off power check, build of 5a68751
    * - static IR drop, VDD
-     - 1.36% (16.3 mV)
+     - 1.43% (17.2 mV)
      - sign-off ir check, same run
    * - static IR drop, VSS
-     - 0.82% (9.9 mV)
+     - 0.94% (11.2 mV)
      - sign-off ir check, same run
    * - power in full-rate traffic
      - not measured
      -
 
 The BIST window is the one in which all 13 macros are accessed in every cycle, the highest load that the
-requirements foresee, so the VDD supply is sized from it. At 1.2 V, 165.8 mW is about 138 mA at the typical corner,
+requirements foresee, so the VDD supply is sized from it. At 1.2 V, 166.3 mW is about 139 mA at the typical corner,
 an estimate for the supply since the other corners were not measured. Traffic at full rate is taken to draw less,
 as the requirements state, but no run has measured it.
 
@@ -316,8 +317,9 @@ reused board:
 Known limits
 ------------
 
-- The sign-off of the aa61a90 build left setup at -0.45 ns at the slow corner on 9 endpoints and shift hold at
-  -0.95 ns on the scan enable tree. The README gives the state of sign-off.
+- The sign-off command's routing row stays open ('tool:'), so no run gives SIGNOFF PASS; on the build of 5a68751
+  every timing path passes, with +0.058 ns of register hold and +0.047 / +0.053 ns of bus output setup and hold as
+  the thinnest margins. The README gives the state of sign-off.
 - BIST destroys the configuration and drops the cells received while it runs.
 - Received cells are dropped at 2 free cells, not 0, since two cells are kept for replies.
 - A frame freed by the timeout sweep is not followed by discard, so cells of that frame that arrive later form a

@@ -92,8 +92,8 @@ placeholder chain end ``u_scan_end_<k>``, which drives ``cb_data[k]`` in test mo
 :doc:`units/scan`.
 
 The lengths change with every build. The figures below are those that the scan check (``scripts/check_scan.tcl``)
-reported on the final database of the build of aa61a90. They count the registers of a chain, the chain end included,
-and a bit applied at ``rx_data[k]`` before rising edge n appears at ``cb_data[k]`` after rising edge n + L - 1,
+reported on the final database of the build of 5a68751 (runs/signoff_5a68751.rst). They count the registers of a
+chain, the chain end included, and a bit applied at ``rx_data[k]`` before rising edge n appears at ``cb_data[k]`` after rising edge n + L - 1,
 where L is the chain's length.
 
 .. list-table::
@@ -108,45 +108,45 @@ where L is the chain's length.
    * - 0
      - ``rx_data[0]``
      - ``cb_data[0]``
-     - 1,441
+     - 1,402
      - ``u_scan_lockup_0_0``, rx_clk to clk
    * - 1
      - ``rx_data[1]``
      - ``cb_data[1]``
-     - 1,441
+     - 1,400
      - ``u_scan_lockup_1_1``, rx_clk to clk
    * - 2
      - ``rx_data[2]``
      - ``cb_data[2]``
-     - 1,441
+     - 1,402
      - ``u_scan_lockup_2_2``, rx_clk to clk
    * - 3
      - ``rx_data[3]``
      - ``cb_data[3]``
-     - 1,440
+     - 1,400
      - ``u_scan_lockup_3_3``, rx_clk to clk
    * - 4
      - ``rx_data[4]``
      - ``cb_data[4]``
-     - 1,441
+     - 1,402
      - ``u_scan_lockup_4_4``, rx_clk to clk
    * - 5
      - ``rx_data[5]``
      - ``cb_data[5]``
-     - 1,441
+     - 1,400
      - ``u_scan_lockup_5_5``, rx_clk to clk
    * - 6
      - ``rx_data[6]``
      - ``cb_data[6]``
-     - 1,441
+     - 1,402
      - ``u_scan_lockup_6_6``, rx_clk to clk
    * - 7
      - ``rx_data[7]``
      - ``cb_data[7]``
-     - 1,440
+     - 1,400
      - ``u_scan_lockup_7_7``, rx_clk to clk
 
-A tester that shifts 1,441 cycles per load covers every chain of that build, which takes 57.6 us at 25 MHz. The
+A tester that shifts 1,402 cycles per load covers every chain of that build, which takes 56.1 us at 25 MHz. The
 lengths of a new build are read from the scan check's report on the final database
 (``build/flow/scan_chains_final.txt``, written by ``make signoff-checks``), one line per chain.
 
@@ -192,10 +192,10 @@ length from the scan check's report and applies this sequence in shift, after fo
 
 The single 1 must appear at ``cb_data[k]`` after exactly the chain's length, which shows that the chain has the
 length that the scan check traced. From then on every sample must equal the bit applied one chain length earlier,
-which shows that every link passes both values in sequence. On the final netlist of the build of aa61a90 every
-chain's measured length equalled its own with no mismatch (runs/signoff_aa61a90.rst). The flush cannot show two
-registers of one chain in exchanged order, and it checks no capture and no timing, which the sign-off shift and
-capture modes judge.
+which shows that every link passes both values in sequence. On the final netlist of the build of 5a68751 every
+chain's measured length equalled its own with no mismatch (runs/signoff_5a68751.rst; aa61a90 before it). The
+flush cannot show two registers of one chain in exchanged order, and it checks no capture and no timing, which the
+sign-off shift and capture modes judge.
 
 
 Memory BIST
@@ -255,8 +255,8 @@ against the 40,000 allowed and the 12,000 that step 3 waits.
        bist_start_ns 805215`` and ``FIGURE bist_end_ns 920565``, 11,535 cycles
    * - final netlist
      - 11,345 and 11,535
-     - sign-off's gatesim of the build of aa61a90 (bench of 457dfce), the same runs from three random starts and
-       from all ones
+     - sign-off's gatesim of the build of 5a68751 (``make signoff`` at 5a68751; aa61a90 before it), the same runs
+       from three random starts and from all ones
 
 The bench counts from Update-IR of MBIST_RUN to Capture-DR of the first status scan that shows done. It scans the
 status over and over, one scan every 1.9 us (190 clk cycles), so each figure lies up to 190 cycles above the moment
