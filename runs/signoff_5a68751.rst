@@ -119,6 +119,10 @@ Own checks at 5a68751 (``make signoff``, each check and its bad case in a make c
 check                             result   figure
 ================================  =======  ================================================================
 utilization, placed               pass     53.17%
+floorplan and pad order, placed   pass     macro rows, channels and keep-outs as planned; south pad order and
+                                           sides; the exchanged frame bus pads rejected (``make check-floorplan
+                                           check-floorplan-pads-bad`` at 5a68751 on the build, run after the
+                                           sign-off, since ``make signoff`` does not run it)
 hold buffers                      pass     3.74% of the cell area, 3,056 cells (b354eac: 3.69%)
 clock trees, slow                 pass     memory leads 1.348 to 1.999 ns, every pin inside 1.11 to 5.45 ns;
                                            clk leaves 2.113 to 3.888 ns, mean 3.194; rx_clk 1.257 ns from its
