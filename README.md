@@ -31,8 +31,8 @@ unrouted and on one clock pin's slew at the typical corner (entries 74 and 75); 
 
 Figures name their run. Bench figures are those of the sign-off bench check of the build of 5a68751 and of CI at
 05a750e, layout figures those of the build of 5a68751 unless a row says otherwise. Local CI (`.ci/run`, clean
-clone, empty HOME) passed at 510dc41 in 21.6 minutes and at 59cb0a2 in 20.8 minutes; the commits since change the
-flow's slew mending stage, documents and records, none of which CI runs.
+clone, empty HOME) passed at 877e62e in 21.6 minutes, beside the release run; the commits after it change
+documents, records and the pending row's text.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -105,7 +105,7 @@ It runs the sign-off command's function checks (`signoff run signoff/barnacle_qm
 lock,design,bench,mutants,coverage`) beside the rest: the model's own tests, synthesis, floorplan and global
 placement, the early sign-off run on the placed database, the floorplan, utilization, scan and four-state checks,
 the jtag run on wrong BSDL copies, and each check's bad input, which it must reject. A clean clone with an empty
-HOME passed it at b5af30b in 19.2 minutes.
+HOME passed it at 877e62e in 21.6 minutes.
 
 Other targets: `make sim` (every bench run on the RTL, Verilator), `make bist-fail-final` (the BIST fail run on the final netlist, about half an hour with its build), `make model` (the two Murphi models, about
 eight minutes, outside CI), `make cases` (regenerates `tests/cases/` from the model), `make place`, `make cts`,
