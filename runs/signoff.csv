@@ -6,17 +6,17 @@ barnacle_qm,bench_cycles,93421
 barnacle_qm,bench_dequeue_cycles,23.82
 barnacle_qm,bench_enqueue_cycles,23.95
 barnacle_qm,bench_frame_bus_cycles_per_cell,47.38
-barnacle_qm,cell_area_um2,1.33057e+06
+barnacle_qm,cell_area_um2,1.3307e+06
 barnacle_qm,core_area_um2,7.35238e+06
 barnacle_qm,die_area_um2,1.18457e+07
 barnacle_qm,excepted_endpoints,20904
 barnacle_qm,exceptions,22
-barnacle_qm,hold_slack_ns,0.053077
+barnacle_qm,hold_slack_ns,0.034179
 barnacle_qm,max_delays_ns,90
 barnacle_qm,multicycles,7
 barnacle_qm,period_ns,10
-barnacle_qm,power_mw,166.349
-barnacle_qm,setup_slack_ns,0.047321
+barnacle_qm,power_mw,166.282
+barnacle_qm,setup_slack_ns,0.018221
 barnacle_qm,synth_cells,48187
 barnacle_qm,timed_endpoints,157003
-barnacle_qm,wire_length_um,5.38676e+06
+barnacle_qm,wire_length_um,5.36157e+06
