@@ -174,3 +174,147 @@ efci-bench-rev1: efci-release-source
 		exit 1; \
 	fi; \
 	echo "the efci run fails on the 1.0 rtl for the marks and the identity of revision 1, as it must"
+
+# The change's layout, made from the routed, repaired and mended database of the release in stages of
+# its own; each stage keeps its database in EFCI_RESULTS and reruns, through run_stage (mk/flow.mk) on the
+# change's own stamps, when the hash of its inputs changes. The release's database, extraction and
+# synthesized netlist are read and never written.
+EFCI_WORK := $(CURDIR)/$(EFCI_DIR)/flow
+EFCI_VARIANT := efci
+EFCI_RESULTS := $(EFCI_WORK)/results/ihp-sg13g2/barnacle_qm/$(EFCI_VARIANT)
+EFCI_LOGS := $(EFCI_WORK)/logs/ihp-sg13g2/barnacle_qm/$(EFCI_VARIANT)
+EFCI_STAMPS := $(EFCI_WORK)/stamps
+EFCI_START ?= $(ECO_RESULTS)/6_final.odb
+EFCI_START_SPEF ?= $(ECO_RESULTS)/6_final.spef
+EFCI_RELEASE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+EFCI_NETLIST = $(EFCI_RESULTS)/1_2_yosys.v
+
+EFCI_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(EFCI_WORK) FLOW_VARIANT=$(EFCI_VARIANT) \
+	NUM_CORES=$(EFCI_THREADS) VERILOG_FILES="$(abspath $(EFCI_RTL))"
+
+# the registers that revision 2 adds, by their names in the patched synthesis
+EFCI_NEW_REGISTERS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10,u_core.u_mgmt.congestion_threshold[$(bit)]) \
+	u_core.u_mgmt.congested u_core.u_mgmt.write_threshold \
+	$(foreach word,0 1 2 3 4,u_core.u_mgmt.g_word[$(word)].word_route[8])
+
+EFCI_STAGES := efci-synth efci-patch efci-sweep efci-place efci-route efci-repair efci-finish
+.PHONY: efci $(EFCI_STAGES)
+$(EFCI_STAGES): FLOW_STAMPS = $(EFCI_STAMPS)
+$(EFCI_STAGES): FLOW_CORES = $(EFCI_THREADS)
+
+efci: efci-finish
+
+# $(1) stage, $(2) input files, $(3) commands: run_stage (mk/flow.mk) on the change's stamps, with the
+# stage's own commands among its inputs, so that a recipe edited here reruns that stage and the ones after it
+define efci_stage
+	$(shell mkdir -p $(EFCI_STAMPS))$(file > $(EFCI_STAMPS)/$(1).commands,$(3))
+	$(call run_stage,$(1),$(EFCI_STAMPS)/$(1).commands $(2),$(3))
+endef
+
+# a stage's script through the flow's loader: $(1) script, $(2) input database, $(3) output database
+EFCI_RECORD = $(EFCI_RESULTS)/record
+define efci_run
+$(EFCI_ORFS) EFCI_SCRIPTS=$(CURDIR)/eco/efci EFCI_RECORD=$(EFCI_RECORD) EFCI_INPUT=$(2) EFCI_OUTPUT=$(3) \
+		$(4) run RUN_SCRIPT=$(CURDIR)/eco/efci/$(1).tcl RUN_LOG_NAME_STEM=efci_$(1)
+endef
+
+# the release's synthesis steps and settings on the patched copy
+EFCI_SYNTH_INPUTS = $(EFCI_SOURCE)/inputs.sha256 $(wildcard constraints/*.sdc) $(FLOW_SETTINGS)
+
+efci-synth: efci-source
+	$(call efci_stage,efci_synth,$(EFCI_SYNTH_INPUTS), \
+		mkdir -p $(EFCI_WORK)/memory_lib && \
+		for view in $(foreach memory,$(MEMORIES),$(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(memory)_*.lib)); do \
+			sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $$view > $(EFCI_WORK)/memory_lib/$$(basename $$view); \
+		done && \
+		echo "source $(CURDIR)/constraints/flow.sdc" > $(EFCI_WORK)/flow.sdc && \
+		$(EFCI_ORFS) clean_synth && \
+		$(EFCI_ORFS) do-yosys-canonicalize do-yosys && \
+		missing=0 && \
+		for register in $(EFCI_NEW_REGISTERS); do \
+			if grep -qF "\\$$register\$$_" $(EFCI_NETLIST); then \
+				echo "efci-synth: new register $$register"; \
+			else \
+				echo "efci-synth: no register $$register in $(EFCI_NETLIST)"; missing=1; \
+			fi; \
+		done && \
+		exit $$missing)
+
+# Changed inputs of registers, memories and pads: both netlists flattened, their combinational cells
+# compared input by input by Yosys, and the cones of the unproven inputs and the new registers written
+# for the patch (eco/efci/cones.py), then brought into the start database
+KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+EFCI_LIBERTY := $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
+EFCI_VIEWS_LIBERTY = $(EFCI_LIBERTY) $(KIT_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach memory,$(MEMORIES),$(KIT_LIB)/$(memory)_typ_1p20V_25C.lib)
+EFCI_CONES = $(EFCI_RESULTS)/cones
+EFCI_PATCH_INPUTS = $(EFCI_STAMPS)/efci_synth $(EFCI_START) $(EFCI_RELEASE_NETLIST) eco/efci/cones.py \
+	eco/efci/common.tcl eco/efci/patch.tcl flow/connect.tcl
+
+# $(1) netlist, $(2) JSON
+define efci_flatten
+yosys -q -l $(2:.json=.log) -p "$(foreach lib,$(EFCI_VIEWS_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); \
+		hierarchy -top barnacle_qm; setattr -mod -unset keep_hierarchy *; flatten -separator /; write_json $(2)"
+endef
+
+efci-patch: efci-synth
+	$(call efci_stage,efci_patch,$(EFCI_PATCH_INPUTS), \
+		rm -rf $(EFCI_CONES) $(EFCI_RECORD) && mkdir -p $(EFCI_CONES) $(EFCI_RECORD) && \
+		$(call efci_flatten,$(EFCI_RELEASE_NETLIST),$(EFCI_CONES)/release.json) && \
+		$(call efci_flatten,$(EFCI_NETLIST),$(EFCI_CONES)/revision_2.json) && \
+		python3 eco/efci/cones.py miter --liberty $(EFCI_LIBERTY) --release $(EFCI_CONES)/release.json \
+			--revision $(EFCI_CONES)/revision_2.json --gold $(EFCI_CONES)/gold.json --gate $(EFCI_CONES)/gate.json && \
+		yosys -q -l $(EFCI_CONES)/equiv.log -p "read_liberty -ignore_miss_func $(EFCI_LIBERTY); \
+			read_json $(EFCI_CONES)/gold.json; read_json $(EFCI_CONES)/gate.json; flatten gold gate; \
+			equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple; \
+			tee -o $(EFCI_CONES)/unproven.txt equiv_status" && \
+		python3 eco/efci/cones.py cones --liberty $(EFCI_LIBERTY) --release $(EFCI_CONES)/release.json \
+			--revision $(EFCI_CONES)/revision_2.json --unproven $(EFCI_CONES)/unproven.txt \
+			--output $(EFCI_CONES)/patch.txt | tee $(EFCI_RECORD)/cones.txt && \
+		$(call efci_run,patch,$(EFCI_START),$(EFCI_RESULTS)/efci_patch.odb,EFCI_PATCH=$(EFCI_CONES)/patch.txt))
+
+efci-sweep: efci-patch
+	$(call efci_stage,efci_sweep,$(EFCI_STAMPS)/efci_patch eco/efci/common.tcl eco/efci/sweep.tcl, \
+		$(call efci_run,sweep,$(EFCI_RESULTS)/efci_patch.odb,$(EFCI_RESULTS)/efci_sweep.odb))
+
+efci-place: efci-sweep
+	$(call efci_stage,efci_place,$(EFCI_STAMPS)/efci_sweep eco/efci/common.tcl eco/efci/place.tcl, \
+		$(call efci_run,place,$(EFCI_RESULTS)/efci_sweep.odb,$(EFCI_RESULTS)/efci_place.odb))
+
+efci-route: efci-place
+	$(call efci_stage,efci_route,$(EFCI_STAMPS)/efci_place eco/efci/common.tcl eco/efci/route.tcl, \
+		$(call efci_run,route,$(EFCI_RESULTS)/efci_place.odb,$(EFCI_RESULTS)/efci_route.odb,EFCI_SPEF_OUTPUT=$(EFCI_RESULTS)/efci_route.spef))
+
+# rounds of repair, each on the extraction of the one before; the second sizes the first one's buffers on
+# their routed wires
+EFCI_ROUNDS := 2
+efci-repair: efci-route
+	$(call efci_stage,efci_repair,$(EFCI_STAMPS)/efci_route eco/efci/common.tcl eco/efci/repair.tcl \
+		flow/rc_corners.tcl constraints/flow.sdc constraints/common.sdc, \
+		input=$(EFCI_RESULTS)/efci_route.odb && spef=$(EFCI_RESULTS)/efci_route.spef && \
+		for round in $$(seq 1 $(EFCI_ROUNDS)); do \
+			$(call efci_run,repair,$$input,$(EFCI_RESULTS)/efci_repair_$$round.odb,EFCI_ROUND=$$round \
+				EFCI_SPEF=$$spef EFCI_SPEF_OUTPUT=$(EFCI_RESULTS)/efci_repair_$$round.spef) || exit 1; \
+			input=$(EFCI_RESULTS)/efci_repair_$$round.odb; spef=$(EFCI_RESULTS)/efci_repair_$$round.spef; \
+		done && \
+		cp $$input $(EFCI_RESULTS)/efci_repair.odb)
+
+# Fillers and the supply connection, then the final report and GDS of the flow variant, and the seal ring
+# and fill as the release's finish stage makes them (mk/finish.mk)
+EFCI_FINISH_WORK = $(EFCI_WORK)/finish
+EFCI_FINISHED_GDS = $(EFCI_RESULTS)/6_2_finished.gds
+efci-finish: efci-repair
+	$(call efci_stage,efci_finish,$(EFCI_STAMPS)/efci_repair eco/efci/finish.tcl flow/connect.tcl flow/supply_cuts.tcl \
+		flow/fill.py, \
+		rm -f $(EFCI_RESULTS)/6_* && \
+		$(call efci_run,finish,$(EFCI_RESULTS)/efci_repair.odb,$(EFCI_RESULTS)/6_1_fill.odb,\
+			EFCI_SDC=$(EFCI_RESULTS)/6_1_fill.sdc ECO_FILL_CELLS="$(ECO_FILL_CELLS)") && \
+		$(EFCI_ORFS) do-6_report do-gds && \
+		mkdir -p $(EFCI_FINISH_WORK) && \
+		PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+			-rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$(EFCI_FINISH_WORK)/seal_ring.gds \
+			> $(EFCI_FINISH_WORK)/seal_ring.log 2>&1 && \
+		$(PYTHON_EXE) flow/fill.py --input $(EFCI_RESULTS)/6_1_merged.gds --seal $(EFCI_FINISH_WORK)/seal_ring.gds \
+			--die "$(DIE_AREA)" --threads $(EFCI_THREADS) --output $(EFCI_FINISHED_GDS) 2>&1 | tee $(EFCI_FINISH_WORK)/fill.log; \
+		exit $${PIPESTATUS[0]})

@@ -1,0 +1,139 @@
+# procedures that the stages of the change share (eco/efci/*.tcl)
+
+# a netlist name as the database holds it: brackets inside an instance or net name are escaped
+proc efci_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc efci_instance {name} {
+    set instance [[ord::get_db_block] findInst [efci_name $name]]
+    if {$instance eq "NULL"} {
+        utl::error FLW 300 "efci: no instance $name in the database"
+    }
+    return $instance
+}
+
+# INSTANCE/PIN of the netlist as a pin of the database; a bus pin keeps its index
+proc efci_term {item} {
+    set slash [string last / $item]
+    set instance [efci_instance [string range $item 0 [expr {$slash - 1}]]]
+    set pin [string range $item [expr {$slash + 1}] end]
+    set term [$instance findITerm $pin]
+    if {$term eq "NULL"} {
+        utl::error FLW 301 "efci: no pin $pin on [$instance getName]"
+    }
+    return $term
+}
+
+proc efci_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return NULL
+}
+
+proc efci_signal_inputs {instance} {
+    set inputs {}
+    foreach term [$instance getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend inputs $term
+        }
+    }
+    return $inputs
+}
+
+# loads of a net, antenna diodes left out as in the kit's fanout count
+proc efci_loads {net} {
+    set count 0
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        if {[[[$term getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        incr count
+    }
+    return $count
+}
+
+proc efci_flop {instance} {
+    return [string match sg13g2_sdfrbpq_* [[$instance getMaster] getName]]
+}
+
+proc efci_location {instance} {
+    set box [$instance getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc efci_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The nets that the change must leave as they are: each bus output from its pad back through the delay
+# stages to the select gate, the gate's inputs from the bus registers and chain ends, and those
+# registers' clk leaves. The forwarded clocks' pads are held with their multiplexers' inputs.
+proc efci_held_nets {} {
+    set block [ord::get_db_block]
+    set held [dict create]
+    foreach instance [$block getInsts] {
+        set pad [$instance findITerm c2p]
+        if {![regexp {^u_pad_(cb|fb)_} [$instance getName]] || $pad eq "NULL"} continue
+        set net [$pad getNet]
+        while {$net ne "NULL"} {
+            dict set held [$net getName] $net
+            set driver [efci_driver $net]
+            if {$driver eq "NULL"} break
+            set inputs [efci_signal_inputs [$driver getInst]]
+            if {[llength $inputs] == 1} {
+                set net [[lindex $inputs 0] getNet]
+                continue
+            }
+            foreach input $inputs {
+                set source [efci_driver [$input getNet]]
+                if {$source eq "NULL"} continue
+                set register [$source getInst]
+                if {![efci_flop $register] && [llength [efci_signal_inputs $register]] == 1} {
+                    set source [efci_driver [[lindex [efci_signal_inputs $register] 0] getNet]]
+                    if {$source eq "NULL"} continue
+                    set register [$source getInst]
+                }
+                if {[efci_flop $register] || [string match sg13g2_mux2_* [[$register getMaster] getName]]} {
+                    dict set held [[$input getNet] getName] [$input getNet]
+                }
+                if {[efci_flop $register]} {
+                    set clock [[$register findITerm CLK] getNet]
+                    dict set held [$clock getName] $clock
+                }
+            }
+            break
+        }
+    }
+    return $held
+}
+
+# a signature of each held net's wire, to compare after routing
+proc efci_wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    set data {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend data [$wire getData $index]
+    }
+    return [list [$wire count] [$wire length] [join $data ,]]
+}
+
+proc efci_write_lines {path lines} {
+    set channel [open $path w]
+    foreach line $lines {
+        puts $channel $line
+    }
+    close $channel
+}
+
+proc efci_read_lines {path} {
+    set channel [open $path r]
+    set lines [lsearch -all -inline -not -exact [split [read $channel] \n] ""]
+    close $channel
+    return $lines
+}
