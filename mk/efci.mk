@@ -318,3 +318,9 @@ efci-finish: efci-repair
 		$(PYTHON_EXE) flow/fill.py --input $(EFCI_RESULTS)/6_1_merged.gds --seal $(EFCI_FINISH_WORK)/seal_ring.gds \
 			--die "$(DIE_AREA)" --threads $(EFCI_THREADS) --output $(EFCI_FINISHED_GDS) 2>&1 | tee $(EFCI_FINISH_WORK)/fill.log; \
 		exit $${PIPESTATUS[0]})
+
+# the except list of the change's [frozen] table, from the record of the patch and sweep stages
+EFCI_EXCEPT_SOURCE ?= the change's record on $(EFCI_START)
+.PHONY: efci-except
+efci-except:
+	python3 eco/efci/frozen_except.py --record $(EFCI_RECORD) --config $(EFCI_SIGNOFF) --source "$(EFCI_EXCEPT_SOURCE)"

@@ -12,9 +12,9 @@ extra_rules = false
 
 # the patched synthesis and the change's final database and GDS, in the flow variant efci
 [files]
-synth = "build/flow/results/ihp-sg13g2/barnacle_qm/efci/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/barnacle_qm/efci/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/barnacle_qm/efci/6_2_finished.gds"
+synth = "build/efci/flow/results/ihp-sg13g2/barnacle_qm/efci/1_2_yosys.v"
+odb = "build/efci/flow/results/ihp-sg13g2/barnacle_qm/efci/6_final.odb"
+gds = "build/efci/flow/results/ihp-sg13g2/barnacle_qm/efci/6_2_finished.gds"
 
 # the bist fail run plants a stuck read data bit in chosen macros, which reaches inside the design
 [[extra_bench]]
@@ -30,10 +30,176 @@ plusargs = ["+test=bist_fail"]
 [frozen]
 start = "build/flow/results/ihp-sg13g2/barnacle_qm/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# Filled from the patched netlist and the change's record before the first run: the gates of the old cones that
-# the change removes, one name each, and the new flops as new sinks of the clk tree. The command's table has one
-# reason, so each group's reason stands in a comment above it.
-except = []
+# The command's table has one reason, so each group's reason stands in a comment above it.
+# except list written by eco/efci/frozen_except.py (make efci-except) from the trial on a copy of the build
+# of 5a68751. The gate names are those of the database that the change starts from, so the list is written
+# again from the release 1.0.1 database before the change's sign-off.
+except = [
+    # gates of the old cones that the sweep removed, since they drive nothing in revision 2
+    "_48224_",
+    "_48233_",
+    "_48234_",
+    "_48590_",
+    "_48591_",
+    "_48748_",
+    "_48749_",
+    "_50096_",
+    "_50097_",
+    "_50130_",
+    "_50138_",
+    "_50139_",
+    "_50142_",
+    "_50144_",
+    "_50145_",
+    "_51286_",
+    "_51287_",
+    "_65710_",
+    "_65711_",
+    "_65713_",
+    "_65714_",
+    "_65716_",
+    "_65717_",
+    "_65719_",
+    "_65720_",
+    "_65725_",
+    "_65726_",
+    "_65732_",
+    "_65733_",
+    "_65734_",
+    "_65735_",
+    "_65736_",
+    "_65737_",
+    "_65738_",
+    "_65744_",
+    "_65745_",
+    "_65746_",
+    "_65747_",
+    "_65748_",
+    "_65749_",
+    "_65750_",
+    "_65751_",
+    "_65752_",
+    "_65759_",
+    "_65760_",
+    "_65761_",
+    "_65762_",
+    "_65763_",
+    "_65764_",
+    "_65765_",
+    "_65766_",
+    "_65767_",
+    "_65768_",
+    "_65774_",
+    "_65775_",
+    "_65776_",
+    "_65780_",
+    "_65781_",
+    "_65782_",
+    "_65783_",
+    "_65784_",
+    "_65785_",
+    "_65786_",
+    "_65787_",
+    "_65788_",
+    "_65796_",
+    "_65797_",
+    "_65798_",
+    "_65799_",
+    "_65800_",
+    "_65801_",
+    "_65802_",
+    "_65803_",
+    "_65804_",
+    "_65805_",
+    "_65806_",
+    "_65807_",
+    "_65814_",
+    "_65823_",
+    "_65844_",
+    "_65845_",
+    "_65846_",
+    "_65847_",
+    "_65848_",
+    "_65851_",
+    "_65852_",
+    "_65853_",
+    "_65854_",
+    "_65857_",
+    "_65858_",
+    "_65864_",
+    "_65872_",
+    "_65877_",
+    "_65878_",
+    "_65879_",
+    "_65880_",
+    "_65882_",
+    "_65883_",
+    "_65884_",
+    "_65885_",
+    "_65886_",
+    "_65887_",
+    "_65888_",
+    "_65889_",
+    "_65895_",
+    "_65896_",
+    "_65897_",
+    "_65898_",
+    "_65899_",
+    "_65900_",
+    "_65901_",
+    "_65902_",
+    "_65903_",
+    "_65904_",
+    "_65905_",
+    "_65906_",
+    "_67865_",
+    "_67866_",
+    "_67869_",
+    "_67870_",
+    "_67872_",
+    "_67873_",
+    "_67874_",
+    "_67877_",
+    "_67878_",
+    "place19662",
+    "place19663",
+    "place19664",
+    "place19765",
+    "place19766",
+    "place19767",
+    "place19768",
+    "place19769",
+    "place19770",
+    "place20306",
+    "place22527",
+    "place22799",
+    "place22800",
+    "place22933",
+    "slew_split_3_732401",
+    "wire31053",
+    "wire31310",
+    "wire32279",
+    # registers that revision 2 adds, new sinks of the clk tree
+    "u_core.u_mgmt.congested$_DFF_PN0_",
+    "u_core.u_mgmt.congestion_threshold[0]$_DFFE_PN0P_",
+    "u_core.u_mgmt.congestion_threshold[10]$_DFFE_PN0P_",
+    "u_core.u_mgmt.congestion_threshold[1]$_DFFE_PN0P_",
+    "u_core.u_mgmt.congestion_threshold[2]$_DFFE_PN0P_",
+    "u_core.u_mgmt.congestion_threshold[3]$_DFFE_PN0P_",
+    "u_core.u_mgmt.congestion_threshold[4]$_DFFE_PN0P_",
+    "u_core.u_mgmt.congestion_threshold[5]$_DFFE_PN0P_",
+    "u_core.u_mgmt.congestion_threshold[6]$_DFFE_PN0P_",
+    "u_core.u_mgmt.congestion_threshold[7]$_DFFE_PN0P_",
+    "u_core.u_mgmt.congestion_threshold[8]$_DFFE_PN0P_",
+    "u_core.u_mgmt.congestion_threshold[9]$_DFFE_PN0P_",
+    "u_core.u_mgmt.g_word[0].word_route[8]$_DFFE_PP_",
+    "u_core.u_mgmt.g_word[1].word_route[8]$_DFFE_PP_",
+    "u_core.u_mgmt.g_word[2].word_route[8]$_DFFE_PP_",
+    "u_core.u_mgmt.g_word[3].word_route[8]$_DFFE_PP_",
+    "u_core.u_mgmt.g_word[4].word_route[8]$_DFFE_PP_",
+    "u_core.u_mgmt.write_threshold$_DFFE_PN0P_",
+]
+# end of the written except list
 reason = "congestion marking of revision 2: changed cones replaced, new registers added"
 
 # the change's own targets; the bounds of cells added and nets rerouted are sized from the patched netlist
