@@ -269,8 +269,14 @@ in new files:
    * - ``eco/efci/design.json``
      - the design file of the patched copy, with the eleven runs of revision 1 and ``+test=efci``, which are the
        twelve runs that the sign-off command allows a bench at most
-   * - ``eco/efci/efci.tcl``
-     - the change on the released database, readable Tcl in steps
+   * - ``eco/efci/cones.py``
+     - the netlists' combinational modules that Yosys compares, and the cones of the changed inputs and new
+       registers that the patch stage brings in
+   * - ``eco/efci/*.tcl``
+     - the change on the released database, one script for each stage below (``patch``, ``sweep``,
+       ``place``, ``route``, ``repair``, ``finish``) and the procedures that they share (``common``)
+   * - ``eco/efci/frozen_except.py``
+     - the ``except`` list of the change's ``[frozen]`` table, written from the change's record
    * - ``mk/efci.mk``
      - the make stages, read by the Makefile's wildcard
    * - ``views/barnacle_qm_efci.bsd``
@@ -284,9 +290,11 @@ in, and the model's test checks both folders, each at its own revision.
 
 ``make efci-source`` copies ``rtl`` and ``tb`` to ``build/efci/src`` and applies every RTL patch and then the bench
 patch there, again only when the hash of the release's sources and the patches changes. The revision-2 cases and
-BSDL files are read from the checkout. The stages of ``make efci`` use the flow's stage stamps (each stage is run
-again only when the hash of its inputs changes) and keep a database of their own, so the change restarts from the
-stage that changed:
+BSDL files are read from the checkout. The stages of ``make efci`` use the flow's stage stamps on stamps of their
+own in ``build/efci/flow`` (each stage is run again only when the hash of its inputs or of its own commands
+changes) and keep a database of their own, so the change restarts from the stage that changed. They read the
+release's final database, its extraction and its synthesized netlist from the release's build folder and never
+write there:
 
 .. list-table::
    :header-rows: 1
@@ -300,30 +308,49 @@ stage that changed:
        release's stamps nor its results are touched. Register names are kept as in the release's synthesis. The
        stage lists the new registers that it finds in the netlist and stops if one of the 18 is missing.
    * - efci-patch
-     - Works on the final database of release 1.0.1. The changed registers are found by Yosys (``equiv_make`` and
-       ``equiv_simple``) between the released synthesized netlist and the new one, and an unproven register is
-       taken as changed, which costs only cells. Their D pins are disconnected and the new fan-in cones are copied
-       in, joined to the existing register outputs and ports by name. New gates are named with the prefix
-       ``efci_``. New flops keep the instance names that the patched synthesis gives them, the RTL register name
-       with the synthesis suffix as for every flop of the release, so that the sign-off checks find them by name.
-       New flops are created directly as scan flops (sg13g2_sdfrbpq_1, with a tie where the RTL has no reset),
-       because ``scan_replace`` fails once the power grid is built. Each new flop's clock pin joins the nearest clk
-       leaf net below the fanout of 8, leaving out the leaves that clock the bus output registers, and each flop is
-       spliced into a chain by the rule of section Resets, scan and BIST.
+     - Works on the final database of release 1.0.1. Both synthesized netlists are flattened, and
+       ``eco/efci/cones.py`` writes their combinational cells as two modules whose inputs are the outputs of
+       every register, latch, clock gate, memory and pad and whose outputs are those cells' inputs, each named by
+       its instance and pin. Yosys (``equiv_make`` and ``equiv_simple``) compares them input by input, so that a
+       register is judged by the function of its inputs in terms of the registers and pins before it, whatever
+       names the two syntheses gave their gates. An unproven input is taken as changed, which costs only cells.
+       Registers are joined by their RTL name, the instance name without the synthesis suffix, which follows the
+       reset value (``idcode_shift[28]`` is ``$_SDFFE_PP1P_`` in the release and ``$_SDFFE_PP0P_`` in revision
+       2), or by the name of the output where synthesis gave the instance none. A missing name stops the script.
+       The changed inputs are disconnected and the new fan-in cones are copied in, buffers left out, back to the
+       cells that stay. A gate output that also drives an input that the comparison proved unchanged is not
+       copied: the database carries it at that input's net. Each load of a signal of the database joins the
+       nearest net of that signal, back through buffers and delay cells to its driver and forward through
+       buffers, that has room under the fanout limit of 8 and is neither held nor dont-touch; where every such
+       net is full, the nearest one takes it and the repair stage buffers it. New gates and nets are named with
+       the prefix ``efci_``. New flops keep the instance names that the patched synthesis gives them, the RTL
+       register name with the synthesis suffix as for every flop of the release, so that the sign-off checks find
+       them by name. New flops are created directly as scan flops (sg13g2_sdfrbpq_1, with a tie where the RTL has
+       no reset), because ``scan_replace`` fails once the power grid is built. Each new flop's clock pin joins the
+       nearest leaf of the tree builder's own leaves below the fanout of 8, leaving out the leaves that clock the
+       bus output registers and the delayed leaves of the memory pin registers, and each flop is spliced into a
+       chain by the rule of section Resets, scan and BIST, its scan enable on the enable net of the register after
+       it or the nearest one with room.
    * - efci-sweep
-     - Removes the old gates that the disconnected D pins leave without a load. The sweep starts from the drivers
-       of those pins and walks only their fan-in, removing a cell when none of its outputs drives anything and
+     - Removes the old gates that the disconnected inputs leave without a load. The sweep starts from the drivers
+       of those inputs and walks only their fan-in, removing a cell when none of its outputs drives anything and
        repeating until none is left. It never removes a cell without an output pin (antenna diodes, fillers, tap
        cells), a tie cell or any cell of the clock tree (clock buffers, clock gates and the clock slew buffers of
-       the mend stage). A tie cell that loses every load is kept and listed. The removed cells are written to the
-       change's record by name.
+       the mend stage). A tie cell that loses every load is kept and listed, and an antenna diode on a removed net
+       is kept without a net. The removed cells are written to the change's record by name, and
+       ``make efci-except`` writes them and the new flops into the ``except`` list of the sign-off
+       configuration.
    * - efci-place
-     - Fillers are removed where new cells go. A placement blockage over the bus output registers and their delay
+     - The fillers are removed, and the finish stage places them again. A placement blockage over the bus output registers and their delay
        cells keeps new cells out from under those nets' wires. Every cell of the start database is locked, the new
        cells are placed near their connections and legalized, and the old cells are set placed again.
    * - efci-route
-     - ``global_route -start_incremental``, the wires of every net whose pins changed destroyed,
-       ``global_route -end_incremental`` and ``detailed_route``. The router may move wires of nets that it was
+     - ``global_route -start_incremental``, every net whose pins changed in the patch or the sweep made anew (a
+       net changed in an earlier session gets no guide otherwise, as the mend stage found),
+       ``global_route -end_incremental`` and ``detailed_route``, with antenna repair and routing repeated up to
+       three times. The clock tree's non-default rules are taken off for the global route and set again
+       afterwards, since its incremental pass stopped with GRT-0183 (heap underflow in maze routing) on a copy of
+       the 5a68751 build with them on. The router may move wires of nets that it was
        not given, and wire type FIXED does not stop it, so the stage compares the wires of the bus output nets
        (register to delay cells to pad) and of the clk leaves of their registers with the start database and stops
        if any has changed. Those nets are then held as special nets in the route, the way that the sign-off

@@ -212,10 +212,16 @@ define efci_stage
 	$(call run_stage,$(1),$(EFCI_STAMPS)/$(1).commands $(2),$(3))
 endef
 
+# The detailed router's iterations in each pass: on a copy of the 5a68751 build the pass after the route
+# stage's antenna repair stood at 2 violations from its 11th to its 19th iteration, 6.5 minutes each on 4
+# threads, where the router's default goes on to 64. What a pass leaves, the next stage's pass routes again.
+EFCI_ROUTE_ITERATIONS := 20
+
 # a stage's script through the flow's loader: $(1) script, $(2) input database, $(3) output database
 EFCI_RECORD = $(EFCI_RESULTS)/record
 define efci_run
 $(EFCI_ORFS) EFCI_SCRIPTS=$(CURDIR)/eco/efci EFCI_RECORD=$(EFCI_RECORD) EFCI_INPUT=$(2) EFCI_OUTPUT=$(3) \
+	EFCI_ROUTE_ITERATIONS=$(EFCI_ROUTE_ITERATIONS) \
 		$(4) run RUN_SCRIPT=$(CURDIR)/eco/efci/$(1).tcl RUN_LOG_NAME_STEM=efci_$(1)
 endef
 
@@ -324,3 +330,14 @@ EFCI_EXCEPT_SOURCE ?= the change's record on $(EFCI_START)
 .PHONY: efci-except
 efci-except:
 	python3 eco/efci/frozen_except.py --record $(EFCI_RECORD) --config $(EFCI_SIGNOFF) --source "$(EFCI_EXCEPT_SOURCE)"
+
+# the flow's view in func at each corner of the start database and of the change's final database
+.PHONY: efci-flow-view
+efci-flow-view:
+	@for corner in slow fast; do \
+		$(EFCI_ORFS) CORNERS=$$corner VIEW_MODE=func VIEW_DATABASE=$(EFCI_START) VIEW_SPEF=$(EFCI_START_SPEF) \
+			run RUN_SCRIPT=$(CURDIR)/scripts/flow_view.tcl RUN_LOG_NAME_STEM=flow_view_start_$$corner || exit 1; \
+		$(EFCI_ORFS) CORNERS=$$corner VIEW_MODE=func VIEW_DATABASE=$(EFCI_RESULTS)/6_final.odb \
+			VIEW_SPEF=$(EFCI_RESULTS)/6_final.spef \
+			run RUN_SCRIPT=$(CURDIR)/scripts/flow_view.tcl RUN_LOG_NAME_STEM=flow_view_$$corner || exit 1; \
+	done

@@ -120,10 +120,10 @@ dict for {name net} $rerouted {
 efci_write_lines $record/repair_${round}_nets.txt [dict keys $rerouted]
 utl::info FLW 361 "efci round $round: [dict size $rerouted] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/efci_repair_${round}_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/efci_repair_${round}_drc.rpt -droute_end_iter $::env(EFCI_ROUTE_ITERATIONS) -verbose 1
 for {set repeat 0} {$repeat < 3 && [check_antennas]} {incr repeat} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/efci_repair_${round}_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/efci_repair_${round}_drc.rpt -droute_end_iter $::env(EFCI_ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/efci_repair_${round}_antennas.log
 

@@ -6,17 +6,27 @@ set block [ord::get_db_block]
 set record $::env(EFCI_RECORD)
 
 set names [lsort -unique [concat [efci_read_lines $record/patch_nets.txt] [efci_read_lines $record/sweep_nets.txt]]]
+
+# The tree's non-default rules are off while the global router works: on a copy of the 5a68751 build its
+# incremental pass gave up their spacing on congested clock trunks and then stopped with GRT-0183 (heap
+# underflow in maze routing). They are set again before the database is written.
+set rules [dict create]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set rules [$net getName] [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+    }
+}
 global_route -start_incremental
 
 # A net that another session changed is made anew, which hands it to the router (flow/mend.tcl); its
-# type, rule and dont-touch flag are kept.
+# type and dont-touch flag are kept.
 set rerouted 0
 foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     set terms [$net getITerms]
     set type [$net getSigType]
-    set rule [$net getNonDefaultRule]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     foreach term $terms {
@@ -25,9 +35,6 @@ foreach name $names {
     odb::dbNet_destroy $net
     set net [odb::dbNet_create $block $name]
     $net setSigType $type
-    if {$rule ne "NULL"} {
-        $net setNonDefaultRule $rule
-    }
     foreach term $terms {
         $term connect $net
     }
@@ -36,10 +43,10 @@ foreach name $names {
 }
 utl::info FLW 350 "efci route: $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/efci_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/efci_route_drc.rpt -droute_end_iter $::env(EFCI_ROUTE_ITERATIONS) -verbose 1
 for {set repeat 0} {$repeat < 3 && [check_antennas]} {incr repeat} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/efci_route_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/efci_route_drc.rpt -droute_end_iter $::env(EFCI_ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/efci_route_antennas.log
 
@@ -53,6 +60,9 @@ foreach line [efci_read_lines $record/held_wires.txt] {
     }
 }
 efci_write_lines $record/held_moved.txt $moved
+dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+}
 write_db $::env(EFCI_OUTPUT)
 if {[llength $moved] > 0} {
     utl::error FLW 351 "efci route: [llength $moved] held bus nets changed: [join $moved {, }]"
