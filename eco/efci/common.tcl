@@ -137,3 +137,73 @@ proc efci_read_lines {path} {
     close $channel
     return $lines
 }
+
+# The central channel's blockage is soft (flow/macros.tcl), so that repair may put repeaters there, and the
+# detailed placer does not see it; the floorplan keeps every other cell out. efci_legalize places the cells
+# that the caller left unlocked in two passes. The first legalizes them where they stand. The second, as
+# flow/keepout.tcl does in the release, holds the repeaters that now stand inside a soft blockage, takes every
+# other unlocked cell there to the end of the channel on the side where most of its other pins stand, two
+# rows out (from the middle of the channel the nearest free row is about 300 um away, beyond the placer's
+# search), and legalizes again with the soft blockages made hard. Returns the number of cells taken out.
+proc efci_legalize {} {
+    set block [ord::get_db_block]
+    detailed_placement
+    set soft {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            lappend soft [$blockage getBBox]
+        }
+    }
+    set row_gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set held {}
+    set moved 0
+    foreach instance [$block getInsts] {
+        set master [$instance getMaster]
+        if {![$master isCore] || [$instance getPlacementStatus] ne "PLACED"} continue
+        set box [$instance getBBox]
+        foreach region $soft {
+            if {[$box xMax] <= [$region xMin] || [$box xMin] >= [$region xMax] || [$box yMax] <= [$region yMin] \
+                || [$box yMin] >= [$region yMax]} continue
+            if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                $instance setPlacementStatus FIRM
+                lappend held $instance
+                break
+            }
+            set middle [expr {([$region yMin] + [$region yMax]) / 2}]
+            set above 0
+            set below 0
+            foreach term [$instance getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $instance} continue
+                    if {[lindex [efci_location [$other getInst]] 1] > $middle} {
+                        incr above
+                    } else {
+                        incr below
+                    }
+                }
+            }
+            if {$above >= $below} {
+                set target [expr {[$region yMax] + $row_gap}]
+            } else {
+                set target [expr {[$region yMin] - $row_gap - [$master getHeight]}]
+            }
+            $instance setLocation [lindex [$instance getLocation] 0] $target
+            incr moved
+            break
+        }
+    }
+    set hard {}
+    foreach region $soft {
+        lappend hard [odb::dbBlockage_create $block [$region xMin] [$region yMin] [$region xMax] [$region yMax]]
+    }
+    detailed_placement
+    foreach blockage $hard {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach instance $held {
+        $instance setPlacementStatus PLACED
+    }
+    return $moved
+}

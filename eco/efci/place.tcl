@@ -1,5 +1,5 @@
-# the new cells legalized beside their estimates with every cell of the start database locked; fillers
-# are placed again by the finish stage
+# the new cells legalized beside their estimates with every cell of the start database locked and the central
+# channel closed to all but repeaters (efci_legalize); fillers are placed again by the finish stage
 source $::env(EFCI_SCRIPTS)/common.tcl
 read_db $::env(EFCI_INPUT)
 set block [ord::get_db_block]
@@ -35,7 +35,8 @@ foreach instance [$block getInsts] {
         incr new
     }
 }
-detailed_placement
+set moved_out [efci_legalize]
+utl::info FLW 341 "efci place: $moved_out new gates taken out of the central channel"
 foreach instance [$block getInsts] {
     if {[$instance getPlacementStatus] eq "LOCKED"} {
         $instance setPlacementStatus PLACED

@@ -58,6 +58,14 @@ set before [dict create]
 foreach instance [$block getInsts] {
     dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
 }
+# the tree's non-default rules off for the global router, as in the route stage
+set rules [dict create]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set rules [$net getName] [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+    }
+}
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 40 -cap_margin 40
@@ -80,7 +88,8 @@ foreach instance [$block getInsts] {
         lappend changed $instance
     }
 }
-detailed_placement
+set moved_out [efci_legalize]
+utl::info FLW 363 "efci round $round: $moved_out gates taken out of the central channel"
 foreach instance [$block getInsts] {
     if {[$instance getPlacementStatus] eq "LOCKED"} {
         $instance setPlacementStatus PLACED
@@ -134,6 +143,9 @@ foreach line [efci_read_lines $record/held_wires.txt] {
     if {$net eq "NULL" || [efci_wire_signature $net] ne $signature} {
         lappend moved $name
     }
+}
+dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
 }
 write_db $::env(EFCI_OUTPUT)
 if {[llength $moved] > 0} {
