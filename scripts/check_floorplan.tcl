@@ -36,6 +36,44 @@ set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
+# An engineering change on a final database: CHECK_CHANGE_START names the final database that the change
+# started from and CHECK_CHANGE_PLACED the placed database of that build. Utilization is then the placed
+# design's as the change alters it (the placed cell area plus the standard cell area, fill and taps left out,
+# that the change adds less what it removes), and the keep-outs are judged on the cells that the change adds,
+# since the start's own tree, repair and fill cells stand where its flow put them.
+set change [expr {[info exists ::env(CHECK_CHANGE_START)] || [info exists ::env(CHECK_CHANGE_PLACED)]}]
+proc cell_area {block} {
+    set area 0.0
+    foreach instance [$block getInsts] {
+        set master [$instance getMaster]
+        if {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    return $area
+}
+proc other_block {path} {
+    set db [odb::dbDatabase_create]
+    if {![file readable $path] || [odb::read_db $db $path] eq "NULL" || [$db getChip] eq "NULL"} {
+        puts "FAIL change: cannot read $path"
+        exit 1
+    }
+    return [[$db getChip] getBlock]
+}
+set start_names [dict create]
+if {$change} {
+    if {![info exists ::env(CHECK_CHANGE_START)] || ![info exists ::env(CHECK_CHANGE_PLACED)]} {
+        puts "FAIL change: a change needs both CHECK_CHANGE_START and CHECK_CHANGE_PLACED"
+        exit 1
+    }
+    set start_block [other_block $::env(CHECK_CHANGE_START)]
+    foreach instance [$start_block getInsts] {
+        dict set start_names [$instance getName] 1
+    }
+    set start_area [cell_area $start_block]
+    set placed_block [other_block $::env(CHECK_CHANGE_PLACED)]
+}
+
 # utilization: cells and macros over the core, against 53%
 set cell_area 0.0
 set macro_area 0.0
@@ -56,9 +94,24 @@ foreach instance [$block getInsts] {
         }
     }
 }
+set change_detail ""
+if {$change} {
+    set final_area [cell_area $block]
+    set placed_area 0.0
+    foreach instance [$placed_block getInsts] {
+        set master [$instance getMaster]
+        if {[$master isCore]} {
+            set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    set cell_area [expr {$placed_area + $final_area - $start_area}]
+    set change_detail [format "; placed %.0f um2, the change %+.0f um2 (final %.0f against its start's %.0f)" \
+        $placed_area [expr {$final_area - $start_area}] $final_area $start_area]
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {abs($utilization - 53.0) <= 2.0}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target 53%%" $utilization $cell_area $macro_area $core_area]
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target 53%%%s" $utilization $cell_area $macro_area \
+        $core_area $change_detail]
 
 # scan flops in place of plain ones before the grid
 verdict scan_flops [expr {$flops > 0 && $scan_flops == $flops}] "$scan_flops of $flops flops are scan flops"
@@ -112,9 +165,12 @@ foreach instance [$block getInsts] {
 }
 set crowding 0
 set strays {}
+set judged 0
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
     if {![$master isCore] || ![$instance isPlaced]} continue
+    if {$change && ([dict exists $start_names [$instance getName]] || [$master getType] eq "CORE_SPACER")} continue
+    incr judged
     set box [$instance getBBox]
     lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
     foreach outline $macros {
@@ -131,9 +187,10 @@ foreach instance [$block getInsts] {
         lappend strays "[$instance getName] ([$master getName])"
     }
 }
-verdict "macro keep-out" [expr {$crowding == 0}] "$crowding cells within 4 um of a macro"
+set judged_detail [expr {$change ? " (of the $judged cells that the change adds)" : ""}]
+verdict "macro keep-out" [expr {$crowding == 0}] "$crowding cells within 4 um of a macro$judged_detail"
 verdict "channel keep-out" [expr {[llength $strays] == 0}] \
-    "[llength $strays] cells other than repeaters in the central channel or the row c gap [lrange $strays 0 4]"
+    "[llength $strays] cells other than repeaters in the central channel or the row c gap$judged_detail [lrange $strays 0 4]"
 
 # pads: the south row in the previous part's order, supplies between the groups, control pads elsewhere
 set die [$block getDieArea]
