@@ -31,9 +31,9 @@ plusargs = ["+test=bist_fail"]
 start = "build/flow/results/ihp-sg13g2/barnacle_qm/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The command's table has one reason, so each group's reason stands in a comment above it.
-# except list written by eco/efci/frozen_except.py (make efci-except) from the trial on a copy of the build
-# of 5a68751. The gate names are those of the database that the change starts from, so the list is written
-# again from the release 1.0.1 database before the change's sign-off.
+# except list written by eco/efci/frozen_except.py (make efci-except) from the change's record on the final
+# database of release 1.0.1, the build of 3760986. The gate names are those of the database that the change
+# starts from, so the list is written again whenever that database is built again.
 except = [
     # gates of the old cones that the sweep removed, since they drive nothing in revision 2
     "_48224_",
@@ -175,10 +175,8 @@ except = [
     "place22799",
     "place22800",
     "place22933",
-    "slew_split_3_732401",
-    "wire31053",
-    "wire31310",
-    "wire32279",
+    "wire31085",
+    "wire31108",
     # registers that revision 2 adds, new sinks of the clk tree
     "u_core.u_mgmt.congested$_DFF_PN0_",
     "u_core.u_mgmt.congestion_threshold[0]$_DFFE_PN0P_",
@@ -202,16 +200,24 @@ except = [
 # end of the written except list
 reason = "congestion marking of revision 2: changed cones replaced, new registers added"
 
-# the change's own targets; the bounds of cells added and nets rerouted are sized from the patched netlist
+# The change's own targets, sized from the patched netlist before the first sign-off run (doc/revision_2.rst,
+# section Sign-off configuration), from the patch stage's count on the final database of release 1.0.1:
+# 18 new flops, 505 copied gates and 5 ties (528 cells, 528 new nets), and 926 nets that the route stage
+# routes again (the new nets and those whose pins changed).
+# cells_added: 528 + 2 delay cells a new flop (36) + one repair buffer per ten new gates (51) + one antenna
+# diode per ten new nets (53) + one clk leaf buffer (1) + three fillers a new cell (1,584) = 2,253
 [[goal]]
 figure = "cells_added"
+max = 2253
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# nets_rerouted: 926 + two nets for each allowed repair cell (36 + 51 + 1 = 88, so 176) = 1,102
 [[goal]]
 figure = "nets_rerouted"
+max = 1102
 
 # the pad ring's own views
 [[corner]]

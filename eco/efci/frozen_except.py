@@ -21,8 +21,7 @@ def plain(name):
 
 def block(removed, registers, source):
     note = (f"{BEGIN} (make efci-except) from {source}. The gate names are those of the database that "
-            "the change starts from, so the list is written again from the release 1.0.1 database before the "
-            "change's sign-off.")
+            "the change starts from, so the list is written again whenever that database is built again.")
     lines = textwrap.wrap(note, 108, initial_indent="", subsequent_indent="# ")
     lines += [
         "except = [",
