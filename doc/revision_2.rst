@@ -341,9 +341,18 @@ write there:
        ``make efci-except`` writes them and the new flops into the ``except`` list of the sign-off
        configuration.
    * - efci-place
-     - The fillers are removed, and the finish stage places them again. A placement blockage over the bus output registers and their delay
-       cells keeps new cells out from under those nets' wires. Every cell of the start database is locked, the new
-       cells are placed near their connections and legalized, and the old cells are set placed again.
+     - The fillers are removed, and the finish stage places them again. A placement blockage over the bus output
+       registers and their delay cells keeps new cells out from under those nets' wires. Every cell of the start
+       database is locked, the new cells are placed near their connections and legalized, and the old cells are
+       set placed again. The central channel's blockage is soft, so that repair may put repeaters there, and the
+       detailed placer does not see it, while the floorplan keeps every other cell out (Specification, section Die size and
+       floorplan). On the 1.0.1 database the first legalization left 125 new gates in the channel, where their
+       estimates (the centre of their connections, which lie above and below rows B and C) had fallen. The
+       stage therefore legalizes twice, as the release's keep-out step does: the second pass holds the new
+       repeaters that stand in a soft blockage, takes every other new cell there to the end of the channel on the
+       side where most of its other pins stand, two rows out, and legalizes again with the soft blockages made
+       hard (``efci_legalize`` in ``eco/efci/common.tcl``). From the middle of the channel the nearest free row is
+       about 300 um away, beyond the placer's search of 100 rows, so the cells are moved out before that pass.
    * - efci-route
      - ``global_route -start_incremental``, every net whose pins changed in the patch or the sweep made anew (a
        net changed in an earlier session gets no guide otherwise, as the mend stage found),
@@ -357,8 +366,9 @@ write there:
        command's notes on engineering changes give.
    * - efci-repair
      - Rounds of repair, each on the extraction of the round before, as in the release's repair stage. The old
-       cells stay locked, so only new cells are sized, and buffers and delay cells are added beside them. Antenna
-       repair and routing are repeated where needed, and the held nets are compared again after each round.
+       cells stay locked, so only new cells are sized, and buffers and delay cells are added beside them and
+       legalized as in efci-place. Antenna repair and routing are repeated where needed, and the held nets are
+       compared again after each round.
    * - efci-finish
      - Fillers, supply connection, ``6_1_fill.odb`` with its SDC in the flow variant ``efci``, the final report and
        GDS, then seal ring and fill as for the release.
@@ -369,6 +379,8 @@ write there:
        mode SDCs, the pin order and the revision-2 BSDL. The netlist of this step is the final netlist on which the
        change's bench, gate-level runs, scan flush and BIST fail run are run.
 
+Until the change's layout passes its own stages, ``make efci-signoff`` makes the change's build, views, sign-off
+and own checks after the release's build, and ``make signoff`` runs the release alone. Once it passes,
 ``make signoff`` runs four parts in this order: the build of release 1.0.1, the release's sign-off and own checks
 on its final database, the change's build from that database, and the change's sign-off and own checks on its own
 final database. Each sign-off part runs to its end whatever the other gives and keeps its status, and the target
@@ -379,8 +391,18 @@ edited. The recipe that runs both parts therefore stands in a make file of the c
 ``mk/finish.mk`` (it reads ``mk/*.mk`` in name order), ``mk/signoff_efci.mk``. For the goal ``signoff`` alone it
 replaces the release's recipe, which make reports, and calls the release's ``signoff-checks`` unchanged and then
 the change's build and its checks. The change's own checks are those of the release on the change's final
-database: utilization, hold buffers, clock trees, the four-state run, signal layers, slew, scan chains and flush,
-bus timing, the BIST fail run, and the floorplan and pads.
+database (``make efci-checks``): utilization, hold buffers, clock trees, the four-state run, signal layers, slew,
+scan chains and flush, bus timing, the BIST fail run on the patched bench, and the floorplan and pads.
+Utilization and the floorplan's keep-outs are placement figures: the release judges them on its placed database,
+and on its final database the tree, repair and mending cells and the fill would read 56.1% and thousands of
+cells in the channel. The utilization and floorplan checks therefore take a change mode (``CHECK_CHANGE_START``,
+the final database that the change starts from, and ``CHECK_CHANGE_PLACED``, the release's placed database), in
+which utilization is the release's placed cell area plus the standard cell area that the change adds less what it
+removes, fill and taps left out, and the keep-outs are judged on the cells that the change adds. Its bad case,
+``make efci-floorplan-bad``, puts a new gate in the central channel, which the check must reject for that
+alone. ``make efci-views`` writes the change's hand-off views to ``build/efci/views`` by the release's view
+targets, with the change's database, SPEF, memory views and GDS named on the make command line, and checks them
+as the release's are.
 
 
 Sign-off configuration
@@ -400,21 +422,21 @@ modes, exceptions, crossings and port budgets. It differs in these entries:
      start = "build/flow/results/ihp-sg13g2/barnacle_qm/eco/6_final.odb"
      keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
      except = [
-         # dead gates of the old cones, removed: one row per cell, from the change's record
-         # new flops, new sinks of the clk tree
-         "u_core.u_mgmt.congestion_threshold[*",
-         "u_core.u_mgmt.congested$*",
-         "u_core.u_mgmt.write_threshold$*",
-         "u_core.u_mgmt.g_word[*].word_route[8]$*",
+         # gates of the old cones that the sweep removed, since they drive nothing in revision 2
+         "_48224_",
+         # registers that revision 2 adds, new sinks of the clk tree
+         "u_core.u_mgmt.congestion_threshold[0]$_DFFE_PN0P_",
      ]
      reason = "congestion marking of revision 2: changed cones replaced, new registers added"
 
   In the command's names ``*`` is the only wildcard and brackets stand for themselves, so ``[8]`` is bit 8 and no
   character class. A flop goes by its instance name, which in this flow is the register's name with the synthesis
-  suffix (``$_DFFE_PN0P_`` and the like), and the patterns above are written for that form. Every entry is checked
-  against the first ``frozen`` run, in which each must match at least one cell, and a name that matches nothing
-  fails the check, so a stale entry cannot pass unseen. The removed cells are entered by the names that the sweep
-  writes to the record.
+  suffix (``$_DFFE_PN0P_`` and the like), and the list names each new flop and each removed gate in full, with
+  the database's escapes of brackets taken out. The list between its two marker comments is written by
+  ``make efci-except`` (``eco/efci/frozen_except.py``) from the record of the patch and sweep stages, and is
+  written again from the release 1.0.1 database. Every entry is checked against the first ``frozen`` run, in which
+  each must match at least one cell, and a name that matches nothing fails the check, so a stale entry cannot pass
+  unseen.
 
   ``logic`` and ``netlist`` are left out because the function changes, and ``base_layers`` because new cells need
   new base layers.

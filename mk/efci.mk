@@ -8,6 +8,8 @@ EFCI_SIGNOFF := signoff/barnacle_qm_efci.toml
 EFCI_RTL_PATCHES := $(sort $(wildcard eco/efci/rtl/*.patch))
 EFCI_BENCH_PATCHES := $(sort $(wildcard eco/efci/tb/*.patch))
 EFCI_THREADS ?= 4
+# the layout stages' thread count, pinned as the release flow's (FLOW_CORES), so that they repeat
+EFCI_FLOW_THREADS := 8
 TEST ?=
 
 EFCI_SOURCES := $(sort $(shell find rtl tb -type f 2>/dev/null))
@@ -191,7 +193,7 @@ EFCI_NETLIST = $(EFCI_RESULTS)/1_2_yosys.v
 
 EFCI_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(EFCI_WORK) FLOW_VARIANT=$(EFCI_VARIANT) \
-	NUM_CORES=$(EFCI_THREADS) VERILOG_FILES="$(abspath $(EFCI_RTL))"
+	NUM_CORES=$(EFCI_FLOW_THREADS) VERILOG_FILES="$(abspath $(EFCI_RTL))"
 
 # the registers that revision 2 adds, by their names in the patched synthesis
 EFCI_NEW_REGISTERS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10,u_core.u_mgmt.congestion_threshold[$(bit)]) \
@@ -200,8 +202,8 @@ EFCI_NEW_REGISTERS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10,u_core.u_mgmt.congest
 
 EFCI_STAGES := efci-synth efci-patch efci-sweep efci-place efci-route efci-repair efci-finish
 .PHONY: efci $(EFCI_STAGES)
-$(EFCI_STAGES): FLOW_STAMPS = $(EFCI_STAMPS)
-$(EFCI_STAGES): FLOW_CORES = $(EFCI_THREADS)
+$(EFCI_STAGES): private FLOW_STAMPS = $(EFCI_STAMPS)
+$(EFCI_STAGES): private FLOW_CORES = $(EFCI_FLOW_THREADS)
 
 efci: efci-finish
 
@@ -264,7 +266,10 @@ yosys -q -l $(2:.json=.log) -p "$(foreach lib,$(EFCI_VIEWS_LIBERTY),read_liberty
 		hierarchy -top barnacle_qm; setattr -mod -unset keep_hierarchy *; flatten -separator /; write_json $(2)"
 endef
 
-efci-patch: efci-synth
+# the stage that writes the start database; empty for a trial on a copied start database
+EFCI_START_STAGE ?= mend
+
+efci-patch: efci-synth $(EFCI_START_STAGE)
 	$(call efci_stage,efci_patch,$(EFCI_PATCH_INPUTS), \
 		rm -rf $(EFCI_CONES) $(EFCI_RECORD) && mkdir -p $(EFCI_CONES) $(EFCI_RECORD) && \
 		$(call efci_flatten,$(EFCI_RELEASE_NETLIST),$(EFCI_CONES)/release.json) && \
@@ -322,7 +327,7 @@ efci-finish: efci-repair
 			-rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$(EFCI_FINISH_WORK)/seal_ring.gds \
 			> $(EFCI_FINISH_WORK)/seal_ring.log 2>&1 && \
 		$(PYTHON_EXE) flow/fill.py --input $(EFCI_RESULTS)/6_1_merged.gds --seal $(EFCI_FINISH_WORK)/seal_ring.gds \
-			--die "$(DIE_AREA)" --threads $(EFCI_THREADS) --output $(EFCI_FINISHED_GDS) 2>&1 | tee $(EFCI_FINISH_WORK)/fill.log; \
+			--die "$(DIE_AREA)" --threads $(FINISH_THREADS) --output $(EFCI_FINISHED_GDS) 2>&1 | tee $(EFCI_FINISH_WORK)/fill.log; \
 		exit $${PIPESTATUS[0]})
 
 # the except list of the change's [frozen] table, from the record of the patch and sweep stages
@@ -341,3 +346,84 @@ efci-flow-view:
 			VIEW_SPEF=$(EFCI_RESULTS)/6_final.spef \
 			run RUN_SCRIPT=$(CURDIR)/scripts/flow_view.tcl RUN_LOG_NAME_STEM=flow_view_$$corner || exit 1; \
 	done
+
+# The project's own checks on the change's final database, as signoff-checks (mk/finish.mk) runs them on the
+# release's. Utilization and the floorplan's keep-outs are placement figures: on a change they are judged
+# as the change alters the release's placed design (the cell area that it adds less what it removes, and
+# the keep-outs on the cells that it adds), from the start database and the release's placed database.
+# The bist fail run takes the patched bench. Every check runs, and the target fails if any of them fails.
+EFCI_FINAL = $(EFCI_RESULTS)/6_final.odb
+EFCI_FINAL_SPEF = $(EFCI_RESULTS)/6_final.spef
+EFCI_FINAL_NETLIST = $(EFCI_RESULTS)/6_final.v
+EFCI_CHAINS = $(EFCI_WORK)/scan_chains_final.txt
+EFCI_CHECK_WORK = $(CURDIR)/$(EFCI_DIR)/checks
+EFCI_CHANGE = CHECK_CHANGE_START=$(EFCI_START) CHECK_CHANGE_PLACED=$(FLOW_RESULTS)/3_place.odb
+
+.PHONY: efci-checks efci-floorplan-bad efci-signoff-checks
+
+efci-checks: efci-source
+	@mkdir -p $(EFCI_CHECK_WORK); \
+	status=0; \
+	CHECK_DATABASE=$(EFCI_FINAL) $(EFCI_CHANGE) $(CHECK_OPENROAD) scripts/check_utilization.tcl || status=1; \
+	CHECK_DATABASE=$(EFCI_FINAL) $(EFCI_CHANGE) $(CHECK_FLOORPLAN) || status=1; \
+	$(MAKE) --no-print-directory efci-floorplan-bad || status=1; \
+	CHECK_DATABASE=$(EFCI_FINAL) $(CHECK_OPENROAD) scripts/check_hold_buffers.tcl || status=1; \
+	for corner in slow fast; do \
+		CORNERS=$$corner CHECK_DATABASE=$(EFCI_FINAL) CHECK_SPEF=$(EFCI_FINAL_SPEF) \
+			$(CHECK_OPENROAD) scripts/check_clock_trees.tcl || status=1; \
+	done; \
+	scripts/xcheck/run $(EFCI_CHECK_WORK)/xcheck_final $(EFCI_FINAL_NETLIST) || status=1; \
+	CHECK_DATABASE=$(EFCI_FINAL) $(SIGNAL_LAYERS) || status=1; \
+	CHECK_WORK=$(EFCI_CHECK_WORK) CHECK_DATABASE=$(EFCI_FINAL) CHECK_SPEF=$(EFCI_FINAL_SPEF) \
+		$(CHECK_OPENROAD) scripts/check_slew.tcl || status=1; \
+	CHECK_DATABASE=$(EFCI_FINAL) CHECK_REPORT=$(EFCI_CHAINS) $(CHECK_SCAN) || status=1; \
+	python3 scripts/scan_flush.py $(EFCI_FINAL) $(EFCI_CHAINS) $(EFCI_CHECK_WORK)/scan_flush_final \
+		--threads $(EFCI_FLOW_THREADS) || status=1; \
+	for corner in slow fast; do \
+		$(EFCI_ORFS) CORNERS=$$corner BUS_DATABASE=$(EFCI_FINAL) BUS_SPEF=$(EFCI_FINAL_SPEF) \
+			run RUN_SCRIPT=$(CURDIR)/scripts/bus_timing.tcl RUN_LOG_NAME_STEM=bus_timing_$$corner || status=1; \
+	done; \
+	$(MAKE) --no-print-directory bist-fail-final BIST_FAIL_NETLIST=$(EFCI_FINAL_NETLIST) \
+		BIST_FAIL_DIR=$(EFCI_DIR)/sim/bist_fail_final SIM_BENCH="$(addprefix $(EFCI_SOURCE)/,$(SIM_BENCH))" || status=1; \
+	exit $$status
+
+# the floorplan check in its change mode must reject a new gate in the central channel, and for that alone
+efci-floorplan-bad:
+	$(call expect_rejection,efci_floorplan_bad,CHECK_DATABASE=$(EFCI_FINAL) $(EFCI_CHANGE) \
+		CHECK_EDIT=tests/cases/revision_2/floorplan_gate_in_channel.tcl $(CHECK_FLOORPLAN),^FAIL channel keep-out: 1 cells .*of the [0-9]+ cells that the change adds.*efci_gate_in_channel,a new gate in the central channel)
+
+# the change's sign-off in two parts as the release's (mk/finish.mk), then its own checks
+EFCI_SIGNOFF_OUT := build/signoff/barnacle_qm_efci
+
+efci-signoff-checks: efci-source efci-bsdl pinout-view
+	@status=0; \
+	signoff run $(EFCI_SIGNOFF) --record -j $(SIGNOFF_CORES) --only $(SIGNOFF_REST) \
+		--out $(EFCI_SIGNOFF_OUT)_checks || status=1; \
+	mkdir -p build/signoff; \
+	signoff run $(EFCI_SIGNOFF) -j $(SIGNOFF_CORES) --only $(SIGNOFF_DECKS) \
+		--out $(EFCI_SIGNOFF_OUT)_decks > $(EFCI_SIGNOFF_OUT)_decks.log 2>&1 & decks=$$!; \
+	$(MAKE) --no-print-directory efci-checks || status=1; \
+	wait $$decks || status=1; \
+	cat $(EFCI_SIGNOFF_OUT)_decks.log; \
+	exit $$status
+
+# pictures of the change: the whole die and the window around the cells that it added, removed or moved
+.PHONY: efci-picture
+efci-picture:
+	EFCI_SCRIPTS=$(CURDIR)/eco/efci PICTURE_DATABASE=$(EFCI_FINAL) PICTURE_START=$(EFCI_START) \
+		PICTURE_BOXES=$(EFCI_WORK)/change_boxes.txt openroad -exit -no_splash eco/efci/picture.tcl
+	$(PYTHON_EXE) eco/efci/picture.py $(EFCI_WORK)/change_boxes.txt $(EFCI_WORK)/change_die.png $(EFCI_WORK)/change.png
+
+# The hand-off views of revision 2 in build/efci/views, by the release's view targets (mk/views.mk) with the
+# change's database, SPEF, memory views and finished GDS named on the make command line, then checked as the
+# release's are; the revision-2 BSDL stands beside them (efci-bsdl) and the pin order is the release's
+.PHONY: efci-views
+efci-views: efci-finish efci-bsdl
+	$(MAKE) --no-print-directory views-gds views-abstract views-netlists views-timing views-sdc check-views \
+		VIEWS=$(CURDIR)/$(EFCI_VIEWS) VIEWS_RESULTS=$(EFCI_RESULTS) VIEWS_MEMORY_LIB=$(EFCI_WORK)/memory_lib \
+		VIEWS_GDS=$(EFCI_FINISHED_GDS)
+
+# the change's build, views, sign-off and own checks, after the release's build (EFCI_START_STAGE)
+.PHONY: efci-signoff
+efci-signoff: efci-finish efci-views
+	@$(MAKE) --no-print-directory efci-signoff-checks
