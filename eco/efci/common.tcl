@@ -142,11 +142,19 @@ proc efci_read_lines {path} {
 # detailed placer does not see it; the floorplan keeps every other cell out. efci_legalize places the cells
 # that the caller left unlocked in two passes. The first legalizes them where they stand. The second, as
 # flow/keepout.tcl does in the release, holds the repeaters that now stand inside a soft blockage, takes every
-# other unlocked cell there to the end of the channel on the side where most of its other pins stand, two
-# rows out (from the middle of the channel the nearest free row is about 300 um away, beyond the placer's
-# search), and legalizes again with the soft blockages made hard. Returns the number of cells taken out.
+# other unlocked cell there out of the channel on the side where most of its other pins stand, to the centre
+# of those pins and at least two rows past the channel's end (from the middle of the channel the nearest free
+# row is about 300 um away, beyond the placer's search), and legalizes again with the soft blockages made hard.
+# Returns the number of cells taken out.
 proc efci_legalize {} {
     set block [ord::get_db_block]
+    set padded {}
+    foreach instance [$block getInsts] {
+        if {[[$instance getMaster] isCore] && [$instance getPlacementStatus] eq "PLACED"} {
+            dpl::set_padding_inst $instance $::efci_padding $::efci_padding
+            lappend padded $instance
+        }
+    }
     detailed_placement
     set soft {}
     foreach blockage [$block getBlockages] {
@@ -170,26 +178,37 @@ proc efci_legalize {} {
                 break
             }
             set middle [expr {([$region yMin] + [$region yMax]) / 2}]
-            set above 0
-            set below 0
+            set above {}
+            set below {}
             foreach term [$instance getITerms] {
                 set net [$term getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
                 foreach other [$net getITerms] {
                     if {[$other getInst] eq $instance} continue
-                    if {[lindex [efci_location [$other getInst]] 1] > $middle} {
-                        incr above
+                    set point [efci_location [$other getInst]]
+                    if {[lindex $point 1] > $middle} {
+                        lappend above $point
                     } else {
-                        incr below
+                        lappend below $point
                     }
                 }
             }
-            if {$above >= $below} {
-                set target [expr {[$region yMax] + $row_gap}]
-            } else {
-                set target [expr {[$region yMin] - $row_gap - [$master getHeight]}]
+            # the centre of the pins on that side, and at least two rows past the channel's end
+            set side [expr {[llength $above] >= [llength $below] ? $above : $below}]
+            set x 0.0
+            set y 0.0
+            foreach point $side {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
             }
-            $instance setLocation [lindex [$instance getLocation] 0] $target
+            set x [expr {round($x / [llength $side])}]
+            set y [expr {round($y / [llength $side])}]
+            if {$side eq $above} {
+                set y [expr {max($y, [$region yMax] + $row_gap)}]
+            } else {
+                set y [expr {min($y, [$region yMin] - $row_gap - [$master getHeight])}]
+            }
+            $instance setLocation [expr {$x - [$master getWidth] / 2}] $y
             incr moved
             break
         }
@@ -205,5 +224,15 @@ proc efci_legalize {} {
     foreach instance $held {
         $instance setPlacementStatus PLACED
     }
+    foreach instance $padded {
+        dpl::set_padding_inst $instance 0 0
+    }
     return $moved
 }
+
+# Sites left free on each side of a cell that the change places. The old cones stood at the central
+# channel's north mouth, where the channel's wires fan out on Metal2, and their replacements land there too:
+# without padding the first two detailed routing passes of the route stage left 11,681 and 5,472
+# violations, most of them Metal2 shorts at the mouth, and the pass stood at about 3,000 from its fourth to
+# its seventh iteration; with two sites a side they were 9,346 and 2,530.
+set ::efci_padding 2
