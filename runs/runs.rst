@@ -39,6 +39,8 @@ signoff_b354eac            b354eac   sign-off    +0.0066     0.00        +0.043 
 signoff_5a68751            5a68751   sign-off    +0.047      0.00        +0.053        0      4,122,224   0
 release_1.0                caab2e2   release     +0.047      0.00        +0.053        0      4,122,224   0
 repeat_769f103             3760986   part        +0.018      0.00        +0.034        --     --          0
+signoff_3760986            3760986   sign-off    +0.018      0.00        +0.034        0      4,122,348   0
+release_1.0.1              1948749   release     +0.018      0.00        +0.034        0      4,122,348   0
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 rtl_cf4dac7                cf4dac7   RTL bench   --          --          --            --     --          --
 rc_factors_aa61a90         aa61a90   flow view   -0.45       --          --            --     --          --
@@ -72,3 +74,6 @@ repeat_769f103 is two builds of 3760986 from empty build folders (stages before 
 the repair at 3847970, the same inputs), equal at every stage and in the finished GDS; its figures are sign-off's
 slack check on that layout, and between registers it reads +0.766 and +0.057 ns. Its DRC decks were not run; its
 overflow is that of global routing.
+signoff_3760986 is ``make signoff`` at 01c9ab4 on one of those two build folders, every stage's inputs unchanged
+(status 0); its setup and hold figures are bus outputs, and between registers it reads +0.766 and +0.057 ns.
+release_1.0.1 is the release run on that build (``--release``, verdict SIGNOFF FAIL on the routing row alone).
