@@ -26,6 +26,12 @@ printed `SIGNOFF FAIL barnacle_qm (not signed off): 30 passed; failed: routing; 
 faults`, the routing row being its only failure, as at release 1.0. The design is **not signed off**: only SIGNOFF
 PASS is, and that row keeps the command's verdict open.
 
+| release | build | `make signoff` | release run | finished GDS, SHA-256 |
+|---|---|---|---|---|
+| 1.0 | 5a68751 | every check but the routing 'tool:' row ([runs/signoff_5a68751.rst](runs/signoff_5a68751.rst)) | SIGNOFF FAIL on that row alone, at caab2e2 ([runs/release_1.0.rst](runs/release_1.0.rst)) | d89da67b..., which a clean rebuild did not give again |
+| 1.0.1 | 3760986 | status 0 at 01c9ab4, every check but that row | SIGNOFF FAIL on that row alone, at 1948749 ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) | 40568a1d..., given by two builds |
+| 1.1 (revision 2) | not built | not run | not run | none |
+
 Release 1.0 was recorded on the build of 5a68751 ([runs/release_1.0.rst](runs/release_1.0.rst)), whose layout a
 clean rebuild of its inputs did not give again: the tree step took the memories and the bus output registers in
 the order of their handles' addresses, which follow the heap layout, and from 769f103 it takes them by name. The
