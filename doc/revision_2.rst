@@ -352,7 +352,12 @@ write there:
        repeaters that stand in a soft blockage, takes every other new cell there to the end of the channel on the
        side where most of its other pins stand, two rows out, and legalizes again with the soft blockages made
        hard (``efci_legalize`` in ``eco/efci/common.tcl``). From the middle of the channel the nearest free row is
-       about 300 um away, beyond the placer's search of 100 rows, so the cells are moved out before that pass.
+       about 300 um away, beyond the placer's search of 100 rows, so the cells are moved out first, each to the
+       centre of its pins on the side chosen. Both passes keep two sites free on each side of every cell that
+       they place: the old cones stood at the channel's north mouth, where the channel's wires fan out on
+       Metal2, and their replacements land there too, so that without the padding the route stage's detailed
+       router stood at about 3,000 violations, most of them there (run record Revision 2 on the release 1.0.1
+       database).
    * - efci-route
      - ``global_route -start_incremental``, every net whose pins changed in the patch or the sweep made anew (a
        net changed in an earlier session gets no guide otherwise, as the mend stage found),
