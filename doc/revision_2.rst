@@ -357,7 +357,8 @@ write there:
        they place: the old cones stood at the channel's north mouth, where the channel's wires fan out on
        Metal2, and their replacements land there too, so that without the padding the route stage's detailed
        router stood at about 3,000 violations, most of them there (run record Revision 2 on the release 1.0.1
-       database).
+       database). For the same reason the second pass also closes the channel's mouths, 60 um to each side of
+       the channel and 120 um beyond each end, to the cells that it places.
    * - efci-route
      - ``global_route -start_incremental``, every net whose pins changed in the patch or the sweep made anew (a
        net changed in an earlier session gets no guide otherwise, as the mend stage found),

@@ -214,8 +214,14 @@ proc efci_legalize {} {
         }
     }
     set hard {}
+    set side [ord::microns_to_dbu $::efci_mouth_side]
+    set depth [ord::microns_to_dbu $::efci_mouth_depth]
     foreach region $soft {
         lappend hard [odb::dbBlockage_create $block [$region xMin] [$region yMin] [$region xMax] [$region yMax]]
+        lappend hard [odb::dbBlockage_create $block [expr {[$region xMin] - $side}] [$region yMax] \
+            [expr {[$region xMax] + $side}] [expr {[$region yMax] + $depth}]]
+        lappend hard [odb::dbBlockage_create $block [expr {[$region xMin] - $side}] [expr {[$region yMin] - $depth}] \
+            [expr {[$region xMax] + $side}] [$region yMin]]
     }
     detailed_placement
     foreach blockage $hard {
@@ -236,3 +242,10 @@ proc efci_legalize {} {
 # violations, most of them Metal2 shorts at the mouth, and the pass stood at about 3,000 from its fourth to
 # its seventh iteration; with two sites a side they were 9,346 and 2,530.
 set ::efci_padding 2
+
+# The channel's mouths, 60 um to each side of it and 120 um beyond each end, are closed to the cells that a
+# placement pass of the change places, which the placer moves to the nearest free sites around them. In
+# two-iteration probes of the route stage on the 1.0.1 database they took the violations from 9,346 and 2,530
+# (padding alone) to 7,107 and 1,399.
+set ::efci_mouth_side 60
+set ::efci_mouth_depth 120
