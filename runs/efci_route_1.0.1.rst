@@ -1,0 +1,120 @@
+Revision 2 on the release 1.0.1 database
+========================================
+
+The stages of ``make efci`` (mk/efci.mk, scripts in eco/efci) on a copy of the final database of release 1.0.1, the
+build of 3760986 (6_final.odb, SHA-256 816df20b..., its SPEF and synthesized netlist), in a clone at the commits
+named below, with ``EFCI_START_STAGE`` empty so that make took the copy as it stood. The layout stages ran at 8
+threads beside the release's sign-off runs.
+
+Patch, sweep and placement
+--------------------------
+
+Synthesis of the patched copy gave the 18 new registers. The comparison of the release's and the patched netlist
+found the 20 changed inputs of the plan (result[10:0], failed, five word_route[4], staged_header[2] and
+idcode_shift[29:28]) among 37,782 inputs of registers, memories and pads, and no register of the release gone.
+
+======================================  ===================================================================
+stage                                   figure
+======================================  ===================================================================
+patch                                   64,833 cells in the start database, 179 bus nets held; 18 registers,
+                                        505 gates and 5 ties added (528 cells, 528 nets), 56 inputs joined
+                                        to new cones, 20 nets cut; 7 loads joined a net beyond the fanout
+                                        limit of 8 (FLW-0312), for the repair stage to buffer
+sweep                                   141 gates removed, 149 nets lost a load, 1 antenna diode kept
+                                        without a net
+place                                   528 new cells legalized, the start's cells locked
+======================================  ===================================================================
+
+The first legalization (the stages before 0cb4d2e) put 125 of the new gates in the central channel, against the
+floorplan's rule that only repeaters stand there: the channel's blockage is soft, so that repair may put repeaters
+in it, and the detailed placer does not see it. Each new gate's estimate is the centre of its connections, and
+the register read multiplexer that the change replaces joins registers above and below rows B and C. The floorplan
+check in its change mode found them::
+
+    FAIL channel keep-out: 125 cells other than repeaters in the central channel or the row c gap (of the 528
+    cells that the change adds) {efci_68161 (sg13g2_mux2_1)} {efci_68160 (sg13g2_nand2_1)} ...
+
+From 0cb4d2e the placement legalizes twice. The second pass holds the new repeaters in the channel, takes every
+other new cell there out past the channel's end on the side of most of its pins, and legalizes with the soft
+blockages made hard. Moving the cells first matters: with the blockage made hard alone, seven inverters in the
+middle of the channel found no site within the placer's search of 100 rows (DPL-0033, site aligned check failed).
+After the fix the check found 0 of 528 new cells in the channel.
+
+First route try
+---------------
+
+The route stage (incremental global route with the tree's non-default rules off, the 926 nets of the patch and
+the sweep made anew, detailed routing of at most 20 iterations) on that placement, where the moved gates stood two
+rows past the channel's end. The router's violations after each iteration::
+
+    11681  5472  4934  3225  3058  3002  2998
+
+Each iteration took 4 to 10 minutes, most of it in a single-threaded tail, and the count stood at about 3,000 from
+the fourth iteration on. The try was stopped after the seventh.
+
+A probe repeated the stage's first two iterations on the same placement (4 threads, the same counts) and wrote the
+router's report. Of its 5,472 violations, 4,285 were shorts and 1,186 spacing violations, 4,178 on Metal2; 3,549
+lay in the 200 um square at x 1,800 to 2,000 um and y 1,800 to 2,000 um, the channel's north mouth above row B,
+and 3,126 involved a net of the change. The shorts are between old nets as well as new ones, so the router was
+ripping up the wires around the mouth. The old cones had stood there (the swept gates are drawn there in the
+change's picture), and their 505 replacements and the gates moved out of the channel landed there too: the 240 x
+100 um box above the mouth holds 974 cells, 210 of them new.
+
+Two placements were tried in the same probe, each for two iterations:
+
+=============================================================  ==============  ==============
+placement                                                      first (viol.)   second (viol.)
+=============================================================  ==============  ==============
+moved gates two rows past the channel's end                    11,681          5,472
+moved gates to the centre of their pins on the chosen side     11,108          3,865
+the same, and two sites of padding each side of every new cell  9,346           2,530
+=============================================================  ==============  ==============
+
+The last is the stage as committed at 188cace. The route stage on a copy of the 5a68751 build, before these placement changes, had
+read 9,750 and 2,552 and went on to 0 in its fifteenth iteration. In the padded probe the mouth still held 1,240 of the 2,530
+violations.
+
+Route, repair and finish on the padded placement
+------------------------------------------------
+
+The stages as committed at 188cace (padding, pin centre), from the patch stage on, with the release's sign-off
+runs and CI beside them. The patch, sweep and placement gave the figures above; the placement took 129 new gates
+out of the channel. The route stage's first detailed pass reached 0 violations in its twentieth iteration, the last
+that EFCI_ROUTE_ITERATIONS allows, after 1 h 29 min::
+
+    9346  2530  2328  608  509  508  503  420  415  414  239  45  43  43  3  3  1  1  1  0
+
+From the fifth iteration on the router worked on one thread (its CPU time equal to the elapsed time), 2 to 12
+minutes an iteration. The antenna
+check then found 39 violations and the repair inserted 76 diodes, and the next detailed pass began at 2,057
+violations (329 and 260 after its next two iterations). The stage was still in that pass when this record was written.
+
+Placement of the change at 188cace, the cells that it added in red, the start's cells that it removed in blue
+outlines, the start's other cells grey, memories blue; the window around what changed:
+
+.. image:: efci_place_1.0.1.png
+
+Two-iteration probes of the stage with the channel's mouths closed as well (f4f5fa7: 60 um to each side of the
+channel and 120 um beyond each end), on the same start:
+
+=============================================================  ==============  ==============
+placement                                                      first (viol.)   second (viol.)
+=============================================================  ==============  ==============
+padding of two sites, 188cace                                  9,346           2,530
+padding of four sites                                          9,038           2,207
+padding of two sites and the mouths closed, f4f5fa7            7,107           1,399
+=============================================================  ==============  ==============
+
+With the mouths closed the placement moved cells up to 171.7 um, and the violations left after the second
+iteration were spread over the area north of row B (at most 198 in a 100 um square, against 963 with padding
+alone), 1,189 of them on Metal2 and 971 on a net of the change. The full route, the repair and the finish have
+not been run with it, and nothing of the change has been timed or signed off.
+
+Goals
+-----
+
+The change's goals were sized from the patched netlist before any sign-off run (signoff/barnacle_qm_efci.toml):
+cells_added at most 2,253 and nets_rerouted at most 1,102. The route stage's repair of antennas alone added 76
+diodes on the padded placement, where the rule allowed 53, within the total; the router ripped up and rerouted
+old nets around the mouth (shorts between two old nets in its report), which the command may count among the
+rerouted nets. Neither figure has been read from the command yet.
