@@ -41,6 +41,7 @@ release_1.0                caab2e2   release     +0.047      0.00        +0.053 
 repeat_769f103             3760986   part        +0.018      0.00        +0.034        --     --          0
 signoff_3760986            3760986   sign-off    +0.018      0.00        +0.034        0      4,122,348   0
 release_1.0.1              1948749   release     +0.018      0.00        +0.034        0      4,122,348   0
+efci_route_1.0.1           188cace   ECO route   --          --          --            0 (*)  --          --
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 rtl_cf4dac7                cf4dac7   RTL bench   --          --          --            --     --          --
 rc_factors_aa61a90         aa61a90   flow view   -0.45       --          --            --     --          --
@@ -77,3 +78,7 @@ overflow is that of global routing.
 signoff_3760986 is ``make signoff`` at 01c9ab4 on one of those two build folders, every stage's inputs unchanged
 (status 0); its setup and hold figures are bus outputs, and between registers it reads +0.766 and +0.057 ns.
 release_1.0.1 is the release run on that build (``--release``, verdict SIGNOFF FAIL on the routing row alone).
+efci_route_1.0.1 is revision 2's stages on a copy of the final database of release 1.0.1: patch, sweep, placement
+and the route stage's first detailed pass, which reached 0 violations (*) in its twentieth iteration before the
+antenna repair's 76 diodes started another; nothing of it has been timed, and the first try, on the placement
+before the padding, was stopped at about 3,000 violations.
