@@ -44,10 +44,15 @@ Revision 2, congestion marking on the cell bus, is in progress as an ECO on the 
 and fails on the release RTL (`make efci-sim`, `make efci-bench-rev1`), the revision-2 BSDL, and the ECO's stages
 in `mk/efci.mk` with their scripts in `eco/efci/`. On the 1.0.1 database the patch stage adds 18 registers, 505
 gates and 5 ties and the sweep removes 141 gates; the placement stage keeps the new gates out of the central
-channel and pads each by two sites. The route stage has not yet finished on that database: its first try stood at
-about 3,000 router violations, most of them at the channel's north mouth, and was stopped
-([runs/efci_route_1.0.1.rst](runs/efci_route_1.0.1.rst)). The change's sign-off (`make efci-signoff`) has not
-been run, and `make signoff` runs the release alone until it passes.
+channel and pads each by two sites. The route stage has not yet finished on that database
+([runs/efci_route_1.0.1.rst](runs/efci_route_1.0.1.rst)): its first try stood at about 3,000 router violations,
+most of them at the channel's north mouth, and was stopped; on the padded placement (188cace) its first detailed
+pass reached 0 violations in its twentieth iteration after 1 h 29 min, and the antenna repair's 76 diodes then
+started another pass. From f4f5fa7 the placement also closes the channel's mouths, which halved the router's
+violations in a two-iteration probe; the full route has not been run with it. Nothing of the change's layout has
+been timed, and its sign-off (`make efci-signoff`) has not been run; `make signoff` runs the release alone until it
+passes. In CI the change's function checks pass: design 14 of 14, bench 17 of 17, coverage 99.1% of lines and
+97.0% of branches, mutants 29 of 30 and 18 of 20 (93.3% and 90.0% by the design's own bench).
 
 Figures name their run. Layout and sign-off figures are those of `make signoff` at 01c9ab4 on the build of
 3760986, unless a row names another. Local CI (`.ci/run`, clean clone, empty HOME) passed at ea9cc24 in
