@@ -55,7 +55,7 @@ passes. In CI the change's function checks pass: design 14 of 14, bench 17 of 17
 97.0% of branches, mutants 29 of 30 and 18 of 20 (93.3% and 90.0% by the design's own bench).
 
 Figures name their run. Layout and sign-off figures are those of `make signoff` at 01c9ab4 on the build of
-3760986, unless a row names another. Local CI (`.ci/run`, clean clone, empty HOME) passed at ea9cc24 in
+3760986, unless a row names another. Local CI (`.ci/run`, clean clone, empty HOME) passed at 80bf96b in
 27 minutes, with the function checks of both configurations; the commits after it change documents and records.
 
 | target | specification | measured | run |
@@ -132,7 +132,7 @@ lock,design,bench,mutants,coverage`, then the same on revision 2's patched copy 
 placement, the early sign-off run on the placed database, the floorplan, utilization, scan and four-state checks,
 the jtag run on wrong BSDL copies, and each check's bad input, which it must reject, the build comparison's among
 them, and the check of both BSDL files against their generator. A clean clone with an empty HOME passed it at
-ea9cc24 in 27 minutes.
+80bf96b in 27 minutes.
 
 Other targets: `make sim` (every bench run on the RTL, Verilator), `make bist-fail-final` (the BIST fail run on the final netlist, about half an hour with its build), `make model` (the two Murphi models, about
 eight minutes, outside CI), `make cases` (regenerates `tests/cases/` from the model), `make place`, `make cts`,
