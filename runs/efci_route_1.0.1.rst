@@ -87,7 +87,7 @@ that EFCI_ROUTE_ITERATIONS allows, after 1 h 29 min::
 From the fifth iteration on the router worked on one thread (its CPU time equal to the elapsed time), 2 to 12
 minutes an iteration. The antenna
 check then found 39 violations and the repair inserted 76 diodes, and the next detailed pass began at 2,057
-violations (329 and 260 after its next two iterations). The stage was still in that pass when this record was written.
+violations (329 and 260 after its next two iterations).
 
 Placement of the change at 188cace, the cells that it added in red, the start's cells that it removed in blue
 outlines, the start's other cells grey, memories blue; the window around what changed:
@@ -107,8 +107,40 @@ padding of two sites and the mouths closed, f4f5fa7            7,107           1
 
 With the mouths closed the placement moved cells up to 171.7 um, and the violations left after the second
 iteration were spread over the area north of row B (at most 198 in a 100 um square, against 963 with padding
-alone), 1,189 of them on Metal2 and 971 on a net of the change. The full route, the repair and the finish have
-not been run with it, and nothing of the change has been timed or signed off.
+alone), 1,189 of them on Metal2 and 971 on a net of the change. The padded route above was stopped in its
+antenna pass, at 93 violations.
+
+Route and first repair round with the mouths closed
+---------------------------------------------------
+
+The stages at d8d9c22 (f4f5fa7's placement) from the patch stage on, on the same start. The route stage took
+1,290 s. Its detailed passes read::
+
+    first pass             7107  1399  1266  71  0
+    after 134 diodes       3054  221  141  1  0
+    after 1 more diode     22  0
+
+and every held bus net was as in the start database (FLW-0352). The repair stage's first round read the route's
+extraction with the flow's constraints before repairing::
+
+    worst slack max -50.72
+    worst slack min 0.04
+    tns max -536.68
+
+The worst path runs from u_core.u_mgmt.state[4] to u_core.u_mgmt.result[2] through the copied register read
+cones, which the patch brings in at the patched synthesis's drive strengths and without its buffers: an
+sg13g2_inv_1 drives 1.08 pF at a slew of 6.7 ns, an sg13g2_nor4_1 0.70 pF at 17.9 ns, and another inv_1 93 loads.
+The round's first repair_design then stopped::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_core.u_mgmt.result\[9\]$_DFFE_PN0P_/D' is dont_touch.
+    Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net efci_n39587
+
+The repair stage holds every cell of the start database dont-touch so that only new cells are sized, and the
+resizer then cannot buffer a new net whose loads include a start cell's pin. The repair must buffer those nets
+(by inserting the buffers itself, or by releasing the loads' cells while it buffers and checking afterwards that
+none of them was resized or moved) before its timing can be judged. The repair, the finish and the change's
+sign-off have not been run.
 
 Goals
 -----

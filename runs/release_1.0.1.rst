@@ -2,7 +2,7 @@ Release 1.0.1 run
 =================
 
 Release 1.0.1 is release 1.0's design with a flow that repeats and margins that survive a rebuild
-(runs/repeat_769f103.rst). Its build is the one that two clones made from empty build folders at 8 threads: the
+(run record Repeatability of the flow). Its build is the one that two clones made from empty build folders at 8 threads: the
 stages up to the final report at 57b99dd, the routed repair at 3847970, and the slew mending stage, the bus outputs'
 last balance and the seal ring and fill at 3760986, whose inputs hash the same as main's at every stage. The two
 builds were equal at every stage and gave one finished GDS, so the spread between builds is zero in every figure

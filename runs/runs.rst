@@ -42,6 +42,7 @@ repeat_769f103             3760986   part        +0.018      0.00        +0.034 
 signoff_3760986            3760986   sign-off    +0.018      0.00        +0.034        0      4,122,348   0
 release_1.0.1              1948749   release     +0.018      0.00        +0.034        0      4,122,348   0
 efci_route_1.0.1           188cace   ECO route   --          --          --            0 (*)  --          --
+efci_route_d8d9c22         d8d9c22   ECO route   -50.72 flow -536.68     +0.04 flow    0      --          --
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 rtl_cf4dac7                cf4dac7   RTL bench   --          --          --            --     --          --
 rc_factors_aa61a90         aa61a90   flow view   -0.45       --          --            --     --          --
@@ -82,3 +83,6 @@ efci_route_1.0.1 is revision 2's stages on a copy of the final database of relea
 and the route stage's first detailed pass, which reached 0 violations (*) in its twentieth iteration before the
 antenna repair's 76 diodes started another; nothing of it has been timed, and the first try, on the placement
 before the padding, was stopped at about 3,000 violations.
+efci_route_d8d9c22 is the same with the channel's mouths closed: the route stage ended each detailed pass at 0
+violations in 21 minutes, and its figures are the flow's view of the routed change before the repair, whose first
+round stopped with RSZ-3006.

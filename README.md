@@ -48,10 +48,12 @@ channel and pads each by two sites. The route stage has not yet finished on that
 ([runs/efci_route_1.0.1.rst](runs/efci_route_1.0.1.rst)): its first try stood at about 3,000 router violations,
 most of them at the channel's north mouth, and was stopped; on the padded placement (188cace) its first detailed
 pass reached 0 violations in its twentieth iteration after 1 h 29 min, and the antenna repair's 76 diodes then
-started another pass. From f4f5fa7 the placement also closes the channel's mouths, which halved the router's
-violations in a two-iteration probe; the full route has not been run with it. Nothing of the change's layout has
-been timed, and its sign-off (`make efci-signoff`) has not been run; `make signoff` runs the release alone until it
-passes. In CI the change's function checks pass: design 14 of 14, bench 17 of 17, coverage 99.1% of lines and
+started another pass. From f4f5fa7 the placement also closes the channel's mouths: the route stage then took 21
+minutes, every detailed pass ending at 0 violations, with every held bus net unchanged. The repair stage's first
+round read -50.72 ns of setup on the copied register read cones, which come in unbuffered, and stopped in its first
+repair_design (RSZ-3006: it cannot buffer a new net whose loads are held start cells). The repair, the finish and
+the change's sign-off (`make efci-signoff`) have not been run; `make signoff` runs the release alone until they
+pass. In CI the change's function checks pass: design 14 of 14, bench 17 of 17, coverage 99.1% of lines and
 97.0% of branches, mutants 29 of 30 and 18 of 20 (93.3% and 90.0% by the design's own bench).
 
 Figures name their run. Layout and sign-off figures are those of `make signoff` at 01c9ab4 on the build of
