@@ -39,10 +39,23 @@ foreach name [efci_read_lines $record/held_nets.txt] {
     dict unset free $name
 }
 
-# the hold
+# The hold. A start cell with an input on a net of the change stays free, since the resizer cannot buffer a
+# net before a dont-touch load (RSZ-3006 on the 1.0.1 database); one that the repair resizes gets its own cell
+# back afterwards.
 set released {}
+set loads {}
 foreach instance [$block getInsts] {
-    if {[dict exists $start [$instance getName]] && ![$instance isDoNotTouch]} {
+    if {![dict exists $start [$instance getName]]} continue
+    set loading 0
+    foreach term [$instance getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [dict exists $free [[$term getNet] getName]]} {
+            set loading 1
+            break
+        }
+    }
+    if {$loading} {
+        lappend loads $instance
+    } elseif {![$instance isDoNotTouch]} {
         $instance setDoNotTouch 1
         lappend released $instance
     }
@@ -73,6 +86,16 @@ repair_timing_helper -setup
 repair_timing_helper -hold -setup_margin 0.0
 estimate_parasitics -placement
 repair_design -slew_margin 40 -cap_margin 40
+set restored 0
+foreach instance $loads {
+    set cell [lindex [dict get $before [$instance getName]] 0]
+    if {[[$instance getMaster] getName] ne $cell} {
+        $instance swapMaster [[ord::get_db] findMaster $cell]
+        incr restored
+    }
+}
+utl::info FLW 364 "efci round $round: [llength $loads] start cells on the change's nets left free, $restored given\
+    their own cell back"
 foreach object $released {
     $object setDoNotTouch 0
 }
