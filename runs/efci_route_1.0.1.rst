@@ -136,11 +136,20 @@ The round's first repair_design then stopped::
     Cannot insert a buffer.
     [ERROR RSZ-3006] Failed to insert buffer before loads for net efci_n39587
 
-The repair stage holds every cell of the start database dont-touch so that only new cells are sized, and the
-resizer then cannot buffer a new net whose loads include a start cell's pin. The repair must buffer those nets
-(by inserting the buffers itself, or by releasing the loads' cells while it buffers and checking afterwards that
-none of them was resized or moved) before its timing can be judged. The repair, the finish and the change's
-sign-off have not been run.
+The repair stage held every cell of the start database dont-touch so that only new cells are sized, and the
+resizer then cannot buffer a new net whose loads include a start cell's pin. From the commit after bcfbd77 the
+stage leaves a start cell free when it has an input on a net of the change and gives any such cell that the
+repair resizes its own cell back. With that, the first round's repair_design found 166 slew, 15 fanout and 37
+capacitance violations, resized 86 cells and inserted 258 buffers in 117 nets, and setup stood at -21.586 ns
+(22 endpoints, all u_core.u_mgmt.result bits) when repair_timing began. Ten moves later repair_timing stopped::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver place23827/X
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net net23825
+
+so one of its moves reaches a net that the stage holds. The read cones are still 21.6 ns too slow after
+buffering: they come in at the patched synthesis's drive strengths, spread over the area north of row B, where
+the release's flow had sized and placed its own cones with timing repair at every stage. The repair, the finish
+and the change's sign-off have not been run.
 
 Goals
 -----

@@ -50,10 +50,10 @@ most of them at the channel's north mouth, and was stopped; on the padded placem
 pass reached 0 violations in its twentieth iteration after 1 h 29 min, and the antenna repair's 76 diodes then
 started another pass. From f4f5fa7 the placement also closes the channel's mouths: the route stage then took 21
 minutes, every detailed pass ending at 0 violations, with every held bus net unchanged. The repair stage's first
-round read -50.72 ns of setup on the copied register read cones, which come in unbuffered, and stopped in its first
-repair_design (RSZ-3006: it cannot buffer a new net whose loads are held start cells). The repair, the finish and
-the change's sign-off (`make efci-signoff`) have not been run; `make signoff` runs the release alone until they
-pass. In CI the change's function checks pass: design 14 of 14, bench 17 of 17, coverage 99.1% of lines and
+round read -50.72 ns of setup on the copied register read cones, which come in unbuffered. With the start cells
+that load the change's nets left free, its repair_design inserted 258 buffers and setup stood at -21.59 ns (22
+result bits), and repair_timing then stopped on a held net (ODB-0373). The repair, the finish and the change's
+sign-off (`make efci-signoff`) have not been run; `make signoff` runs the release alone until they pass. In CI the change's function checks pass: design 14 of 14, bench 17 of 17, coverage 99.1% of lines and
 97.0% of branches, mutants 29 of 30 and 18 of 20 (93.3% and 90.0% by the design's own bench).
 
 Figures name their run. Layout and sign-off figures are those of `make signoff` at 01c9ab4 on the build of
