@@ -137,7 +137,7 @@ The round's first repair_design then stopped::
     [ERROR RSZ-3006] Failed to insert buffer before loads for net efci_n39587
 
 The repair stage held every cell of the start database dont-touch so that only new cells are sized, and the
-resizer then cannot buffer a new net whose loads include a start cell's pin. From the commit after bcfbd77 the
+resizer then cannot buffer a new net whose loads include a start cell's pin. From ba6c002 the
 stage leaves a start cell free when it has an input on a net of the change and gives any such cell that the
 repair resizes its own cell back. With that, the first round's repair_design found 166 slew, 15 fanout and 37
 capacitance violations, resized 86 cells and inserted 258 buffers in 117 nets, and setup stood at -21.586 ns
