@@ -58,7 +58,8 @@ sign-off (`make efci-signoff`) have not been run; `make signoff` runs the releas
 
 Figures name their run. Layout and sign-off figures are those of `make signoff` at 01c9ab4 on the build of
 3760986, unless a row names another. Local CI (`.ci/run`, clean clone, empty HOME) passed at 80bf96b in
-27 minutes, with the function checks of both configurations; the commits after it change documents and records.
+27 minutes, with the function checks of both configurations; the commits after it change documents, records and
+revision 2's repair stage, which CI does not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
