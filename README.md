@@ -175,12 +175,13 @@ built every view from the layout of aa61a90 in 2 min 42 s (4 threads). The integ
 | rtl/ | the Verilog, one module per file (`top`, `core`, `rx`, `ingress`, `lookup`, `mgmt`, `qm`, `egress`, `test`, `lib`) |
 | tb/ | the self-checking top-level testbench |
 | model/ | the Python reference model, the hash and CRC helpers and the Murphi models |
-| tests/cases/ | generated line streams and expected bus bytes, and the bad inputs of the own checks |
+| tests/cases/ | generated line streams and expected bus bytes, and the bad inputs of the own checks; revision 2's cases in tests/cases/revision_2 |
 | tests/scan/ | the scan shift testbench |
 | constraints/ | one SDC per mode (func, shift, capture, bist, jtag), their shared file, and the flow's own set |
 | flow/ | flow settings and Tcl steps on OpenROAD-flow-scripts |
 | scripts/ | the project's own checks and generators (floorplan, utilization, hold buffers, clock trees, bus outputs, scan chains and shift simulation, four-state run, pin order, BSDL) |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
-| views/ | hand-off views: the BSDL file |
+| signoff/ | the sign-off configurations of release 1.0.1 and of revision 2, the locked limits and the pending list |
+| eco/efci/ | revision 2: RTL and bench patches, its design file, and the ECO's stage scripts |
+| views/ | hand-off views: the BSDL files of both revisions |
 | doc/ | specification, interface, unit documents, verification plan, review table |
 | runs/ | run records and the run table |
