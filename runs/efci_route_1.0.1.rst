@@ -57,18 +57,18 @@ router's report. Of its 5,472 violations, 4,285 were shorts and 1,186 spacing vi
 lay in the 200 um square at x 1,800 to 2,000 um and y 1,800 to 2,000 um, the channel's north mouth above row B,
 and 3,126 involved a net of the change. The shorts are between old nets as well as new ones, so the router was
 ripping up the wires around the mouth. The old cones had stood there (the swept gates are drawn there in the
-change's picture), and their 505 replacements and the gates moved out of the channel landed there too: the 240 x
-100 um box above the mouth holds 974 cells, 210 of them new.
+change's picture), and their 505 replacements and the gates moved out of the channel landed there too: on the
+padded placement below, the 240 x 100 um box above the mouth still held 974 cells, 210 of them new.
 
 Two placements were tried in the same probe, each for two iterations:
 
-=============================================================  ==============  ==============
-placement                                                      first (viol.)   second (viol.)
-=============================================================  ==============  ==============
-moved gates two rows past the channel's end                    11,681          5,472
-moved gates to the centre of their pins on the chosen side     11,108          3,865
-the same, and two sites of padding each side of every new cell  9,346           2,530
-=============================================================  ==============  ==============
+==============================================================  =============  ==============
+placement                                                       first (viol.)  second (viol.)
+==============================================================  =============  ==============
+moved gates two rows past the channel's end                     11,681         5,472
+moved gates to the centre of their pins on the chosen side      11,108         3,865
+the same, and two sites of padding each side of every new cell  9,346          2,530
+==============================================================  =============  ==============
 
 The last is the stage as committed at 188cace. The route stage on a copy of the 5a68751 build, before these placement changes, had
 read 9,750 and 2,552 and went on to 0 in its fifteenth iteration. In the padded probe the mouth still held 1,240 of the 2,530
@@ -97,13 +97,13 @@ outlines, the start's other cells grey, memories blue; the window around what ch
 Two-iteration probes of the stage with the channel's mouths closed as well (f4f5fa7: 60 um to each side of the
 channel and 120 um beyond each end), on the same start:
 
-=============================================================  ==============  ==============
-placement                                                      first (viol.)   second (viol.)
-=============================================================  ==============  ==============
-padding of two sites, 188cace                                  9,346           2,530
-padding of four sites                                          9,038           2,207
-padding of two sites and the mouths closed, f4f5fa7            7,107           1,399
-=============================================================  ==============  ==============
+===================================================  =============  ==============
+placement                                            first (viol.)  second (viol.)
+===================================================  =============  ==============
+padding of two sites, 188cace                        9,346          2,530
+padding of four sites                                9,038          2,207
+padding of two sites and the mouths closed, f4f5fa7  7,107          1,399
+===================================================  =============  ==============
 
 With the mouths closed the placement moved cells up to 171.7 um, and the violations left after the second
 iteration were spread over the area north of row B (at most 198 in a 100 um square, against 963 with padding

@@ -48,22 +48,22 @@ bus timing              slow: setup +0.018 ns, hold +2.106 ns; fast: setup +2.99
 Figures against release 1.0
 ---------------------------
 
-=====================================  =======================  =======================  ======================
-figure                                 release 1.0 (5a68751)    clean rebuild, 309d545   release 1.0.1
-=====================================  =======================  =======================  ======================
-synthesized cells                      48,187                   48,187                   48,187
-hold buffers                           3.74%, 3,056 cells       3.69%, 3,012 cells       3.78%, 3,087 cells
-wire length                            5.38676 m                5.38338 m                5.36157 m
-routed signal nets                     64,346                   64,314                   64,361
-register setup, slow                   +0.808 ns                +0.798 ns                +0.766 ns
-bus output setup, slow                 +0.047 ns (cb_parity)    +0.00045 ns (cb_data[7]) +0.018 ns (fb_sop)
-bus output hold, fast                  +0.053 ns (cb_data[3])   +0.040 ns (fb_valid)     +0.034 ns (fb_eop)
-register hold, fast                    +0.058 ns                +0.046 ns                +0.057 ns
-own slew check                         0 pins                   1 pin at 1.186 ns        0 pins
-clock slew, port skew in shift         139.0 ps, 0.694 ns       139.5 ps, 0.689 ns       141.6 ps, 0.675 ns
-IR drop, power                         1.43%, 166.3 mW          1.43%, 166.3 mW          1.43%, 166.3 mW
-finished GDS, SHA-256                  d89da67b...              639bd9be...              40568a1d...
-=====================================  =======================  =======================  ======================
+==============================  ======================  ========================  ==================
+figure                          release 1.0 (5a68751)   clean rebuild, 309d545    release 1.0.1
+==============================  ======================  ========================  ==================
+synthesized cells               48,187                  48,187                    48,187
+hold buffers                    3.74%, 3,056 cells      3.69%, 3,012 cells        3.78%, 3,087 cells
+wire length                     5.38676 m               5.38338 m                 5.36157 m
+routed signal nets              64,346                  64,314                    64,361
+register setup, slow            +0.808 ns               +0.798 ns                 +0.766 ns
+bus output setup, slow          +0.047 ns (cb_parity)   +0.00045 ns (cb_data[7])  +0.018 ns (fb_sop)
+bus output hold, fast           +0.053 ns (cb_data[3])  +0.040 ns (fb_valid)      +0.034 ns (fb_eop)
+register hold, fast             +0.058 ns               +0.046 ns                 +0.057 ns
+own slew check                  0 pins                  1 pin at 1.186 ns         0 pins
+clock slew, port skew in shift  139.0 ps, 0.694 ns      139.5 ps, 0.689 ns        141.6 ps, 0.675 ns
+IR drop, power                  1.43%, 166.3 mW         1.43%, 166.3 mW           1.43%, 166.3 mW
+finished GDS, SHA-256           d89da67b...             639bd9be...               40568a1d...
+==============================  ======================  ========================  ==================
 
 Bus output setup (fb_sop, +0.018 ns) is under the balance's 0.03 ns aim, and the balance read it exactly so: it
 never tries a shorter stage together with a buffer (review entry 93). It passes sign-off, and a rebuild gives the

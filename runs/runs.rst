@@ -42,7 +42,7 @@ repeat_769f103             3760986   part        +0.018      0.00        +0.034 
 signoff_3760986            3760986   sign-off    +0.018      0.00        +0.034        0      4,122,348   0
 release_1.0.1              1948749   release     +0.018      0.00        +0.034        0      4,122,348   0
 efci_route_1.0.1           188cace   ECO route   --          --          --            0 (*)  --          --
-efci_route_d8d9c22         d8d9c22   ECO route   -50.72 flow -536.68     +0.04 flow    0      --          --
+efci_route_d8d9c22         d8d9c22   ECO route   -50.7 flow  -536.68     +0.04 flow    0      --          --
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
 rtl_cf4dac7                cf4dac7   RTL bench   --          --          --            --     --          --
 rc_factors_aa61a90         aa61a90   flow view   -0.45       --          --            --     --          --
