@@ -148,8 +148,13 @@ capacitance violations, resized 86 cells and inserted 258 buffers in 117 nets, a
 
 so one of its moves reaches a net that the stage holds. The read cones are still 21.6 ns too slow after
 buffering: they come in at the patched synthesis's drive strengths, spread over the area north of row B, where
-the release's flow had sized and placed its own cones with timing repair at every stage. The repair, the finish
-and the change's sign-off have not been run.
+the release's flow had sized and placed its own cones with timing repair at every stage.
+
+A probe of the same round with SKIP_BUFFER_REMOVAL, SKIP_PIN_SWAP and SKIP_GATE_CLONING set in the environment
+(not committed) got through repair_timing: it left 22 endpoints at -20.451 ns of setup after resizing 47 cells,
+and repaired hold to +0.069 ns with one buffer. The flow's settings hold its sizing to the same cell footprint
+(MATCH_CELL_FOOTPRINT), which keeps the copied inv_1 and nor4_1 gates at their sizes, and the cones' depth was
+not looked at. The repair, the finish and the change's sign-off have not been run.
 
 Goals
 -----
