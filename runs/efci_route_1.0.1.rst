@@ -152,9 +152,9 @@ the release's flow had sized and placed its own cones with timing repair at ever
 
 A probe of the same round with SKIP_BUFFER_REMOVAL, SKIP_PIN_SWAP and SKIP_GATE_CLONING set in the environment
 (not committed) got through repair_timing: it left 22 endpoints at -20.451 ns of setup after resizing 47 cells,
-and repaired hold to +0.069 ns with one buffer. The flow's settings hold its sizing to the same cell footprint
-(MATCH_CELL_FOOTPRINT), which keeps the copied inv_1 and nor4_1 gates at their sizes, and the cones' depth was
-not looked at. The repair, the finish and the change's sign-off have not been run.
+and repaired hold to +0.069 ns with one buffer. The flow's settings hold its sizing to cells of the same footprint
+(MATCH_CELL_FOOTPRINT); how far that held the copied gates at their sizes, and the cones' depth, were not looked
+at. The repair, the finish and the change's sign-off have not been run.
 
 Goals
 -----
