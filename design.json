@@ -4,6 +4,7 @@
     "rtl/lib/bist_collar.v",
     "rtl/lib/clock_gate.v",
     "rtl/lib/output_delay.v",
+    "rtl/lib/reset_follow.v",
     "rtl/lib/reset_sync.v",
     "rtl/lib/sram_1024x16.v",
     "rtl/lib/sram_1024x64.v",

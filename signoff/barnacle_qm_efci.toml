@@ -389,13 +389,12 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist", "jtag"]
 gated_by = ["u_core.u_bist.queue_clear"]
-reason = "asserted at once, released through two flops in each domain (rst_clk_n, rst_queue_n, rst_rx_n, the line reset and the tap's run toggle); the queue reset is also cleared by BIST"
+reason = "asserted at once, released through one synchronizer of two flops in each clock domain (rst_clk_n, rst_rx_n and the tap's run toggle); the queue reset is rst_clk_n gated by two flops that BIST sets and rst_clk_n clears, and the line reset is released two rx_clk edges after rst_rx_n"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core.u_rx_monitor.clock_lost"]
-modes = ["func", "bist", "jtag"]
-reason = "line clock lost: holds delineation and packing in reset, released two rx_clk edges after the clock returns"
+scheme = "synchroniser"
+from = ["u_core.u_rx_monitor.line_hold"]
+reason = "line reset request, held eight clk cycles past clock_lost; two flops on rx_clk clear the line reset synchronizer, so the line reset is asserted and released on rx_clk"
 
 # tap reset
 [[crossing]]

@@ -4,6 +4,7 @@
     "build/efci/src/rtl/lib/bist_collar.v",
     "build/efci/src/rtl/lib/clock_gate.v",
     "build/efci/src/rtl/lib/output_delay.v",
+    "build/efci/src/rtl/lib/reset_follow.v",
     "build/efci/src/rtl/lib/reset_sync.v",
     "build/efci/src/rtl/lib/sram_1024x16.v",
     "build/efci/src/rtl/lib/sram_1024x64.v",

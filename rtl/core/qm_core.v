@@ -40,12 +40,14 @@ module qm_core #(
         .rst_out_n(rst_clk_n)
     );
 
-    // the queue reset also follows bist, which clears it synchronously
-    reset_sync u_rst_queue (
+    // the queue reset is rst_clk_n, which BIST also clears synchronously: taken from rst_clk_n and not
+    // from a synchronizer of its own, it is released at the same clk edge as the memory wrappers'
+    // pin registers, so the initialization sweep's first write reaches address 0
+    reset_follow u_rst_queue (
         .clk(clk),
-        .rst_n(rst_n),
-        .test_mode(test_mode),
+        .rst_n(rst_clk_n),
         .clear(queue_clear),
+        .test_mode(test_mode),
         .rst_out_n(rst_queue_n)
     );
 
@@ -99,7 +101,6 @@ module qm_core #(
         .rst_n(rst_clk_n),
         .rx_clk(rx_clk),
         .rx_rst_n(rst_rx_n),
-        .rst_pad_n(rst_n),
         .test_mode(test_mode),
         .line_presync(line_presync),
         .line_sync(line_sync),
@@ -112,7 +113,7 @@ module qm_core #(
     // receive fifo
     wire fifo_read;
     wire [63:0] fifo_read_data;
-    wire [4:0] fifo_count;
+    wire [5:0] fifo_count;
 
     rx_fifo u_rx_fifo (
         .scan_en(scan_en),

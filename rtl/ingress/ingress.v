@@ -2,7 +2,7 @@ module ingress (
     input clk,
     input rst_n,
     input scan_en,
-    input [4:0] fifo_count,
+    input [5:0] fifo_count,
     input [63:0] fifo_data,
     output reg fifo_read,
     output reg lk_req,
@@ -93,7 +93,7 @@ module ingress (
     reg [1:0] kind;
 
     // fifo words arrive two cycles after their read: fifo register, then this one
-    reg [4:0] count_seen;
+    reg [5:0] count_seen;
     reg [10:0] free_seen;
     reg [2:0] reads_left;
     reg read_pending;
@@ -102,7 +102,7 @@ module ingress (
     reg [2:0] arrive_index;
     reg words_done;
 
-    wire start_cell = (state == IDLE) && (count_seen >= 5'd7) && !bist_hold;
+    wire start_cell = (state == IDLE) && (count_seen >= 6'd7) && !bist_hold;
     wire header_arrives = arrive_valid && (arrive_index == 3'd0);
     wire payload_arrives = arrive_valid && (arrive_index != 3'd0);
     wire last_arrives = arrive_valid && (arrive_index == 3'd6);
@@ -115,7 +115,7 @@ module ingress (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count_seen <= 5'd0;
+            count_seen <= 6'd0;
             free_seen <= 11'd0;
             reads_left <= 3'd0;
             fifo_read <= 1'b0;

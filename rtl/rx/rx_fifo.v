@@ -11,43 +11,44 @@ module rx_fifo (
     input rst_n,
     input read,
     output reg [63:0] read_data,
-    output reg [4:0] read_count
+    output reg [5:0] read_count
 );
 
-    function [4:0] to_gray;
-        input [4:0] value;
+    // 32 words: four cells of seven words and four spare, pointers one bit wider
+    function [5:0] to_gray;
+        input [5:0] value;
         begin
-            to_gray = value ^ {1'b0, value[4:1]};
+            to_gray = value ^ {1'b0, value[5:1]};
         end
     endfunction
 
-    function [4:0] from_gray;
-        input [4:0] gray;
+    function [5:0] from_gray;
+        input [5:0] gray;
         integer i;
         begin
-            from_gray[4] = gray[4];
-            for (i = 3; i >= 0; i = i - 1)
+            from_gray[5] = gray[5];
+            for (i = 4; i >= 0; i = i - 1)
                 from_gray[i] = from_gray[i + 1] ^ gray[i];
         end
     endfunction
 
-    wire [1023:0] words;
-    reg [4:0] read_gray;
+    wire [2047:0] words;
+    reg [5:0] read_gray;
 
     // write side
     // cells are written at the committed pointer plus their word index; after the
     // seventh word the commit moves the target by seven, and the published pointer
     // then follows one word per cycle so that its gray code changes one bit at a time
-    reg [4:0] write_target;
-    reg [4:0] write_published;
-    reg [4:0] write_gray;
-    wire [4:0] read_gray_synced;
-    wire [3:0] write_address = write_target[3:0] + {1'b0, write_index};
+    reg [5:0] write_target;
+    reg [5:0] write_published;
+    reg [5:0] write_gray;
+    wire [5:0] read_gray_synced;
+    wire [4:0] write_address = write_target[4:0] + {2'b0, write_index};
 
     // one clock gate per word in place of 64 hold multiplexers
     genvar w;
     generate
-        for (w = 0; w < 16; w = w + 1) begin : g_word
+        for (w = 0; w < 32; w = w + 1) begin : g_word
             wire word_clk;
 
             clock_gate u_gate (
@@ -69,21 +70,21 @@ module rx_fifo (
 
     always @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
-            write_target <= 5'd0;
-            write_published <= 5'd0;
-            write_gray <= 5'd0;
+            write_target <= 6'd0;
+            write_published <= 6'd0;
+            write_gray <= 6'd0;
         end else begin
             if (commit)
-                write_target <= write_target + 5'd7;
+                write_target <= write_target + 6'd7;
             if (write_published != write_target) begin
-                write_published <= write_published + 5'd1;
-                write_gray <= to_gray(write_published + 5'd1);
+                write_published <= write_published + 6'd1;
+                write_gray <= to_gray(write_published + 6'd1);
             end
         end
     end
 
     sync2 #(
-        .WIDTH(5)
+        .WIDTH(6)
     ) u_read_pointer_sync (
         .clk(rx_clk),
         .rst_n(rx_rst_n),
@@ -92,23 +93,23 @@ module rx_fifo (
     );
 
     // seven words free, against the target so unpublished cells count as used
-    wire [4:0] write_used = write_target - from_gray(read_gray_synced);
+    wire [5:0] write_used = write_target - from_gray(read_gray_synced);
 
     always @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n)
             space <= 1'b0;
         else
-            space <= (write_used <= 5'd9);
+            space <= (write_used <= 6'd25);
     end
 
     // read side
-    reg [4:0] read_pointer;
-    reg [4:0] write_synced;
-    wire [4:0] write_gray_synced;
-    wire [4:0] read_next = read_pointer + {4'd0, read};
+    reg [5:0] read_pointer;
+    reg [5:0] write_synced;
+    wire [5:0] write_gray_synced;
+    wire [5:0] read_next = read_pointer + {5'd0, read};
 
     sync2 #(
-        .WIDTH(5)
+        .WIDTH(6)
     ) u_write_pointer_sync (
         .clk(clk),
         .rst_n(rst_n),
@@ -118,10 +119,10 @@ module rx_fifo (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pointer <= 5'd0;
-            read_gray <= 5'd0;
-            write_synced <= 5'd0;
-            read_count <= 5'd0;
+            read_pointer <= 6'd0;
+            read_gray <= 6'd0;
+            write_synced <= 6'd0;
+            read_count <= 6'd0;
         end else begin
             read_pointer <= read_next;
             read_gray <= to_gray(read_next);
@@ -133,7 +134,7 @@ module rx_fifo (
     // read data registered at the fifo, the word read in one cycle is valid in the next
     always @(posedge clk) begin
         if (read)
-            read_data <= words[64 * read_pointer[3:0] +: 64];
+            read_data <= words[64 * read_pointer[4:0] +: 64];
     end
 
 endmodule

@@ -3,7 +3,6 @@ module rx_monitor (
     input rst_n,
     input rx_clk,
     input rx_rst_n,
-    input rst_pad_n,
     input test_mode,
     input line_presync,
     input line_sync,
@@ -66,24 +65,50 @@ module rx_monitor (
         .q(state_synced)
     );
 
-    assign line_state = state_synced[1] ? 2'd2 : {1'b0, state_synced[0]};
+    // line reset request: held eight clk cycles past clock_lost, so that rx_clk samples even a short loss
+    reg line_hold;
+    reg [2:0] hold_cycles;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_hold <= 1'b0;
+            hold_cycles <= 3'd0;
+        end else if (clock_lost) begin
+            line_hold <= 1'b1;
+            hold_cycles <= 3'd7;
+        end else if (hold_cycles != 3'd0) begin
+            hold_cycles <= hold_cycles - 3'd1;
+        end else begin
+            line_hold <= 1'b0;
+        end
+    end
+
+    assign line_state = line_hold ? 2'd0 : (state_synced[1] ? 2'd2 : {1'b0, state_synced[0]});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             lcd_alarm <= 1'b1;
         else
-            lcd_alarm <= clock_lost || !state_synced[1];
+            lcd_alarm <= clock_lost || line_hold || !state_synced[1];
     end
 
-    // delineation and packer reset: asserted at once while the clock is lost,
-    // released on the line clock once it runs again; scan uses the pad reset alone
-    wire line_hold_n = rst_pad_n && (test_mode || !clock_lost);
+    // delineation and packer reset, asserted and released on rx_clk: clock_lost can rise while rx_clk
+    // already runs again, and an assertion from clk would then cut the packer's strobes to the fifo,
+    // whose write pointer is outside this reset
+    wire hold_synced;
+
+    sync2 u_hold_sync (
+        .clk(rx_clk),
+        .rst_n(rx_rst_n),
+        .d(line_hold),
+        .q(hold_synced)
+    );
 
     reset_sync u_line_reset (
         .clk(rx_clk),
-        .rst_n(line_hold_n),
+        .rst_n(rx_rst_n),
         .test_mode(test_mode),
-        .clear(1'b0),
+        .clear(hold_synced),
         .rst_out_n(line_rst_n)
     );
 
