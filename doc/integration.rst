@@ -9,9 +9,10 @@ the frame bus. The part is a pin-compatible successor to the previous part, so t
 formats are specified in :doc:`interface`, the chip in :doc:`specification` and every pad's position in
 :doc:`pinout`.
 
-The design is not signed off. Layout figures below come from the build of 5a68751, the current RTL, on which
-every check of the sign-off command passes but its own routing row (a 'tool:' row, see the README) and the release
-run ended SIGNOFF FAIL on that row alone; its records are runs/signoff_5a68751.rst and runs/release_1.0.rst.
+The design is not signed off. Layout figures below come from the build of 5a68751, on which every check of the
+sign-off command passes but its own routing row (a 'tool:' row, see the README) and the release run ended SIGNOFF
+FAIL on that row alone; its records are runs/signoff_5a68751.rst and runs/release_1.0.rst. The RTL of that build
+precedes the change of 0ce7487 (receive FIFO of 32 words, line and queue resets).
 
 
 Supplies
@@ -127,9 +128,9 @@ Reset and start-up
      - conditions and time to ready
    * - ``rst_n``
      - 40 ns low
-     - asserted asynchronously, released through a synchronizer in each clock domain. The core accepts cells,
-       management cells included, no later than clk cycle 1,030 after ``rst_n`` rises (10.3 us). Cells that
-       arrive earlier are dropped and counted in ``sweep_drops``.
+     - asserted asynchronously, released through a synchronizer in each clock domain. The core accepts every
+       cell, management cells included, whose last byte is sampled after clk cycle 1,002 after ``rst_n`` rises
+       (10.0 us). Cells that end earlier may be dropped and counted in ``sweep_drops``.
    * - ``trst_n``
      - 50 ns low
      - resets the TAP alone, with IDCODE selected. ``tms`` must be high while ``trst_n`` rises. It works with
@@ -138,17 +139,20 @@ Reset and start-up
 A start-up runs as follows:
 
 1. Bring up IOVDD and VDD, and start ``clk``.
-2. Hold ``rst_n`` low for at least 40 ns, and ``trst_n`` low for at least 50 ns with ``tms`` high. Five ``tck``
-   cycles with ``tms`` high also reset the TAP.
+2. Hold ``rst_n`` low for at least 40 ns, and ``trst_n`` low for at least 50 ns with ``tms`` high. Until the TAP
+   has been reset after power-up, by ``trst_n`` or by five ``tck`` cycles with ``tms`` high, it may be in EXTEST
+   and drive the output pads from the boundary register, so ``trst_n`` should be low at power-up.
 3. Release ``rst_n``. Both buses stay idle and ``lcd_alarm`` stays 1 until line receive reaches SYNC.
-4. From clk cycle 1,030 after the release, send the lookup entries and the circuit configuration as command cells.
+4. From clk cycle 1,002 after the release, send the lookup entries and the circuit configuration as command cells.
    The free cell count reads 1,023 on an idle chip.
 
-If ``rx_clk`` is stopped during reset, line receive stays in reset until two ``rx_clk`` edges arrive, while the
-core runs on. After the line clock starts, the first cell passed on is the eighth counted from the first correct
-HEC, about 5.6 us at line rate, and about 15 cells are lost in all after a reset at line rate. A reset in the
-middle of a cell or frame cuts it at a clock boundary, and the receiver must discard it. ``rst_n`` does not reset
-the TAP, and ``trst_n`` does not reset the core or stop BIST.
+Line receive uses ``rx_data`` from the fifth ``rx_clk`` edge after ``rst_n`` rises. If ``rx_clk`` is stopped
+during reset, the core runs on, and a line clock that has shown no edge 64 clk cycles after the release is taken as
+lost, so that line receive uses ``rx_data`` from its 15th or 16th edge. After the line clock starts, the first cell
+passed on is the eighth counted from the first correct HEC, about 5.6 us at line rate, and about 15 cells are lost
+in all after a reset at line rate. The bus outputs take their reset values as soon as ``rst_n`` falls, so a cell or
+frame in progress is cut, and the receiver must discard it. ``rst_n`` does not reset the TAP, and ``trst_n`` does
+not reset the core or stop BIST.
 
 
 Configuration
@@ -160,7 +164,7 @@ command cell gets exactly one reply, a one-cell frame of 40 user bytes with the 
 0xF0, 44 bytes on the frame bus. The command and reply formats and the address map are given in :doc:`interface`.
 
 A command cell whose commands touch circuits takes up to one queue manager round of 24 clk cycles for each such
-command, while line cells arrive every 71 cycles and the receive FIFO holds two cells. The host must therefore
+command, while line cells arrive every 71 cycles and the receive FIFO holds four cells. The host must therefore
 leave at least six cell times of idle or other traffic after each command cell, or wait for its reply. Command
 cells sent closer together can be lost at the receive FIFO (counted in ``fifo_drops``). Two buffer cells are always
 kept for replies, so a reply can be sent even when received traffic has filled the buffer.

@@ -197,7 +197,8 @@ x^8 + x^2 + x + 1, exclusive-ored with 0x55.
      - to PRESYNC at the first correct HEC
    * - PRESYNC
      - the HEC at each following cell boundary
-     - to SYNC after 6 consecutive correct HECs (DELTA), to HUNT at one incorrect HEC
+     - to SYNC after 6 consecutive correct HECs (DELTA), to HUNT at one incorrect HEC, the hunt going on from the
+       byte after it
    * - SYNC
      - the HEC of every cell, with correction
      - to HUNT after 7 consecutive incorrect HECs (ALPHA), counted in ``delineation_losses``
@@ -237,13 +238,22 @@ The header has the NNI format:
      - HEC
 
 ``lcd_alarm`` is 1 while line receive is not in SYNC or rx_clk is lost, and 0 otherwise. It is registered on clk
-and follows the line state after a synchronizer of two clk cycles. A line clock that shows no edge for 64 clk cycles
-(640 ns) is lost. ``lcd_alarm`` then rises within about 0.7 us of the last edge, the cell being assembled is
-discarded, and when the clock returns the delineation starts again in HUNT. Cells already in the receive FIFO are
-delivered.
+and follows a change of the delineation state within 100 ns of the rx_clk edge that samples the HEC byte that
+changes it: the state changes at the fourth rx_clk edge after that edge, then passes a synchronizer of two clk
+cycles and the output register.
 
-A cell that finds fewer than seven free words in the receive FIFO at its header is dropped whole (``fifo_drops``).
-This happens only when the core is held off, for instance during BIST or when rx_clk runs faster than specified.
+A line clock that shows no edge for 64 clk cycles (640 ns) is lost, and ``lcd_alarm`` then rises within about 0.7 us
+of the last edge. When the clock returns, the bytes of the first 12 or 13 rx_clk edges (at 77.76 MHz) are ignored,
+except that a parity error in the byte of the first edge is still counted (``rx_parity_errors``), and the
+delineation starts again in HUNT, with ``lcd_alarm`` 1 until SYNC. Counted from the rx_clk edge that samples its
+last byte, a cell is committed to the receive FIFO at the sixth edge and published over the seven edges after that.
+A cell whose last byte is sampled at the last edge before the clock stops or at one of the two edges before it is
+discarded. A cell whose last byte is sampled 3 to 12 edges before that last edge is delivered once the clock
+returns, and an earlier one at once.
+
+The receive FIFO holds 32 words, four cells. A cell that finds fewer than seven free words in it at its header is
+dropped whole (``fifo_drops``). This happens only when the core is held off, for instance during BIST or when
+rx_clk runs faster than specified.
 
 
 Cell bus
@@ -396,17 +406,20 @@ trailer, with L from 1 to 65,535.
    * - CRC and length good
      - sent, ``frames_good``, then ``frames_sent`` when its last byte leaves
    * - CRC wrong
-     - freed, ``frame_crc_errors``
+     - freed, ``frame_crc_errors`` only, whether or not the length is also wrong
    * - length 0 or cell count wrong
      - freed, ``frame_length_errors``
    * - a cell finds the cells of unfinished frames at the frame cap
-     - the partial frame is freed, ``frame_cap_drops``, and the circuit discards its cells up to and including the
-       next end-of-frame cell
+     - the partial frame, if any, is freed, ``frame_cap_drops`` (counted also with no partial frame), and the
+       circuit discards its cells up to and including the next end-of-frame cell
    * - a cell finds no free buffer
      - the partial frame is freed, ``buffer_drops``, and the circuit discards up to and including its end-of-frame
        cell
    * - a partial frame idle longer than the frame timeout
      - freed by the timeout sweep, ``frame_timeouts``
+
+A frame-mode cell is judged in this order and counted once: PTI 1xx (``oam_drops``, also while the circuit
+discards), no free buffer (``buffer_drops``), frame cap (``frame_cap_drops``).
 
 ``fb_err`` is 1 only with ``fb_eop``, and only on an aborted frame, which the receiver must discard. A frame is
 aborted when memory BIST starts while it is on the bus: the bytes of the cell that the serializer holds are sent if
@@ -432,8 +445,8 @@ synchronizer on clk. The bus stops at the next byte boundary, wherever it is in 
 - An xoff pulse shorter than one clk period may be missed.
 
 xoff is ignored while ``rst_n`` is low. A transfer stopped by xoff when BIST starts is aborted, as above for the
-frame bus. On the cell bus the cut cell is not completed, and the next cell starts with ``cb_soc``, so the receiver
-must discard a cell of fewer than 53 bytes.
+frame bus, and on either bus a cell staged behind the one on the bus is dropped. On the cell bus the cut cell is not
+completed, and the next cell starts with ``cb_soc``, so the receiver must discard a cell of fewer than 53 bytes.
 
 The host must size its receive space for 3 bytes after it raises xoff. When a bus is held off long enough, the
 buffer fills and received cells are dropped (``buffer_drops``).
@@ -444,12 +457,14 @@ Reset at the ports
 
 While ``rst_n`` is low, and until the clk domain's synchronizer releases it, every bus output is at its reset value:
 ``*_valid``, ``*_sop``, ``*_eop``, ``fb_err``, ``cb_soc`` and the data are 0, and ``cb_parity`` is 1. The forwarded
-clocks run. ``lcd_alarm`` is 1. Bus outputs change only on clock edges, so a cell or frame in progress is cut at a
-byte boundary, and it is not completed after release.
+clocks run. ``lcd_alarm`` is 1. The bus outputs take their reset values as soon as ``rst_n`` falls, so a cell or
+frame in progress is cut and is not completed after release.
 
-Line receive ignores ``rx_data`` until its own synchronizer releases, two rx_clk edges after ``rst_n`` rises. The
-core accepts no cell until the initialization sweep has ended, at most 1,030 clk cycles after ``rst_n`` rises, and
-cells that reach it earlier are counted in ``sweep_drops``. Both buses stay idle until then.
+Line receive uses ``rx_data`` from the fifth rx_clk edge after ``rst_n`` rises. If rx_clk shows no edge in the 64
+clk cycles after the clk domain's release, it is lost as in section Line receive, and line receive uses ``rx_data``
+from the 15th or 16th rx_clk edge. The core accepts no cell until the initialization sweep has ended: a cell whose
+last byte is sampled after clk cycle 1,002 after ``rst_n`` rises is accepted, and one that ends earlier may be
+dropped (``sweep_drops``). Both buses stay idle until the sweep has ended.
 
 ``trst_n`` resets only the TAP. ``rst_n`` does not reset the TAP, and ``trst_n`` does not reset the core or stop
 BIST. After BIST the queue logic is reset internally and the initialization sweep runs again. The ports behave as
@@ -467,7 +482,7 @@ and after every earlier cell has been enqueued or dropped, so its commands act i
 it.
 
 A command cell whose commands touch circuits takes up to one queue manager round (24 cycles) for each such command,
-about 150 cycles for five, while line cells arrive every 71 cycles and the receive FIFO holds two cells. The host
+about 150 cycles for five, while line cells arrive every 71 cycles and the receive FIFO holds four cells. The host
 therefore leaves at least six cell times of idle or other traffic after each command cell, or waits for its reply.
 Command cells sent closer together can overflow the receive FIFO, and the cells lost are counted in fifo_drops.
 
@@ -510,11 +525,11 @@ the five command words as executed, in the same positions:
    * - 43:0
      - the data read, zero-extended, after a successful read, and otherwise the data as sent
 
-Words after the end of the list are all zero in the reply. Every management cell gets exactly one reply, an empty
-list included. Its 44 bytes on the frame bus are the five reply words (bytes 0 to 39) and the label bytes 0x00,
-0x00, 0x01 and 0xF0. A command fails, and changes nothing, for an unknown opcode, an unknown address, a write to a
-read-only register, a CAM address at or beyond the number of CAM entries, a close outside the circuit range, and a
-circuit write that changes the mode of a circuit whose queue or partial frame is not empty.
+The end-of-list word and the words after it are zero in the reply. Every management cell gets exactly one reply, an
+empty list included. Its 44 bytes on the frame bus are the five reply words (bytes 0 to 39) and the label bytes
+0x00, 0x00, 0x01 and 0xF0. A command fails, and changes nothing, for an unknown opcode, an unknown address, a write
+to a read-only register, a CAM address at or beyond the number of CAM entries, a close outside the circuit range,
+and a circuit write that changes the mode of a circuit whose queue or partial frame is not empty.
 
 A reply needs one buffer cell. Received cells can only take a buffer while more than two cells are free, so two cells
 are always left for replies. If no cell at all is free, the management cell is dropped without being executed
@@ -569,7 +584,7 @@ Address map
      - read
      -
      - status: bits 1:0 delineation state (0 HUNT, 1 PRESYNC, 2 SYNC), bit 2 clock lost, bit 3 initialization
-       running
+       running. Bits 1:0 read 0 from the cycle after bit 2 rises until eight clk cycles after it falls.
    * - 0x2006
      - read, write
      - 0
@@ -621,7 +636,8 @@ Circuit configuration
      - content
    * - 40:30
      - count
-     - read only: cells queued on a cell-mode circuit, or cells of the partial frame of a frame-mode circuit
+     - read only, ignored on a write: cells queued on a cell-mode circuit, or cells of the partial frame of a
+       frame-mode circuit
    * - 29:28
      - mode
      - 0 closed, 1 cell, 2 frame (AAL5), 3 reserved and treated as closed
@@ -649,10 +665,11 @@ The frame cap limits the cells held by all unfinished frames together. A frame-m
 frame and finds that many cells held frees its circuit's partial frame. The frame timeout, when not 0, frees a
 partial frame that has received no cell for that many sweep periods. The timeout sweep visits one circuit per round,
 so a sweep period is 1,024 rounds of 24 cycles, and a partial frame is freed more than T and less than T+2 periods
-after its last cell. The circuit does not then discard, so later cells of the freed frame start a new partial frame,
-which fails its check at its end-of-frame cell. Free cells counts the cells that are free when the command runs, not
-counting the cell that holds the reply, so it reads 1,023 on an idle chip. Cells held by unfinished frames counts
-the cells in partial frames.
+after its last cell. A partial frame already older than a newly written or lowered timeout is freed at the sweep's
+next visit of its circuit, within one period of the write. The circuit does not then discard, so later cells of the
+freed frame start a new partial frame, which fails its check at its end-of-frame cell. Free cells counts the cells
+that are free when the command runs, not counting the cell that holds the reply, so it reads 1,023 on an idle chip.
+Cells held by unfinished frames counts the cells in partial frames.
 
 Free cells is never read with no cell free. A management cell is executed only while at least one cell is free,
 and the cell that will hold its reply is taken only after its commands have run, so the register reads 0 at the
@@ -689,7 +706,7 @@ before the snapshot may already be counted. A read of counters 0 to 5 fails whil
      - changes from SYNC to HUNT
    * - 4
      - ``idle_cells``
-     - cells with VPI 0 and VCI 0 discarded in SYNC
+     - cells with VPI 0 and VCI 0 discarded in SYNC, a corrected one also counted in ``hec_corrected``
    * - 5
      - ``fifo_drops``
      - cells dropped because the receive FIFO was full
@@ -707,7 +724,7 @@ before the snapshot may already be counted. A read of counters 0 to 5 fails whil
      - cells with PTI 1xx on a frame-mode circuit
    * - 10
      - ``frames_good``
-     - frames that passed their CRC and length checks
+     - frames that passed their CRC and length checks, replies not counted
    * - 11
      - ``frame_crc_errors``
      - frames freed for a wrong CRC
@@ -725,7 +742,7 @@ before the snapshot may already be counted. A read of counters 0 to 5 fails whil
      - cells completed on the cell bus
    * - 16
      - ``frames_sent``
-     - frames completed on the frame bus, replies included
+     - frames completed on the frame bus, replies included, aborted frames not counted
    * - 17
      - ``mgmt_cells``
      - management cells executed
@@ -744,7 +761,9 @@ JTAG
 ----
 
 The TAP follows IEEE 1149.1. ``tdo`` changes on the falling edge of ``tck`` and is driven only in Shift-IR and
-Shift-DR. The instruction register has 4 bits and captures 0001.
+Shift-DR. The instruction register has 4 bits and captures 0001. Until the TAP has been reset after power-up, by
+``trst_n`` or by five tck cycles with ``tms`` high, it may be in EXTEST and drive the output pads from the boundary
+register, so ``trst_n`` should be low at power-up.
 
 .. list-table::
    :header-rows: 1

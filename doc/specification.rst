@@ -32,8 +32,8 @@ Data flow
        descrambling, idle-cell discard, packing of each cell into one header word and six 64-bit payload words
    * - receive FIFO
      - rx_clk to clk
-     - 16 words of 64 bits with Gray pointers. A cell is written only if all seven words fit, and the write pointer
-       is published once per complete cell
+     - 32 words of 64 bits (four cells of seven words and four spare) with 6-bit Gray pointers. A cell is written
+       only if all seven words fit, and the write pointer is published once per complete cell
    * - ingress
      - clk
      - reads a whole cell from the FIFO, sends the header to the lookup, writes the six payload words into their
@@ -802,9 +802,9 @@ and three cells. Both check ownership, order, frame boundaries and deadlock and 
 Resets
 ------
 
-The chip has one reset pin for its functional logic, ``rst_n``, and one for the TAP, ``trst_n``. Inside, the
-reset of each domain is released by its own synchronizer, and two further resets act on part of the chip: the queue
-reset after BIST and the restart of line receive by the rx_clk monitor.
+The chip has one reset pin for its functional logic, ``rst_n``, and one for the TAP, ``trst_n``. Each clock domain
+releases ``rst_n`` through one synchronizer of its own, and two resets derived from these act on part of the chip:
+the queue reset, which BIST also asserts, and the line reset, which the rx_clk monitor also asserts.
 
 .. list-table::
    :header-rows: 1
@@ -817,22 +817,24 @@ reset after BIST and the restart of line receive by the rx_clk monitor.
    * - ``rst_n``, clk domain
      - 40 ns
      - every clk register, BIST status, counters, management registers, the CAM
-     - 2 clk cycles of synchronizer, then the 1,024-cycle initialization sweep: cells are accepted no later than
-       clk cycle 1,030 after the rising edge of ``rst_n``
+     - 2 clk cycles of synchronizer, then the 1,024-cycle initialization sweep, which ends at clk cycle 1,026
+       after the rising edge of ``rst_n``
    * - ``rst_n``, rx_clk domain
      - 40 ns
      - line receive (to HUNT), both FIFO pointers, rx-domain counters
-     - 2 rx_clk cycles of synchronizer, then delineation: the first cell passed on is the eighth counted from the
-       first correct HEC (about 5.6 us at line rate)
+     - ``rst_rx_n`` at the second rx_clk edge and the line reset at the fourth, so that the first byte used is that
+       of the fifth edge, then delineation: the first cell passed on is the eighth counted from the first correct
+       HEC (about 5.6 us at line rate)
    * - queue reset after BIST
-     - 1 clk cycle, internal
+     - 2 clk cycles, internal
      - ingress (not the FIFO read pointer), lookup pipeline, queue manager, scheduler, reassembly, management
        command state
      - the 1,024-cycle initialization sweep
    * - rx_clk monitor
      - 64 clk cycles without an rx_clk edge
      - delineation and packing in line receive (not the FIFO write pointer)
-     - 2 rx_clk cycles after rx_clk returns, then delineation as after ``rst_n``
+     - asserted at the third rx_clk edge after rx_clk returns and released at the 12th or 13th, so that the bytes
+       of the first 12 or 13 edges are ignored, then delineation as after ``rst_n``
    * - ``trst_n``
      - 50 ns
      - TAP state machine and instruction register (to IDCODE)
@@ -847,46 +849,62 @@ length only has to cover the pad, the reset tree and the recovery of every flop.
 periods and four clk periods, so that a pulse of that length is seen in both domains at any phase of either clock.
 In test mode the raw ``rst_n`` drives the flops' resets, bypassing the synchronizers.
 
-In the clk domain the release of ``rst_clk_n`` and of the queue reset ``rst_queue_n`` starts the initialization
-sweep. The sweep takes 1,024 cycles, during which ingress drops every cell that it takes from the FIFO (counted as
-``sweep_drops``) and both buses stay idle. With the two synchronizer cycles and the three cycles in which ingress
-reads a header, the core accepts cells, including management cells, no later than clk cycle 1,030 after the rising
-edge of ``rst_n``.
+In the clk domain the queue reset ``rst_queue_n`` is ``rst_clk_n`` gated by the two flops that BIST sets (section
+Queue reset after BIST), so it is released at the same clk edge as ``rst_clk_n`` and the memory wrappers' pin
+registers, and the first write of the initialization sweep that its release starts reaches address 0. The sweep
+takes 1,024 cycles, during which ingress drops every cell whose header it reads (counted as ``sweep_drops``) and
+both buses stay idle. With the two synchronizer cycles it ends at clk cycle 1,026 after the rising edge of ``rst_n``,
+and every cell, management cells included, whose header ingress reads after that is accepted.
 
-In the rx_clk domain line receive starts in HUNT, so ``lcd_alarm`` is 1 until SYNC is reached. SYNC follows the
-first correct HEC in HUNT and 6 more in PRESYNC, and the cells whose headers were checked before SYNC are not passed
-on, so the first cell passed on is the eighth counted from the first correct HEC, about 5.6 us at line rate. The
-first cells passed on after SYNC reach the core while the sweep is still running and are dropped. At line rate
-about 15 cells are lost in all after a reset.
+In the rx_clk domain the line reset synchronizer takes ``rst_rx_n`` as its asynchronous input, so the line reset
+is released two rx_clk edges after ``rst_rx_n``, at the fourth edge after the rising edge of ``rst_n``, and line
+receive uses the bytes from the fifth edge on. It starts in HUNT, so ``lcd_alarm`` is 1 until SYNC is reached. SYNC
+follows the first correct HEC in HUNT and 6 more in PRESYNC, and the cells whose headers were checked before SYNC
+are not passed on, so the first cell passed on is the eighth counted from the first correct HEC, about 5.6 us at
+line rate. The first cells passed on after SYNC reach the core while the sweep is still running and are dropped. At
+line rate about 15 cells are lost in all after a reset.
 
 The two domains release independently. If rx_clk is stopped during reset, the rx_clk domain stays in reset until
-two rx_clk edges arrive, while the clk domain runs on and sees an empty FIFO. A reset that falls in the middle of a
-FIFO transfer clears both pointers at once, so no partial cell is seen after release. Bus outputs change only on
-clock edges, so a reset in the middle of a cell or frame cuts it at a clock boundary, and the cut cell or frame is
-not completed after release.
+rx_clk runs, while the clk domain runs on and sees an empty FIFO. A line clock that shows no edge in the 64 clk
+cycles after the release of ``rst_clk_n`` is taken as lost by the rx_clk monitor, and line receive then starts as
+after a lost clock, using the bytes from the 15th or 16th rx_clk edge on. A reset that falls in the middle of a FIFO
+transfer clears both pointers at once, so no partial cell is seen after release. The bus outputs take their reset
+values as soon as ``rst_n`` falls, so a cell or frame in progress is cut and is not completed after release.
 
 Queue reset after BIST
 ~~~~~~~~~~~~~~~~~~~~~~
 
 BIST overwrites every macro, so the lists, descriptors and tables are lost. At the end of BIST the BIST control
-clears ``rst_queue_n`` for one cycle. It resets ingress (but not the FIFO read pointer), the lookup pipeline, the
-queue manager with its frame queue and prefetched pointers, the scheduler with its backlog bitmap, the reassembly
-and the management command state exactly as ``rst_n`` does. The management registers (the congestion threshold of
-revision 2 among them), the counters and the BIST status are kept. The two bus serializers are not on the queue
-reset. The BIST control empties them before it clears the queue reset, and the frame serializer keeps the aborting
-byte that a frame cut under ``fb_xoff`` still owes, so that the byte is sent when ``fb_xoff`` falls, even after
-BIST. The initialization sweep then runs again, and the host must reload the lookup tables and the circuit
-configuration.
+raises ``queue_clear`` for one cycle. It sets the two flops of the queue reset (``u_rst_queue``, module
+``reset_follow``), so ``rst_queue_n`` is asserted at the clk edge that samples ``queue_clear`` and released two
+edges later. The queue reset resets ingress (but not the FIFO read pointer), the lookup pipeline, the queue manager
+with its frame queue and prefetched pointers, the scheduler with its backlog bitmap, the reassembly and the
+management command state exactly as ``rst_n`` does. The management registers (the congestion threshold of revision 2
+among them), the counters and the BIST status are kept. The two bus serializers are not on the queue reset. The BIST
+control empties them before it clears the queue reset, and the frame serializer keeps the aborting byte that a frame
+cut under ``fb_xoff`` still owes, so that the byte is sent when ``fb_xoff`` falls, even after BIST. The
+initialization sweep then runs again, and the host must reload the lookup tables and the circuit configuration.
 
 rx_clk monitor
 ~~~~~~~~~~~~~~
 
 A toggle flop on rx_clk is watched from the clk domain through a synchronizer. When it shows no edge for 64 clk
-cycles (640 ns), the clock is taken as lost: ``lcd_alarm`` is set within about 0.7 us of the last edge, and the
-delineation and packing logic of line receive is held in reset. The reset is asserted asynchronously and released
-through a synchronizer on rx_clk, so it ends two rx_clk edges after the clock returns. The cell that was being
-packed has not been published and is discarded, and the hunt starts again. The FIFO write pointer is not reset, so
-the cells already published are delivered. ``lcd_alarm`` stays set until SYNC is reached again.
+cycles (640 ns), the clock is taken as lost: ``clock_lost`` is set, ``lcd_alarm`` is set within about 0.7 us of the
+last edge, and the monitor raises a line reset request (``line_hold``). The request is held until eight clk cycles
+after ``clock_lost`` clears, and while it is held the status register reads HUNT and ``lcd_alarm`` stays set. Two
+flops on rx_clk take the request and clear the line reset synchronizer, so the line reset, which clears the
+delineation and packing logic of line receive, is asserted and released on rx_clk. It is asserted at the third
+rx_clk edge after the clock returns, and line receive runs on for those three edges. ``clock_lost`` clears two to
+three clk cycles after the first edge, and the line reset is released at the fourth rx_clk edge after the request
+falls, which is the 12th or 13th edge after the return at 77.76 MHz. The bytes of the first 12 or 13 edges are
+therefore ignored, except that the byte of the first edge is still checked for parity (``rx_parity_errors``), and
+the hunt starts again. ``lcd_alarm`` stays set until SYNC is reached again.
+
+The FIFO write pointer is not on the line reset. Counted from the rx_clk edge that samples its last byte, a cell is
+committed to the FIFO at the sixth edge and published over the seven edges after that. A cell whose last byte is
+sampled at the last edge before the clock stops or at one of the two edges before it is not committed by the third
+edge after the return and is discarded. A cell whose last byte is sampled 3 to 12 edges before that last edge is
+delivered once the clock returns, and an earlier one at once.
 
 trst_n
 ~~~~~~

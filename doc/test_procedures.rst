@@ -230,7 +230,7 @@ and the queue manager finish their cell and round, and aborts a bus transfer tha
 meanwhile are dropped at the receive FIFO and counted in ``fifo_drops``. The outcome for each transfer is given in
 :doc:`interface`, sections Frame bus, Flow control and Requests that meet.
 
-After the March the queue logic is reset for one cycle and the initialization sweep of 1,024 cycles follows, as
+After the March the queue logic is reset for two cycles and the initialization sweep of 1,024 cycles follows, as
 after ``rst_n`` (:doc:`specification`, sections Queue reset after BIST and Initialization sweep). Done rises when
 the sweep has ended. The lists, descriptors, reassembly state and lookup entries are then cleared, and the host must
 reload the lookup tables and the circuit configuration before traffic. The counters, the frame cap, the frame

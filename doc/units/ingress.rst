@@ -150,7 +150,7 @@ Ports
    clk                 in    1      core clock
    rst_n               in    1      ``rst_queue_n``
    scan_en             in    1      opens the bank word clock gates for scan shift
-   fifo_count          in    5      ``read_count`` of the receive FIFO
+   fifo_count          in    6      ``read_count`` of the receive FIFO
    fifo_data           in    64     ``read_data`` of the receive FIFO
    fifo_read           out   1      registered, seven cycles per cell
    lk_req              out   1      lookup request, one cycle

@@ -3,7 +3,7 @@ Line receive
 
 Line receive turns the framer's byte stream into cells in the receive FIFO. It consists of three modules. ``rx_line``
 runs on ``rx_clk`` and does the parity check, cell delineation, header correction, descrambling, idle-cell discard and
-packing, and counts the line events. ``rx_fifo`` holds 16 words of 64 bits between ``rx_clk`` and ``clk``.
+packing, and counts the line events. ``rx_fifo`` holds 32 words of 64 bits between ``rx_clk`` and ``clk``.
 ``rx_monitor`` runs on ``clk``, watches ``rx_clk`` and drives ``lcd_alarm``. The behaviour at the pins is given in
 :doc:`../interface`. This page describes how it is built.
 
@@ -82,10 +82,10 @@ away.
 Receive FIFO
 ------------
 
-``rx_fifo`` holds 16 words in flops without reset, each word behind its own ``clock_gate`` enabled by its
-write, in place of a hold multiplexer on every bit. Its pointers have five bits, so a full FIFO is told apart from an
-empty one. The write pointer is synchronized into the ``clk`` domain and the read pointer into the ``rx_clk``
-domain, each through a ``sync2`` of five bits on a Gray-coded register.
+``rx_fifo`` holds 32 words, four cells of seven words and four spare, in flops without reset, each word behind its
+own ``clock_gate`` enabled by its write, in place of a hold multiplexer on every bit. Its pointers have six bits, so
+a full FIFO is told apart from an empty one. The write pointer is synchronized into the ``clk`` domain and the read
+pointer into the ``rx_clk`` domain, each through a ``sync2`` of six bits on a Gray-coded register.
 
 On the read side, ``read`` in cycle t advances the read pointer and loads the word into the ``read_data`` register,
 valid in cycle t+1. ``read_count`` is registered and gives the words present, counting every read up to the
@@ -124,15 +124,21 @@ cycles is cleared by every change of the synchronized toggle. When it reaches 63
 after the last edge seen, and the next edge clears it.
 
 ``line_rst_n`` resets the delineation, the descrambler, the packer and the input registers. It comes from a
-``reset_sync`` on ``rx_clk`` whose asynchronous input is low while the chip reset is low or ``clock_lost`` is set.
-It is therefore asserted at once when the clock is lost and released two ``rx_clk`` edges after the clock returns and
-the monitor has seen it. In test mode the pad reset alone drives it, so scan data in ``clock_lost`` cannot reset the
-line logic. The counters and the FIFO pointers are not on ``line_rst_n``.
+``reset_sync`` on ``rx_clk`` (``u_line_reset``) whose asynchronous input is ``rx_rst_n``, so after the chip reset it
+is released two ``rx_clk`` edges after ``rx_rst_n``. While ``clock_lost`` is set, and for eight ``clk`` cycles after
+it clears, the monitor holds the request ``line_hold``. A ``sync2`` on ``rx_clk`` (``u_hold_sync``) takes it to the
+clear input of ``u_line_reset``, so the line reset is asserted and released on ``rx_clk``: asserted at the third
+edge after the clock returns and released at the fourth edge after ``line_hold`` falls, the 12th or 13th after the
+return. The reset is not asserted from ``clk``, because ``clock_lost`` can rise while ``rx_clk`` already runs again,
+and an assertion then could cut the packer's commit to the write pointer, which is not on this reset. In test mode
+``u_line_reset`` passes ``rx_rst_n``, which is then the pad reset, so scan data in the monitor cannot reset the line
+logic. The counters and the FIFO pointers are not on ``line_rst_n``.
 
-``lcd_alarm`` is a register on ``clk``, set after reset, and is ``clock_lost`` or not SYNC, taken from
-``line_sync`` through a ``sync2``. ``line_state`` gives the state for the status register (0 HUNT, 1 PRESYNC,
-2 SYNC) from the same synchronizer. The two state flops are synchronized separately, so in the one cycle in which a
-change from SYNC to HUNT passes the synchronizer the status may read PRESYNC.
+``lcd_alarm`` is a register on ``clk``, set after reset, and is ``clock_lost``, ``line_hold`` or not SYNC, taken from
+``line_sync`` through a ``sync2``. ``line_state`` gives the state for the status register (0 HUNT, 1 PRESYNC, 2 SYNC)
+from the same synchronizer, and HUNT while ``line_hold`` is high. The line reset clears the state flops well before
+``line_hold`` falls, so the status then goes on reading HUNT. The two state flops are synchronized separately, so in
+the one cycle in which a change from SYNC to HUNT passes the synchronizer the status may read PRESYNC.
 
 .. table:: Resets of line receive
 
@@ -141,7 +147,7 @@ change from SYNC to HUNT passes the synchronizer the status may read PRESYNC.
    ================  =========================  =============================================================
    ``rst_n``         chip reset, on rx_clk      line counters, snapshot acknowledge, FIFO write pointers
    ``rst_n``         chip reset, on clk         FIFO read pointer, monitor, ``lcd_alarm`` (set to 1)
-   ``line_rst_n``    chip reset or clock lost   input registers, delineation, descrambler, packer
+   ``line_rst_n``    rx_rst_n or line_hold      input registers, delineation, descrambler, packer
    ================  =========================  =============================================================
 
 Ports
@@ -188,7 +194,7 @@ Ports
    rst_n         in    1      async    read side reset, chip reset only
    read          in    1      clk      read one word, registered at the reader
    read_data     out   64     clk      the word read in the previous cycle
-   read_count    out   5      clk      words present, reads up to the previous cycle counted
+   read_count    out   6      clk      words present, reads up to the previous cycle counted
    ============  ====  =====  =======  =====================================================================
 
 .. table:: rx_monitor
@@ -199,8 +205,7 @@ Ports
    clk           in    1               core clock
    rst_n         in    1      async    clk domain chip reset
    rx_clk        in    1               line clock
-   rx_rst_n      in    1      async    rx_clk domain chip reset, for the toggle flop
-   rst_pad_n     in    1      async    chip reset from the pad, for the line reset synchronizer
+   rx_rst_n      in    1      async    rx_clk domain chip reset: toggle flop, ``u_hold_sync``, ``u_line_reset``
    test_mode     in    1      static   scan test mode
    line_presync  in    1      rx_clk   from ``rx_line``
    line_sync     in    1      rx_clk   from ``rx_line``

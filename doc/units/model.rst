@@ -153,7 +153,8 @@ received, the HEC generated with the coset 0x55, and the 48 payload bytes. A fra
 user bytes followed by the four bytes of its outgoing label with PTI 0 and CLP 0, with fb_sop on the first byte
 and fb_eop on the last. A management reply is a one-cell frame of 40 user bytes (the five reply words, most
 significant byte first) with the label VPI 0, VCI 31, that is 00 00 01 F0. fb_err is never set in the model.
-frames_sent counts every frame on the frame bus, replies included. cells_sent counts every cell on the cell bus.
+frames_sent counts every frame completed on the frame bus, replies included, but not an aborted frame, which the
+model never makes. cells_sent counts every cell on the cell bus.
 
 Revision 2
 ----------

@@ -338,8 +338,10 @@ Every flop of the unit is reset by ``rst_queue_n``. After each release, ``init_s
 ``init_busy`` for 1,024 cycles, in which the sweep writes cycle by cycle descriptor and reassembly words of zero and
 link entries that thread all cells onto the free list in order. The sweep's writes come from the unit's request
 registers, which reset to the write of address 0 and then follow a flop that is high while another sweep write
-follows, so no multiplexer after them selects the sweep. Rounds start in the cycle after ``init_busy`` falls, and
-the first pointer is in ``buf_ptr`` 14 cycles after that. Nothing is accepted while ``init_busy`` is high.
+follows, so no multiplexer after them selects the sweep. ``rst_queue_n`` follows ``rst_clk_n``, and after the chip
+reset it is released at the same clk edge as the memory wrappers' pin registers, so that first write reaches the
+macros. Rounds start in the cycle after ``init_busy`` falls, and the first pointer is in ``buf_ptr`` 14 cycles after
+that. Nothing is accepted while ``init_busy`` is high.
 
 With ``bist_hold`` high in cycle 22, the next round starts nothing: no enqueue, dequeue, management operation, sweep
 step, pop or look-ahead. The operations of the previous round end in that round, and ``qm_idle`` rises at its end

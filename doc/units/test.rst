@@ -69,6 +69,14 @@ Small wrappers
                      out rst_out_n                                  edges; ``clear`` asserts the output at the
                                                                     next edge; in test mode the output is the
                                                                     raw ``rst_n`` through kit mux ``u_test_mux``
+   reset_follow      in clk, rst_n, clear, test_mode;               flops ``held1`` and ``held2``, set by
+                     out rst_out_n                                  ``clear`` and reset by ``rst_n``; the
+                                                                    output is ``rst_n`` and not ``held2`` (kit
+                                                                    sg13g2_nor2b_2 ``u_follow``), so it is
+                                                                    released with ``rst_n``, asserted at the
+                                                                    edge that samples ``clear`` and released
+                                                                    two edges after ``clear`` falls; in test
+                                                                    mode the output is ``rst_n``
    clock_gate        in clk, enable, scan_en; out gated_clk         kit sg13g2_slgcp_1 ``u_gate``, test enable
                                                                     from ``scan_en``
    output_delay      in a; out y                                    five sg13g2_dlygate4sd3_1 in series,
@@ -136,8 +144,9 @@ Memory BIST
 #. ``bist_en`` falls four cycles after the sequencer stops, and the fail bits are registered four cycles later.
 #. ``bus_abort`` is held high until ``cell_tx_idle`` and ``frame_tx_idle`` are both high, so a transfer held by
    xoff is cut and no transfer runs into the queue reset.
-#. ``queue_clear`` is high for one cycle. It drives the clear input of the queue reset synchronizer, and the
-   initialization sweep follows its release.
+#. ``queue_clear`` is high for one cycle. It sets the two flops of the queue reset ``u_rst_queue`` (module
+   ``reset_follow`` on ``rst_clk_n``), so ``rst_queue_n`` is low for two cycles, and the initialization sweep
+   follows its release.
 #. Eight cycles later the control waits for ``init_busy`` to be low. Then ``bist_hold`` falls and ``mbist_done``
    rises with the 13 fail bits, so the host can load its tables as soon as it reads done.
 
@@ -164,7 +173,7 @@ The sequencer outputs are registered and reach the collars' input registers in o
    bus_abort             out   1      to both serializers
    cell_tx_idle          in    1      ``idle`` of ``cell_tx``
    frame_tx_idle         in    1      ``idle`` of ``frame_tx`` (an owed abort byte may still be pending)
-   queue_clear           out   1      clear input of the ``rst_queue_n`` synchronizer
+   queue_clear           out   1      clear input of ``u_rst_queue``, which drives ``rst_queue_n``
    init_busy             in    1      initialization sweep running
    bist_en               out   1      to all 13 wrappers
    bist_clear            out   1      to all 13 wrappers
