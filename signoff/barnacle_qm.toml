@@ -232,8 +232,8 @@ reason = "BIST start toggle from the tap, and done back to tck"
 # receive fifo pointers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_rx_fifo.write_gray", "u_core.u_rx_fifo.read_gray"]
-reason = "Gray pointers, one bit per step: the write pointer is published one word per cycle after a cell commits, the read pointer moves one word per read"
+from = ["u_core.u_rx_fifo.write_gray", "u_core.u_rx_fifo.read_gray", "u_core.u_rx_fifo.write_published[5]"]
+reason = "Gray pointers, one bit per step: the write pointer is published one word per cycle after a cell commits, the read pointer moves one word per read; a Gray code's top bit equals its binary count's, and synthesis keeps the write pointer's as write_published[5]"
 
 # held data
 [[crossing]]
