@@ -102,7 +102,8 @@
       "+test=resets",
       "+test=rxclk",
       "+test=bist",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=command_load"
     ]
   },
   "spec": "doc/specification.rst",

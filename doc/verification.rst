@@ -7,7 +7,8 @@ run reaches inside the design, to hold a macro's read data bit. A scoreboard pre
 management reply from what the bench sends and from the configuration it has written through command cells. The
 bench runs under Verilator with ``--binary --timing`` and is built and run by ``make sim`` (mk/sim.mk), once for
 each plusargs entry of design.json and of the extra bench in signoff/barnacle_qm.toml, with ``+period_ns=10``
-appended.
+appended. A second bench, the hazard bench, forces and watches registers inside the design for the two cases that
+the pins cannot show (see Hazard bench below).
 
 Structure
 ---------
@@ -41,7 +42,9 @@ Structure
 
 The buses are sampled in the middle of the clk period. A run passes when its last line is ``BENCH PASS``. Every
 check that fails prints a line with ``ERROR`` and the run ends with ``BENCH FAIL``. Each run has a watchdog
-on simulated time (1.5 ms, 2 ms for bist, bist_fail and resets, 3 ms for workload, exhaust and mgmt).
+on simulated time (1.5 ms, 2 ms for bist, bist_fail and resets, 3 ms for workload, exhaust and mgmt). A run may name
+several tests separated by commas (``+test=rxclk,command_load``). They are played in turn, each from its own
+power-up, under the sum of their watchdog times.
 
 Scoreboard
 ----------
@@ -167,6 +170,17 @@ Runs
        reach its ``cb_data`` pad after the same number of shifts, at most 2,048. The count is printed as the chain
        length (1 in the RTL, whose chain ends are single flops, and 1,440 or 1,441 on the final netlist).
      - 16 (and the second review's case on trst_n release)
+   * - ``+test=command_load``
+     - Four cell-mode circuits, rx_clk at 12.86 ns with ``rx_valid`` high in every cycle. A command cell of five
+       circuit reads (opcode 2 at 0x1000 + c) with four user cells right behind it, back to back. Then the same with
+       five circuit writes that give the four circuits new labels, and with five closes of circuits that each hold
+       48 cells behind ``cb_xoff``. Each time every user cell must come out, the reply must match (the reads give
+       each circuit's mode and label), and the exact counters, ``fifo_drops`` among them, must not move. For each
+       command cell the run prints the clk cycles from the rx_clk edge that takes its last byte to the clk edge of
+       its reply's first byte, and how much later than a lone cell the first user cell behind it leaves the cell
+       bus. Each command cell starts at a random phase of the queue manager round. The longest reply time is
+       printed as ``FIGURE command_cell_cycles``.
+     - 34
 
 The BIST fail run is an extra bench of the sign-off configuration (``[[extra_bench]]`` in
 signoff/barnacle_qm.toml), with the files of the main bench and tb/barnacle_macro_fault.sv:
@@ -249,6 +263,95 @@ build, from three random starts and from all ones, at commit 4c9d92d (22 of 22 i
 Findings 9, 10 and 11 are judged by timing and the floorplan, not by the bench. Finding 12 is covered by every
 frame the runs send. Lookup latency is not visible at the pins and is not checked by the bench.
 
+Hazard bench
+------------
+
+The hazard bench checks two cases that the pins cannot show: the order in which the resets of the clk domain are
+released, and a line reset asserted while the line clock runs. Its top module ``barnacle_hazards_tb`` uses the
+packages, bus models and JTAG driver of the main bench, and it forces and watches nets inside the design, which the
+sign-off command does not allow a bench of design.json. Only make runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - tb/barnacle_hazards_tb.sv
+     - the top module: pins, the design as ``dut``, an rx_clk that stops after a whole period and starts again
+       with a rising edge at any time, the line reset check, both runs, watchdog
+   * - tb/barnacle_hazards_pkg.sv
+     - the state that the top module and the probes share
+   * - tb/barnacle_sweep_probe.sv
+     - probes bound to the kit's 1024x64 and 1024x16 macro models by module name, which act at the link,
+       descriptor and reassembly macros: the functional writes at the macro pins per address, random old contents,
+       the walk of the free list
+   * - scripts/hazard_nets.py
+     - writes ``barnacle_hazard_nets.svh`` into the build folder, which names the places that the runs force and
+       watch
+
+The script reads the RTL of a design file and finds by structure every ``reset_sync`` instance whose ``clk`` and
+``rst_n`` trace back through ports and input pads to the ``clk`` and ``rst_n`` pins, the ``rx_packer`` instance and
+the ``reset_sync`` instance in ``rx_monitor``. For the RTL the include names the first stage (``stage1``) of each
+synchronizer found, the packer's ``fifo_commit`` and the line reset synchronizer's ``rst_out_n``. For a netlist it
+looks up the same registers, with the suffix that synthesis adds, and the line reset's test multiplexer by instance
+name, and names the nets on their Q and X pins. A name that is not found stops the build. So one bench source
+serves the RTL and each netlist, with as many synchronizers as the design has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it checks
+   * - ``+test=reset_skew``
+     - After power-up, ``rst_n`` is asserted for 40 ns while the link, descriptor and reassembly macros take random
+       contents, and released 3 ns after a clk edge. This is done first with no synchronizer held, then once for
+       each synchronizer found, with its first stage held at 0 through the second clk edge after the release, so
+       that it releases one edge after any other. The hold must move the first or the last sweep write at the link
+       macro by one clk edge against the release without a hold, which shows that it reached the design. The
+       sweep's functional writes at the three macros' pins must cover every address from 0 to 1,023, and the next
+       pointers of the link memory from cell 0, the free list's head after the sweep, must reach 1,024 distinct
+       cells. The tables are then reloaded, and 16 cells and a 200-byte frame must come out intact with the free
+       cells at their value after power-up. The run prints the writes to address 0 of each memory.
+   * - ``+test=line_gap``
+     - With the line in SYNC, one cell is sent and rx_clk stops at the edge at which the packer raises that cell's
+       commit, so that the commit is pending through the gap. The clock starts again with a rising edge after a
+       gap of 600 to 700 ns, in steps of 1 ns. A check fails whenever the line reset falls while a commit is pending
+       and rx_clk runs (a rising edge less than one period before or after the fall), unless the fall lies within
+       1 ns after a rising edge, a register's clock-to-output. The cell held through the gap may come out or be
+       discarded whole. After each gap, 12 idle cells must bring back SYNC and two cells follow, and every one of
+       them must come out intact, which cells read from a shifted FIFO word boundary would not. The line reset
+       must assert in some gaps and not in others, so that the steps straddle the detection threshold. The run
+       prints in how many gaps the line reset asserted.
+
+``make hazards`` (mk/hazards.mk) builds and runs the bench on the RTL in build/hazards/rtl. ``HAZARDS_ROOT`` names
+another checkout whose design file and RTL it takes, and ``HAZARDS_DIR`` a build folder for it. ``make hazards-synth``
+and ``make hazards-final`` run it on the synthesized netlist (``1_2_yosys.v`` of the flow's results) and on the final
+netlist (``6_final.v`` of the ECO results), or on the files that ``HAZARDS_SYNTH_NETLIST`` and
+``HAZARDS_FINAL_NETLIST`` name. They are built as ``make bist-fail-final`` is, with the kit's cell, pad and macro
+models, the same copy of the cell models and a random start, and a missing netlist fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - ``+test=reset_skew``
+     - ``+test=line_gap``
+   * - RTL of 0ce7487, ``make hazards``
+     - pass, 0.2 s. One synchronizer found. With its first stage held, the link writes run from clk edge 5 to 1,028
+       after the release, against 4 to 1,027 without.
+     - pass, 1.4 s. The line reset asserted in 56 of 101 gaps, at 642 ns and from 646 ns on, never against a
+       pending commit.
+   * - synthesized netlist of the build of 0ce7487, ``make hazards-synth``
+     - pass, 77 s, as on the RTL
+     - pass, 654 s, as on the RTL
+   * - final netlist of the build of 0ce7487, ``make hazards-final``
+     - pass, 79 s, as on the RTL
+     - pass, 685 s, as on the RTL
+
+The command_load run also passes on the synthesized and the final netlist of the build of 0ce7487, each from all ones
+and from three random starts, built by hand as ``make bist-fail-final`` builds its binary (165 and 176 s a run). The
+sign-off command's gatesim check has not been run with it.
+
 Assumptions
 -----------
 
@@ -277,11 +380,13 @@ The bench of revision 2 (:doc:`revision_2`) is the release's bench with the patc
 made again only when the hash of rtl/, tb/ and the patches changes. The patch expects the ID 0x0B0C0208 and the
 IDCODE 0x20B0C001, reads ``views/barnacle_qm_efci.bsd`` in the jtag run, moves the mgmt run's unknown address from
 0x2006 to 0x2007, lets the replay run read its case from a folder below tests/cases (``+case_folder=revision_2``),
-and adds the run ``+test=efci``. eco/efci/design.json names the copy's files and the twelve runs. In that run the
-scoreboard matches cells without PTI bit 1 and checks the bit on its own. A cell received with PTI bit 1 set or with
-PTI 1xx must leave unchanged. A wrong bit counts against the section, which reports its first wrong cell once. The
-marks that the run expects follow the marking rule of :doc:`interface`, section Congestion marking, and the
-decision point of the plan, and the exact cases below are the two that the interface gives.
+and adds the run ``+test=efci``. eco/efci/design.json names the copy's files and twelve plusargs entries, the most
+that the sign-off command allows a bench. They are the release's runs and ``+test=efci``, with the command load test
+played after the rxclk run in the entry ``+test=rxclk,command_load``. In the efci run the scoreboard matches cells
+without PTI bit 1 and checks the bit on its own. A cell received with PTI bit 1 set or with PTI 1xx must leave
+unchanged. A wrong bit counts against the section, which reports its first wrong cell once. The marks that the run
+expects follow the marking rule of :doc:`interface`, section Congestion marking, and the decision point of the plan,
+and the exact cases below are the two that the interface gives.
 
 .. list-table::
    :header-rows: 1

@@ -17,6 +17,8 @@ package barnacle_host_pkg;
     bit label_taken[logic [27:0]];
     int circuits_open[$];
     logic [386:0] frame_pending[circuits][$];
+    // a run that sends a full command cell its own way keeps the five words queued
+    bit keep_words = 0;
 
     function bit address_ok(logic [3:0] opcode, logic [15:0] address);
       if (opcode == opcode_write) begin
@@ -59,7 +61,7 @@ package barnacle_host_pkg;
       command_words.push_back({opcode, address, data});
       command_expect.push_back(expected);
       command_mask.push_back(mask);
-      if (command_words.size() == 5)
+      if (command_words.size() == 5 && !keep_words)
         void'(mgmt_flush());
     endfunction
 

@@ -1298,6 +1298,173 @@ package barnacle_tests_pkg;
       check_free_cells("replies over held queues");
     endtask
 
+    // command load: a command cell of five circuit commands with four user cells right behind it, every rx_clk
+    // cycle carrying a byte, so that the user cells wait in the receive fifo while the commands run
+    realtime load_command_end;
+    realtime load_user_end;
+    realtime load_reply_start;
+    realtime load_cell_start;
+    real lone_cell_cycles;
+    logic [63:0] load_reply[5];
+
+    // pin times: the rx_clk edge that takes a cell's last byte, and the clk edge of a bus's first byte
+    task load_watch(input int base, input bit cell_bus);
+      longint deadline;
+      load_reply_start = 0;
+      load_cell_start = 0;
+      deadline = cycle + 30000;
+      wait (line_cells_sent >= base + 1);
+      load_command_end = $realtime + rx_period;
+      fork
+        begin
+          wait (line_cells_sent >= base + 2);
+          load_user_end = $realtime + rx_period;
+        end
+        begin
+          while (!(seen_fb_valid && seen_fb_sop) && cycle < deadline)
+            @(clock_fall);
+          if (seen_fb_valid && seen_fb_sop)
+            load_reply_start = $realtime - clk_period / 2.0;
+        end
+        begin
+          while (cell_bus && !(seen_cb_valid && seen_outputs[21]) && cycle < deadline)
+            @(clock_fall);
+          if (cell_bus && seen_cb_valid && seen_outputs[21])
+            load_cell_start = $realtime - clk_period / 2.0;
+        end
+      join
+      if (load_reply_start == 0)
+        fail("command load: no reply on the frame bus");
+      if (cell_bus && load_cell_start == 0)
+        fail("command load: no cell on the cell bus");
+    endtask
+
+    // the command cell from the words that the caller queued, then one user cell on each circuit given
+    task load_burst(input string where, input int users[$], input bit cell_bus, output real reply_cycles);
+      int base;
+      int index;
+      real later;
+      // the idle cells after earlier command cells leave the line first, so that the count below starts here; the
+      // command cell then starts at a random phase of the queue manager round
+      wait_line_idle();
+      cycles($urandom_range(0, 23));
+      base = line_cells_sent;
+      host.keep_words = 0;
+      command_cell_in_burst();
+      index = host.replies_owed;
+      host.replies_owed++;
+      foreach (users[i])
+        host.send_cell(users[i]);
+      line_put_idle(6);
+      load_watch(base, cell_bus);
+      reply_cycles = (load_reply_start - load_command_end) / clk_period;
+      note($sformatf("%s: reply %0.1f clk cycles after the command cell's last byte", where, reply_cycles));
+      if (cell_bus) begin
+        later = (load_cell_start - load_user_end) / clk_period - lone_cell_cycles;
+        note($sformatf("%s: the first user cell behind it leaves %0.1f clk cycles later than a lone cell", where,
+                       later));
+      end
+      mgmt_wait(index, load_reply);
+    endtask
+
+    // every cell out and fifo_drops unchanged, among the exact counters
+    task load_check(input string where);
+      drain(where, 20000);
+      snapshot();
+      compare_counters(where, all_counters_exact);
+    endtask
+
+    task test_command_load();
+      int users[$];
+      int none[$];
+      int closing[$];
+      int reads[5];
+      int base;
+      real taken;
+      real longest;
+      string longest_where;
+
+      rx_period = 12.86;
+      line_gap_every = 0;
+      bring_up();
+      configure(1, 4, 0, 0, users, none);
+      for (int number = 10; number < 15; number++) begin
+        host.open_circuit(number, mode_cell);
+        closing.push_back(number);
+      end
+      mgmt_settle();
+
+      // a lone cell on an idle chip, the reference for the cells behind a command cell
+      wait_line_idle();
+      base = line_cells_sent;
+      host.send_cell(users[0]);
+      wait (line_cells_sent >= base + 1);
+      load_user_end = $realtime + rx_period;
+      while (!(seen_cb_valid && seen_outputs[21]) && $realtime < load_user_end + 20000.0)
+        @(clock_fall);
+      lone_cell_cycles = ($realtime - clk_period / 2.0 - load_user_end) / clk_period;
+      note($sformatf("a lone cell leaves the cell bus %0.1f clk cycles after its last byte", lone_cell_cycles));
+      drain("lone cell");
+      longest = 0;
+
+      // five reads of circuit configurations
+      note("command load: five circuit reads, four user cells behind them");
+      snapshot();
+      host.keep_words = 1;
+      for (int i = 0; i < 5; i++) begin
+        reads[i] = users[i % users.size()];
+        host.command(opcode_read, address_circuit + 16'(reads[i]), 44'd0);
+      end
+      load_burst("five circuit reads", users, 1, taken);
+      for (int i = 0; i < 5; i++)
+        if (load_reply[i][29:0] != {mode_cell, host.circuit_out_label[reads[i]]})
+          fail($sformatf("command load: read of circuit %0d gives mode %0d, label %s", reads[i],
+                         load_reply[i][29:28], label_text(load_reply[i][27:0])));
+      if (taken > longest) begin
+        longest = taken;
+        longest_where = "five circuit reads";
+      end
+      load_check("command load with five circuit reads");
+
+      // five writes of circuit configurations, with new labels for the cells behind them
+      note("command load: five circuit writes, four user cells behind them");
+      host.keep_words = 1;
+      for (int i = 0; i < 5; i++)
+        host.write_config(users[i % users.size()], mode_cell, host.new_label());
+      load_burst("five circuit writes", users, 1, taken);
+      if (taken > longest) begin
+        longest = taken;
+        longest_where = "five circuit writes";
+      end
+      load_check("command load with five circuit writes");
+
+      // five closes of circuits that hold 48 cells each behind cb_xoff
+      note("command load: five closes of circuits with long queues, four user cells behind them");
+      set_xoff(1'b1, 1'b0);
+      for (int copy = 0; copy < 48; copy++)
+        foreach (closing[i]) begin
+          line_pace(3);
+          host.send_cell(closing[i]);
+        end
+      wait_line_idle();
+      cycles(200);
+      host.keep_words = 1;
+      foreach (closing[i])
+        host.close_circuit(closing[i], 2);
+      load_burst("five closes of long queues", users, 0, taken);
+      if (taken > longest) begin
+        longest = taken;
+        longest_where = "five closes of long queues";
+      end
+      set_xoff(1'b0, 1'b0);
+      load_check("command load with five closes");
+      check_free_cells("command load at the end");
+
+      note($sformatf("command load: the longest command cell (%s) replies %0.1f clk cycles after its last byte",
+                     longest_where, longest));
+      $display("FIGURE command_cell_cycles %0.1f", longest);
+    endtask
+
     // xoff: at most two bytes after the pin edge, nothing lost on resume
     task pause_after(input bit frame_bus, input int bytes, input int hold);
       int seen;
@@ -2317,16 +2484,7 @@ package barnacle_tests_pkg;
                        scoreboard.replay_cell_bytes.size(), scoreboard.replay_frame_bytes.size()));
     endtask
 
-    task run();
-      string case_name;
-      real period;
-      if ($value$plusargs("test=%s", test_name))
-        ;
-      if ($value$plusargs("seed=%d", seed))
-        ;
-      if ($value$plusargs("period_ns=%f", period))
-        clk_period = period;
-      void'($urandom(seed));
+    task announce_test();
       case (test_name)
         "workload": watchdog_ns = 3.0e6;
         "exhaust": watchdog_ns = 3.0e6;
@@ -2337,6 +2495,10 @@ package barnacle_tests_pkg;
         default: watchdog_ns = 1.5e6;
       endcase
       note($sformatf("test %s, seed %0d, clk period %0.2f ns", test_name, seed, clk_period));
+    endtask
+
+    task play_test();
+      string case_name;
       case (test_name)
         "workload": test_workload();
         "overload": test_overload();
@@ -2344,6 +2506,7 @@ package barnacle_tests_pkg;
         "frames": test_frames();
         "exhaust": test_exhaust();
         "mgmt": test_mgmt();
+        "command_load": test_command_load();
         "xoff": test_xoff();
         "resets": test_resets();
         "rxclk": test_rxclk();
@@ -2358,6 +2521,43 @@ package barnacle_tests_pkg;
         end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
+    endtask
+
+    // a run may name several tests (+test=rxclk,command_load), played in turn, each from its own power-up, with
+    // the sum of their watchdog times
+    task run();
+      real period;
+      string run_name;
+      string names[$];
+      real watchdog_sum;
+      int first;
+      if ($value$plusargs("test=%s", test_name))
+        ;
+      if ($value$plusargs("seed=%d", seed))
+        ;
+      if ($value$plusargs("period_ns=%f", period))
+        clk_period = period;
+      void'($urandom(seed));
+      run_name = test_name;
+      first = 0;
+      for (int i = 0; i <= run_name.len(); i++) begin
+        if (i == run_name.len() || run_name[i] == ",") begin
+          names.push_back(run_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+      watchdog_sum = 0;
+      foreach (names[i]) begin
+        test_name = names[i];
+        announce_test();
+        watchdog_sum += watchdog_ns;
+      end
+      watchdog_ns = watchdog_sum;
+      foreach (names[i]) begin
+        test_name = names[i];
+        play_test();
+      end
+      test_name = run_name;
       finish_run();
     endtask
 

@@ -100,7 +100,7 @@
       "+test=mgmt",
       "+test=xoff",
       "+test=resets",
-      "+test=rxclk",
+      "+test=rxclk,command_load",
       "+test=bist",
       "+test=jtag",
       "+test=efci"
