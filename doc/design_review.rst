@@ -181,7 +181,8 @@ First review
    * - 17
      - ``rst_n`` in the middle of a cell could move bus outputs outside their timing window.
      - minor
-     - Output registers change only on clock edges, and the specification describes the cut cell.
+     - The specification describes the cut cell: the bus outputs take their reset values as soon as ``rst_n``
+       falls, and the cut cell or frame is not completed after release.
      - resets
      - passed on the build of 3760986: resets, RTL and both netlists
    * - 18
@@ -348,9 +349,12 @@ designs.
        the third command cell is dropped at the FIFO and its reply never comes.
      - minor
      - The interface asks the host to leave six cell times after each command cell or to wait for its reply; cells
-       sent closer are counted in fifo_drops. The management rate is not raised.
-     - workload and mgmt (the host keeps the spacing); overload (command cells inside the burst, drops counted)
-     - passed on the build of 3760986: workload, mgmt and overload, RTL and both netlists
+       sent closer are counted in fifo_drops. The management rate is not raised. The fix did not cover the user
+       cells behind a command cell, which entry 94 adds.
+     - workload and mgmt (the host keeps the spacing); overload (command cells inside the burst, drops counted);
+       command_load (entry 94)
+     - passed on the build of 3760986 for the host's spacing (workload, mgmt and overload, RTL and both netlists);
+       the user cells behind a command cell were lost there (entry 94)
    * - 35
      - The free list refilled its one prefetched pointer once per round, so after any drain only one pending-enqueue
        register refilled and the overload figure rose to 24.02 on a clean burst.
@@ -993,6 +997,62 @@ These cases were found in the placement and clock-tree runs of the run table.
      - None yet: the pair changes the routed repair's input (flow/bus_trim.tcl) and is left for the next build.
      - sign-off slack check (output setup)
      - open: +0.018 ns on the build of 3760986, under the 0.03 ns aim
+
+
+Found after release 1.0.1
+-------------------------
+
+These cases were found in the RTL of release 1.0.1 after its release run. Each is mended at its cause in the RTL
+of 0ce7487, and each test was run on the RTL of e8bdd5c, where it fails, and on that of 0ce7487, where it passes.
+The runs reset_skew and line_gap belong to a second testbench (``make hazards``), which reaches inside the design
+and is run on the RTL and on the synthesized and final netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 20 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 94
+     - At line rate, a command cell of five circuit commands, followed by four user cells back to back, lost the
+       third user cell at the receive FIFO (fifo_drops 1): ingress takes no cell while a management cell executes,
+       the reply came 186 to 188 clk cycles after the command cell's last byte, and the FIFO held two cells.
+     - serious
+     - The receive FIFO holds 32 words, four cells, with 6-bit Gray pointers.
+     - command_load (five circuit reads, five writes, five closes of long queues, each followed by four user
+       cells)
+     - passed on the RTL of 0ce7487 (40 seeds, reply 180 to 203.6 clk cycles) and on the synthesized and final
+       netlists of its build; fails on the RTL of e8bdd5c in all three kinds (one cell lost, fifo_drops +1)
+   * - 95
+     - The clk domain had two synchronizers of ``rst_n`` (``u_rst_clk`` and ``u_rst_queue``). With the first
+       stage of ``u_rst_clk`` one edge late, the queue manager's request registers left address 0 before the memory
+       wrappers' pin registers were released, so the sweep never wrote address 0 of the link, descriptor and
+       reassembly memories, and the free list held 60 distinct cells before it returned to cell 0.
+     - serious
+     - The queue reset is ``rst_clk_n`` gated by two flops that BIST's clear sets (``reset_follow``), so each
+       clock domain has one synchronizer of ``rst_n``; the line reset synchronizer takes ``rst_rx_n``.
+     - reset_skew (each clk-domain synchronizer of ``rst_n`` released one edge late in turn; every address of the
+       three memories written, 1,024 distinct cells on the free list)
+     - passed on the RTL of 0ce7487 and on the synthesized and final netlists of its build (sweep writes from clk
+       edge 5 to 1,028 with the stage held); fails on the RTL of e8bdd5c with ``u_rst_clk`` late (address 0
+       unwritten, 60 distinct cells on the free list)
+   * - 96
+     - The rx_clk monitor asserted the line reset from clk, so for a line clock gap of about 642 to 675 ns it fell
+       while rx_clk ran again, up to 9.7 ns before the rx_clk edge that takes a pending commit into the FIFO's write
+       pointer, which is outside the line reset; a hit in that edge's setup window can leave the pointer neither
+       old nor advanced by seven.
+     - serious
+     - The monitor holds a request eight clk cycles past ``clock_lost``; two flops on rx_clk take it and clear the
+       line reset synchronizer, so the line reset is asserted and released on rx_clk.
+     - line_gap (the line clock stopped after a cell's last word for gaps of 600 to 700 ns; the line reset never
+       falls between rx_clk edges while a commit is pending, and every later cell is delivered whole)
+     - passed on the RTL of 0ce7487 and on the synthesized and final netlists of its build (the line reset
+       asserted in 56 of 101 gaps, never between edges against a pending commit); fails on the RTL of e8bdd5c (9
+       assertions, at gaps of 662 and 667 to 674 ns)
 
 
 Review of revision 2

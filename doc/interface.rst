@@ -481,10 +481,13 @@ ignored. A management cell is executed completely before the next received cell 
 and after every earlier cell has been enqueued or dropped, so its commands act in line order with the cells around
 it.
 
-A command cell whose commands touch circuits takes up to one queue manager round (24 cycles) for each such command,
-about 150 cycles for five, while line cells arrive every 71 cycles and the receive FIFO holds four cells. The host
-therefore leaves at least six cell times of idle or other traffic after each command cell, or waits for its reply.
-Command cells sent closer together can overflow the receive FIFO, and the cells lost are counted in fifo_drops.
+Ingress takes no cell from the receive FIFO while a command cell executes, so that the commands act in line order.
+A command that touches a circuit takes up to one queue manager round. A command cell of five circuit commands sends
+its reply 180 to 204 clk cycles after its last byte, as the phase of the round falls, and ingress takes the next
+cell up to 168 cycles after that byte, while line cells arrive every 71 cycles. The receive FIFO holds four cells,
+so user cells that follow a command cell at line rate are delivered. The host leaves at least six cell times of idle or other traffic after each command cell, or
+waits for its reply, before it sends another command cell. Command cells sent closer together can overflow the
+receive FIFO, and the cells lost are counted in fifo_drops.
 
 A command cell carries up to five 8-byte command words in payload bytes 0 to 39, each sent most significant byte
 first. Bytes 40 to 47 are ignored. The commands run in order, and the list ends at the first word with opcode 0 or

@@ -267,8 +267,8 @@ in new files:
      - every case of ``tests/cases`` written again by the model at revision 2, the case ``efci``, and the
        revision-2 copies of the jtag run's bad BSDL files, with a README that names the generator and the revision
    * - ``eco/efci/design.json``
-     - the design file of the patched copy, with the eleven runs of revision 1 and ``+test=efci``, which are the
-       twelve runs that the sign-off command allows a bench at most
+     - the design file of the patched copy, with the runs of revision 1 and ``+test=efci`` in the twelve runs that
+       the sign-off command allows a bench at most; one run, ``+test=rxclk,command_load``, plays two tests in turn
    * - ``eco/efci/cones.py``
      - the netlists' combinational modules that Yosys compares, and the cones of the changed inputs and new
        registers that the patch stage brings in
