@@ -10,6 +10,7 @@ include $(sort $(wildcard mk/*.mk))
 help:
 	@echo "make ci         the landing test: both revisions' sign-off function checks, flow to global placement, early sign-off"
 	@echo "make sim        every bench run on the RTL"
+	@echo "make hazards    the hazard bench (reset skew, line clock gaps) on the RTL; hazards-synth, hazards-final on the netlists"
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make place      synthesis, floorplan and global placement"
 	@echo "make signoff    the whole flow, seal ring and fill, the sign-off command and the own checks (hours)"
@@ -37,4 +38,4 @@ ci:
 ci-flow: model-test place early check-floorplan check-floorplan-bad check-floorplan-pads-bad \
 	check-utilization check-utilization-bad check-xcheck check-xcheck-rtl check-xcheck-bad \
 	check-scan check-scan-bad check-scan-synchronizer-bad scan-flush scan-flush-bad jtag-bsdl-bad compare-builds-bad \
-	check-efci-bsdl
+	check-efci-bsdl hazards

@@ -53,7 +53,7 @@ signoff-checks: bsdl pinout-view
 	CHECK_DATABASE=$(CHECK_UTILIZATION_DATABASE) $(CHECK_OPENROAD) scripts/check_utilization.tcl || status=1; \
 	for target in check-floorplan check-floorplan-bad check-floorplan-pads-bad check-hold-buffers check-clock-trees \
 		check-xcheck-final check-signal-layers check-signal-layers-bad check-slew check-slew-bad bist-fail-final \
-		bist-fail-final-bad; do \
+		bist-fail-final-bad hazards-synth hazards-final; do \
 		$(MAKE) --no-print-directory $$target CHECK_TREE_DATABASE=$(FINAL_DATABASE) || status=1; \
 	done; \
 	CHECK_DATABASE=$(FINAL_DATABASE) CHECK_REPORT=$(FINAL_CHAINS) $(CHECK_SCAN) || status=1; \
