@@ -2,6 +2,7 @@ name,figure,value
 barnacle_qm,bench_bist_end_ns,920565
 barnacle_qm,bench_bist_start_ns,805215
 barnacle_qm,bench_cell_bus_cycles_per_cell,52.96
+barnacle_qm,bench_command_cell_cycles,195
 barnacle_qm,bench_cycles,93421
 barnacle_qm,bench_dequeue_cycles,23.82
 barnacle_qm,bench_enqueue_cycles,23.75
