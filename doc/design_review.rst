@@ -6,22 +6,26 @@ budgets recomputed, and only faults that a failing case shows were kept. The pla
 more cases, listed after the first review's 23. The plan of revision 2 (:doc:`revision_2`) was reviewed in the same
 way before its RTL was written and gave 13 more cases, entries 76 to 88, in a section of their own.
 
-The covering runs are the testbench runs, named by their plusargs (``+test=workload``, ``overload``,
-``delineation``, ``frames``, ``exhaust``, ``mgmt``, ``xoff``, ``resets``, ``rxclk``, ``bist``, ``jtag``), the Murphi
+The covering runs are the testbench runs, named by their plusargs (``+test=workload``, ``overload``, ``delineation``,
+``frames``, ``exhaust``, ``mgmt``, ``xoff``, ``resets``, ``rxclk``, ``bist``, ``jtag``, ``command_load``), the Murphi
 models of ``make model``, the model's hash placement test, and the flow and sign-off runs. The status column gives
 the latest run that ran the covering test in full, with its figure, and says "not run" for any part that no run has
-made. The statuses are those of the build of 3760986, which is release 1.0.1, and of two runs on it.
-``make signoff`` at 01c9ab4 found the inputs of every stage unchanged, since the stages were made from empty build
-folders at 57b99dd, 3847970 and 3760986 whose inputs hash the same (run record Repeatability of the flow). It ended
-with status 0, every check of the sign-off command passing but the routing check's top-layer row, which is the
-'tool:' row of the pending list, and every own check passing. The release run at 1948749 then passed 30 checks and
-failed only routing, on that row. A bench run that passed on that build passed in both runs in the command's bench
-check on the RTL (16 of 16 items) and in its gatesim check on the synthesized and the final netlist, at zero delay
-from three random starts and from all ones with the memories filled (22 of 22 items). The Murphi models are
-unchanged since 4bce9ea, and the hash placement test passed in CI at 877e62e. Neither was run on the build of
-3760986, and a status that names another build or commit rests on a run that was not repeated on it. The commits
-after 3760986 change no input of the release's stages: they change documents, records, the pending list, the
-utilization and floorplan checks' change mode, CI and the files of revision 2.
+made. The statuses are those of the build of 0ce7487 and of the runs on it. ``make signoff`` at 0ce7487 made every
+stage from an empty build folder, wrote the hand-off views and ran the sign-off command in its two parts and the own
+checks. It ended with status 2, because the command's crossings check failed 26 of 31 items on one unlisted crossing,
+the Gray top bit of the receive FIFO's write pointer (``write_published[5]``). Every other check of the command
+passed but the routing check's top-layer row, which is the 'tool:' row of the pending list, and every own check
+passed. With the crossing entry of e84d9a8, which names that bit, crossings alone then passed 31 of 31 on the same
+build. The release run at 72ee891 on that build passed 29 checks, crossings among them, and failed routing, on that
+row, and record, since runs/signoff.csv holds no figure of the command_load run. A bench run that passed on that
+build passed in the command's bench check on the RTL and in its gatesim check on the synthesized and the final
+netlist, at zero delay from three random starts and from all ones with the memories filled. The eleven runs of
+0ce7487's design file passed in both runs (16 of 16 and 22 of 22 items in ``make signoff``), and command_load, which
+57cf4a0 adds as the twelfth, in the release run (17 of 17 and 24 of 24). The Murphi models are unchanged since
+4bce9ea, and the hash placement test passed in CI at 877e62e. Neither was run on the build of 0ce7487, and a status
+that names another build or commit rests on a run that was not repeated on it. The commits after 0ce7487 change no
+RTL file, constraint or flow script: they change documents, records, the pending list, the crossing entry and the
+testbench, which gains command_load and the hazard testbench.
 
 
 First review
@@ -45,7 +49,7 @@ First review
        before the cell is enqueued.
      - frames (one-cell frames alone in the chip); exhaust (a lone cell on an idle circuit and a lone end-of-frame
        cell compared byte for byte)
-     - passed on the build of 3760986: frames and exhaust, RTL and both netlists
+     - passed on the build of 0ce7487: frames and exhaust, RTL and both netlists
    * - 2
      - One 1,100-cell frame, or six interleaved 192-cell frames, took every buffer. The end-of-frame cell then found
        no buffer, nothing was ever freed and the chip stopped, and the free list's tail pointed at a cell in use.
@@ -56,7 +60,7 @@ First review
      - exhaust (long frames over the cap and the buffer, then a cell-mode circuit and a management read served,
        counters read back); list model, ownership with an empty free list
      - passed: list model, 4,759,650 states (make model on the models of 4bce9ea, unchanged since and not run on the
-       build of 3760986); exhaust on the build of 3760986, RTL and both netlists
+       build of 0ce7487); exhaust on the build of 0ce7487, RTL and both netlists
    * - 3
      - With frames of circuits 5 and 9 on the frame queue, no memory indexed by cell held the circuit, so the
        frame streamer could not send the frame's label.
@@ -64,7 +68,7 @@ First review
      - The end-of-frame enqueue writes the outgoing label into the last cell's stored trailer in place of the
        checked CRC. The streamer reads that slice anyway for the length, and each frame ends with its label.
      - frames (two circuits' frames back to back with a reply between them, labels checked per frame)
-     - passed on the build of 3760986: frames, RTL and both netlists
+     - passed on the build of 0ce7487: frames, RTL and both netlists
    * - 4
      - (a) With only frame {A, B} queued, the look-ahead read link[B] before the next splice wrote it, so the
        streamer followed an old pointer and freed a cell twice. (b) A one-cell queue enqueued and dequeued in one
@@ -74,8 +78,8 @@ First review
        register that the splice sets. The enqueue's link write precedes the dequeue's link read in the round.
      - pipeline model with those slots; frames (a frame spliced while the streamer holds the queue's last frame
        behind ``fb_xoff``); xoff
-     - passed: pipeline model, 19,435,910 states (models of 4bce9ea, not run on the build of 3760986); frames and xoff
-       on the build of 3760986, RTL and both netlists
+     - passed: pipeline model, 19,435,910 states (models of 4bce9ea, not run on the build of 0ce7487); frames and xoff
+       on the build of 0ce7487, RTL and both netlists
    * - 5
      - The buses take one full cell per 25.2 cycles together (53 and 48 cycles per cell), so a backlog of full cells
        measured the buses and the dequeue figure could not reach 24.
@@ -83,7 +87,7 @@ First review
      - The drain runs the frame bus on one-cell frames of at most 20 bytes, and the bus-limited rates are printed as
        separate figures.
      - workload, ``FIGURE dequeue_cycles`` at most 24
-     - passed on the build of 3760986: dequeue_cycles 23.82 on the RTL against the goal of 24; workload also on both
+     - passed on the build of 0ce7487: dequeue_cycles 23.82 on the RTL against the goal of 24; workload also on both
        netlists
    * - 6
      - With one 9-bit index for all four ways, 1,024 random labels spilled 38 entries on average, 17 to 61 over
@@ -93,8 +97,8 @@ First review
      - hash placement test of the model (1,024 circuits from several seeds, four ways and the chip's CAM entries,
        16 until entry 65 and 8 since); mgmt (a circuit that needs the CAM)
      - passed: model test in CI at 877e62e with the chip's 8 entries (2,000 label sets, mean 1.96, at most 8, figures
-       of cf4dac7, the model unchanged since and the test not run on the build of 3760986); mgmt on the build of
-       3760986, RTL and both netlists
+       of cf4dac7, the model unchanged since and the test not run on the build of 0ce7487); mgmt on the build of
+       0ce7487, RTL and both netlists
    * - 7
      - At power-up the link memory was random, so the free list could hand out cell 0 twice. After BIST every word
        was 0 while the list registers pointed into old lists, and BIST entered during traffic could touch a macro
@@ -105,8 +109,8 @@ First review
        configuration.
      - gate-level runs from random starts with memories filled at random (sign-off); resets; bist (BIST during
        traffic, traffic after it)
-     - passed on the build of 3760986: every run on both netlists from three random starts and from all ones, memories
-       filled (gatesim, 22 of 22); resets and bist on the RTL
+     - passed on the build of 0ce7487: every run on both netlists from three random starts and from all ones, memories
+       filled (gatesim, 24 of 24 in the release run); resets and bist on the RTL
    * - 8
      - Each cell held its seven words in the 16-word receive FIFO until its enqueue slot, so only two cells fitted
        and the overload run capped enqueues at about 28.8 cycles.
@@ -114,8 +118,8 @@ First review
      - The words are drained into the banks at once at a prefetched pointer, and the cell waits in a
        pending-enqueue register.
      - overload, ``FIGURE enqueue_cycles`` at most 24
-     - passed on the build of 3760986: enqueue_cycles 23.95 on the RTL against the goal of 24; overload also on both
-       netlists
+     - passed on the build of 0ce7487: enqueue_cycles 23.75 on the RTL against the goal of 24, where the 16-word FIFO
+       of 3760986 gave 23.95; overload also on both netlists
    * - 9
      - At 10 pF the bus pads' delays (fast 1.81 ns rise, slow 4.24 ns) with 5% OCV left data 0.02 ns (fast) and
        0.52 ns (slow) after the forwarded clock edge, against the 1.05 ns of hold needed.
@@ -125,9 +129,9 @@ First review
        as macro pins.
      - output setup and hold of ``fb_*`` and ``cb_*`` at slow and fast in the placed-design timing and in every
        sign-off run
-     - passed on the build of 3760986: output setup +0.018 ns (fb_sop, slow) and hold +0.034 ns (fb_eop, fast) in
-       every mode, sign-off slack (99 of 99) and the own bus timing check alike, with fb_sop under the balance's
-       0.03 ns aim (entry 93); not judged at placement, where the forwarded clocks are ideal
+     - passed on the build of 0ce7487: output setup +0.018 ns (fb_data[2], slow) and hold +0.056 ns (fb_data[1], fast)
+       in every mode, sign-off slack (99 of 99) and the own bus timing check alike, with fb_data[2] under the
+       balance's 0.03 ns aim (entry 93); not judged at placement, where the forwarded clocks are ideal
    * - 10
      - A macro clock 0.7 ns early missed the SRAM data and mask hold (1.06 ns slow, 0.41 ns fast, against a register
        clock-to-output of 0.33 and 0.15 ns) by about 0.1 ns, and repair would touch 3,480 inputs, 4 to 8% of the
@@ -135,8 +139,8 @@ First review
      - serious
      - The macro clock is about 1.0 ns early at slow (0.45 ns at fast), with a slew of at most 0.2 ns.
      - hold at the macro pins after clock tree synthesis at both corners; the hold-buffer area script (under 10%)
-     - passed on the build of 3760986: hold into every macro at both corners (slack 99 of 99); memory leads 1.326 to
-       2.035 ns (slow) and 0.569 to 0.908 ns (fast), memory clock slew 0.047 ns; hold buffers 3.78% of the cell area
+     - passed on the build of 0ce7487: hold into every macro at both corners (slack 99 of 99); memory leads 1.392 to
+       2.074 ns (slow) and 0.589 to 0.939 ns (fast), memory clock slew 0.044 ns; hold buffers 3.34% of the cell area
    * - 11
      - The south row fixes a 4.00 mm die and a 3.28 mm core, so four macros in a row leave 142 um, and the three
        planned 70 um channels became 47 um each for about 430 crossing nets.
@@ -145,67 +149,67 @@ First review
        with the core edges around one central channel of about 140 um, and wide buses stay out of the crossing.
      - the floorplan script's count of crossing nets against channel tracks; zero global-route overflow at the first
        placement
-     - passed on the build of 3760986: 415 crossing nets on 586 channel tracks (placement report), 0 global-route
+     - passed on the build of 0ce7487: 389 crossing nets on 586 channel tracks (placement report), 0 global-route
        overflow on every layer, floorplan check passes
    * - 12
      - The frame streamer's look-ahead had no slot in the round.
      - minor
      - One link read and one bank 5 read in every round.
      - pipeline model; frames
-     - passed: pipeline model (models of 4bce9ea, not run on the build of 3760986); frames on the build of 3760986,
+     - passed: pipeline model (models of 4bce9ea, not run on the build of 0ce7487); frames on the build of 0ce7487,
        RTL and both netlists
    * - 13
      - In the overload run, replies could wait for ever behind received cells.
      - minor
      - Replies take the enqueue slot ahead of received cells.
      - overload with management cells; mgmt
-     - passed on the build of 3760986: overload and mgmt, RTL and both netlists
+     - passed on the build of 0ce7487: overload and mgmt, RTL and both netlists
    * - 14
      - A partial frame on a circuit that went quiet held its cells for ever.
      - minor
      - An idle-frame timeout sweep frees it.
      - exhaust (an unfinished frame freed by the timeout sweep)
-     - passed on the build of 3760986: exhaust, RTL and both netlists
+     - passed on the build of 0ce7487: exhaust, RTL and both netlists
    * - 15
      - A stopped rx_clk froze ``lcd_alarm`` low.
      - minor
      - A core-clock monitor raises ``lcd_alarm`` and restarts the hunt when the clock returns.
      - rxclk (rx_clk stopped in SYNC)
-     - passed on the build of 3760986: rxclk, RTL and both netlists
+     - passed on the build of 0ce7487: rxclk, RTL and both netlists
    * - 16
      - A synchronized ``trst_n`` did nothing while tck was stopped.
      - minor
      - ``trst_n`` resets the TAP asynchronously.
      - jtag (``trst_n`` pulse with tck stopped)
-     - passed on the build of 3760986: jtag, RTL and both netlists
+     - passed on the build of 0ce7487: jtag, RTL and both netlists
    * - 17
      - ``rst_n`` in the middle of a cell could move bus outputs outside their timing window.
      - minor
      - The specification describes the cut cell: the bus outputs take their reset values as soon as ``rst_n``
        falls, and the cut cell or frame is not completed after release.
      - resets
-     - passed on the build of 3760986: resets, RTL and both netlists
+     - passed on the build of 0ce7487: resets, RTL and both netlists
    * - 18
      - A full-word descriptor write-back could undo a management write.
      - minor
      - Fields are written under their own bit masks and forwarded per field.
      - mgmt (label write to a circuit in mid-traffic); pipeline model
-     - passed: pipeline model (models of 4bce9ea, not run on the build of 3760986); mgmt on the build of 3760986, RTL
+     - passed: pipeline model (models of 4bce9ea, not run on the build of 0ce7487); mgmt on the build of 0ce7487, RTL
        and both netlists
    * - 19
      - The rx inputs need about 0.2 to 0.3 ns of hold delay if the rx_clk tree reaches 1 ns.
      - minor
      - The rx_clk domain is kept compact over its pads.
      - rx input hold at the fast corner in sign-off timing; the insertion delay script
-     - passed on the build of 3760986: hold on every line input at both corners (slack 99 of 99); rx_clk 1.268 ns
-       (slow) and 0.564 ns (fast) from its pad against 2.64 and 1.51 ns (own clock tree check)
+     - passed on the build of 0ce7487: hold on every line input at both corners (slack 99 of 99); rx_clk 1.319 ns
+       (slow) and 0.578 ns (fast) from its pad against 2.64 and 1.51 ns (own clock tree check)
    * - 20
      - With the 512-word macros idle for half of every March element, the BIST window drew about 11% less than all
        macros at once.
      - minor
      - The 512-word macros run the test twice in the same time, so the 1.6% drop limit on the BIST window stands.
      - workload BIST window, static IR drop in sign-off
-     - passed on the build of 3760986: VDD 1.43% and VSS 1.00% against 1.6%, at 166.3 mW over the workload's BIST
+     - passed on the build of 0ce7487: VDD 1.37% and VSS 0.83% against 1.6%, at 164.8 mW over the workload's BIST
        window (805,215 to 920,565 ns, typical corner)
    * - 21
      - The cell estimate was 3,000 to 4,000 low (backlog bitmap about 5,400, receive FIFO about 3,400).
@@ -214,20 +218,21 @@ First review
        entries.
      - cell count of the first synthesis
      - done at 3a9993d: 36,580 logic cells with 16 entries, planned size corrected; 8 entries since cf4dac7 (entry
-       65); the build of 3760986 synthesizes 48,187 cells in all, within the size check
+       65); the build of 0ce7487, with its 32-word receive FIFO, synthesizes 51,512 cells in all (3760986: 48,187),
+       within the size check, and fills 54.46% of the core against 53% within 2 points (3760986: 53.17%)
    * - 22
      - A rotated link macro did not fit a 320 um channel Q and turned its supply pins parallel to the Metal5 straps.
      - minor
      - Channel Q is about 420 um and the link macro is unrotated.
      - floorplan check script (macro orientation); power grid connection in sign-off
-     - passed on the build of 3760986: floorplan check (macro orientation); sign-off grid and macros checks, every
+     - passed on the build of 0ce7487: floorplan check (macro orientation); sign-off grid and macros checks, every
        macro supply pin on the grid
    * - 23
      - The overload run drives rx_clk 3.2 times faster than its constraint.
      - minor
      - None needed: it is a zero-delay simulation only, and rx_clk is timed at 12.86 ns.
      - overload on RTL and zero-delay netlists
-     - passed on the build of 3760986: overload on the RTL and on both zero-delay netlists
+     - passed on the build of 0ce7487: overload on the RTL and on both zero-delay netlists
 
 
 Second review
@@ -251,7 +256,7 @@ Second review
      - After BIST the queue reset clears ingress, lookup pipeline, queue manager, scheduler, reassembly and
        management command state as ``rst_n`` does, before the sweep. BIST empties both serializers before it.
      - bist (BIST with a backlog, then traffic)
-     - passed on the build of 3760986: bist, RTL and both netlists
+     - passed on the build of 0ce7487: bist, RTL and both netlists
    * - 25
      - An F5 OAM cell (PTI 101) on a frame-mode circuit in the middle of a three-cell frame entered the CRC and cell
        count, so a good frame was freed as bad.
@@ -259,14 +264,14 @@ Second review
      - On a frame-mode circuit only PTI 0xx is AAL5 data. PTI 1xx cells are dropped and counted before they change
        the frame.
      - frames (OAM cell in mid-frame)
-     - passed on the build of 3760986: frames, RTL and both netlists
+     - passed on the build of 0ce7487: frames, RTL and both netlists
    * - 26
      - A cell-mode circuit with 100 cells queued under ``cb_xoff`` is closed and reused with a new label. Close freed
        only a partial frame, so the old cells left under the new label.
      - serious
      - Close-circuit frees a cell-mode circuit's whole queue and clears its backlog bit before the reply.
      - mgmt (close with a backlog, immediate reuse)
-     - passed on the build of 3760986: mgmt, RTL and both netlists
+     - passed on the build of 0ce7487: mgmt, RTL and both netlists
    * - 27
      - The plan did not say where xoff stops a bus. Pausing within a byte or two, at the end of the cell or at the
        end of the frame (over 800 bytes) are all readings of it, and the reused board's receiver overflows on the
@@ -275,7 +280,7 @@ Second review
      - Each bus stops at the next byte, at most 2 bytes after the xoff edge (3 when the edge falls in the
        synchronizer's setup window), and resumes with the next byte. BIST aborts a transfer that xoff holds.
      - xoff (mid-cell and mid-frame); bist (BIST under xoff)
-     - passed on the build of 3760986: xoff and bist, RTL and both netlists
+     - passed on the build of 0ce7487: xoff and bist, RTL and both netlists
    * - 28
      - With a synchronized ``trst_n`` release the TAP stays in reset for two tck edges after ``trst_n`` rises, so a
        tester sending 0, 1, 0, 0 on ``tms`` ends in Run-Test/Idle and cannot read IDCODE.
@@ -283,7 +288,7 @@ Second review
      - ``trst_n`` resets the TAP asynchronously and its release is not synchronized. ``tms`` must be high while
        ``trst_n`` rises.
      - jtag (IDCODE read from the first tck edge after release)
-     - passed on the build of 3760986: jtag, RTL and both netlists
+     - passed on the build of 0ce7487: jtag, RTL and both netlists
 
 
 Found while specifying
@@ -310,7 +315,7 @@ designs.
      - Each way steps the LFSR by its own stride (1, 3, 5 and 7), which gives rank 28.
      - hash placement test of the model; mgmt (a circuit that needs the CAM)
      - passed: model test in CI at 877e62e (strides 1, 3, 5 and 7, at most 8 entries over 2,000 label sets), not run
-       on the build of 3760986; mgmt on the build of 3760986, RTL and both netlists
+       on the build of 0ce7487; mgmt on the build of 0ce7487, RTL and both netlists
    * - 30
      - A frame-mode cell that finds no buffer is dropped by ingress before it reaches the queue manager, so its
        partial frame is neither freed nor put into discard. The frame later fails its check as a CRC or length error
@@ -319,7 +324,7 @@ designs.
      - Ingress offers such a cell to the queue manager without a buffer (``enq_nobuf``), which applies the frame-mode
        rule.
      - exhaust (counters read back after long frames overrun the buffer)
-     - passed on the build of 3760986: exhaust, RTL and both netlists
+     - passed on the build of 0ce7487: exhaust, RTL and both netlists
    * - 31
      - A management write that changes a circuit's mode can run while an earlier cell of that circuit still waits
        in a pending-enqueue register. The queue is empty, so the write is accepted, and the earlier cell is then
@@ -327,14 +332,14 @@ designs.
      - minor
      - Management commands run only after every earlier cell has been enqueued or dropped.
      - mgmt (mode change right behind a cell of the same circuit)
-     - passed on the build of 3760986: mgmt, RTL and both netlists
+     - passed on the build of 0ce7487: mgmt, RTL and both netlists
    * - 32
      - A frame cut by BIST under ``fb_xoff`` owes its aborting byte, but the queue reset after BIST would clear the
        serializer and lose the byte, leaving the frame open on the bus.
      - minor
      - The serializers are on the chip reset, not the queue reset, and BIST empties them before the queue reset.
      - bist (BIST under ``fb_xoff``, then xoff released)
-     - passed on the build of 3760986: bist, RTL and both netlists
+     - passed on the build of 0ce7487: bist, RTL and both netlists
    * - 33
      - An xoff edge inside the first synchronizer flop's setup window is taken one clock later, so 3 bytes, not 2,
        can follow it.
@@ -342,7 +347,7 @@ designs.
      - None in the design: the limit is specified as 2 bytes when xoff is set up to a clk edge and 3 otherwise, and
        the board allows for 3.
      - xoff (bytes after xoff counted at every edge)
-     - passed on the build of 3760986: xoff, RTL and both netlists
+     - passed on the build of 0ce7487: xoff, RTL and both netlists
    * - 34
      - Command cells sent back to back at line rate: a cell with five circuit commands takes about 150 cycles (one
        queue manager round a command) while cells arrive every 71 cycles and the receive FIFO holds two cells, so
@@ -353,15 +358,15 @@ designs.
        cells behind a command cell, which entry 94 adds.
      - workload and mgmt (the host keeps the spacing); overload (command cells inside the burst, drops counted);
        command_load (entry 94)
-     - passed on the build of 3760986 for the host's spacing (workload, mgmt and overload, RTL and both netlists);
-       the user cells behind a command cell were lost there (entry 94)
+     - passed on the build of 0ce7487: workload, mgmt and overload for the host's spacing, and command_load for the
+       user cells behind a command cell (entry 94, reply after 195 clk cycles), RTL and both netlists
    * - 35
      - The free list refilled its one prefetched pointer once per round, so after any drain only one pending-enqueue
        register refilled and the overload figure rose to 24.02 on a clean burst.
      - minor
      - A spare pointer register behind ``buf_ptr``; the pop of each round fills whichever is empty.
      - overload, ``FIGURE enqueue_cycles``
-     - passed on the build of 3760986: enqueue_cycles 23.95 on the RTL
+     - passed on the build of 0ce7487: enqueue_cycles 23.75 on the RTL
 
 
 Found in the flow
@@ -387,8 +392,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        repair too.
      - count of ``sg13g2_dlygate4sd3_1`` in each stage's database; bus output hold in ``scripts/bus_timing.tcl``
        and sign-off
-     - in part: bus output hold passed on the build of 3760986, +0.034 ns at fast (fb_eop) in sign-off and the own bus
-       timing check, and the own hold buffer check counts 124 cells of the output delay wrappers in the final
+     - in part: bus output hold passed on the build of 0ce7487, +0.056 ns at fast (fb_data[1]) in sign-off and the own
+       bus timing check, and the own hold buffer check counts 118 cells of the output delay wrappers in the final
        database; not run: a count of the delay cells in each stage's database
    * - 37
      - With the slow and fast corners in one session, the forwarded clocks take the other corner's latency: a
@@ -398,8 +403,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - The flow's constraints leave the bus outputs to sign-off; ``scripts/bus_timing.tcl`` times them with one
        corner loaded.
      - ``scripts/bus_timing.tcl`` at slow and fast after the tree
-     - passed on the build of 3760986 on the final database, one corner a session: setup +0.018 ns (slow) and hold
-       +0.034 ns (fast), as sign-off read; not run after the tree since ae6770e
+     - passed on the build of 0ce7487 on the final database, one corner a session: setup +0.018 ns (slow) and hold
+       +0.056 ns (fast), as sign-off read; not run after the tree since ae6770e
    * - 38
      - At a buffer distance of 100 um the clock tree of ``clk`` reached the register leaves after 4.25 ns (slow),
        which puts the bus data 3.8 ns behind forwarded clocks taken from the root and leaves no setup window at
@@ -409,9 +414,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        0.5 ns after the forwarded clocks leave the root; the macros' clock pins join the tree about 1.0 ns ahead
        of the leaves through a buffer of their own (finding 10).
      - ``flow/macro_clock.tcl`` messages; sign-off clocks and output timing
-     - passed on the build of 3760986: tree step FLW-0061, register leaves at 3.168 ns and forwarded clocks at
-       1.465 ns, output registers aimed at 2.065 ns; sign-off clocks 55 of 55, output setup +0.018 ns and hold
-       +0.034 ns
+     - passed on the build of 0ce7487: tree step FLW-0061, register leaves at 3.111 ns and forwarded clocks at 1.464
+       ns, output registers aimed at 2.064 ns; sign-off clocks 55 of 55, output setup +0.018 ns and hold +0.056 ns
    * - 39
      - The shifting serializers load the shift register while ``load_select`` is set, which holds only because a
        move never coincides with a cut. A change that let both happen in one cycle would corrupt the next cell
@@ -419,7 +423,7 @@ These cases were found in the placement and clock-tree runs of the run table.
      - minor
      - None in the design; the condition is stated in the egress unit document.
      - the bench runs (indirectly); no assertion is built in the bench
-     - open: no assertion; the bench runs, which reach the condition only indirectly, pass on the build of 3760986
+     - open: no assertion; the bench runs, which reach the condition only indirectly, pass on the build of 0ce7487
    * - 40
      - A management reply reads no descriptor, yet its splice took the frame-queue first cell from the descriptor
        read register, which still held the previous round's sweep or management read. A reply after a sweep step
@@ -429,7 +433,7 @@ These cases were found in the placement and clock-tree runs of the run table.
      - serious
      - The reply is spliced with its own cell as first cell, as the Murphi list model already has it.
      - mgmt (a final phase reads 182 busy circuits through 64 command cells while ``cb_xoff`` holds 492 cells)
-     - passed on the build of 3760986: mgmt, RTL and both netlists; it fails with 31 to 35 errors on the queue manager
+     - passed on the build of 0ce7487: mgmt, RTL and both netlists; it fails with 31 to 35 errors on the queue manager
        of a576d01
    * - 41
      - The queue manager latches the ``enq_*`` fields at every slot 23 and compares the enqueue circuit for
@@ -439,21 +443,21 @@ These cases were found in the placement and clock-tree runs of the run table.
      - minor
      - None in the design; the condition is stated in the queue manager's unit document.
      - the bench runs (forwarding in workload, overload and mgmt)
-     - open: no assertion; workload, overload and mgmt, which forward, pass on the build of 3760986
+     - open: no assertion; workload, overload and mgmt, which forward, pass on the build of 0ce7487
    * - 42
      - ``global_connect`` passes over dont-touch instances, so the held output delay cells had no supply in the
        routed design of 915563e: 234 pins on no net, and the IR check could not run.
      - serious
      - The held cells are released for ``global_connect`` at the grid and after the tree (``flow/connect.tcl``).
      - sign-off grid and ir checks
-     - passed on the build of 3760986: sign-off grid, and ir at VDD 1.43% and VSS 1.00%
+     - passed on the build of 0ce7487: sign-off grid, and ir at VDD 1.37% and VSS 0.83%
    * - 43
      - ``lcd_alarm`` leaves through a 4 mA pad, which takes 14.2 ns to slew into the board's 10 pF, outside the
        pad's Liberty tables; the sign-off electrical check fails it.
      - minor
      - ``lcd_alarm`` leaves through the 16 mA pad of the buses, which the pad's tables cover at 10 pF.
      - sign-off electrical check
-     - passed on the build of 3760986: electrical 46 of 46 at every corner, lcd_alarm on the 16 mA pad at 5 pF (entry
+     - passed on the build of 0ce7487: electrical 46 of 46 at every corner, lcd_alarm on the 16 mA pad at 5 pF (entry
        62)
    * - 44
      - The scan stitching paired a synchronizer's first stage with its second by name (``stage2``), but
@@ -465,8 +469,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - Both the stitching and the chain check find the second stage as the one register whose D the first
        stage drives.
      - ``make check-scan``; the new check fails four chains of the 1bf1493 placement
-     - passed on the build of 3760986: chain check on the final database, 11,208 of 11,208 registers on 8 chains; its
-       synchronizer bad case rejected in CI at 877e62e, not run on the build of 3760986
+     - passed on the build of 0ce7487: chain check on the final database, 12,250 of 12,250 registers on 8 chains; its
+       synchronizer bad case rejected in CI at 877e62e, not run on the build of 0ce7487
    * - 45
      - The EXTEST select was decoded from the four instruction flops without a register. An instruction
        change whose bits pass through EXTEST (0001 to 1000, the load of MBIST_RUN) could pulse the select and
@@ -475,7 +479,7 @@ These cases were found in the placement and clock-tree runs of the run table.
      - The select has its own falling-edge register, loaded at Update-IR and cleared in Test-Logic-Reset.
      - jtag run (EXTEST and SAMPLE/PRELOAD through the boundary register); the glitch itself is not visible in
        a zero-delay simulation
-     - passed on the build of 3760986: jtag, RTL and both netlists; the glitch itself is not simulated, since every
+     - passed on the build of 0ce7487: jtag, RTL and both netlists; the glitch itself is not simulated, since every
        run is zero delay
    * - 46
      - The bus output registers stayed in the core, up to 1.8 mm from their pads: the move beside the pads
@@ -488,8 +492,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        beside their pads, and the clock search follows sixteen cells.
      - ``scripts/bus_timing.tcl`` after the tree: slow setup from -1.61 to -1.14 ns, fast hold from -0.64 to
        -0.29 ns (1bf1493 against the same RTL with the fix)
-     - passed on the build of 3760986: all 23 bus data and control outputs on the final database, setup +0.018 ns
-       (slow) and hold +0.034 ns (fast); not run after the tree since ae6770e
+     - passed on the build of 0ce7487: all 23 bus data and control outputs on the final database, setup +0.018 ns
+       (slow) and hold +0.056 ns (fast); not run after the tree since ae6770e
    * - 47
      - Memories at the ends of channel Q took their early clock from a tree branch that also fed other
        memories over long wires, so pay0, pay3, reas and the link memory were clocked as late as the register
@@ -498,8 +502,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - Each memory takes a branch of its own, loaded leaf buffers count 0.4 ns more, and a repeater trunk from
        beside the clock pad offers taps to the far memories.
      - memory clock arrivals in the tree step's log and the hold-buffer area script
-     - passed on the build of 3760986: every memory at or above its 1.55 ns aim in the tree step's log (1.556 to
-       2.095 ns, FLW-0116), routed 1.326 to 2.035 ns ahead of its pin registers (slow); hold buffers 3.78%
+     - passed on the build of 0ce7487: every memory at or above its 1.55 ns aim in the tree step's log (1.555 to 2.058
+       ns, FLW-0116), routed 1.392 to 2.074 ns ahead of its pin registers (slow); hold buffers 3.34%
    * - 48
      - The repair after the tree, run with a maximum wire length of 500 um, put repeaters of long nets on
        the far side of macro rows B and C. Global routing then found no upright track over the macros for
@@ -507,7 +511,7 @@ These cases were found in the placement and clock-tree runs of the run table.
      - serious
      - No maximum wire length after the tree; global routing converged in 19 extra rounds.
      - global routing of the tree step's database
-     - passed on the build of 3760986: 0 global-route overflow on every layer, 6.43 m of wire
+     - passed on the build of 0ce7487: 0 global-route overflow on every layer, 6.54 m of wire
    * - 49
      - Routed setup misses by up to 9.93 ns at the slow corner on 140 endpoints: weak cells of the queue
        manager's address selects drive routed nets of 0.5 pF. The flow skips the repair after global
@@ -518,7 +522,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        -1.50 ns, a reset recovery path, instead of the routed -11.99 ns. Detailed routing and sign-off of
        that run were not reached.
      - sign-off slack and electrical checks
-     - passed on the build of 3760986: setup +0.766 ns between registers and +0.018 ns at the bus outputs (slow),
+     - passed on the build of 0ce7487: setup +0.445 ns between registers and +0.018 ns at the bus outputs (slow),
        slack 99 of 99, electrical 46 of 46
    * - 50
      - The plan sized the bus output delay from the pads alone. On the layout the delay cells grow from
@@ -538,9 +542,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        ``scripts/bus_timing.tcl`` read setup +0.066 ns (slow) and hold +0.006 ns (fast), from -0.845 and
        +0.032 ns.
      - ``scripts/bus_timing.tcl`` and sign-off slack (output setup and hold)
-     - passed on the build of 3760986: setup +0.018 ns (fb_sop, slow) and hold +0.034 ns (fb_eop, fast) in every mode,
-       sign-off and the own bus timing check alike; the margins stay thin, and fb_sop is under the balance's 0.03 ns
-       aim (entry 93)
+     - passed on the build of 0ce7487: setup +0.018 ns (fb_data[2], slow) and hold +0.056 ns (fb_data[1], fast) in
+       every mode, sign-off and the own bus timing check alike; the margins stay thin, and fb_data[2] is under the
+       balance's 0.03 ns aim (entry 93)
    * - 51
      - Rows B and C block the upright layers over 0.8 mm of the core's height, so every net between
        channel Q and the south strip crosses in the central channel or round the rows' ends. At ae6770e
@@ -553,7 +557,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        run send 118 nets round the ends (the routed ae6770e layout sent 179), with 408 crossing nets
        against 356.
      - route guides and sign-off slack
-     - passed on the build of 3760986: 0 global-route overflow, 0 router violations, slack 99 of 99 (+0.766 ns between
+     - passed on the build of 0ce7487: 0 global-route overflow, 0 router violations, slack 99 of 99 (+0.445 ns between
        registers); the nets round the rows' ends not counted on that build
    * - 52
      - The tree builder knows nothing of rows B and C. At 59482af its leaf nets ran from channel Q to the
@@ -577,7 +581,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        leaf. The lead that the finding's hold needs is to those registers; the mean leaf is the own check's
        measure.
      - sign-off clocks check (slew) and the tree report of ``scripts/check_clock_trees.tcl``
-     - passed on the build of 3760986: clock slew 141.55 ps at typical, clocks 55 of 55; clock tree check at both
+     - passed on the build of 0ce7487: clock slew 141.14 ps at typical, clocks 55 of 55; clock tree check at both
        corners (entry 68)
    * - 53
      - The reset trees after each synchronizer's test mux were built by the repair of buf_1 and buf_2
@@ -588,7 +592,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        tree's repair (``flow/reset_trees.tcl``, 28a4b59; 278 cells on the global-routed database of
        59482af).
      - sign-off slack check (recovery)
-     - passed on the build of 3760986: recovery +5.714 ns and removal +0.274 ns, every mode and corner
+     - passed on the build of 0ce7487: recovery +5.414 ns and removal +0.309 ns, every mode and corner
    * - 54
      - The DRC deck found 78 TV1.a and TV1.b items in the ae6770e GDS: the supply grid's rail stacks under
        the TopMetal1 strap at x = 3,400 to 3,410 um put TopVia1 arrays over and beside the larger arrays of
@@ -597,14 +601,14 @@ These cases were found in the placement and clock-tree runs of the run table.
      - After the grid stage and again before the final database, TopVia1 arrays of a supply net that
        overlap a larger one are removed (``flow/supply_cuts.tcl``, e98238e and 28a4b59; 11 arrays).
      - sign-off drc check
-     - passed on the build of 3760986: drc 3 of 3, no TopVia1 item; the kit's extra rules not run
+     - passed on the build of 0ce7487: drc 3 of 3, no TopVia1 item; the kit's extra rules not run
    * - 55
      - The two macros of each east pair stood 1.76 um apart, and the deck's NW.b1 wants 1.8 um between
        their n-wells (6 items, ae6770e).
      - minor
      - A pair gap of 2.4 um in ``flow/macros.tcl``, 2.24 um on the placement grid (28a4b59).
      - sign-off drc check
-     - passed on the build of 3760986: drc 3 of 3, no NW.b1 item; the kit's extra rules not run
+     - passed on the build of 0ce7487: drc 3 of 3, no NW.b1 item; the kit's extra rules not run
    * - 56
      - One fill pitch over the whole die left the south strip's 800 um windows at 23.6 to 25.2% on Metal1
        and Metal3 to Metal5 against the deck's 25% (8 windows, ae6770e): the strip has few wires and the
@@ -613,7 +617,7 @@ These cases were found in the placement and clock-tree runs of the run table.
      - ``flow/fill.py`` sets the pitch of each tile of 200 um from that tile's own shortfall against 45%
        (2350aa2); on the ae6770e GDS every window then reads 26.6% or more on Metal1 to Metal5.
      - sign-off drc check (density)
-     - passed on the build of 3760986: drc 3 of 3, no density item; the kit's extra rules not run
+     - passed on the build of 0ce7487: drc 3 of 3, no density item; the kit's extra rules not run
    * - 57
      - In shift and capture the scan-in pads (rx_data) and scan_en have a tester budget of 0 ns minimum
        input delay, and the first register of each chain is clocked 3 to 4 ns after the clk pin: hold
@@ -638,7 +642,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        func, and it is the only path from the line inputs to clk registers apart from the chain heads that
        7f48dbb moves to rx_clk.
      - sign-off slack check (hold in shift and capture)
-     - passed on the build of 3760986: hold in shift and capture at every corner, +0.057 ns between registers at worst
+     - passed on the build of 0ce7487: hold in shift and capture at every corner, +0.082 ns between registers at worst
        (fast), and the chain ends' D paths within their bound (slack 99 of 99)
    * - 58
      - The repair on the routed database reads the routed SPEF and estimates nothing, so the nets that its
@@ -661,7 +665,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        placement estimates follows the timing repair in each round, so that the nets that the first made
        are sized on an estimate of their wire rather than on none (03b3fe2).
      - sign-off slack and electrical checks
-     - passed on the build of 3760986: slack 99 of 99 and electrical 46 of 46 after three rounds (1,763, 325 and 109
+     - passed on the build of 0ce7487: slack 99 of 99 and electrical 46 of 46 after three rounds (1,453, 246 and 57
        cells) and the slew mending stage (entries 73 and 74)
    * - 59
      - The platform's wire values (a correlation over five small designs) read Metal5 at 0.086 fF/um
@@ -675,9 +679,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        layout of this design (11,843 signal and 402 clock nets of 50 um and more, median error 11% on
        capacitance), and every estimate in the flow reads the result, ``flow/rc.tcl`` (b3e58f2).
      - sign-off slack check; the flow's timing at global routing against the routed report
-     - passed on the build of 3760986: slack 99 of 99, +0.766 ns between registers; the flow's view read -1.04 ns at
-       global routing (cb_parity) and -0.58 ns routed (a scan-out path to cb_data[3]), both on outputs under the
-       flow's constraints
+     - passed on the build of 0ce7487: slack 99 of 99, +0.445 ns between registers; the flow's view read -1.35 ns at
+       global routing and -0.80 ns routed, both on cb_parity, an output under the flow's constraints
    * - 60
      - In shift and capture the tester drives clk and rx_clk in phase, so the crossings between them are
        timed as synchronous paths, and the clk tree is about 2 ns deeper than the rx_clk tree at the slow
@@ -692,8 +695,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        3de4416 the repair found 2,297 hold endpoints (worst -1.64 ns, write_gray to its synchronizer) and
        closed them with 2,503 hold buffers (+0.10 ns), against 1,619 buffers at 5f5acf5.
      - sign-off slack check (hold in shift and capture)
-     - passed on the build of 3760986: hold in shift and capture at every corner, +0.057 ns at worst (fast); 3,087
-       hold cells, 3.78% of the cell area
+     - passed on the build of 0ce7487: hold in shift and capture at every corner, +0.082 ns at worst (fast); 2,925
+       hold cells, 3.34% of the cell area
    * - 61
      - The jtag mode timed the boundary outputs against tck's rising edge with the 40 ns board budget,
        while the update stage launches them on the falling edge (Update-DR): 10 ns for a path through the
@@ -705,7 +708,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        edge in Capture-DR, two and a half periods after Update-DR. tdo keeps its budget before the next
        rising edge, at which the next device reads it. On the 5f5acf5 layout the path reads +46.9 ns.
      - sign-off slack check (setup in jtag)
-     - passed on the build of 3760986: setup in jtag at every corner (slack 99 of 99)
+     - passed on the build of 0ce7487: setup in jtag at every corner (slack 99 of 99)
    * - 62
      - The tdo pad (sg13g2_IOPadTriOut16mA, tristate as IEEE 1149.1 asks) has tables that end at 10 pF,
        and its own pad pin adds 0.25 pF to the 10 pF board load, so the electrical check read 10.25 pF at
@@ -715,7 +718,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        least 5 pF. tdo and lcd_alarm drive one board input and its trace, 5 pF in the specification
        (section Pads) and in the constraints, inside the tristate pad's tables with its own 0.25 pF.
      - sign-off electrical check
-     - passed on the build of 3760986: electrical 46 of 46 at every corner, tdo and lcd_alarm at 5 pF
+     - passed on the build of 0ce7487: electrical 46 of 46 at every corner, tdo and lcd_alarm at 5 pF
    * - 63
      - The repair on the routed database times on the extraction rules' nominal values, while sign-off's
        slow corner takes their capacitance times 1.12. On the build of aa61a90 the flow's view after the
@@ -731,7 +734,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        factors gives the slack that sign-off gave (see runs/). The path itself is restructured in the RTL
        (entry 66), and a design maximum transition holds the slews behind it (entry 67).
      - sign-off slack check (setup in func, bist and jtag)
-     - passed on the build of 3760986: setup +0.766 ns between registers and +0.018 ns at the bus outputs (slow) in
+     - passed on the build of 0ce7487: setup +0.445 ns between registers and +0.018 ns at the bus outputs (slow) in
        func, bist and jtag
    * - 64
      - The flow leaves scan_en free and gives it no input delay, so its repair never sees the hold of the
@@ -747,8 +750,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        maximum, so that hold repair sees these paths and adds nothing where the root delay suffices.
      - sign-off slack check (hold in shift); scan chain check (enable tree fanout); scan flush on the final
        netlist
-     - passed on the build of 3760986: hold in shift at every corner (+0.057 ns at worst, fast); enable fanout 8
-       through 2,024 buffers; scan flush of the final netlist, 0 mismatches
+     - passed on the build of 0ce7487: hold in shift at every corner (+0.082 ns at worst, fast); enable fanout 8
+       through 2,191 buffers; scan flush of the final netlist, 0 mismatches
    * - 65
      - The CAM size was left at 16 entries after the first synthesis, although the requirements ask for the
        count from 8 to 32 that brings the logic nearest its planned 32,000 cells, and 16 entries gave 36,580
@@ -759,7 +762,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        A CAM write at or above entry 8 is refused with the failure bit, and the ID register reads 0x0B0C0108.
      - hash placement test of the model; mgmt bench run (ID, the refused write to 0x0808, the read of
        0x081F); exhaust bench run (ID under a full buffer)
-     - passed: model test in CI at 877e62e, not run on the build of 3760986; mgmt and exhaust on the build of 3760986,
+     - passed: model test in CI at 877e62e, not run on the build of 0ce7487; mgmt and exhaust on the build of 0ce7487,
        RTL and both netlists
    * - 66
      - The worst setup path of the build of aa61a90 started at u_qm.u_queue forward_queue, which selects
@@ -773,8 +776,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        in the RTL (forward_decision) checks in every simulated cycle that they agree with forward_queue and
        the forwarded count.
      - every bench run on the RTL and both netlists (the assertion); sign-off slack check
-     - passed on the build of 3760986: every run on the RTL, with the assertion, and on both netlists; setup between
-       registers +0.766 ns (slow), worst u_rx_fifo read_pointer[2] to read_data[41]
+     - passed on the build of 0ce7487: every run on the RTL, with the assertion, and on both netlists; setup between
+       registers +0.445 ns (slow), worst u_rx_fifo read_pointer[0] to read_data[52], the receive FIFO's read select
+       over its 32 words, where the 16 words of 3760986 left +0.766 ns
    * - 67
      - Data slews of 1.0 to 1.3 ns on the worst path of the aa61a90 build, and 2.66 ns into fanout19819/A,
        in a 10 ns design: the flow repaired only to the Liberty limits (2.5 ns at the slow corner), and the
@@ -787,7 +791,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        (scripts/check_slew.tcl) holds every pin inside the pad ring to 1.0 ns at the slow corner. It fails on
        the aa61a90 layout with 3,268 pins over (worst fanout19819/A, 2.664 ns).
      - own slew check on the final database; sign-off electrical check
-     - passed on the build of 3760986: own slew check, 0 pins inside the pad ring over 1.0 ns (b354eac: 27), bad input
+     - passed on the build of 0ce7487: own slew check, 0 pins inside the pad ring over 1.0 ns (b354eac: 27), bad input
        rejected; electrical 46 of 46
    * - 68
      - The clock-tree check's bands for the memory clock offset (1.0 ns ahead of the mean register leaf at the
@@ -815,8 +819,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        ratio of fast to slow lead that the far memories showed routed on adbb899 (0.40 to 0.46).
      - clock tree check at both corners and its bad case (memory clock pins on register leaves, 26 of 26
        below the window)
-     - passed on the build of 3760986: every memory clock pin inside the window, 1.326 to 2.035 ns (slow) and 0.569 to
-       0.908 ns (fast); rx_clk 1.268 and 0.564 ns; not run on that build: the bad case (rejected at 9438790 on the
+     - passed on the build of 0ce7487: every memory clock pin inside the window, 1.392 to 2.074 ns (slow) and 0.589 to
+       0.939 ns (fast); rx_clk 1.319 and 0.578 ns; not run on that build: the bad case (rejected at 9438790 on the
        database of aa61a90, 26 of 26 pins)
    * - 69
      - The bus output balance (flow/bus_trim.tcl) reads the extraction at sign-off's corner factors since
@@ -832,8 +836,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        sg13g2_buf_2, 0.04 ns at the fast corner), which the round of repair inserts and holds; on that
        database it took cb_soc and fb_valid to hold +0.036 ns with setup about +0.17 ns.
      - sign-off slack check (output setup and hold); own bus timing check
-     - passed on the build of 3760986: every bus output, setup +0.018 ns (fb_sop, slow) and hold +0.034 ns (fb_eop,
-       fast), sign-off and the own check alike; fb_sop stays under the 0.03 ns aim (entry 93)
+     - passed on the build of 0ce7487: every bus output, setup +0.018 ns (fb_data[2], slow) and hold +0.056 ns
+       (fb_data[1], fast), sign-off and the own check alike; fb_data[2] and fb_data[3] stay under the 0.03 ns aim
+       (entry 93)
    * - 70
      - The tree builder gave the first buffer of four ingress bank clocks and five management word clocks a
        fanout of 16 against the kit's limit of 8, on the build of 11699ca (already at its tree step); at
@@ -845,7 +850,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        nets, 16 loads into two buffers each. The flow's constraints give the repairs the cells' fanout limit
        of 8 (set_max_fanout), which two data nets of 9 loads on 11699ca show they did not read from Liberty.
      - sign-off electrical check (fanout)
-     - passed on the build of 3760986: no fanout item, electrical 46 of 46
+     - passed on the build of 0ce7487: no fanout item, electrical 46 of 46
    * - 71
      - In shift, scan_en reaches the SCE pin of every register, so the sign-off clock check takes every clk
        register as a port register and holds it within 3% of the 40 ns period (1.2 ns) of their mean
@@ -867,7 +872,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        ns later than its routed extraction, so 0.9 ns leaves about 0.15 ns to the bar after routing. The
        bus outputs' balance then shortens their fixed delays by the added clock delay.
      - sign-off clocks check (port skew in shift)
-     - passed on the build of 3760986: port skew in shift 0.675 ns against 1.2 ns (slow), 0 of 9,517 port registers
+     - passed on the build of 0ce7487: port skew in shift 0.666 ns against 1.2 ns (slow), 0 of 9,528 port registers
        over (b354eac: 0.752 ns)
    * - 72
      - The fill script keeps Activ fill off every cell outline, filler cells included. On the build of 11699ca
@@ -881,7 +886,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        give it 25.3% Activ of their own where they gave 19.0%. Activ fill over filler cells does not fit:
        each filler holds a GatPoly bar and an Activ patch of its own.
      - sign-off drc check (AFil.g2)
-     - passed on the build of 3760986: drc 3 of 3, AFil.g2 included
+     - passed on the build of 0ce7487: drc 3 of 3, AFil.g2 included
    * - 73
      - The repairs buffer and size nets on straight (Steiner) estimates, but a net whose ends lie on opposite
        sides of macro rows B and C can cross them only through the central channel or round a row's end,
@@ -907,9 +912,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - own slew check and sign-off electrical check on the final database
      - open: more row crossings than the central channel holds, and the repair rounds' halfway split
        (flow/routed_slew.tcl) still uses the routed graph without the new joins, so only the slew mending stage covers
-       it. Passed on the build of 3760986: own slew check, 0 pins over 1.0 ns (b354eac: 27), and electrical 46 of 46,
-       after the stage's two passes (37 repeaters on 11 nets and a buffer beside one gate driver, then 3 repeaters on
-       one net)
+       it. Passed on the build of 0ce7487: own slew check, 0 pins over 1.0 ns (b354eac: 27), and electrical 46 of 46,
+       after the stage's one pass (30 repeaters on 9 nets, and 2 drivers set to the largest size)
    * - 74
      - A net that a round of the routed repair makes before its incremental global route starts, and whose
        cells do not move after it, is never routed, and the router reports nothing. On the build of 0f1ec50
@@ -923,9 +927,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        here: it changes the repair's inputs and every stage after it.
      - sign-off routing (opens) and parasitics checks on the final database
      - open: the routed repair (flow/eco.tcl) still inserts its bus output trim buffers before
-       ``global_route -start_incremental``, and only the slew mending stage covers it. On the build of 3760986 the
-       stage's first pass made 6 such trim nets anew for the router (FLW-0147), and then 0 of 64,409 signal nets were
-       open, with parasitics on every loaded net at each corner
+       ``global_route -start_incremental``, and only the slew mending stage covers it. On the build of 0ce7487 the
+       stage's first pass made one such trim net anew for the router (u_delay_fb_valid, FLW-0147), and then 0 of
+       69,279 signal nets were open, with parasitics on every loaded net at each corner
    * - 75
      - Sign-off holds clock slew to 150 ps at the typical corner, which no step of the flow times (the flow
        runs the slow and fast corners). On the build of 0f1ec50 the clock pin of u_core.u_frame_tx.staged_sop
@@ -938,9 +942,9 @@ These cases were found in the placement and clock-tree runs of the run table.
        repaired database of 0f1ec50 it read five pins: staged_sop (151.9 ps) and four memory pin registers on
        delay buffer nets of u_mem_link and u_mem_reas (151.8 to 152.3 ps).
      - sign-off clocks check (slew)
-     - passed on the build of 3760986: 141.55 ps at worst (u_mem_pay2 wmask_q[13]), 0 of 11,364 pins over, every mode;
-       the stage buffered 10 clock pins over 145 ps (worst staged_sop, 161.5 ps), u_mem_pay2 wdata_q[2] among them,
-       into which the design's worst register hold reads +0.057 ns (fast)
+     - passed on the build of 0ce7487: 141.14 ps at worst (u_mem_pay2 wmask_q[46]), 0 of 12,406 pins over, every mode;
+       the stage buffered 17 clock pins over 145 ps (worst u_frame_tx user_shift[254], 214.3 ps), u_mem_pay3 rdata[46]
+       among them, into which the design's worst register hold reads +0.082 ns (fast)
 
    * - 89
      - The flow did not repeat. A clean rebuild of release 1.0's inputs at 309d545 gave another layout than the
@@ -956,7 +960,7 @@ These cases were found in the placement and clock-tree runs of the run table.
      - ``make compare-builds`` on two builds of one commit from empty folders
      - passed: the two builds of 3760986 are equal at every stage from synthesis to the finished GDS, which is the
        same file in both (SHA-256 40568a1d...) and the one that the release run at 1948749 read; the three runs of the
-       tree step give one database at 769f103
+       tree step give one database at 769f103; not run on the build of 0ce7487, which was made once
    * - 90
      - The slew mending stage judged its last pass on nothing: on the rebuild at 309d545 its second pass left
        u_core.u_mem_pay5/slew_mend_1_631027/A at 1.186 ns, which the own slew check failed on the final database.
@@ -965,7 +969,7 @@ These cases were found in the placement and clock-tree runs of the run table.
        extraction has a pin over (57b99dd). A net with no place for a repeater and a logic gate for its driver
        takes a buffer beside the driver (3e0a776): at 3847970 two pins of such a net stopped the stage.
      - own slew check (1.0 ns) on the final database; the stage's own stop (FLW-0153)
-     - passed on the build of 3760986: the stage read no pin over 0.9 ns after its second pass, and the own slew check
+     - passed on the build of 0ce7487: the stage read no pin over 0.9 ns after its first pass, and the own slew check
        0 pins over 1.0 ns
    * - 91
      - The bus outputs were balanced on each repair round's input, before that round's repair and the slew mending
@@ -977,8 +981,8 @@ These cases were found in the placement and clock-tree runs of the run table.
        an aim, and reads its own routed result again up to three times (57b99dd, 3847970); its trials are timed
        against a baseline with every stage swapped once and back (specification, section Pads).
      - sign-off slack check (output setup and hold); own bus timing check
-     - passed on the build of 3760986: sign-off reads +0.018 ns setup (fb_sop) and +0.034 ns hold (fb_eop), as the
-       balance read them; fb_sop is entry 93
+     - passed on the build of 0ce7487: sign-off reads +0.018 ns setup (fb_data[2]) and +0.056 ns hold (fb_data[1]), as
+       the balance read them; fb_data[2] is entry 93
    * - 92
      - The slew mending stage's last pass only read its extraction, found no pin over and wrote the database;
        the extraction had dropped the router's minimum-area patches, and sign-off's routing check read 16,327
@@ -986,8 +990,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - serious
      - The stage writes its database after each pass's routing and before that pass's extraction (3760986).
      - sign-off routing check
-     - passed on the build of 3760986: routing 5 of 6 items in make signoff at 01c9ab4 and in the release run at
-       1948749, only the 'tool:' top-layer row open, which is the release run's one failure
+     - passed on the build of 0ce7487: routing 5 of 6 items in make signoff at 0ce7487 and in the release run at
+       72ee891, only the 'tool:' top-layer row open, which is one of the release run's two failures, record the other
    * - 93
      - The bus outputs' balance tries a buffer after the first stage only once its swaps are taken, and never a
        shorter stage together with a buffer. On the build of 3e0a776 fb_sop reads +0.018 ns of setup with +0.118 ns
@@ -996,7 +1000,8 @@ These cases were found in the placement and clock-tree runs of the run table.
      - minor
      - None yet: the pair changes the routed repair's input (flow/bus_trim.tcl) and is left for the next build.
      - sign-off slack check (output setup)
-     - open: +0.018 ns on the build of 3760986, under the 0.03 ns aim
+     - open: on the build of 0ce7487 fb_data[2] and fb_data[3] read +0.018 and +0.027 ns of setup with +0.109 and
+       +0.111 ns of hold, under the 0.03 ns aim, and the last balance changed no stage
 
 
 Found after release 1.0.1
@@ -1186,10 +1191,11 @@ its final database.
        the RTL would lack it, the change's synthesis would undo it in every copied cone and the equivalence check
        would fail at those registers.
      - minor
-     - Release 1.0.1 is a flow fix with no RTL patch, so the copy is the release's RTL with the change's patches,
-       and the release's synthesized netlist of the 1.0.1 build is the netlist compared.
+     - Release 1.0.1 is a flow fix with no RTL patch. Release 1.0.2 does patch the RTL (entries 94 to 96): the
+       change's copy is now release 1.0.2's RTL with the change's patches, and its layout has to start from
+       release 1.0.2's database, whose synthesized netlist is then the netlist compared.
      - ``equiv`` on the change's configuration; the list of changed registers in the change's record
-     - planned
+     - planned; the change's stages have run only on the 1.0.1 database, at e8bdd5c
    * - 87
      - The plan gave the free cells register's value with no cell free as 0 in one place and as a wrap to 2,047 in
        another.

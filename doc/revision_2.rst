@@ -8,11 +8,12 @@ new register. Everything else is as in revision 1. With the threshold at its res
 functional mode as revision 1 at every port, apart from its identity and the new register itself. In scan test it
 does not, because the new flip-flops lengthen the scan chains (section Resets, scan and BIST).
 
-Revision 2 is released as 1.1. It is made as an engineering change on the routed, repaired and mended database of
-release 1.0.1, not as a new layout. Release 1.0.1 changed the flow and not the RTL, so its RTL is that of release
-1.0, and revision 2's RTL is the release's RTL with the patches of this change applied. The RTL, bench, bench
-inputs, constraints, flow scripts and sign-off configuration of release 1.0.1 stay as they are, and ``make`` still
-rebuilds that database from them.
+Revision 2 is released as 1.1. It was planned as an engineering change on the routed, repaired and mended
+database of release 1.0.1, and its layout stages were written for and run on that database (the build of 3760986,
+at e8bdd5c). Release 1.0.2 mends three faults of the RTL (review entries 94 to 96), so revision 2's RTL is now the
+RTL of release 1.0.2 with the patches of this change applied, and its layout has to start from release 1.0.2's
+database, on which its stages have not been run. The RTL, bench, bench inputs, constraints, flow scripts and
+sign-off configuration of the release stay as they are, and ``make`` rebuilds the release's database from them.
 
 
 Congestion threshold register

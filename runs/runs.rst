@@ -4,7 +4,8 @@ Runs
 The RTL was frozen at ab084c2, after the changes that the first full pass called for (review entries 43
 and 45); route_ae6770e is the first layout of the frozen RTL. A later RTL change needs a reason from a
 report, a review entry or a failing test: cf4dac7 changed the CAM size and the queue's forwarded empty decision
-(entries 65 and 66, rtl_cf4dac7).
+(entries 65 and 66, rtl_cf4dac7), and 0ce7487 mended three faults found after release 1.0.1 (entries 94 to 96,
+release_1.0.2).
 
 One line a run that decided something. Timing is setup at the slow corner and hold at the fast corner in func mode;
 "ideal" means before the clock tree. The records beside this table give the tool lines and the diagnosis.
@@ -41,6 +42,8 @@ release_1.0                caab2e2   release     +0.047      0.00        +0.053 
 repeat_769f103             3760986   part        +0.018      0.00        +0.034        --     --          0
 signoff_3760986            3760986   sign-off    +0.018      0.00        +0.034        0      4,122,348   0
 release_1.0.1              1948749   release     +0.018      0.00        +0.034        0      4,122,348   0
+signoff_0ce7487            0ce7487   sign-off    +0.018      0.00        +0.056        0      4,221,334   0
+release_1.0.2              72ee891   release     +0.018      0.00        +0.056        0      4,221,334   0
 efci_route_1.0.1           188cace   ECO route   --          --          --            0 (*)  --          --
 efci_route_d8d9c22         d8d9c22   ECO route   -50.7 flow  -536.68     +0.04 flow    0      --          --
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
@@ -79,6 +82,9 @@ overflow is that of global routing.
 signoff_3760986 is ``make signoff`` at 01c9ab4 on one of those two build folders, every stage's inputs unchanged
 (status 0); its setup and hold figures are bus outputs, and between registers it reads +0.766 and +0.057 ns.
 release_1.0.1 is the release run on that build (``--release``, verdict SIGNOFF FAIL on the routing row alone).
+signoff_0ce7487 is ``make signoff`` at 0ce7487 from an empty build folder (status 2, on the crossings check's one
+unlisted Gray bit, listed at e84d9a8); its setup and hold figures are bus outputs, and between registers it reads
++0.445 and +0.082 ns. release_1.0.2 is the release run on that build (record release_1.0.2).
 efci_route_1.0.1 is revision 2's stages on a copy of the final database of release 1.0.1: patch, sweep, placement
 and the route stage's first detailed pass, which reached 0 violations (*) in its twentieth iteration before the
 antenna repair's 76 diodes started another; nothing of it has been timed, and the first try, on the placement
