@@ -40,8 +40,8 @@ clones built it from empty folders and were equal at every stage and in the fini
 was not measured again.
 
 Revision 2, congestion marking on the cell bus ([Revision 2](doc/revision_2.rst)), is open. Its RTL and bench
-patches in `eco/efci/` apply to the RTL of 0ce7487, and its function checks pass on the patched copy in CI (`make
-efci-sim`, 19 runs). Its layout stages in `mk/efci.mk` and `eco/efci/` are an ECO on the final database of release
+patches in `eco/efci/` apply to the RTL of 0ce7487, its function checks pass on the patched copy in CI, and `make
+efci-sim` passes its 19 runs. Its layout stages in `mk/efci.mk` and `eco/efci/` are an ECO on the final database of release
 1.0.1 (the build of 3760986) and run at e8bdd5c; they are outside the build and CI, and the route stage was the
 last to end there ([runs/efci_route_1.0.1.rst](runs/efci_route_1.0.1.rst)). An ECO on release 1.0.1's database
 would lack the three mends, so revision 2's layout has to start again from release 1.0.2's database; that has not
