@@ -6,12 +6,12 @@ in a shared buffer of 1,024 cells and sends it out again. A cell-mode circuit se
 header on the cell bus. An AAL5 circuit collects its cells into a frame, checks the frame and sends it whole on the
 frame bus. The host configures the chip with cells on a reserved management label and reads the replies as frames.
 
-The chip is built in IHP SG13G2 as one flat level, ``barnacle_qm``, with 68 pads, 13 SRAM macros and about 36,600
+The chip is built in IHP SG13G2 as one flat level, ``barnacle_qm``, with 68 pads, 13 SRAM macros and about 42,000
 logic cells (see Size). The top module of the same name holds the pad ring, the TAP with its boundary register, the scan
 multiplexers and the core ``u_core`` (module ``qm_core``). Everything seen at the ports is specified in
 :doc:`interface`. The units are described in their own documents, listed in :doc:`index`.
 
-The design is flat because the 13 macros and 37,000 cells fit one placement and routing run, and because the pad
+The design is flat because the 13 macros and 42,000 cells fit one placement and routing run, and because the pad
 ring, the boundary register and the bus timing are paths from pad to register that a partition would only split.
 Flat timing across levels is therefore the level's own timing.
 
@@ -1105,7 +1105,9 @@ delay cells aside) with 16 entries, and 11,403 flip-flops, so no legal entry cou
 entries come nearest: the CAM has 8 entries, about 1,000 cells fewer (about 35,500 logic cells). The planned size
 is corrected to about 36,000 logic cells with 8 entries. The estimate above was low mainly in flip-flops: the pin
 registers of the 13 memory wrappers (about 2,900), the double-buffered bus serializers (about 1,600) and the
-command and result words of management.
+command and result words of management. The receive FIFO of four cells adds 1,024 flip-flops and a wider read
+multiplexer: the sign-off command counts 42,335 logic cells in the build of 0ce7487, whose synthesized netlist has
+51,512 cells against 48,187 with a FIFO of two cells.
 
 With 8 entries the CAM holds the spill of a full table in every label set that the hash placement test draws: it
 places 1,024 random labels for each of 2,000 seeds (label sets) and spills 1.96 entries on average, at most 8;
