@@ -17,7 +17,8 @@ the Gray top bit of the receive FIFO's write pointer (``write_published[5]``). E
 passed but the routing check's top-layer row, which is the 'tool:' row of the pending list, and every own check
 passed. With the crossing entry of e84d9a8, which names that bit, crossings alone then passed 31 of 31 on the same
 build. The release run at 72ee891 on that build passed 29 checks, crossings among them, and failed routing, on that
-row, and record, since runs/signoff.csv holds no figure of the command_load run. A bench run that passed on that
+row, and record, since runs/signoff.csv held no figure of the command_load run; with that figure recorded at
+aacb876, the release run at 9fc33ef passed 30 checks and failed only routing, on that row. A bench run that passed on that
 build passed in the command's bench check on the RTL and in its gatesim check on the synthesized and the final
 netlist, at zero delay from three random starts and from all ones with the memories filled. The eleven runs of
 0ce7487's design file passed in both runs (16 of 16 and 22 of 22 items in ``make signoff``), and command_load, which
@@ -991,7 +992,7 @@ These cases were found in the placement and clock-tree runs of the run table.
      - The stage writes its database after each pass's routing and before that pass's extraction (3760986).
      - sign-off routing check
      - passed on the build of 0ce7487: routing 5 of 6 items in make signoff at 0ce7487 and in the release run at
-       72ee891, only the 'tool:' top-layer row open, which is one of the release run's two failures, record the other
+       9fc33ef, only the 'tool:' top-layer row open, which is the release run's one failure
    * - 93
      - The bus outputs' balance tries a buffer after the first stage only once its swaps are taken, and never a
        shorter stage together with a buffer. On the build of 3e0a776 fb_sop reads +0.018 ns of setup with +0.118 ns

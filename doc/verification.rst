@@ -571,8 +571,8 @@ survive at 05a750e:
 The check's own proof replaces a mutant only when it ends within about a minute, which it does not for the first,
 third and fourth on the whole design. The CAM mutant changed what the chip does and is caught by the resets run.
 
-The release run of release 1.0.2 (72ee891, on the RTL of 0ce7487) drew again, since the receive FIFO's RTL changed,
-and its bench caught 27 of 30 over all modules (1 set aside) and 18 of 20 in control logic. The survivors over all
+The release runs of release 1.0.2 (72ee891 and 9fc33ef, on the RTL of 0ce7487) drew again, since the receive FIFO's
+RTL changed, and the bench caught 27 of 30 over all modules and 18 of 20 in control logic. The survivors over all
 modules are the reassembly collar's fail bit, which only the BIST fail run catches and a release run does not count,
 lookup ``table_read_stage`` without its reset, and a new one: the scan enable of the clock gate of the receive
 FIFO's word 24 held at 0 (``clock_gate.v``, pin SCE). No run of the bench raises ``scan_en``, so a clock gate's test

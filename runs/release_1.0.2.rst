@@ -139,20 +139,24 @@ Release run
 
 ``signoff run signoff/barnacle_qm.toml --release -j 4 --out build/signoff/release`` in the main checkout at 72ee891
 (runs/signoff.csv of make signoff above, with the bench of 57cf4a0, command_load among its runs), with the build
-folder of 0ce7487 as build/. It took about 57 minutes, beside make signoff's decks and own checks for its first
-half. Verdict, as printed::
+folder of 0ce7487 as build/, took about 57 minutes and printed::
 
     SIGNOFF FAIL barnacle_qm (not signed off): 29 passed; failed: routing, record; not applicable: frozen, levels, faults
 
-Routing failed on its top_layer row, the 'tool:' row of the pending list, as at releases 1.0 and 1.0.1. Record
-failed on one item::
+Besides the routing row, record failed on one item::
 
     fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_command_cell_cycles
 
 The bench of make signoff's run, at 0ce7487, did not yet have command_load, whose figure this is (195). Every other
 recorded figure equalled the release run's. ``signoff run ... --record --only bench`` renewed the bench figures at
-aacb876 (the new figure added, the other seven unchanged); the release run was not repeated after it. Release 1.0.2
-is therefore not signed off. Every other check passed at the release bars:
+aacb876 (the new figure added, the other seven unchanged), and the release run was made again at 9fc33ef with
+``-j 8`` in 39 minutes, on the same build::
+
+    SIGNOFF FAIL barnacle_qm (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults
+
+As at releases 1.0 and 1.0.1, the one failing item is the routing check's top_layer row, which at a release fails
+although it stands on the pending list with a 'tool:' reason. Release 1.0.2 is therefore not signed off. Every other
+check passed at the release bars (the run at 9fc33ef):
 
 =============  ======  ====================================================================================
 check          items   figure
@@ -160,9 +164,9 @@ check          items   figure
 lock           2/2     the project's copies equal the locked files
 bench          17/17   twelve runs; dequeue 23.82 and enqueue 23.75 cycles a cell (at most 24)
 coverage       3/3     98.8% of lines, 96.8% of branches by the design's own bench
-mutants        2/2     90.0% of all (27 of 30, 1 set aside), 90.0% of control (18 of 20) by the design's
-                       own bench; a new survivor, the scan enable of a receive FIFO clock gate held at 0, is
-                       listed in the verification plan
+mutants        2/2     90.0% of all (27 of 30), 90.0% of control (18 of 20) by the design's own bench; a new
+                       survivor, the scan enable of a receive FIFO clock gate held at 0, is listed in the
+                       verification plan
 gatesim        24/24   every run on the synthesized and the final netlist
 crossings      31/31   with the FIFO pointers' entry of e84d9a8
 slack          99/99   setup +0.018 ns (bus outputs, fb_data[2]) and +0.445 ns between registers, hold
@@ -175,7 +179,7 @@ drc, lvs       3/3,    the kit's extra rules not run (a release of over 10,000 c
 ir, power      2/2,    VDD 1.37%, VSS 0.83%, 164.8 mW
                5/5
 routing        5/6     top_layer: 48 nets above Metal5 (the 'tool:' row); 0 router violations, 0 opens
-record         22/23   bench_command_cell_cycles not in runs/signoff.csv (above)
+record         24/24   the run's figures within 2% of runs/signoff.csv
 goals          3/3     die area 11,845,742 um2 (at most 11,850,000)
 =============  ======  ====================================================================================
 

@@ -43,7 +43,7 @@ repeat_769f103             3760986   part        +0.018      0.00        +0.034 
 signoff_3760986            3760986   sign-off    +0.018      0.00        +0.034        0      4,122,348   0
 release_1.0.1              1948749   release     +0.018      0.00        +0.034        0      4,122,348   0
 signoff_0ce7487            0ce7487   sign-off    +0.018      0.00        +0.056        0      4,221,334   0
-release_1.0.2              72ee891   release     +0.018      0.00        +0.056        0      4,221,334   0
+release_1.0.2              9fc33ef   release     +0.018      0.00        +0.056        0      4,221,334   0
 efci_route_1.0.1           188cace   ECO route   --          --          --            0 (*)  --          --
 efci_route_d8d9c22         d8d9c22   ECO route   -50.7 flow  -536.68     +0.04 flow    0      --          --
 bench_first_integration    3a9993d   RTL bench   --          --          --            --     --          --
@@ -84,7 +84,8 @@ signoff_3760986 is ``make signoff`` at 01c9ab4 on one of those two build folders
 release_1.0.1 is the release run on that build (``--release``, verdict SIGNOFF FAIL on the routing row alone).
 signoff_0ce7487 is ``make signoff`` at 0ce7487 from an empty build folder (status 2, on the crossings check's one
 unlisted Gray bit, listed at e84d9a8); its setup and hold figures are bus outputs, and between registers it reads
-+0.445 and +0.082 ns. release_1.0.2 is the release run on that build (record release_1.0.2).
++0.445 and +0.082 ns. release_1.0.2 is the release run on that build at 9fc33ef (verdict SIGNOFF FAIL on the
+routing row alone); a first release run at 72ee891 also failed record on a figure that runs/signoff.csv lacked.
 efci_route_1.0.1 is revision 2's stages on a copy of the final database of release 1.0.1: patch, sweep, placement
 and the route stage's first detailed pass, which reached 0 violations (*) in its twentieth iteration before the
 antenna repair's 76 diodes started another; nothing of it has been timed, and the first try, on the placement

@@ -24,14 +24,14 @@ of its build (`+test=command_load`, and `make hazards` with reset_skew and line_
 empty build folder by `make signoff FLOW_CORES=8` at 0ce7487 in 3 h 42 min. Its command
 run failed crossings on one unlisted Gray bit, which the configuration names from e84d9a8 (crossings then 31 of
 31 alone), and passed every other check but the routing 'tool:' row; drc 3 of 3, lvs 27 of 27; every own check
-passed. The release run at 72ee891 (`signoff run signoff/barnacle_qm.toml --release`) printed `SIGNOFF FAIL barnacle_qm (not signed off): 29 passed; failed: routing, record; not applicable: frozen, levels, faults`: routing on its 'tool:' row, and record because runs/signoff.csv, written by make signoff's bench before command_load existed, lacked that run's figure (bench_command_cell_cycles). `--record --only bench` renewed it at aacb876; the release run was not repeated after that.
+passed. The release run at 9fc33ef (`signoff run signoff/barnacle_qm.toml --release`) printed `SIGNOFF FAIL barnacle_qm (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults`, the routing row being its only failure. A first release run at 72ee891 had also failed record, since runs/signoff.csv, written by make signoff's bench before command_load existed, lacked that run's figure; `--record --only bench` renewed it at aacb876.
 The design is **not signed off**: only SIGNOFF PASS is, and the routing row keeps the command's verdict open.
 
 | release | build | `make signoff` | release run | finished GDS, SHA-256 |
 |---|---|---|---|---|
 | 1.0 | 5a68751 | every check but the routing 'tool:' row ([runs/signoff_5a68751.rst](runs/signoff_5a68751.rst)) | SIGNOFF FAIL on that row alone, at caab2e2 ([runs/release_1.0.rst](runs/release_1.0.rst)) | d89da67b..., which a clean rebuild did not give again |
 | 1.0.1 | 3760986 | status 0 at 01c9ab4, every check but that row | SIGNOFF FAIL on that row alone, at 1948749 ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) | 40568a1d..., given by two builds |
-| 1.0.2 | 0ce7487 | at 0ce7487, every check but that row and crossings (one Gray bit, listed at e84d9a8) | SIGNOFF FAIL on that row and on record (a figure missing from runs/signoff.csv, renewed at aacb876), at 72ee891 ([runs/release_1.0.2.rst](runs/release_1.0.2.rst)) | f95a1029..., one build |
+| 1.0.2 | 0ce7487 | at 0ce7487, every check but that row and crossings (one Gray bit, listed at e84d9a8) | SIGNOFF FAIL on that row alone, at 9fc33ef ([runs/release_1.0.2.rst](runs/release_1.0.2.rst)) | f95a1029..., one build |
 | 1.1 (revision 2) | not built | not run | not run | none |
 
 Releases 1.0 and 1.0.1 carry the three faults. Release 1.0.1 was the build of 3760986, whose flow repeats: two
@@ -61,7 +61,7 @@ documents.
 | enqueue capacity | `FIGURE enqueue_cycles` at most 24 | 23.75 | sign-off bench check, 0ce7487 |
 | memory BIST | every macro passes, under 40,000 cycles | all 13 pass on the RTL, the synthesized and the final netlist; a planted stuck bit is reported for its macro alone on the RTL and on the final netlist (bist_fail run, `make bist-fail-final`) | sign-off bench and gatesim checks and `make signoff`, 0ce7487 |
 | coverage | 90% of lines and branches | 98.8% of lines, 96.8% of branches by the design's own bench | release run, 0ce7487 |
-| mutants | 85% of all, 70% of control | 90.0% of all (27 of 30, 1 set aside), 90.0% of control (18 of 20) by the design's own bench; the survivors are listed in the verification plan | release run, 0ce7487 |
+| mutants | 85% of all, 70% of control | 90.0% of all (27 of 30), 90.0% of control (18 of 20) by the design's own bench; the survivors are listed in the verification plan | release run, 0ce7487 |
 | gate-level simulation | every run, synthesized and final netlists | 24 of 24 items pass (twelve runs on each netlist) | release run, 0ce7487 |
 | equivalence, structure, crossings | clean | equiv, rtl and structure pass; crossings 31 of 31 with the entry of e84d9a8 | sign-off, 0ce7487 |
 | scan | 8 chains within 2%, lockups, flush on the final netlist | 1,530 to 1,532 registers, 8 lockups, 12,250 of 12,250 registers on a chain; the flush passes on all eight chains of the final netlist, 0 mismatches | `make signoff`, 0ce7487 |
@@ -87,8 +87,8 @@ four-state run, pad order, signal layers, transitions, scan chains and flush, bu
 setup and hold in every mode and at every corner, the bus outputs, every sign-off electrical item, port skew in
 shift, the memory clock leads at both corners, the design's 1.0 ns transition, routing opens, clock slew, jtag
 output timing, reset recovery, the IR drop, LVS and DRC, the hand-off views (`make views`), the BIST
-fail-detection run on the final netlist, and release 1.0.2: `make signoff` and its release run, whose failures
-are the routing row and a figure that runs/signoff.csv lacked, renewed after it.
+fail-detection run on the final netlist, and release 1.0.2: `make signoff` and its release run, whose only
+failure is the routing row.
 
 Open: the command's routing row ('tool:', below), so no run of the command gives SIGNOFF PASS, and releases 1.0,
 1.0.1 and 1.0.2 are recorded and not signed off. Revision 2 is open: its layout on release 1.0.2's database, its
