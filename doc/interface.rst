@@ -242,14 +242,21 @@ and follows a change of the delineation state within 100 ns of the rx_clk edge t
 changes it: the state changes at the fourth rx_clk edge after that edge, then passes a synchronizer of two clk
 cycles and the output register.
 
-A line clock that shows no edge for 64 clk cycles (640 ns) is lost, and ``lcd_alarm`` then rises within about 0.7 us
-of the last edge. When the clock returns, the bytes of the first 12 or 13 rx_clk edges (at 77.76 MHz) are ignored,
-except that a parity error in the byte of the first edge is still counted (``rx_parity_errors``), and the
-delineation starts again in HUNT, with ``lcd_alarm`` 1 until SYNC. Counted from the rx_clk edge that samples its
-last byte, a cell is committed to the receive FIFO at the sixth edge and published over the seven edges after that.
-A cell whose last byte is sampled at the last edge before the clock stops or at one of the two edges before it is
-discarded. A cell whose last byte is sampled 3 to 12 edges before that last edge is delivered once the clock
-returns, and an earlier one at once.
+A line clock whose rising edges, the last before a stop and the first after it, are more than 650 ns apart is lost
+(one of 640 ns or less never is, one in between may be), and ``lcd_alarm`` then rises 670 to 680 ns after the last
+edge. When the clock returns, the bytes of the first 12 or 13 rx_clk edges (at 77.76 MHz) are ignored, and the
+delineation starts again in HUNT, with ``lcd_alarm`` 1 until SYNC. Line receive runs on until its reset, which comes
+at the third rx_clk edge after the clk edge 670 to 680 ns after the last edge, the one at which ``lcd_alarm`` rises:
+at the third edge after the return for a stop of more than 680 ns, and up to the sixth for a shorter stop (the
+fourth or later only for at most 680 ns, the fifth or sixth only for at most 667.1 ns, the sixth only for at most
+654.3 ns). A parity error in a byte sampled before that edge, but for the one sampled at the edge just before it, is
+still counted (``rx_parity_errors``): in the byte of the first edge for a stop of more than 680 ns. Counted from the
+rx_clk edge that samples its last byte, a cell is committed to the receive FIFO at the sixth edge and published over
+the seven edges after that. A cell committed not later than that reset's edge is delivered, and any other
+is discarded: for a stop of more than 680 ns, a cell whose last byte is sampled at the last edge before the clock
+stops or at one of the two edges before it; for a shorter stop fewer, and none when the reset comes at the sixth
+edge after the return. Of the cells delivered, one whose last byte is sampled up to 12 edges before that last edge
+comes out once the clock returns, and an earlier one at once.
 
 The receive FIFO holds 32 words, four cells. A cell that finds fewer than seven free words in it at its header is
 dropped whole (``fifo_drops``). This happens only when the core is held off, for instance during BIST or when

@@ -833,8 +833,9 @@ the queue reset, which BIST also asserts, and the line reset, which the rx_clk m
    * - rx_clk monitor
      - 64 clk cycles without an rx_clk edge
      - delineation and packing in line receive (not the FIFO write pointer)
-     - asserted at the third rx_clk edge after rx_clk returns and released at the 12th or 13th, so that the bytes
-       of the first 12 or 13 edges are ignored, then delineation as after ``rst_n``
+     - asserted at the third rx_clk edge after the monitor's request, which is the third edge after rx_clk
+       returns for a stop of more than 680 ns and up to the sixth for a shorter one, and released at the 12th or
+       13th, so that the bytes of the first 12 or 13 edges are ignored, then delineation as after ``rst_n``
    * - ``trst_n``
      - 50 ns
      - TAP state machine and instruction register (to IDCODE)
@@ -889,21 +890,32 @@ rx_clk monitor
 ~~~~~~~~~~~~~~
 
 A toggle flop on rx_clk is watched from the clk domain through a synchronizer. When it shows no edge for 64 clk
-cycles (640 ns), the clock is taken as lost: ``clock_lost`` is set, ``lcd_alarm`` is set within about 0.7 us of the
-last edge, and the monitor raises a line reset request (``line_hold``). The request is held until eight clk cycles
-after ``clock_lost`` clears, and while it is held the status register reads HUNT and ``lcd_alarm`` stays set. Two
-flops on rx_clk take the request and clear the line reset synchronizer, so the line reset, which clears the
-delineation and packing logic of line receive, is asserted and released on rx_clk. It is asserted at the third
-rx_clk edge after the clock returns, and line receive runs on for those three edges. ``clock_lost`` clears two to
-three clk cycles after the first edge, and the line reset is released at the fourth rx_clk edge after the request
-falls, which is the 12th or 13th edge after the return at 77.76 MHz. The bytes of the first 12 or 13 edges are
-therefore ignored, except that the byte of the first edge is still checked for parity (``rx_parity_errors``), and
-the hunt starts again. ``lcd_alarm`` stays set until SYNC is reached again.
+cycles, the clock is taken as lost: a stop whose rising edges of rx_clk, the last before it and the first after it,
+are more than 650 ns apart is always a lost clock, one of 640 ns or less never, and one in between depending on the
+phase of the last edge to clk. ``clock_lost`` is set at the 66th clk edge after the first clk edge that follows the
+last rx_clk edge, and at the next clk edge, 670 to 680 ns after the last rx_clk edge, ``lcd_alarm`` is set and the
+monitor raises a line reset request (``line_hold``). The request is held until eight clk cycles after
+``clock_lost`` clears, and while it is held the status register reads HUNT and ``lcd_alarm`` stays set. Two flops
+on rx_clk take the request and clear the line reset synchronizer, so the line reset, which clears the delineation
+and packing logic of line receive, is asserted and released on rx_clk. It is asserted at the third rx_clk edge after
+the request rises, and line receive runs on until then. For a stop of more than 680 ns the request rises before the
+clock returns, and the line reset is asserted at the third edge after the return. For a shorter stop the request
+rises after one or more edges of the returned clock and the line reset comes up to three edges later: at 77.76 MHz
+at the fourth edge or later only for a stop of at most 680 ns, at the fifth or sixth only for at most 667.1 ns, and
+at the sixth only for at most 654.3 ns. ``clock_lost`` clears two to three clk cycles after the first edge, and the
+line reset is released at the fourth rx_clk edge after the request falls, which is the 12th or 13th edge after the
+return at 77.76 MHz. The bytes of the first 12 or 13 edges are therefore ignored, except that the bytes sampled
+before the line reset's edge, but for the one sampled at the edge just before it, are still checked for parity
+(``rx_parity_errors``): the byte of the first edge for a stop of more than 680 ns, and those of up to the first four
+edges for a shorter stop. Then the hunt starts again. ``lcd_alarm`` stays set until SYNC is reached again.
 
 The FIFO write pointer is not on the line reset. Counted from the rx_clk edge that samples its last byte, a cell is
-committed to the FIFO at the sixth edge and published over the seven edges after that. A cell whose last byte is
-sampled at the last edge before the clock stops or at one of the two edges before it is not committed by the third
-edge after the return and is discarded. A cell whose last byte is sampled 3 to 12 edges before that last edge is
+committed to the FIFO at the sixth edge and published over the seven edges after that. A cell whose commit edge is
+not later than the line reset's edge is delivered, and a cell whose commit edge would come later is discarded. For
+a stop of more than 680 ns, a cell whose last byte is sampled at the last edge before the clock stops or at one of
+the two edges before it is discarded; with the line reset at the fourth edge after the return, one whose last byte
+is sampled at the last edge or the one before it; at the fifth, one whose last byte is sampled at the last edge;
+and at the sixth, none. A committed cell whose last byte is sampled up to 12 edges before the last edge is
 delivered once the clock returns, and an earlier one at once.
 
 trst_n

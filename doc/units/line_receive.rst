@@ -128,11 +128,13 @@ after the last edge seen, and the next edge clears it.
 is released two ``rx_clk`` edges after ``rx_rst_n``. While ``clock_lost`` is set, and for eight ``clk`` cycles after
 it clears, the monitor holds the request ``line_hold``. A ``sync2`` on ``rx_clk`` (``u_hold_sync``) takes it to the
 clear input of ``u_line_reset``, so the line reset is asserted and released on ``rx_clk``: asserted at the third
-edge after the clock returns and released at the fourth edge after ``line_hold`` falls, the 12th or 13th after the
-return. The reset is not asserted from ``clk``, because ``clock_lost`` can rise while ``rx_clk`` already runs again,
-and an assertion then could cut the packer's commit to the write pointer, which is not on this reset. In test mode
-``u_line_reset`` passes ``rx_rst_n``, which is then the pad reset, so scan data in the monitor cannot reset the line
-logic. The counters and the FIFO pointers are not on ``line_rst_n``.
+edge after ``line_hold`` rises, which is the third edge after the clock returns for a stop of more than 680 ns
+(between the rising edges before and after it) and up to the sixth at 77.76 MHz for a shorter stop, and released at
+the fourth edge after ``line_hold`` falls, the 12th or 13th after the return. The reset is not asserted from
+``clk``, because ``clock_lost`` can rise while ``rx_clk`` already runs again, and an assertion then could cut the
+packer's commit to the write pointer, which is not on this reset. In test mode ``u_line_reset`` passes ``rx_rst_n``,
+which is then the pad reset, so scan data in the monitor cannot reset the line logic. The counters and the FIFO
+pointers are not on ``line_rst_n``.
 
 ``lcd_alarm`` is a register on ``clk``, set after reset, and is ``clock_lost``, ``line_hold`` or not SYNC, taken from
 ``line_sync`` through a ``sync2``. ``line_state`` gives the state for the status register (0 HUNT, 1 PRESYNC, 2 SYNC)
