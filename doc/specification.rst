@@ -894,13 +894,13 @@ cycles, the clock is taken as lost: a stop whose rising edges of rx_clk, the las
 are more than 650 ns apart is always a lost clock, one of 640 ns or less never, and one in between depending on the
 phase of the last edge to clk. ``clock_lost`` is set at the 66th clk edge after the first clk edge that follows the
 last rx_clk edge, and at the next clk edge, 670 to 680 ns after the last rx_clk edge, ``lcd_alarm`` is set and the
-monitor raises a line reset request (``line_hold``). The request is held until eight clk cycles after
-``clock_lost`` clears, and while it is held the status register reads HUNT and ``lcd_alarm`` stays set. Two flops
-on rx_clk take the request and clear the line reset synchronizer, so the line reset, which clears the delineation
-and packing logic of line receive, is asserted and released on rx_clk. It is asserted at the third rx_clk edge after
-the request rises, and line receive runs on until then. For a stop of more than 680 ns the request rises before the
-clock returns, and the line reset is asserted at the third edge after the return. For a shorter stop the request
-rises after one or more edges of the returned clock and the line reset comes up to three edges later: at 77.76 MHz
+monitor raises a line reset request (``line_hold``). The request is held until eight clk cycles after ``clock_lost``
+clears, and while it is held the status register reads HUNT and ``lcd_alarm`` stays set. Two flops on rx_clk take
+the request and clear the line reset synchronizer, so the line reset, which clears the delineation and packing logic
+of line receive, is asserted and released on rx_clk. It is asserted at the third rx_clk edge after the request
+rises, and line receive runs on until then. For a stop of more than 680 ns the request rises before the clock
+returns, and the line reset is asserted at the third edge after the return. For a shorter stop the request can rise
+after one to three edges of the returned clock, and the line reset then comes up to three edges later: at 77.76 MHz
 at the fourth edge or later only for a stop of at most 680 ns, at the fifth or sixth only for at most 667.1 ns, and
 at the sixth only for at most 654.3 ns. ``clock_lost`` clears two to three clk cycles after the first edge, and the
 line reset is released at the fourth rx_clk edge after the request falls, which is the 12th or 13th edge after the
